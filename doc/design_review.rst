@@ -1,0 +1,163 @@
+Quesnel-AFC design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. A second reading of the plan and the requirements later added the cases S1 to S4.
+Every finding below was fixed in the plan, and the specification (Quesnel-AFC plan) carries the
+fix. The last column names the test or run that covers it. Bench runs are those of the top-level
+testbench, named by their ``+test`` value, and model tests are those under ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A drift sum taken in pilot index order pairs pilot 63 (+504) with pilot 64 (-512). That
+       pair turns by -127 times the true angle, so at 10 ppm the sum reads -4.0e-6 rad instead of
+       +5.65e-4 rad and the rate loop locks near 30 ppm off.
+     - serious
+     - Sum over pilots adjacent in frequency. Leave out the pair (63, 64) and add (0, 127) after
+       the last pilot.
+     - model test of the drift sum; bench runs ``drift_pos`` and ``drift_neg``
+   * - O2
+     - A phase step applied from the CPE is measured again by the next differential CPE, so with
+       gains 0.25 and 0.1 one pole lies at 1.033 and a 10 mrad error grows to 23 mrad in 48
+       symbols.
+     - serious
+     - No phase step. The CPE is a frequency error and only moves the increment. The plan gives
+       the poles for the default gains.
+     - model pole and step-response tests; bench runs ``offset_pos`` and ``offset_neg``
+   * - O3
+     - A prefix product x[n] conj(x[n+1024]) has the opposite sign to the pilot product, so one
+       path of the loop is positive feedback.
+     - serious
+     - Both products are the later sample times the conjugate of the earlier, and the pending
+       increment takes minus the gain-scaled sum.
+     - model sign test; bench runs ``offset_pos`` and ``offset_neg``
+   * - O4
+     - With about eight words in flight between the read and the port, a skid buffer of four
+       words stretches a burst to 1,152 cycles and symbols drop.
+     - serious
+     - Skid buffer of 16 words with credits counted from the read.
+     - bench runs ``workload`` (frame_cycles) and ``backpressure``
+   * - O5
+     - A pending increment loaded at the next burst start lets a fast FFT land the pilot
+       correction on burst k+1, so the loop delay follows the FFT's latency.
+     - minor
+     - Every correction of symbol k waits until burst k+1 has started and applies from k+2.
+     - bench assertion in ``offset_pos`` (short round trip) and ``offset_neg`` (3,000 cycles)
+   * - O6
+     - Windows that lie wholly inside the prefix give every offset the full correlation when the
+       mark is within N/2 of the true start, so the reported timing offset is noise.
+     - serious
+     - Full 128-sample windows, with N/4 words read before the mark and after the last word and
+       not sent, and offsets whose window reaches unreceived samples left out.
+     - model test of the timing peak at N = 8 and 16; bench run ``timing``
+   * - L1
+     - A read raised in the first cycle after a short ``rst_reg_n`` sees the old acknowledge and
+       returns stale data, and ``rst_core_n`` in the acknowledge phase makes the core repeat a
+       write.
+     - serious
+     - Each side starts a phase only when the other side's level reads low, ``reg_ack`` falls
+       only after ``reg_req``, the bus side raises again only an unacknowledged access, and the
+       minimum reset length covers the round trip.
+     - bench run ``reset_phases``
+   * - L2
+     - Flops behind a closed clock gate see no edge during a synchronous reset and keep old
+       values.
+     - serious
+     - Every clock gate opens while its domain is in reset.
+     - bench run ``reset_idle`` (random start, then every register read); four-state simulation
+   * - L3
+     - Bins of symbols sent before ``rst_core_n`` keep arriving and prime the pilot store, and a
+       fill-only flag set on a drop lands on the wrong symbol.
+     - serious
+     - Bins are discarded for 4,096 cycles after the reset, pilots are taken only from bin 0 of
+       a carrier with a burst outstanding, and the flag travels in a queue of sent bursts.
+     - bench run ``reset_traffic`` (core reset while the FFT model still returns bins)
+   * - L4
+     - ``rst_core_n`` clears ``rate_word`` without a strobe, and in shift the scan data toggles
+       ``rate_strobe``, ``fft_valid`` and ``reg_ack``.
+     - serious
+     - One ``rate_strobe`` with the reset word after ``rst_core_n`` ends, and the three outputs
+       held low in test mode.
+     - bench run ``reset_traffic``; scan shift simulation
+   * - L5
+     - Ten words discarded after a late mark shift the next symbol's phase, which the CPE reads
+       as an error.
+     - serious
+     - Any framing break or drop makes the carrier's next symbol fill-only.
+     - bench run ``errors``
+   * - L6
+     - ``rst_adc_n`` alone lets the write pointer jump several Gray bits at once.
+     - minor
+     - The synchronized ``rst_adc_n`` clears the read pointers and their synchronizers, and the
+       write side leaves reset last.
+     - bench run ``reset_phases`` (adc reset in each cycle of a FIFO transfer)
+   * - B1
+     - The prefix offsets move the cell count by only about 7% over their range, and at 16
+       offsets the peak search can miss burst k+1.
+     - serious
+     - The first synthesis sets the count, and prefix corrections apply from k+2.
+     - first-synthesis record in ``runs/``; bench assertion as O5
+   * - B2
+     - A macro clock offset of 40 to 60 ps with 80 ps of skew leaves no room in the 200 to 350 ps
+       window once OCV is counted.
+     - serious
+     - 50 ps skew target, macros 30 to 40 ps early, flop mean near 290 ps, east port registers on
+       a balanced branch.
+     - clock-tree run with the insertion, skew and schedule report (not run yet)
+   * - B3
+     - A burst length figure of 576 is met by construction and misses gaps between bursts that
+       drop symbols after about ten symbol periods.
+     - serious
+     - frame_cycles over four queued bursts at most 2,373, beside burst_cycles at most 576, with
+       no drop in the sustained workload.
+     - bench run ``workload``
+   * - B4
+     - Cycle budgets taken at 2,400 cycles per symbol instead of 2,397.7 at the fastest
+       ``clk_adc``.
+     - minor
+     - Budgets at 4.1626 ns and N = 16, FFT deadline 3,000 cycles.
+     - as O5
+   * - B5
+     - Channels of 10 um contradict the rule that gaps beside macros are zero or at least 14 um.
+     - minor
+     - 14 um channels.
+     - floorplan check in CI; the early tap check
+   * - S1
+     - A gap in ``adc_valid`` never reached the core. A gap of 276 words that ends mid-symbol
+       joined two halves into one symbol, and a gap of exactly one symbol that ended on a mark
+       left the next symbol measured with a phase 1,152 increments short.
+     - serious
+     - Each FIFO entry carries a gap bit, set on the first valid word after an invalid cycle. It
+       is a break: the partial symbol is dropped and the next symbol is fill-only.
+     - bench run ``errors``
+   * - S2
+     - The CPE wraps at 0.444 subcarrier spacing while the prefix estimate wraps at 0.5. From a
+       residual of 0.48 spacing with a pilot gain twice the prefix gain the increment moves the
+       wrong way, and the loop settles at 0.926 spacing.
+     - serious
+     - The pilot correction of symbol k applies only when the prefix estimates of symbols k and
+       k-1 were both found within 0.4 spacing.
+     - model test of the wrap; bench run ``offset_pos``
+   * - S3
+     - ``rst_core_n`` during the acknowledge phase cleared the held read data just before the
+       bus side captured it, so the master took zeros as a valid read.
+     - serious
+     - The held address, write data and read data have no reset and change only when a new
+       access starts.
+     - bench run ``reset_phases``
+   * - S4
+     - After a reset the pilot stores hold stale or random words, and the first measured symbol
+       was multiplied by them. The smoothed correlation kept most of the random value for many
+       symbols.
+     - serious
+     - The first symbol after ``rst_core_n`` is fill-only, and the first measured symbol writes
+       S = c without using the stored value.
+     - model test of the primed rule; bench run ``reset_traffic``

@@ -1,0 +1,351 @@
+Quesnel-AFC interface
+=====================
+
+Quesnel-AFC sits between the RF front end and the FFT block of the user-terminal modem. It takes
+four downlink carriers in on its west edge, sends each OFDM symbol to the FFT on its east edge,
+takes the FFT's bins back on the same edge, and offers a register port and the sampling-rate word
+for the clock synthesizer on its north edge. This note gives what is seen at the ports and
+registers, with enough detail to verify the block from outside. The plan (Quesnel-AFC plan) gives
+the inside.
+
+Ports
+-----
+
+Every port is timed against the clock in the table. Budgets count from the mean clock arrival at
+the port registers, except on ``adc_``, where the clock is forwarded with the samples and the
+budget counts from the ``clk_adc`` pin. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
+output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Budget (max, min 0)
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1 each
+     -
+     - south
+     -
+   * - ``clk_adc``, ``rst_adc_n``
+     - in
+     - 1 each
+     -
+     - west
+     -
+   * - ``adc_data``
+     - in
+     - 192
+     - ``clk_adc``
+     - west
+     - input 1.9 ns from the pin
+   * - ``adc_valid``, ``adc_mark``
+     - in
+     - 4 each
+     - ``clk_adc``
+     - west
+     - input 1.9 ns from the pin
+   * - ``fft_data``
+     - out
+     - 48
+     - ``clk_core``
+     - east
+     - output 450 ps
+   * - ``fft_carrier``, ``fft_start``, ``fft_valid``
+     - out
+     - 2, 1, 1
+     - ``clk_core``
+     - east
+     - output 450 ps
+   * - ``fft_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - input 500 ps
+   * - ``bin_data``
+     - in
+     - 64
+     - ``clk_core``
+     - east
+     - input 500 ps
+   * - ``bin_index``, ``bin_carrier``, ``bin_valid``
+     - in
+     - 10, 2, 1
+     - ``clk_core``
+     - east
+     - input 500 ps
+   * - ``clk_reg``, ``rst_reg_n``
+     - in
+     - 1 each
+     -
+     - north
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``clk_reg``
+     - north
+     - input 1.6 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``clk_reg``
+     - north
+     - output 1.6 ns
+   * - ``rate_word``, ``rate_strobe``
+     - out
+     - 24, 1
+     - ``clk_core``
+     - north
+     - output 550 ps
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - ``scan_clk``
+     - south
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - south
+     -
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk_core``
+     - 1.0 ns
+     - SoC PLL
+   * - ``clk_adc``
+     - 4.1667 ns nominal, 4.16 ns shortest
+     - forwarded by the front end with the samples, steered by ``rate_word``
+   * - ``clk_reg``
+     - 4.0 ns
+     - control interconnect
+   * - ``scan_clk``
+     - 10 ns
+     - tester, shift only
+
+The three functional clocks are asynchronous to each other. In the functional mode
+``test_mode`` and ``scan_en`` are 0. In shift both are 1, ``scan_clk`` clocks every register, and
+``fft_valid``, ``rate_strobe`` and ``reg_ack`` are held low so that shifting never looks like a
+transfer.
+
+Resets
+------
+
+The three resets are active low and asynchronous at the pins. Each must be held for at least
+128 ns, which covers two-flop synchronizers in the slowest clock and one round trip of the
+register handshake (see the plan, section Resets). While a reset or the logic behind a port is in
+reset, that port accepts no transfer: ``fft_valid``, ``rate_strobe`` and ``reg_ack`` stay low, the
+samples on ``adc_`` are discarded and bins on ``bin_`` are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect seen at the ports
+   * - ``rst_core_n``
+     - Clears the register file, every loop and the symbol buffers. Holds the input FIFOs' write
+       sides in reset, so samples arriving meanwhile are lost. ``fft_valid`` and ``rate_strobe``
+       stay low. In the first ``clk_core`` cycle after the reset ends, ``rate_strobe`` is high once
+       with ``rate_word`` = 0. Bins are discarded for 4,096 cycles after the reset ends. The first
+       symbol of every carrier after the reset is fill-only.
+   * - ``rst_adc_n``
+     - Clears the capture registers and the FIFOs. Partial symbols are dropped and counted as
+       gaps, symbols already complete are still sent, and the next symbol of each carrier is
+       fill-only. Registers and loops keep their state.
+   * - ``rst_reg_n``
+     - Clears the bus side of the register bridge. An access that the core has already started
+       completes inside the core. ``reg_ack`` is low until a new request is raised after the
+       reset.
+
+Samples in
+----------
+
+Carrier c occupies ``adc_data[48c+47:48c]`` as two samples, the earlier in the low 24 bits, each
+with a 12-bit I in the low half and a 12-bit Q in the high half, in two's complement.
+``adc_valid[c]`` qualifies the carrier's word in each ``clk_adc`` cycle and ``adc_mark[c]`` flags
+the first word (two samples) of a symbol. A symbol is 576 words: 64 words of cyclic prefix then
+512 words of useful part.
+
+Every ``clk_adc`` cycle carries two samples of each carrier. A cycle with ``adc_valid[c]`` low is a
+gap in the carrier's stream, so the next valid word starts a new stream. The block reacts to
+framing faults as follows, and each is counted in the carrier's ERRORS register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Mark before word 576 (early mark)
+     - The partial symbol is dropped and a new symbol starts at the mark.
+   * - Words after the 576th without a mark (late or missing mark)
+     - They are discarded, and counted once per run of such words.
+   * - Gap in ``adc_valid``
+     - Any partial symbol is dropped. A symbol that was already complete is still sent.
+   * - An arriving word would overwrite a symbol that has not been sent
+     - The arriving symbol is dropped whole, so the FFT never sees a torn symbol.
+
+Any of these events makes the carrier's next complete symbol fill-only: it is sent to the FFT and
+its pilots are stored, but it gives no pilot measurement, because its phase no longer follows
+from the symbol before it.
+
+Samples to the FFT
+------------------
+
+Each complete symbol leaves as one burst of 576 words on ``fft_data``, in the same format as
+``adc_data``, with ``fft_carrier`` giving the carrier and ``fft_start`` high on the first word. A
+word is transferred in every cycle where ``fft_valid`` and ``fft_ready`` are both high. With
+``fft_ready`` high throughout, a burst takes exactly 576 cycles and the gap between queued bursts
+is at most 23 cycles, so four queued bursts take at most 2,373 cycles from the first word of the
+first to the last word of the fourth. Bursts never interleave. Complete symbols are sent oldest
+first.
+
+The samples are rotated before they are sent. For word w of a burst (w = 0 at ``fft_start``), and
+with N the number of prefix offsets (8 in this build), the phase of the earlier sample is
+
+    phase(w) = phase_mark + (2w) x inc   (modulo 2^32)
+
+and that of the later sample is phase(w) + inc, where inc is the carrier's INCREMENT register as
+loaded at the start of this burst, and phase_mark is the carrier's phase at the mark. The next
+symbol's phase_mark is phase_mark + 1152 x inc. Every carrier's phase_mark is 0 after
+``rst_core_n``. A sample x = I + jQ becomes
+
+    p = phase[31:20], c = round(2047 cos(2 pi p / 4096)), s = round(2047 sin(2 pi p / 4096))
+
+    y = x (c + j s), out = saturate to 12 bits of ((y + 1024) >> 11)
+
+applied to the real and imaginary parts, with rounding of c and s half away from zero, an
+arithmetic right shift and saturation to -2048..2047.
+
+Bins back
+---------
+
+The FFT returns two 32-bit bins per cycle on ``bin_data`` with ``bin_valid``: bin ``bin_index`` in
+the low half and bin ``bin_index`` + 1 in the high half, each with a 16-bit I in the low 16 bits
+and a 16-bit Q in the high 16 bits. ``bin_index`` is always even, and a symbol's bins come in
+natural order from 0 to 1,022 (index 0 to 511 are subcarriers 0 to +511, index 512 to 1,023 are
+subcarriers -512 to -1). ``bin_carrier`` gives the carrier. Bins of different carriers may not
+interleave within a symbol. The FFT returns the last pilot of a burst at most 3,000 cycles after
+the burst's first word left ``fft_data``, and returns bursts of one carrier in the order they
+were sent.
+
+Pilots are the bins whose index is a multiple of 8, so pilot q (0 to 127) is bin 8q and always
+lies in the low half. A symbol is measured only from its bin 0, and only if the carrier has a
+burst outstanding. Bins of a carrier with nothing outstanding are discarded.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``clk_reg``. The master raises ``reg_req`` with
+``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The block performs the access and raises
+``reg_ack``, with ``reg_rdata`` valid on a read until ``reg_ack`` falls. The master then drops
+``reg_req``, and the block drops ``reg_ack``. The master must hold the request signals stable
+while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low. An access
+takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+
+Addresses are byte addresses of 32-bit registers. Reads of an unmapped address return 0, and
+writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
+state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x0AFC0001
+     - 0x0AFC0001
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] prefix loop enable, [1] pilot loop enable, [2] rate loop enable
+     - 0x7
+   * - 0x008
+     - GAINS
+     - RW
+     - [7:0] prefix gain, [15:8] pilot gain, [23:16] rate gain, [27:24] smoothing shift k
+     - 0x03202040
+   * - 0x00C
+     - RATE
+     - RW
+     - [23:0] ``rate_word``; a write sets it and raises ``rate_strobe`` once
+     - 0
+   * - 0x100 + 0x20c
+     - INCREMENT c
+     - RW
+     - [31:0] pending increment of carrier c, in units of 2^-32 cycle per sample
+     - 0
+   * - 0x104 + 0x20c
+     - PREFIX c
+     - RO
+     - [15:0] last prefix angle, [16] peak found, [28:24] peak offset (signed)
+     - 0
+   * - 0x108 + 0x20c
+     - PILOT c
+     - RO
+     - [15:0] last CPE angle, [31:16] last drift angle
+     - 0
+   * - 0x10C + 0x20c
+     - SYMBOLS c
+     - RO
+     - [15:0] symbols completed, [31:16] bursts started
+     - 0
+   * - 0x110 + 0x20c
+     - ERRORS c
+     - RO
+     - [7:0] early marks, [15:8] excess-word runs, [23:16] gaps, [31:24] drops
+     - 0
+
+Angles are signed 16-bit values in which 2^15 stands for pi. Gains are unsigned fractions of 256.
+
+Sampling-rate word
+------------------
+
+``rate_word`` is a two's complement correction of the ``clk_adc`` frequency in units of 2^-33 of
+the nominal sample rate, so its range is plus or minus 977 ppm, and a positive value asks for a
+faster clock. ``rate_strobe`` is high for one ``clk_core`` cycle whenever ``rate_word`` changes,
+and once in the first cycle after ``rst_core_n`` ends.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A register write to INCREMENT c and a loop update of carrier c in the same cycle
+     - The write wins and the update is lost.
+   * - A register write to RATE and a rate loop update in the same cycle
+     - The write wins and the update is lost. ``rate_strobe`` is raised once.
+   * - A burst loading carrier c's increment and a write to INCREMENT c in the same cycle
+     - The burst loads the old value. The new value applies from the next burst.
+   * - A pilot store read and a write-back of the same carrier
+     - The read goes first. The write waits one cycle, and a read of the row being written
+       cannot occur, because pilots come at most one every four cycles.
+   * - A buffer write and a burst read of the same bank
+     - The read goes first. The write waits in a two-entry staging queue for one cycle.
+   * - Prefix and pilot arctangent requests in the same cycle
+     - The pilot requests go first. Every request is served, one per cycle.
+   * - Corrections of symbol k of a carrier, from either estimate
+     - Each waits until the carrier's burst k+1 has started and applies from burst k+2. Their
+       order within that wait is free, since both only subtract from the pending increment.

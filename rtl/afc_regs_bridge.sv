@@ -1,0 +1,123 @@
+// Four-phase register handshake between the bus clock and the core clock.
+module afc_regs_bridge (
+  // BUS SIDE
+  input  logic        clk_reg,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // CORE SIDE
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [11:0] access_addr,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] access_rdata
+);
+
+  // Reset behaviour, by phase of the handshake:
+  // - rst_reg_n drops request_level and reg_ack. An access that the core has started still
+  //   completes, and the core then drops its level once it sees the request low. A master
+  //   that still holds reg_req when the reset ends gets the access performed again, which is
+  //   harmless because no register has a read side effect.
+  // - rst_core_n drops the core level and clears the register file. A request that the bus
+  //   side has not yet seen acknowledged stays raised and is served after the reset. One that
+  //   was seen acknowledged has already been dropped, so it is not repeated.
+  // - The synchronizers read low during their own domain's reset, so the minimum reset length
+  //   must cover the other side's round trip to its idle level (a few cycles of either clock).
+
+  // BUS SIDE
+  logic        access_level;
+  logic        request_level;
+  logic        ack_seen;
+  logic [11:0] held_addr;
+  logic        held_write;
+  logic [31:0] held_wdata;
+  logic [31:0] held_rdata;
+  logic        start;
+  logic        finish;
+
+  afc_sync u_ack_sync (
+    .clock    (clk_reg),
+    .rst_n    (reg_rst_n),
+    .data_in  (access_level),
+    .data_out (ack_seen)
+  );
+
+  assign start = reg_req && !request_level && !reg_ack && !ack_seen;
+  assign finish = request_level && ack_seen;
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
+      request_level <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        request_level <= 1'b1;
+      end else if (finish) begin
+        request_level <= 1'b0;
+      end
+      if (finish) begin
+        reg_ack <= 1'b1;
+      end else if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // held request and read data, never reset
+  always_ff @(posedge clk_reg) begin
+    if (start) begin
+      held_addr <= reg_addr;
+      held_write <= reg_write;
+      held_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (finish) begin
+      held_rdata <= access_rdata;
+    end
+  end
+
+  assign reg_rdata = held_rdata;
+
+  // CORE SIDE
+  logic request_seen;
+
+  afc_sync u_request_sync (
+    .clock    (clk_core),
+    .rst_n    (core_rst_n),
+    .data_in  (request_level),
+    .data_out (request_seen)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      access_valid <= 1'b0;
+      access_level <= 1'b0;
+    end else begin
+      access_valid <= request_seen && !access_level && !access_valid;
+      if (access_valid) begin
+        access_level <= 1'b1;
+      end else if (!request_seen) begin
+        access_level <= 1'b0;
+      end
+    end
+  end
+
+  // core copy of the held request, never reset
+  always_ff @(posedge clk_core) begin
+    if (request_seen && !access_level && !access_valid) begin
+      access_addr <= held_addr;
+      access_write <= held_write;
+      access_wdata <= held_wdata;
+    end
+  end
+
+endmodule
