@@ -21,6 +21,8 @@ PREFIX_SCALE_SHIFT = 6
 CPE_SCALE = 57
 DRIFT_SCALE = 14564
 GATE_LIMIT = 26214
+SETTLED_LIMIT = 3277                 # 0.05 subcarrier spacing
+SETTLED_BURSTS = 8
 DEFAULT_PREFIX_GAIN = 64
 DEFAULT_PILOT_GAIN = 32
 DEFAULT_RATE_GAIN = 32
@@ -372,6 +374,7 @@ class CarrierLoop:
     increment: int = 0
     loads: int = 0                              # bursts that have loaded an increment
     gate_open: dict = field(default_factory=dict)
+    settled: int = 0                            # prefix estimates in a row within SETTLED_LIMIT
     held: dict = field(default_factory=dict)    # burst -> corrections waiting for burst+1 to load
     log: dict = field(default_factory=dict)     # burst -> terms and angles
 
@@ -422,11 +425,14 @@ class Estimator:
         entry = self._entry(loop, burst)
         correction = 0
         loop.gate_open[burst] = False
+        if not result.found:
+            loop.settled = 0
         if result.found:
             angle = arctangent(result.real, result.imag)
             self.angles.append(("prefix", carrier, angle))
             entry["prefix_angle"] = angle
             loop.gate_open[burst] = abs(angle) < GATE_LIMIT
+            loop.settled = min(loop.settled + 1, SETTLED_BURSTS) if abs(angle) < SETTLED_LIMIT else 0
             if self.loop_enable & 1:
                 correction = (self.prefix_gain * (angle << PREFIX_SCALE_SHIFT)) >> 8
         entry["prefix_correction"] = correction
@@ -447,7 +453,7 @@ class Estimator:
             entry.update(cpe_angle=cpe_angle, drift_angle=drift_angle)
             if self.loop_enable & 2 and gate:
                 correction = (self.pilot_gain * (cpe_angle * CPE_SCALE)) >> 8
-            if self.loop_enable & 4:
+            if self.loop_enable & 4 and loop.settled == SETTLED_BURSTS:
                 step = (self.rate_gain * drift_angle * DRIFT_SCALE) >> 10
                 self.rate_word = saturate(self.rate_word + step, 24)
         entry["gate"] = gate

@@ -54,6 +54,8 @@ module afc_estimator (
 
   // largest prefix angle that lets the pilot term through (0.4 subcarrier spacing)
   localparam logic signed [15:0] PREFIX_LIMIT = 16'sd26214;
+  localparam logic signed [15:0] SETTLED_LIMIT = 16'sd3277;     // 0.05 subcarrier spacing
+  localparam logic [3:0]         SETTLED_BURSTS = 4'd8;
 
   // CLOCK GATE
   logic gated_clk;
@@ -221,6 +223,31 @@ module afc_estimator (
     end
   end
 
+  // SETTLED GATE FOR THE DRIFT TERM
+  // Interference between subcarriers during frequency acquisition turns the drift angle
+  // randomly, and the smoothed correlations carry it for about eight symbols, so the rate
+  // loop takes a carrier's drift only after eight prefix estimates in a row within 0.05 spacing.
+  logic       result_settled;
+  logic [3:0] settled_count [4];
+
+  assign result_settled = (signed'(result_angle) < SETTLED_LIMIT) && (signed'(result_angle) > -SETTLED_LIMIT);
+
+  for (genvar c = 0; c < 4; c++) begin : gen_settled
+    logic record;
+
+    assign record = result_valid && (result_kind == KIND_PREFIX) && (result_carrier == c);
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        settled_count[c] <= 4'd0;
+      end else if (record && !(result_flag && result_settled)) begin
+        settled_count[c] <= 4'd0;
+      end else if (record && (settled_count[c] != SETTLED_BURSTS)) begin
+        settled_count[c] <= settled_count[c] + 4'd1;
+      end
+    end
+  end
+
   // LOOP FILTER: GAIN PRODUCT
   // The gain multiplies the angle first, and the unit constant follows, which is exact:
   // prefix (g * (a << 6)) >>> 8 = (g * a) >>> 2, CPE (g * a * 57) >>> 8,
@@ -248,7 +275,7 @@ module afc_estimator (
         term_gain = pilot_gain;
       end
       default: begin
-        term_enable = loop_enable[2] && result_flag;
+        term_enable = loop_enable[2] && result_flag && (settled_count[result_carrier] == SETTLED_BURSTS);
         term_gain = rate_gain;
       end
     endcase
