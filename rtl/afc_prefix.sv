@@ -327,7 +327,7 @@ module afc_prefix #(
   end
 
   // PEAK SEARCH
-  // The search takes 3N+7 cycles and the sums are next written by the following burst's word
+  // The search takes 3N+9 cycles and the sums are next written by the following burst's word
   // 512-N/4, at least 512 cycles after this burst's last word, so one set of sums serves.
   afc_prefix_search #(
     .PREFIX_OFFSETS (N)

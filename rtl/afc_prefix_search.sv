@@ -210,9 +210,9 @@ module afc_prefix_search #(
 
   // SQUARE STAGE 3
   // The square of a 26-bit root is at most 2^50, so 51 unsigned bits hold it.
-  logic signed [51:0] square_next;
+  logic [50:0] square_next;
 
-  assign square_next = 52'(pair_low) + (52'(pair_high) <<< 14);
+  assign square_next = 51'(pair_low) + (51'(pair_high) <<< 14);
 
   logic        square_valid;
   logic [2:0]  square_kind;
@@ -232,7 +232,7 @@ module afc_prefix_search #(
   end
 
   always_ff @(posedge clk) begin
-    square <= square_next[50:0];
+    square <= square_next;
   end
 
   // MAGNITUDE AND SCORE
