@@ -207,9 +207,12 @@ Samples to the FFT
 ------------------
 
 Each complete symbol leaves as one burst of 576 words on ``fft_data``, in the same format as
-``adc_data``, with ``fft_carrier`` giving the carrier and ``fft_start`` high on the first word. A
-word is transferred in every cycle where ``fft_valid`` and ``fft_ready`` are both high. With
-``fft_ready`` high throughout, a burst takes exactly 576 cycles and the gap between queued bursts
+``adc_data``, with ``fft_carrier`` giving the carrier and ``fft_start`` high on the first word.
+``fft_ready`` is registered at the port before it is used, so it acts one cycle early: the block
+raises ``fft_valid`` in a cycle only when ``fft_ready`` was high in the cycle before, and the FFT
+must take every word presented with ``fft_valid`` high. A word is therefore transferred in every
+cycle with ``fft_valid`` high, and the FFT can stop the stream by dropping ``fft_ready`` one cycle
+ahead. With ``fft_ready`` high throughout, a burst takes exactly 576 cycles and the gap between queued bursts
 is at most 23 cycles, so four queued bursts take at most 2,373 cycles from the first word of the
 first to the last word of the fourth. Bursts never interleave. Complete symbols are sent oldest
 first.

@@ -38,12 +38,11 @@ module afc_derotator #(
 );
 
   // read_valid to rotated_valid, in cycles
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   // The burst starts EDGE_WORDS words before its mark. For N a multiple of 4 the lead is N/2 samples.
   localparam int EDGE_WORDS = PREFIX_OFFSETS / 4;
   localparam int LEAD = 2 * EDGE_WORDS;
   localparam int FLAG_BITS = 10;
-  localparam logic [31:0] SYMBOL_SAMPLES = 32'd1152;
 
   // FLAG PIPELINE
   // flags: carrier, sequence, first, last, send, mark, present, fill
@@ -69,10 +68,8 @@ module afc_derotator #(
     end
   end
 
-  logic [1:0] first_carrier;
-  logic       first_word;
+  logic first_word;
 
-  assign first_carrier = stage_flags[1][9:8];
   assign first_word = stage_valid[1] & stage_flags[1][5];
 
   // INCREMENT LOAD
@@ -90,16 +87,11 @@ module afc_derotator #(
   end
 
   // BURST PARAMETERS
-  logic [31:0] phase_mark [4];
-  logic [31:0] selected_increment;
+  // A phase at the mark is always a multiple of 128, because 1152 increments are, so bits 6:0 are not kept.
+  logic [31:7] phase_mark [4];
   logic        parameter_clock;
-  logic [31:1] burst_step;         // twice the increment
-  logic [31:0] burst_mark;
-  logic [31:0] lead_lane0;         // LEAD increments
-  logic [31:0] lead_lane1;         // LEAD - 1 increments
-  logic [31:0] symbol_advance;     // 1152 increments
-
-  assign selected_increment = increment[32*read_carrier +: 32];
+  logic [31:0] burst_increment;
+  logic [31:7] burst_mark;
 
   afc_clock_gate u_parameter_gate (
     .clock       (clk),
@@ -109,21 +101,47 @@ module afc_derotator #(
   );
 
   always_ff @(posedge parameter_clock) begin
-    burst_step <= selected_increment[30:0];
+    burst_increment <= increment[32*read_carrier +: 32];
     burst_mark <= phase_mark[read_carrier];
-    lead_lane0 <= selected_increment * LEAD;
-    lead_lane1 <= selected_increment * (LEAD - 1);
-    symbol_advance <= selected_increment * SYMBOL_SAMPLES;
+  end
+
+  // LEADS AND ADVANCE
+  logic        lead_clock;
+  logic [31:0] lead_lane0;         // LEAD increments
+  logic [31:0] lead_lane1;         // LEAD - 1 increments
+  logic [31:1] burst_step;         // twice the increment
+  logic [31:7] start_mark;
+  logic [31:7] symbol_advance;     // 1152 increments
+
+  afc_clock_gate u_lead_gate (
+    .clock       (clk),
+    .enable      (first_word | !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (lead_clock)
+  );
+
+  always_ff @(posedge lead_clock) begin
+    lead_lane0 <= burst_increment * LEAD;
+    lead_lane1 <= burst_increment * (LEAD - 1);
+    burst_step <= burst_increment[30:0];
+    start_mark <= burst_mark;
+    symbol_advance <= burst_increment[24:0] * 25'd9;
   end
 
   // PHASE AT THE NEXT MARK
-  // Written as the first word passes, so a following burst of the same carrier reads it long after.
+  // Written two cycles after read_first, long before a following burst of the same carrier reads it.
+  logic       lead_word;
+  logic [1:0] lead_carrier;
+
+  assign lead_word = stage_valid[2] & stage_flags[2][5];
+  assign lead_carrier = stage_flags[2][9:8];
+
   for (genvar carrier = 0; carrier < 4; carrier++) begin : gen_carrier
     logic        mark_write;
     logic        mark_clock;
-    logic [31:0] mark_phase;
+    logic [31:7] mark_phase;
 
-    assign mark_write = first_word & (first_carrier == carrier);
+    assign mark_write = lead_word & (lead_carrier == carrier);
 
     afc_clock_gate u_mark_gate (
       .clock       (clk),
@@ -136,7 +154,7 @@ module afc_derotator #(
       if (!rst_n) begin
         mark_phase <= '0;
       end else begin
-        mark_phase <= burst_mark + symbol_advance;
+        mark_phase <= start_mark + symbol_advance;
       end
     end
 
@@ -145,23 +163,25 @@ module afc_derotator #(
 
   // LANE PHASES
   logic [31:0] lane_phase [2];
-  logic [47:0] phase_data;
 
   always_ff @(posedge clk) begin
-    if (first_word) begin
-      lane_phase[0] <= burst_mark - lead_lane0;
-      lane_phase[1] <= burst_mark - lead_lane1;
-    end else if (stage_valid[1]) begin
+    if (lead_word) begin
+      lane_phase[0] <= {start_mark, 7'd0} - lead_lane0;
+      lane_phase[1] <= {start_mark, 7'd0} - lead_lane1;
+    end else if (stage_valid[2]) begin
       lane_phase[0] <= lane_phase[0] + {burst_step, 1'b0};
       lane_phase[1] <= lane_phase[1] + {burst_step, 1'b0};
     end
   end
 
   logic [47:0] input_data;
+  logic [47:0] lead_data;
+  logic [47:0] phase_data;
 
   always_ff @(posedge clk) begin
     input_data <= read_data;
-    phase_data <= input_data;
+    lead_data <= input_data;
+    phase_data <= lead_data;
   end
 
   // ROTATION LANES

@@ -2,7 +2,6 @@
 module afc_fft_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   // ISSUE CREDITS
   input  logic        issue_send,

@@ -242,7 +242,6 @@ module quesnel_afc #(
   afc_fft_port u_fft_port (
     .clk             (core_clock),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
     .issue_send      (issue_send),
     .issue_allow     (issue_allow),
     .rotated_valid   (rotated_valid),
