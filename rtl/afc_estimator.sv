@@ -177,7 +177,8 @@ module afc_estimator (
     .out_angle (result_angle)
   );
 
-  assign angle_valid = result_valid;
+  // A pilot result without a measurement still passes the CORDIC, but its angle is not reported
+  assign angle_valid = result_valid && (result_tag[0] || (result_tag[6:5] == KIND_PREFIX));
   assign angle_kind = result_tag[6:5];
   assign angle_carrier = result_tag[4:3];
   assign angle_value = result_angle;

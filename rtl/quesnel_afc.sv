@@ -1,6 +1,6 @@
 // Four-carrier OFDM Doppler tracker: framing, derotation, prefix and pilot estimation, loop filters.
 module quesnel_afc #(
-  parameter int PREFIX_OFFSETS = 8
+  parameter int PREFIX_OFFSETS = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -1,0 +1,438 @@
+Quesnel-AFC plan
+================
+
+Quesnel-AFC is the Doppler tracker of the LEO user-terminal modem. It takes four downlink carriers
+from the RF front end, regroups each into OFDM symbols of 1,152 samples (1,024 plus 128 of cyclic
+prefix), rotates each symbol by its carrier's frequency correction and streams it to the FFT
+block. It measures the remaining error twice, from the cyclic prefix of each burst and from the
+pilots that the FFT returns, and closes one frequency loop per carrier and one sampling-rate loop
+for the clock synthesizer. The block is one flat level, ``quesnel_afc``, built in ASAP7 at
+1.0 GHz with 16 ``fakeram_256x64`` and 4 ``fakeram7_128x64`` macros.
+
+``PREFIX_OFFSETS`` (N) must be a multiple of 4 from 4 to 16, because the burst reads N/4 whole
+words before and after each symbol. This build uses N = 4 (see Size).
+
+This note is the specification. The ports, registers and what is seen at them are in the
+Quesnel-AFC interface note, the review findings in the Quesnel-AFC design review note, and the
+reference model under ``model/`` is bit-exact to the datapath described here.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   adc_ --> input stage --> symbol buffers --> derotator --+--> FFT port --> fft_
+            (clk_adc to     (16 x 256x64,      (2 lanes)   |
+             clk_core)       burst scheduler)              +--> prefix correlator --+
+                                                                                    |
+   bin_ --> pilot correlator (4 x 128x64) ----------------------------------------> estimator
+                                                                                    |
+   reg_ <--> register bridge and file <------------------------------------------- +--> rate_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - input stage
+     - ``afc_input``
+     - ``clk_adc``, ``clk_core``
+     - capture registers, one 8-entry asynchronous FIFO per carrier
+   * - symbol buffers
+     - ``afc_buffer``
+     - ``clk_core``
+     - framing, write staging, 16 banks, burst scheduler, 16:1 read mux
+   * - derotator
+     - ``afc_derotator``
+     - ``clk_core``
+     - four phase accumulators, two lanes of sine table and complex rotation
+   * - FFT port
+     - ``afc_fft_port``
+     - ``clk_core``
+     - 16-word skid buffer, credits, east port registers
+   * - prefix correlator
+     - ``afc_prefix``
+     - ``clk_core``
+     - prefix store, lag-1,024 products, one accumulator set per offset, peak search
+   * - pilot correlator
+     - ``afc_pilot``
+     - ``clk_core``
+     - pilot selection, read-modify-write of four pilot stores, CPE and drift sums
+   * - estimator
+     - ``afc_estimator``
+     - ``clk_core``
+     - request queue, pipelined CORDIC, per-carrier loop filters, rate loop
+   * - registers
+     - ``afc_regs``
+     - ``clk_reg``, ``clk_core``
+     - four-phase bridge, register file
+
+Wrappers hold every kit cell that the RTL names: ``afc_sram_256x64``, ``afc_sram_128x64``,
+``afc_clock_gate`` (ICG), ``afc_clock_mux``, ``afc_sync`` (two flops) and ``afc_reset_sync``.
+
+Throughput
+----------
+
+The front end delivers 480 Msps per carrier, two samples in each ``clk_adc`` cycle, so a carrier
+completes a symbol every 576 ``clk_adc`` cycles. That is 2,400 ``clk_core`` cycles at the nominal
+4.1667 ns and 2,397.7 cycles at the shortest period of 4.1626 ns (the 977 ppm steering range). The
+derotator and the FFT port move two samples a cycle, so four bursts of 576 words fit one symbol
+period when each gap between them is at most
+
+    g <= (2,397.7 / 4) - 576 = 23 cycles.
+
+A gap holds the N/2 words read before and after each symbol for the prefix correlator (N is
+``PREFIX_OFFSETS``) plus the scheduler's turnaround. The sustained workload checks two figures:
+``FIGURE burst_cycles`` (longest burst at the port, at most 576) and ``FIGURE frame_cycles``
+(four queued bursts from the first sent word to the last, at most 2,304 + 3 x 23 = 2,373).
+
+Symbol buffers
+--------------
+
+Each carrier owns four banks, 1,024 words of two samples, used as one circular buffer. Word
+address a lies in bank a mod 4 at row a/4, with bits [63:48] written as zero. A mark starts a
+symbol, which is complete after 576 words. The framing rules are:
+
+- An early mark drops the partial symbol and starts a new one.
+- Words after the 576th with no new mark are discarded as symbol data, and counted once per run.
+  They are still written, because they may serve as the words after the symbol for the prefix
+  correlator.
+- Each FIFO entry carries a gap bit, set on the first valid word after a cycle with
+  ``adc_valid`` low and on the first word after the write side leaves reset. A gap drops any
+  partial symbol.
+- When an arriving word would overwrite a word of a complete symbol that has not been read,
+  including the N/4 words before its mark, the arriving symbol is dropped whole.
+- Any break (early mark, excess words, gap) or drop makes the carrier's next symbol fill-only.
+  The first symbol of each carrier after ``rst_core_n`` is fill-only as well.
+
+A burst reads one word per cycle in address order, so it visits each bank once every four
+cycles. A write of the same carrier waits while its bank is read, which is at most one cycle, so
+two staging entries per carrier are enough. The scheduler starts complete symbols oldest first,
+one burst at a time, back to back where they queue.
+
+A burst reads words -N/4 to 575+N/4 relative to its mark. Words 0 to 575 are sent. The others only
+feed the prefix correlator, and each is marked present only if it belongs to the same unbroken
+stream as the symbol and, for the words after it, has arrived by the time it is read.
+
+Worst-case fill at N = 16 and the fastest ``clk_adc``: a symbol can wait for three other bursts,
+3 x (576 + 8) = 1,752 cycles, while 421 words of its successor arrive. With its N/4 earlier words a
+carrier then holds at most 576 + 421 + 4 = 1,001 of its 1,024 words, so no symbol is dropped in
+steady traffic.
+
+Burst path
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0
+     - address and chip enable registered to the one bank being read
+   * - B1
+     - macro access (218 ps typical) and the 16:1 read mux into the read register
+   * - D1 to D5
+     - lane phases, sine table, complex products, sum, rounding and saturation to 12 bits
+   * - O
+     - skid buffer and east port registers
+
+B1 is the long path of the block. The read mux is two levels of 4:1, and nothing else shares that
+cycle. A read of a word to be sent is issued only while the FFT port holds a credit for it. The
+port has 16 credits, one per skid buffer entry, which covers the words between B0 and the port
+plus the cycle of the registered ``fft_ready``, so a burst lasts exactly 576 cycles while
+``fft_ready`` is high.
+
+Derotator
+---------
+
+Each carrier keeps a 32-bit phase for its next mark and loads its pending increment at the start
+of each burst, so one symbol is rotated with one increment. The burst starts at the phase of the
+mark less N/2 increments. Lane 0 uses the phase, lane 1 the phase plus the increment, and the
+phase then advances by twice the increment. The phase at word 576 becomes the phase for the next
+mark, since the samples are contiguous. The rotation and its rounding are given exactly in the
+interface note (section Samples to the FFT). The sine table is generated by ``model/sine_table.py``
+into ``rtl/afc_sine_table.sv``.
+
+Prefix correlator
+-----------------
+
+The correlator works on the derotated samples, so it measures the residual offset. Offset d, from
+-N/2 to N/2-1, correlates the full window of samples n = d to d+127 with the samples 1,024 later:
+
+    p[n] = x[n+1024] conj(x[n]),  e[n] = |x[n]|^2 + |x[n+1024]|^2
+
+    C_d = sum of p[n],  E_d = sum of e[n]  over n = d .. d+127
+
+Only the offset that matches the true symbol start sees the whole prefix, so the metric has a
+single peak. The first 64+N/2 words of a burst enter a shift register, which is clock-gated until
+word 512-N/4 and then shifts again, when its oldest word lines up with the word 1,024 samples later.
+Two products and two energies are formed per cycle, and every offset adds none, one or both of
+them in one cycle. An offset whose windows reach a word that is not present is left out.
+
+After the burst one shared, pipelined squarer steps through the offsets. With
+a = C_d.re >> 6, b = C_d.im >> 6 (arithmetic shifts) and h = E_d >> 8, offset d qualifies when it
+is valid and a^2 + b^2 >= h^2, which is a normalized correlation of at least one half. The peak
+is the qualifying offset with the largest a^2 + b^2 - 4 h^2, the lowest d on a tie. Since
+|C_d| <= E_d / 2, this score is (|C| - E/2)(|C| + E/2) in scaled units and is largest where the
+correlation is closest to its bound. A plain largest |C|^2 picks the neighbour of the true offset
+in about half of the bursts, because an unmatched sample of high energy raises |C| as much as a
+matched one. With the score above the model finds the injected offset in every noise-free and
+every 30 dB trial at N = 8 and 16, and within one sample in 98% of the trials at 15 dB. The search
+takes 3N+9 cycles and the sums are next written by the following burst's word 512-N/4, so one set
+of sums serves. The peak offset and C at the peak go to the estimator.
+
+Pilot correlator
+----------------
+
+Pilots are the bins whose index is a multiple of 8, 128 per symbol, always the even bin of a pair,
+so at most one arrives every four cycles. Each carrier's 128x64 store holds, at row q, the
+previous symbol's pilot P' and a smoothed correlation S' (16-bit I and Q each). For each pilot:
+
+    c = P conj(P'),  c16 = saturate16(c >> 15)
+
+    S = S' + ((c16 - S') >> k)   (k = smoothing shift, 3 by default)
+
+and {P, S} is written back. The sums are
+
+    CPE = sum of c16 over the 128 pilots
+
+    drift = sum over q = 1..127, q != 64, of (S_q conj(S_q-1) + 2^14) >> 15, plus the same term of S_0 and S_127
+
+so that only pilots adjacent in frequency are paired (pilots 63 and 64 lie at +504 and -512). The
+drift terms are rounded, because 128 truncated terms would bias the sum by about 1 ppm.
+A carrier's first measured symbol after a fill-only one writes S = c16 without using S'. A
+fill-only symbol writes its pilots with S = 0 and gives no measurement.
+
+A symbol is processed only from bin 0, and only for a carrier with a burst outstanding. A queue
+of sent bursts per carrier carries each symbol's fill-only flag, and the last pilot of a symbol
+(bin 1,016) pops its entry. A symbol whose bin 0 was not seen pops its entry at its bin 1,016
+without a measurement, and a bin 0 that arrives inside a symbol ends that symbol unmeasured. The
+first symbol processed after ``rst_core_n``, and the one after a symbol whose bins were cut short,
+is handled as fill-only even if its burst was measured, so that a store that was never written
+or was written in part never enters a measurement. A burst pushed into a full queue is lost. After ``rst_core_n`` every bin is
+discarded for 4,096 cycles, longer than the FFT's longest round trip of 3,000 cycles, because bins
+of symbols sent before the reset are still on their way.
+
+Estimator and loops
+-------------------
+
+One pipelined CORDIC in vectoring mode serves every request, one per cycle, pilot requests first.
+Its angle is a signed 16-bit value in which 2^15 stands for pi. Both products are a later sample
+times the conjugate of an earlier one, so a positive residual offset gives a positive angle in
+both. The angles convert to increment units (2^-32 cycle per sample) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Phase spans
+     - Scale to increment units
+   * - prefix angle
+     - 1,024 samples
+     - 2^32 / (2 pi 1024) per rad, that is angle x 64
+   * - CPE angle
+     - 1,152 samples
+     - 2^32 / (2 pi 1152) per rad, that is angle x 57 (56.9 exactly)
+   * - drift angle
+     - 9 x 2 pi x (relative rate error)
+     - 2^33 / (2 pi 9) per rad, that is angle x 14,564
+
+Each carrier's loop filter subtracts the gain-scaled sum from its pending increment:
+
+    increment -= (prefix_gain x 64 x prefix_angle + pilot_gain x 57 x cpe_angle) >> 8
+
+The CPE is a phase change between symbols, so it is a frequency error and only moves the
+increment. No phase step is applied, because the next CPE would measure that step again and the
+loop would ring. The prefix estimate is unambiguous to half a subcarrier spacing but the CPE wraps
+at 0.444 spacing, so the pilot term of symbol k is used only when the prefix estimates of symbols
+k and k-1 were both found with an angle under 0.4 spacing (26,214 in angle units).
+
+Every correction from symbol k, prefix or pilot, is held until the carrier's burst k+1 has loaded
+its increment, and applies from burst k+2. The loop delay is then always two symbols, whatever the
+schedule or the FFT's latency.
+
+The rate loop adds each measured drift angle into ``rate_word``:
+
+    rate_word += (rate_gain x 14,564 x drift_angle) >> 10
+
+which with four carriers equals the mean drift of the carriers scaled by the rate gain in each
+symbol period. The loop poles for the default gains are derived in ``model/loop_analysis.rst``
+and listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Characteristic polynomial
+     - Poles at the default gains
+   * - frequency, per carrier (prefix gain g_p = 64/256, pilot gain g_c = 32/256)
+     - z^3 - z^2 + (g_p + 0.555 g_c) z + 0.445 g_c
+     - 0.561 +/- 0.377j and -0.122 (largest magnitude 0.676, time constant 2.6 symbols)
+   * - rate (rate gain 32/256, smoothing shift 3, four carriers, two symbols of delay)
+     - see ``model/loop_analysis.rst``
+     - 0.938 +/- 0.108j (magnitude 0.944, time constant 17 symbol periods)
+
+The CPE term splits between two symbols (0.445 and 0.555), because a pilot's phase is taken at the
+middle of the FFT window, 639.5 samples after the mark. The frequency loop stays stable up to a
+pilot gain of 168 at the default prefix gain, and up to a prefix gain of 222 at the default pilot
+gain. A step settles in about ten symbols.
+
+During frequency acquisition, interference between subcarriers turns the drift angle at random,
+and the smoothed correlations carry that error for about eight symbols. The rate loop therefore
+takes a carrier's drift angle only after eight prefix estimates in a row within 0.05 subcarrier
+spacing (3,277 in angle units). The rate loop's resolution is one angle unit, which is 1.7 ppm of
+drift, so it settles within about 1 ppm.
+
+The arctangent is a CORDIC in vectoring mode: both inputs are shifted left by their common
+redundant sign bits and cut to 17 bits, the left half plane is folded by negating both and
+starting the angle at pi, and 16 iterations run on 18-bit x and y with a 19-bit angle, two per
+pipeline stage. The result is rounded to the 16-bit angle. It lies within 2.1 units of the ideal
+angle over 200,000 random inputs of the model. The prefix and pilot terms are applied as separate
+corrections, each scaled and shifted on its own, as the interface note gives.
+
+Clocks
+------
+
+``clk_core`` enters at the south edge and drives one tree through its clock mux. Its insertion
+delay must lie between 200 and 350 ps at every flop and macro and between 280 and 320 ps at the
+east port registers, to match the FFT block, with 80 ps of unscheduled skew. We read the window at
+SS with OCV, so the latest late arrival is at most 350 ps and the earliest early arrival at least
+200 ps. The tree aims at 50 ps of unscheduled skew around a flop mean near 290 ps. The schedule
+clocks the 20 macros 30 to 40 ps before their flops, which shortens B1 and covers about half of
+their 58 ps of input hold at FF, and gives the east port registers a balanced branch at 300 ps
+with at most 10 ps of spread. ``clk_adc`` has a small tree over the input stage, kept short
+because its budget counts from the pin, and ``clk_reg`` a small tree over the bridge.
+
+Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
+pointer), the four-phase request and acknowledge levels with their held data, and the resets.
+Each is bounded by a maximum delay of 1.0 ns with its hold check removed.
+
+Resets
+------
+
+Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Each reset
+pin is synchronized by two flops into its own domain and into every domain that shares state with
+it, and every clock gate opens while its domain is in reset, so the reset reaches the flops behind
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - ``rst_core_n``
+     - Clears all ``clk_core`` state and the register file, and holds the FIFO write sides in
+       reset through its copy in ``clk_adc``. ``fft_valid``, ``rate_strobe`` and the core side of
+       the bridge stay low. In the first cycle after it ends, ``rate_strobe`` presents the reset
+       ``rate_word`` once, so the synthesizer follows the cleared loop.
+   * - ``rst_adc_n``
+     - Clears the capture registers and the FIFO write sides. Its copy in ``clk_core`` clears the
+       read pointers and their synchronizers. The write side leaves reset last, after the read
+       side's state has crossed back, so no pointer can jump. The buffers drop each partial
+       symbol through the gap bit, while complete symbols still burst.
+   * - ``rst_reg_n``
+     - Clears the bus side of the bridge. A core access already started completes. The held
+       address, write data and read data have no reset and change only when a new access starts,
+       so neither side's reset can corrupt them.
+
+Each side of the handshake starts a phase only when the other side's synchronized level reads
+low, ``reg_ack`` falls only after ``reg_req``, and after ``rst_core_n`` the bus side raises its
+request again only for an access that was not acknowledged.
+
+The minimum length of every reset is 128 ns. A reset must pass two synchronizer flops in the
+slowest clock it reaches (2 x 4.16 ns), hold the synchronized level for at least one edge of
+every clock behind it, and, for ``rst_reg_n`` and ``rst_core_n``, outlast one round trip of the
+handshake levels through both pairs of synchronizers (four ``clk_reg`` and four ``clk_core``
+edges, about 21 ns). With margin for the clock muxes and for a reset that starts just after an
+edge, 128 ns covers every case.
+
+Modes and scan
+--------------
+
+In the functional mode ``test_mode`` and ``scan_en`` are 0. In shift both are 1, ``scan_clk``
+clocks all three domains through the clock muxes, the synchronized resets are held inactive, the
+macros' chip enables are held low, and ``fft_valid``, ``rate_strobe`` and ``reg_ack`` are held low.
+Scan flops are swapped in after the floorplan and stitched by location after global placement
+into eight chains. No chain crosses a clock domain, so none needs a lockup latch, and none ends on
+a synchronizer's first stage. Clock gates (ICG, test enable on ``scan_en``) cover the prefix
+store, the offset accumulators, the derotator's per-carrier state, the pilot pipeline, the
+estimator state, the register file and each FIFO entry.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                    north: clk_reg, rst_reg_n, reg_, rate_
+         +-------+-----------------------------+-----------------+------+
+         |       |  register bridge and file    |    estimator    |pilot |
+         | input +----+----+----+--+----+----+----+   prefix       |RAMs  |  east: bin_
+         | stage | b0 | ch | b1 |  | b2 | ch | b3 |   correlator   |(R0)  |
+         | clk_  |  carrier 3 row               |                 +------+
+         | adc   |  carrier 2 row               |   derotator     |      |
+         | FIFOs |  carrier 1 row               |   FFT port      |      |  east: fft_
+         |       |  carrier 0 row               |                 |      |
+         +-------+-----------------------------+-----------------+------+
+                    south: clk_core, rst_core_n, scan_clk, test_mode, scan_
+
+- The 16 buffers form a 4 by 4 array flush with the south core edge, one row per carrier and one
+  column per bank. Banks 0 (MY) and 1 (R0) face channel A and banks 2 (MY) and 3 (R0) face channel
+  B, each channel 14 um wide and holding its banks' address, write data and first read-mux level.
+  The last mux level and the read register sit at the array's east edge, midway up.
+- The input stage fills a 15 um strip along the west edge, and carrier c's ``adc_`` pins stand
+  level with row c.
+- The four pilot RAMs stack in the north-east corner, flush with the east edge, pins facing west
+  to the pilot correlator. ``bin_`` pins sit on the east edge below them and ``fft_`` pins in the
+  south-east, each beside its port registers.
+- ``clk_core``, ``rst_core_n`` and the scan ports enter on the south edge east of the array. Gaps
+  beside macros are either zero or at least 14 um, so every row gets taps.
+
+SIZE_SECTION
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, a macro grid from the macros' M4 pins, and supply
+pins on its top layer. The macros draw 28 mW (1.5 mW per 256x64 and 1.0 mW per 128x64) and the
+logic an estimated 30 mW, so each rail carries about 85 mA at 0.7 V and may drop 14 mV (2%).
+Signals stay on M1 to M7.
+
+Timing budgets
+--------------
+
+- B1 at SS: 240 ps of access (218 ps with the 10% derate of a typical-only view), about 80 ps of
+  mux, 60 ps of wire, 20 ps of setup, 30 ps of uncertainty and 5% derate, about 440 ps, less the
+  macros' early clock.
+- Hold buffers stay under 10% of cell area. About 1,200 macro inputs need 58 ps of hold at FF, the
+  early macro clock covers about half, and two BUFx2 an input for the rest come to about 180 um2.
+- SLVT is at most 28% of cells. Synthesis maps to LVT and RVT, and only timing repair may use
+  SLVT.
+
+Pilot loop latency
+------------------
+
+All cycle budgets are taken at the fastest ``clk_adc`` (4.1626 ns), where a carrier's symbol
+period is 2,397.7 cycles, and at N = 16. Burst k+2 of a carrier then starts at least
+2 x 2,397.7 - 1,752 = 3,043 cycles after burst k. Less the 30-cycle bound on the pilot loop and
+the 10 cycles from B0 to ``fft_data``, the pilot correction is in time when the FFT returns the last
+pilot within 3,000 cycles of the burst's first word at ``fft_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot loop step, last pilot at ``bin_`` to pending increment
+     - Cycles
+   * - port register, pilot store read, complex multiply, CPE and drift sums
+     - 9
+   * - request queue and arctangent of the CPE
+     - 12
+   * - gain product, scaling and increment write
+     - 6
+   * - total, against the bound of 30
+     - 27
+
+B0 to ``fft_data`` takes 10 cycles (read register, eight derotator stages and the port register).
+The prefix estimate of a burst is ready 3N+14 cycles after its last word and its correction 18
+cycles later, far inside the same deadline.

@@ -1,0 +1,2310 @@
+`timescale 1ns/1ps
+
+module quesnel_afc_tb;
+
+  // SIZES
+  localparam int FFT_SIZE      = 1024;
+  localparam int PREFIX_LENGTH = 128;
+  localparam int SYMBOL_LENGTH = 1152;
+  localparam int SYMBOL_WORDS  = 576;
+  localparam int OFFSETS       = 8;       // prefix offsets of the default build
+  localparam int STREAM_WORDS  = 65536;   // per carrier
+  localparam int QUEUE_DEPTH   = 64;
+  localparam int RECORD_DEPTH  = 256;     // bursts recorded per carrier
+  localparam int RETURN_DEPTH  = 16;
+  localparam int CHANGE_DEPTH  = 4096;
+  localparam real PI           = 3.14159265358979323846;
+  localparam real AMPLITUDE    = 12.5;    // gives 400 rms per component in time
+  localparam int DRIFT_ROUNDING = 1 << 14;  // each drift term is rounded before the sum
+  localparam int SETTLED_LIMIT = 3277;      // 0.05 subcarrier spacing in angle units
+  localparam int SETTLED_BURSTS = 8;
+  localparam int ANGLE_TOLERANCE = 4;       // arctangent against the exact angle, in angle units
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDRESS_ID      = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_GAINS   = 12'h008;
+  localparam logic [11:0] ADDRESS_RATE    = 12'h00C;
+  localparam int INCREMENT_OFFSET = 'h00;
+  localparam int PREFIX_OFFSET    = 'h04;
+  localparam int PILOT_OFFSET     = 'h08;
+  localparam int SYMBOLS_OFFSET   = 'h0C;
+  localparam int ERRORS_OFFSET    = 'h10;
+  localparam logic [31:0] ID_VALUE      = 32'h0AFC0001;
+  localparam logic [31:0] CONTROL_RESET = 32'h7;
+  localparam logic [31:0] GAINS_RESET   = 32'h03202040;
+
+  // DESIGN PORTS
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_adc;
+  logic         rst_adc_n;
+  logic         clk_reg;
+  logic         rst_reg_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic [191:0] adc_data;
+  logic [3:0]   adc_valid;
+  logic [3:0]   adc_mark;
+  logic [47:0]  fft_data;
+  logic [1:0]   fft_carrier;
+  logic         fft_start;
+  logic         fft_valid;
+  logic         fft_ready;
+  logic [63:0]  bin_data;
+  logic [9:0]   bin_index;
+  logic [1:0]   bin_carrier;
+  logic         bin_valid;
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [23:0]  rate_word;
+  logic         rate_strobe;
+
+  quesnel_afc dut (.*);
+
+  // RUN SETTINGS
+  string       test_name;
+  int unsigned seed;
+  real         core_period;
+  real         adc_period;
+  real         reg_period;
+  real         watchdog_ns;
+  int          symbols_per_carrier = 0;
+  real         frequency_offset [4];   // cycles per sample
+  real         drift;                  // fractional clk_adc error, positive is fast
+  int          sample_offset [4];      // true symbol start minus mark, in samples
+  int          first_mark [4];
+  bit          carrier_on [4];
+  int          round_trip = 0;             // 0 for short, else cycles from first word to last pilot
+  int          ready_percent = 0;          // 100 for steady fft_ready
+  bit          ready_hold = 0;             // fft_ready held low
+  bit          bin_gaps = 0;
+  bit          track_loops = 0;            // read INCREMENT, PREFIX and PILOT around every burst
+  bit          check_corrections = 0;
+  bit          check_prefix_model = 0;
+  bit          drops_allowed = 0;
+  logic [31:0] control_value;
+  logic [31:0] gains_value;
+
+  // ERROR REPORTING
+  int    error_count = 0;
+  string first_error;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 60) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("checked: %0d bursts (%0d words), %0d corrections, %0d rate updates, %0d pilot and %0d prefix results, %0d register accesses",
+             bursts_total, words_checked, corrections_checked, rate_updates_checked, pilots_checked, prefix_checked, acks_seen);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    end
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+  int unsigned random_state;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // CLOCKS
+  longint core_cycle = 0;
+
+  initial begin
+    clk_core = 0;
+    clk_adc  = 0;
+    clk_reg  = 0;
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    core_period = 1.0;
+    adc_period = 4.16;
+    reg_period = 4.0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("adc_period_ns=%f", adc_period));
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+  end
+
+  initial begin
+    #0.01;
+    #(core_period * random_range(0, 99) / 100.0);
+    forever begin
+      #(core_period / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #0.01;
+    #(adc_period * random_range(0, 99) / 100.0);
+    forever begin
+      #(adc_period / 2.0) clk_adc = ~clk_adc;
+    end
+  end
+
+  initial begin
+    #0.01;
+    #(reg_period * random_range(0, 99) / 100.0);
+    forever begin
+      #(reg_period / 2.0) clk_reg = ~clk_reg;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  task automatic wait_core_cycle(longint target);
+    while (core_cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // FFT ARITHMETIC
+  real fft_real [FFT_SIZE];
+  real fft_imag [FFT_SIZE];
+  real twiddle_cos [FFT_SIZE / 2];
+  real twiddle_sin [FFT_SIZE / 2];
+  int  cos_table [4096];
+  int  sin_table [4096];
+
+  function automatic int round_away(real value);
+    if (value >= 0.0) begin
+      return int'($floor(value + 0.5));
+    end
+    return -int'($floor(-value + 0.5));
+  endfunction
+
+  initial begin
+    for (int i = 0; i < FFT_SIZE / 2; i++) begin
+      twiddle_cos[i] = $cos(2.0 * PI * i / FFT_SIZE);
+      twiddle_sin[i] = $sin(2.0 * PI * i / FFT_SIZE);
+    end
+    for (int p = 0; p < 4096; p++) begin
+      cos_table[p] = round_away(2047.0 * $cos(2.0 * PI * p / 4096.0));
+      sin_table[p] = round_away(2047.0 * $sin(2.0 * PI * p / 4096.0));
+    end
+  end
+
+  function automatic int bit_reverse(int value);
+    int result = 0;
+    for (int b = 0; b < 10; b++) begin
+      result = (result << 1) | ((value >> b) & 1);
+    end
+    return result;
+  endfunction
+
+  // radix 2, in place on fft_real and fft_imag, unscaled in both directions
+  function automatic void run_fft(bit inverse);
+    real swap_value;
+    real wr;
+    real wi;
+    real tr;
+    real ti;
+    int  j;
+    int  half;
+    int  step;
+    int  a;
+    int  b;
+    for (int i = 0; i < FFT_SIZE; i++) begin
+      j = bit_reverse(i);
+      if (j > i) begin
+        swap_value = fft_real[i];
+        fft_real[i] = fft_real[j];
+        fft_real[j] = swap_value;
+        swap_value = fft_imag[i];
+        fft_imag[i] = fft_imag[j];
+        fft_imag[j] = swap_value;
+      end
+    end
+    for (int length = 2; length <= FFT_SIZE; length = length * 2) begin
+      half = length / 2;
+      step = FFT_SIZE / length;
+      for (int i = 0; i < FFT_SIZE; i += length) begin
+        for (int k = 0; k < half; k++) begin
+          wr = twiddle_cos[k * step];
+          wi = inverse ? twiddle_sin[k * step] : -twiddle_sin[k * step];
+          a = i + k;
+          b = a + half;
+          tr = fft_real[b] * wr - fft_imag[b] * wi;
+          ti = fft_real[b] * wi + fft_imag[b] * wr;
+          fft_real[b] = fft_real[a] - tr;
+          fft_imag[b] = fft_imag[a] - ti;
+          fft_real[a] = fft_real[a] + tr;
+          fft_imag[a] = fft_imag[a] + ti;
+        end
+      end
+    end
+  endfunction
+
+  // DEROTATION REFERENCE
+  function automatic int saturate(longint value, int bits);
+    longint high = (64'sd1 <<< (bits - 1)) - 1;
+    longint low = -(64'sd1 <<< (bits - 1));
+    if (value > high) begin
+      return int'(high);
+    end
+    if (value < low) begin
+      return int'(low);
+    end
+    return int'(value);
+  endfunction
+
+  function automatic logic [23:0] rotate_sample(logic [23:0] sample, logic [31:0] phase);
+    int     p;
+    longint xi;
+    longint xq;
+    longint yi;
+    longint yq;
+    int     oi;
+    int     oq;
+    p = int'(phase[31:20]);
+    xi = longint'($signed(sample[11:0]));
+    xq = longint'($signed(sample[23:12]));
+    yi = xi * cos_table[p] - xq * sin_table[p];
+    yq = xi * sin_table[p] + xq * cos_table[p];
+    oi = saturate((yi + 1024) >>> 11, 12);
+    oq = saturate((yq + 1024) >>> 11, 12);
+    return {oq[11:0], oi[11:0]};
+  endfunction
+
+  // SIGNAL GENERATOR
+  logic [23:0] stream [4][2 * STREAM_WORDS];
+  int          generated_samples [4];
+  int          generated_symbols [4];
+  real         timing_drift [4];       // samples
+  bit          mark_plan [4][STREAM_WORDS];
+  bit          gap_plan [4][STREAM_WORDS];
+  int          stop_word [4];
+  int          word_position [4];
+  bit          traffic_on = 0;
+
+  function automatic void generate_symbol(int c);
+    int  start;
+    int  n;
+    int  p;
+    real data_real;
+    real data_imag;
+    real k;
+    real angle;
+    real sample_real;
+    real sample_imag;
+    real effective;
+    logic [11:0] quantized_real;
+    logic [11:0] quantized_imag;
+    start = 2 * first_mark[c] + sample_offset[c] + SYMBOL_LENGTH * (generated_symbols[c] - 1);
+    for (int bin = 0; bin < FFT_SIZE; bin++) begin
+      if (bin % 8 == 0) begin
+        data_real = AMPLITUDE;
+        data_imag = AMPLITUDE;
+      end else begin
+        data_real = (random_next() % 2 == 1) ? AMPLITUDE : -AMPLITUDE;
+        data_imag = (random_next() % 2 == 1) ? AMPLITUDE : -AMPLITUDE;
+      end
+      k = (bin < FFT_SIZE / 2) ? bin : bin - FFT_SIZE;
+      angle = -2.0 * PI * k * timing_drift[c] / FFT_SIZE;
+      fft_real[bin] = data_real * $cos(angle) - data_imag * $sin(angle);
+      fft_imag[bin] = data_real * $sin(angle) + data_imag * $cos(angle);
+    end
+    run_fft(1);
+    for (int i = 0; i < SYMBOL_LENGTH; i++) begin
+      p = start + i;
+      if (p < 0 || p >= 2 * STREAM_WORDS) begin
+        continue;
+      end
+      n = (i < PREFIX_LENGTH) ? i + FFT_SIZE - PREFIX_LENGTH : i - PREFIX_LENGTH;
+      angle = 2.0 * PI * (frequency_offset[c] * p - $floor(frequency_offset[c] * p));
+      sample_real = fft_real[n] * $cos(angle) - fft_imag[n] * $sin(angle);
+      sample_imag = fft_real[n] * $sin(angle) + fft_imag[n] * $cos(angle);
+      quantized_real = 12'(saturate(longint'(round_away(sample_real)), 12));
+      quantized_imag = 12'(saturate(longint'(round_away(sample_imag)), 12));
+      stream[c][p] = {quantized_imag, quantized_real};
+    end
+    generated_samples[c] = start + SYMBOL_LENGTH;
+    effective = drift + real'($signed(rate_word)) / 8589934592.0;
+    timing_drift[c] = timing_drift[c] + SYMBOL_LENGTH * effective;
+    generated_symbols[c]++;
+  endfunction
+
+  function automatic void plan_marks(int c, int symbols);
+    for (int w = 0; w < STREAM_WORDS; w++) begin
+      mark_plan[c][w] = 0;
+      gap_plan[c][w] = 0;
+    end
+    for (int m = 0; m < symbols + 1; m++) begin
+      if (first_mark[c] + SYMBOL_WORDS * m < STREAM_WORDS) begin
+        mark_plan[c][first_mark[c] + SYMBOL_WORDS * m] = 1;
+      end
+    end
+    stop_word[c] = first_mark[c] + SYMBOL_WORDS * symbols + 8;
+  endfunction
+
+  function automatic int mark_word(int c, int m);
+    return first_mark[c] + SYMBOL_WORDS * m;
+  endfunction
+
+  // FRAMING REFERENCE
+  bit  received [4][STREAM_WORDS];
+  bit  received_gap [4][STREAM_WORDS];
+  bit  pending_gap [4];
+  bit  model_blind = 0;                    // words are not taken while a reset holds the input side
+  int  frame_state [4];                // 0 idle, 1 in progress, 2 complete
+  int  frame_count [4];
+  int  frame_mark [4];
+  bit  frame_fill [4];
+  bit  next_fill [4];
+  bit  excess_run [4];
+  int  expect_symbols [4];
+  int  expect_early [4];
+  int  expect_excess [4];
+  int  expect_gap [4];
+  int  candidate_mark [4][QUEUE_DEPTH];
+  bit  candidate_fill [4][QUEUE_DEPTH];
+  bit  candidate_optional [4][QUEUE_DEPTH];
+  int  candidate_head [4];
+  int  candidate_tail [4];
+  int  last_complete_word [4];
+
+  function automatic void framing_reset(int c);
+    frame_state[c] = 0;
+    frame_count[c] = 0;
+    next_fill[c] = 1;
+    excess_run[c] = 0;
+    pending_gap[c] = 1;
+    expect_symbols[c] = 0;
+    expect_early[c] = 0;
+    expect_excess[c] = 0;
+    expect_gap[c] = 0;
+    candidate_head[c] = 0;
+    candidate_tail[c] = 0;
+  endfunction
+
+  function automatic int count_up(int value, int limit);
+    return (value < limit) ? value + 1 : value;
+  endfunction
+
+  function automatic void framing_step(int c, int w, bit valid, bit mark);
+    if (!valid || model_blind) begin
+      pending_gap[c] = 1;
+      return;
+    end
+    received[c][w] = 1;
+    received_gap[c][w] = pending_gap[c];
+    if (pending_gap[c]) begin
+      if (frame_state[c] != 0) begin
+        expect_gap[c] = count_up(expect_gap[c], 255);
+      end
+      frame_state[c] = 0;
+      next_fill[c] = 1;
+      pending_gap[c] = 0;
+    end
+    if (mark) begin
+      if (frame_state[c] == 1) begin
+        expect_early[c] = count_up(expect_early[c], 255);
+        next_fill[c] = 1;
+      end
+      frame_state[c] = 1;
+      frame_count[c] = 1;
+      frame_mark[c] = w;
+      frame_fill[c] = next_fill[c];
+      next_fill[c] = 0;
+      excess_run[c] = 0;
+    end else if (frame_state[c] == 1) begin
+      frame_count[c]++;
+      if (frame_count[c] == SYMBOL_WORDS) begin
+        frame_state[c] = 2;
+        excess_run[c] = 0;
+        expect_symbols[c] = count_up(expect_symbols[c], 65535);
+        last_complete_word[c] = w;
+        if (candidate_tail[c] - candidate_head[c] >= QUEUE_DEPTH) begin
+          fail($sformatf("bench: symbol queue of carrier %0d overflowed", c));
+        end else begin
+          candidate_mark[c][candidate_tail[c] % QUEUE_DEPTH] = frame_mark[c];
+          candidate_fill[c][candidate_tail[c] % QUEUE_DEPTH] = frame_fill[c];
+          candidate_optional[c][candidate_tail[c] % QUEUE_DEPTH] = 0;
+          candidate_tail[c]++;
+        end
+      end
+    end else if (frame_state[c] == 2) begin
+      if (!excess_run[c]) begin
+        expect_excess[c] = count_up(expect_excess[c], 255);
+        excess_run[c] = 1;
+        next_fill[c] = 1;
+      end
+    end
+  endfunction
+
+  // a symbol completed just before an input reset may or may not have reached the buffer
+  function automatic void mark_recent_optional(int words);
+    for (int c = 0; c < 4; c++) begin
+      if (candidate_tail[c] > candidate_head[c] && word_position[c] - last_complete_word[c] <= words) begin
+        candidate_optional[c][(candidate_tail[c] - 1) % QUEUE_DEPTH] = 1;
+      end
+    end
+  endfunction
+
+  // ADC DRIVER
+  always @(negedge clk_adc) begin
+    adc_step();
+  end
+
+  task automatic adc_step();
+    bit valid;
+    bit mark;
+    int w;
+    for (int c = 0; c < 4; c++) begin
+      valid = 0;
+      mark = 0;
+      w = word_position[c];
+      if (traffic_on && carrier_on[c] && w < stop_word[c]) begin
+        while (generated_samples[c] <= 2 * w + 1) begin
+          generate_symbol(c);
+        end
+        valid = !gap_plan[c][w];
+        mark = mark_plan[c][w];
+        adc_data[48 * c +: 48] = {stream[c][2 * w + 1], stream[c][2 * w]};
+        word_position[c] = w + 1;
+        framing_step(c, w, valid, mark);
+      end else if (traffic_on && carrier_on[c]) begin
+        pending_gap[c] = 1;
+      end
+      if (!valid) begin
+        adc_data[48 * c +: 48] = {16'(random_next()), random_next()};
+      end
+      adc_valid[c] = valid;
+      adc_mark[c] = valid ? mark : 1'(random_next());
+    end
+  endtask
+
+  // FFT PORT MONITOR AND CHECKER
+  logic [31:0] phase_mark [4];
+  logic [31:0] increment_next [4];
+  bit          increment_pending [4];
+  int          core_epoch = 0;
+  int          burst_count [4];           // bursts since the last core reset
+  int          bursts_total = 0;
+  bit          burst_active = 0;
+  bit          burst_cut_allowed = 0;
+  int          burst_carrier = 0;
+  int          burst_word = 0;
+  int          burst_mark = 0;
+  logic [31:0] burst_phase;
+  logic [31:0] burst_increment;
+  longint      burst_first_cycle = 0;
+  int          burst_samples_real [SYMBOL_LENGTH];
+  int          burst_samples_imag [SYMBOL_LENGTH];
+  int          burst_mismatches = 0;
+  int          words_checked = 0;
+  int          longest_burst = 0;
+  int          skipped_symbols [4];
+  longint      record_start [4][RECORD_DEPTH];
+  longint      record_end [4][RECORD_DEPTH];
+  logic [31:0] record_increment [4][RECORD_DEPTH];
+  logic [31:0] record_phase [4][RECORD_DEPTH];
+  int          record_mark [4][RECORD_DEPTH];
+  bit          record_fill [4][RECORD_DEPTH];
+  logic [31:0] record_prefix [4][RECORD_DEPTH];
+  bit          record_prefix_valid [4][RECORD_DEPTH];
+  logic [31:0] record_pilot [4][RECORD_DEPTH];
+  bit          record_pilot_valid [4][RECORD_DEPTH];
+  longint      record_last_pilot [4][RECORD_DEPTH];
+  int          group_carrier [4];
+  longint      group_first_cycle = 0;
+  int          group_size = 0;
+  int          longest_frame = 0;
+  int          frame_groups = 0;
+  int          corrections_checked = 0;
+  int          rate_updates_checked = 0;
+  int          prefix_checked = 0;
+  int          prefix_at_offset [4];
+  int          prefix_compared [4];
+
+  real trace_from;
+  real trace_to;
+  bit  verbose;
+
+  initial begin
+    trace_from = -1.0;
+    trace_to = -1.0;
+    void'($value$plusargs("trace_from=%f", trace_from));
+    void'($value$plusargs("trace_to=%f", trace_to));
+    verbose = $test$plusargs("verbose");
+  end
+
+  always @(posedge clk_core) begin
+    if ($realtime >= trace_from && $realtime <= trace_to) begin
+      $display("%0.3f port valid %b ready %b start %b carrier %0d data %h | bin valid %b index %0d carrier %0d | word %0d",
+               $realtime, fft_valid, fft_ready, fft_start, fft_carrier, fft_data, bin_valid, bin_index, bin_carrier, burst_word);
+    end
+    port_monitor();
+  end
+
+  task automatic port_monitor();
+    if (rst_core_n !== 1'b1) begin
+      return;
+    end
+    if (!(fft_valid === 1'b1 && fft_ready === 1'b1)) begin
+      return;
+    end
+    if (fft_start === 1'b1) begin
+      if (burst_active && !burst_cut_allowed) begin
+        fail($sformatf("burst of carrier %0d cut after %0d words", burst_carrier, burst_word));
+      end
+      start_burst(int'(fft_carrier));
+    end else if (!burst_active) begin
+      fail("fft_valid word outside a burst");
+      return;
+    end
+    if (!burst_active) begin
+      return;
+    end
+    if (int'(fft_carrier) != burst_carrier) begin
+      fail($sformatf("fft_carrier changed inside a burst of carrier %0d", burst_carrier));
+    end
+    check_word();
+    burst_word++;
+    if (burst_word == SYMBOL_WORDS) begin
+      end_burst();
+    end
+  endtask
+
+  task automatic start_burst(int c);
+    logic [23:0] expected;
+    bit          matched;
+    int          w;
+    int          k;
+    burst_active = 1;
+    burst_cut_allowed = 0;
+    burst_carrier = c;
+    burst_word = 0;
+    burst_mismatches = 0;
+    burst_first_cycle = core_cycle;
+    burst_phase = phase_mark[c];
+    burst_increment = increment_next[c];
+    if (increment_pending[c]) begin
+      fail($sformatf("bench: INCREMENT of carrier %0d was still being read when its burst started", c));
+    end
+    matched = 0;
+    w = -1;
+    while (candidate_head[c] < candidate_tail[c]) begin
+      w = candidate_mark[c][candidate_head[c] % QUEUE_DEPTH];
+      expected = rotate_sample(stream[c][2 * w], burst_phase);
+      if (expected == fft_data[23:0]) begin
+        matched = 1;
+        break;
+      end
+      if (!candidate_optional[c][candidate_head[c] % QUEUE_DEPTH]) begin
+        skipped_symbols[c]++;
+        if (!drops_allowed) begin
+          fail($sformatf("carrier %0d symbol marked at word %0d was never sent", c, w));
+        end
+      end
+      candidate_head[c]++;
+    end
+    if (!matched) begin
+      fail($sformatf("burst of carrier %0d carries no complete symbol that was sent", c));
+      burst_mark = -1;
+    end else begin
+      burst_mark = w;
+      candidate_head[c]++;
+    end
+    k = burst_count[c];
+    if (k < RECORD_DEPTH) begin
+      record_start[c][k] = core_cycle;
+      record_increment[c][k] = burst_increment;
+      record_phase[c][k] = burst_phase;
+      record_mark[c][k] = burst_mark;
+      record_fill[c][k] = matched ? candidate_fill[c][(candidate_head[c] - 1) % QUEUE_DEPTH] : 1'b1;
+      record_prefix_valid[c][k] = 0;
+      record_pilot_valid[c][k] = 0;
+    end
+    if (group_size == 0) begin
+      group_first_cycle = core_cycle;
+    end
+    group_carrier[group_size % 4] = c;
+    if (track_loops) begin
+      schedule_burst_reads(c, k);
+    end
+  endtask
+
+  task automatic check_word();
+    logic [23:0] expected_early;
+    logic [23:0] expected_late;
+    logic [31:0] phase;
+    int          w;
+    if (burst_mark < 0) begin
+      return;
+    end
+    w = burst_mark + burst_word;
+    phase = burst_phase + 32'(2 * burst_word) * burst_increment;
+    expected_early = rotate_sample(stream[burst_carrier][2 * w], phase);
+    expected_late = rotate_sample(stream[burst_carrier][2 * w + 1], phase + burst_increment);
+    words_checked++;
+    if (fft_data !== {expected_late, expected_early}) begin
+      burst_mismatches++;
+      if (burst_mismatches <= 3) begin
+        fail($sformatf("carrier %0d burst %0d word %0d: fft_data %h, expected %h", burst_carrier,
+                       burst_count[burst_carrier], burst_word, fft_data, {expected_late, expected_early}));
+      end
+    end
+    burst_samples_real[2 * burst_word] = int'($signed(fft_data[11:0]));
+    burst_samples_imag[2 * burst_word] = int'($signed(fft_data[23:12]));
+    burst_samples_real[2 * burst_word + 1] = int'($signed(fft_data[35:24]));
+    burst_samples_imag[2 * burst_word + 1] = int'($signed(fft_data[47:36]));
+  endtask
+
+  task automatic end_burst();
+    int c;
+    int k;
+    int cycles;
+    c = burst_carrier;
+    k = burst_count[c];
+    burst_active = 0;
+    cycles = int'(core_cycle - burst_first_cycle) + 1;
+    if (cycles > longest_burst) begin
+      longest_burst = cycles;
+    end
+    phase_mark[c] = burst_phase + 32'(SYMBOL_LENGTH) * burst_increment;
+    if (k < RECORD_DEPTH) begin
+      record_end[c][k] = core_cycle;
+    end
+    fft_model_burst(c, k);
+    burst_count[c]++;
+    bursts_total++;
+    group_size++;
+    if (group_size == 4) begin
+      group_size = 0;
+      frame_groups++;
+      if (int'(core_cycle - group_first_cycle) + 1 > longest_frame) begin
+        longest_frame = int'(core_cycle - group_first_cycle) + 1;
+      end
+      if (test_name == "workload" && (group_carrier[0] == group_carrier[1] || group_carrier[0] == group_carrier[2]
+          || group_carrier[0] == group_carrier[3] || group_carrier[1] == group_carrier[2]
+          || group_carrier[1] == group_carrier[3] || group_carrier[2] == group_carrier[3])) begin
+        fail("a group of four queued bursts does not hold one burst of each carrier");
+      end
+    end
+    if (check_corrections && k >= 2 && k < RECORD_DEPTH) begin
+      check_correction(c, k - 2);
+      check_rate_update(c, k - 2);
+    end
+  endtask
+
+  // REGISTER PORT DRIVER
+  bit  register_busy = 0;
+  bit  register_hold = 0;            // only an urgent access may start
+  int  acks_seen = 0;
+  int  requests_raised = 0;
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] value, output bit done, input bit urgent = 0);
+    int waited;
+    done = 0;
+    value = '0;
+    while (register_busy || register_hold && !urgent) begin
+      @(posedge clk_reg);
+    end
+    register_busy = 1;
+    waited = 0;
+    while (reg_ack !== 1'b0 || rst_reg_n !== 1'b1) begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > 2000) begin
+        fail("reg_ack never fell before a new request");
+        register_busy = 0;
+        return;
+      end
+    end
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = write ? data : random_next();
+    reg_req = 1;
+    requests_raised++;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (rst_reg_n !== 1'b1) begin
+        @(negedge clk_reg);
+        reg_req = 0;
+        register_busy = 0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 && waited < 2000);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for an access to 0x%03h", address));
+      reg_req = 0;
+      register_busy = 0;
+      return;
+    end
+    value = reg_rdata;
+    done = 1;
+    @(negedge clk_reg);
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (rst_reg_n !== 1'b1) begin
+        break;
+      end
+    end while (reg_ack !== 1'b0 && waited < 2000);
+    if (reg_ack !== 1'b0 && rst_reg_n === 1'b1) begin
+      fail($sformatf("reg_ack stayed high after an access to 0x%03h", address));
+    end
+    register_busy = 0;
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    bit done;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      register_access(0, address, '0, value, done);
+      if (done) begin
+        break;
+      end
+      wait (rst_reg_n === 1'b1);
+    end
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit          done;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      register_access(1, address, data, value, done);
+      if (done) begin
+        break;
+      end
+      wait (rst_reg_n === 1'b1);
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  function automatic logic [11:0] carrier_address(int c, int offset);
+    return 12'(32'h100 + 32 * c + offset);
+  endfunction
+
+  // handshake rules seen from the bus
+  logic reg_ack_last = 0;
+  logic [31:0] reg_rdata_held;
+  int   reg_reset_cycles = 0;
+  int   reg_core_reset_cycles = 0;      // clk_reg cycles since rst_core_n was last low
+
+  always @(posedge clk_reg) begin
+    if (rst_core_n !== 1'b1) begin
+      reg_core_reset_cycles = 0;
+    end else if (reg_core_reset_cycles < 1000) begin
+      reg_core_reset_cycles++;
+    end
+    if (rst_core_n !== 1'b1 && core_reset_cycles > 24 && reg_ack === 1'b1) begin
+      fail("reg_ack high while rst_core_n is asserted");
+    end
+    if (rst_reg_n !== 1'b1) begin
+      reg_reset_cycles++;
+      if (reg_reset_cycles > 6 && reg_ack === 1'b1) begin
+        fail("reg_ack high while rst_reg_n is asserted");
+      end
+    end else begin
+      reg_reset_cycles = 0;
+      if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
+        acks_seen++;
+        if (reg_req !== 1'b1) begin
+          fail("reg_ack rose without a request");
+        end
+        reg_rdata_held = reg_rdata;
+      end
+      if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_write === 1'b0 && reg_req === 1'b1
+          && reg_rdata !== reg_rdata_held) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+      if (reg_ack === 1'b0 && reg_ack_last === 1'b1 && reg_req === 1'b1 && reg_core_reset_cycles > 12) begin
+        fail("reg_ack fell before reg_req");
+      end
+    end
+    reg_ack_last = reg_ack;
+  end
+
+  // SCHEDULED REGISTER READS AROUND BURSTS
+  task automatic schedule_burst_reads(int c, int k);
+    int     epoch;
+    longint at;
+    epoch = core_epoch;
+    at = core_cycle + 1800;
+    increment_pending[c] = 1;
+    fork
+      burst_reads(c, k, epoch, at);
+    join_none
+  endtask
+
+  task automatic burst_reads(int c, int k, int epoch, longint at);
+    logic [31:0] value;
+    wait_core_cycle(at);
+    register_read(carrier_address(c, INCREMENT_OFFSET), value);
+    if (epoch != core_epoch) begin
+      return;
+    end
+    if (burst_count[c] != k + 1 || burst_active && burst_carrier == c) begin
+      fail($sformatf("bench: INCREMENT of carrier %0d read after its next burst started", c));
+    end
+    increment_next[c] = value;
+    increment_pending[c] = 0;
+    register_read(carrier_address(c, PREFIX_OFFSET), value);
+    if (epoch != core_epoch || k >= RECORD_DEPTH) begin
+      return;
+    end
+    record_prefix[c][k] = value;
+    record_prefix_valid[c][k] = 1;
+    if (check_prefix_model) begin
+      check_prefix(c, k, value);
+    end
+  endtask
+
+  task automatic pilot_read(int c, int k, int epoch, longint last_pilot);
+    logic [31:0] value;
+    string       reason;
+    wait_core_cycle(last_pilot + 600);
+    register_read(carrier_address(c, PILOT_OFFSET), value);
+    if (epoch != core_epoch || k >= RECORD_DEPTH) begin
+      return;
+    end
+    record_pilot[c][k] = value;
+    record_pilot_valid[c][k] = 1;
+    record_last_pilot[c][k] = last_pilot;
+    if (verbose) begin
+      $display("%0.3f carrier %0d burst %0d: last pilot at cycle %0d, PILOT %h", $realtime, c, k, last_pilot, value);
+    end
+    if (!record_measured[c][k] && value !== pilot_last_read[c]) begin
+      reason = record_stale[c][k] ? "no pilots stored since rst_core_n" : "fill-only";
+      fail($sformatf("carrier %0d burst %0d gives no pilot measurement (%s), yet PILOT changed from %h to %h", c, k,
+                     reason, pilot_last_read[c], value));
+    end
+    pilot_last_read[c] = value;
+    if (record_angles_valid[c][k]) begin
+      pilots_checked++;
+      if (!angle_close(record_cpe_angle[c][k], value[15:0], ANGLE_TOLERANCE)
+          || !angle_close(record_drift_angle[c][k], value[31:16], ANGLE_TOLERANCE)) begin
+        fail($sformatf("carrier %0d burst %0d: PILOT %h, reference CPE angle %0d and drift angle %0d", c, k, value,
+                       record_cpe_angle[c][k], record_drift_angle[c][k]));
+      end
+    end
+  endtask
+
+  // LOOP CORRECTION REFERENCE
+  function automatic longint signed16(logic [15:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic bit prefix_in_range(int c, int k);
+    if (k < 0 || !record_prefix_valid[c][k]) begin
+      return 0;
+    end
+    return record_prefix[c][k][16] && magnitude(signed16(record_prefix[c][k][15:0])) < 26214;
+  endfunction
+
+  function automatic longint expected_correction(int c, int k);
+    longint prefix_term;
+    longint pilot_term;
+    prefix_term = 0;
+    pilot_term = 0;
+    if (control_value[0] && record_prefix[c][k][16]) begin
+      prefix_term = longint'(gains_value[7:0]) * (signed16(record_prefix[c][k][15:0]) * 64);
+    end
+    if (control_value[1] && record_measured[c][k] && prefix_in_range(c, k) && prefix_in_range(c, k - 1)) begin
+      pilot_term = longint'(gains_value[15:8]) * (signed16(record_pilot[c][k][15:0]) * 57);
+    end
+    return (prefix_term + pilot_term) >>> 8;
+  endfunction
+
+  function automatic string stale_note(int c, int k);
+    if (record_stale[c][k]) begin
+      return ", no pilots stored since rst_core_n";
+    end
+    return "";
+  endfunction
+
+  // burst k+2 must use exactly the corrections of burst k on top of those that burst k+1 used
+  function automatic void check_correction(int c, int k);
+    logic [31:0] expected;
+    if (!record_prefix_valid[c][k] || (!record_pilot_valid[c][k] && record_measured[c][k] && control_value[1])) begin
+      fail($sformatf("bench: estimates of carrier %0d burst %0d were not read in time", c, k));
+      return;
+    end
+    expected = record_increment[c][k + 1] - 32'(expected_correction(c, k));
+    corrections_checked++;
+    if (verbose) begin
+      $display("carrier %0d burst %0d: INCREMENT %0d, prefix %h, pilot cpe %0d drift %0d (reference %0d %0d), fill %0d measured %0d stale %0d",
+               c, k, $signed(record_increment[c][k]), record_prefix[c][k], signed16(record_pilot[c][k][15:0]),
+               signed16(record_pilot[c][k][31:16]), record_cpe_angle[c][k], record_drift_angle[c][k], record_fill[c][k],
+               record_measured[c][k], record_stale[c][k]);
+    end
+    if (record_increment[c][k + 2] !== expected) begin
+      fail($sformatf("carrier %0d burst %0d used INCREMENT %0d, expected %0d (burst %0d %0d, prefix %h, pilot %h, fill %0d%s)",
+                     c, k + 2, $signed(record_increment[c][k + 2]), $signed(expected), k + 1,
+                     $signed(record_increment[c][k + 1]), record_prefix[c][k], record_pilot[c][k], record_fill[c][k],
+                     stale_note(c, k)));
+    end
+  endfunction
+
+  // RATE WORD MONITOR
+  longint rate_change_cycle [CHANGE_DEPTH];
+  logic [23:0] rate_change_value [CHANGE_DEPTH];
+  int     rate_changes = 0;
+  int     rate_strobes = 0;
+  logic [23:0] rate_last = '0;
+  int     core_reset_cycles = 0;
+  int     strobes_after_release = 0;
+  bit     watch_release = 0;
+  bit     monitors_on = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 6) begin
+        if (fft_valid === 1'b1) begin
+          fail("fft_valid high while rst_core_n is asserted");
+        end
+        if (rate_strobe === 1'b1) begin
+          fail("rate_strobe high while rst_core_n is asserted");
+        end
+      end
+    end else begin
+      core_reset_cycles = 0;
+    end
+    if (rate_strobe === 1'b1) begin
+      rate_strobes++;
+      if (watch_release) begin
+        strobes_after_release++;
+        if (rate_word !== 24'd0) begin
+          fail($sformatf("rate_strobe after rst_core_n carries rate_word %h", rate_word));
+        end
+      end
+    end
+    if (rate_word !== rate_last && monitors_on) begin
+      if (rate_strobe !== 1'b1 && rst_core_n === 1'b1 && core_reset_cycles == 0) begin
+        fail("rate_word changed without rate_strobe");
+      end
+      if (verbose) begin
+        $display("%0.3f rate_word %0d (cycle %0d)", $realtime, $signed(rate_word), core_cycle);
+      end
+      if (rate_changes < CHANGE_DEPTH) begin
+        rate_change_cycle[rate_changes] = core_cycle;
+        rate_change_value[rate_changes] = rate_word;
+        rate_changes++;
+      end
+    end
+    rate_last = rate_word;
+  end
+
+  // after the core reset ends, exactly one strobe with the reset rate word
+  task automatic check_release_strobe();
+    strobes_after_release = 0;
+    watch_release = 1;
+    wait_core_cycles(12);
+    watch_release = 0;
+    if (strobes_after_release != 1) begin
+      fail($sformatf("%0d rate_strobe pulses after rst_core_n ended, expected one", strobes_after_release));
+    end
+  endtask
+
+  function automatic logic [23:0] rate_at(longint cycle);
+    logic [23:0] value;
+    value = 24'd0;
+    for (int i = 0; i < rate_changes; i++) begin
+      if (rate_change_cycle[i] < cycle) begin
+        value = rate_change_value[i];
+      end
+    end
+    return value;
+  endfunction
+
+  // the drift of burst k counts only after eight prefix estimates in a row within 0.05 spacing
+  function automatic bit rate_settled(int c, int k);
+    if (k < SETTLED_BURSTS - 1) begin
+      return 0;
+    end
+    for (int j = k - SETTLED_BURSTS + 1; j <= k; j++) begin
+      if (!record_prefix_valid[c][j] || !record_prefix[c][j][16]
+          || magnitude(signed16(record_prefix[c][j][15:0])) >= SETTLED_LIMIT) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_rate_update(int c, int k);
+    longint      delta;
+    longint      sum;
+    logic [23:0] rate_before;
+    logic [23:0] expected;
+    int          found;
+    logic [23:0] seen;
+    longint      from;
+    from = record_last_pilot[c][k];
+    rate_before = rate_at(from);
+    delta = 0;
+    if (control_value[2] && record_measured[c][k] && rate_settled(c, k)) begin
+      delta = (longint'(gains_value[23:16]) * (signed16(record_pilot[c][k][31:16]) * 14564)) >>> 10;
+    end
+    sum = longint'($signed(rate_before)) + delta;
+    expected = 24'(saturate(sum, 24));
+    found = 0;
+    seen = rate_before;
+    for (int i = 0; i < rate_changes; i++) begin
+      if (rate_change_cycle[i] >= from && rate_change_cycle[i] < from + 300) begin
+        found++;
+        seen = rate_change_value[i];
+      end
+    end
+    rate_updates_checked++;
+    if (expected == rate_before) begin
+      if (found != 0) begin
+        fail($sformatf("rate_word moved after carrier %0d burst %0d without a measurement", c, k));
+      end
+    end else if (found != 1 || seen !== expected) begin
+      fail($sformatf("rate_word after carrier %0d burst %0d is %0d (%0d changes), expected %0d from drift angle %0d",
+                     c, k, $signed(seen), found, $signed(expected), signed16(record_pilot[c][k][31:16])));
+    end
+  endfunction
+
+  // PREFIX REFERENCE
+  function automatic void check_prefix(int c, int k, logic [31:0] value);
+    logic [23:0] rotated [-8:1160];
+    bit          present [-8:1160];
+    int          mark;
+    longint      cr;
+    longint      ci;
+    longint      energy;
+    longint      a;
+    longint      b;
+    longint      h;
+    longint      metric;
+    longint      best_metric;
+    int          best;
+    bit          valid;
+    longint      best_real;
+    longint      best_imag;
+    longint      xr;
+    longint      xi;
+    longint      yr;
+    longint      yi;
+    real         angle;
+    longint      reported_angle;
+    longint      model_angle;
+    mark = record_mark[c][k];
+    if (mark < 2) begin
+      return;
+    end
+    for (int n = -OFFSETS / 2; n < SYMBOL_LENGTH + OFFSETS / 2; n++) begin
+      rotated[n] = rotate_sample(stream[c][2 * mark + n], record_phase[c][k] + 32'(n) * record_increment[c][k]);
+    end
+    for (int n = -OFFSETS / 2; n < 0; n++) begin
+      present[n] = received[c][mark + (n - 1) / 2] && !received_gap[c][mark] && !received_gap[c][mark - 1];
+    end
+    for (int n = 0; n < SYMBOL_LENGTH; n++) begin
+      present[n] = 1;
+    end
+    for (int n = SYMBOL_LENGTH; n < SYMBOL_LENGTH + OFFSETS / 2; n++) begin
+      present[n] = received[c][mark + n / 2] && !received_gap[c][mark + SYMBOL_WORDS]
+                   && !received_gap[c][mark + n / 2];
+    end
+    best = 99;
+    best_metric = 0;
+    best_real = 0;
+    best_imag = 0;
+    for (int d = -OFFSETS / 2; d < OFFSETS / 2; d++) begin
+      cr = 0;
+      ci = 0;
+      energy = 0;
+      valid = 1;
+      for (int n = d; n < d + PREFIX_LENGTH; n++) begin
+        valid = valid && present[n] && present[n + FFT_SIZE];
+        xr = longint'($signed(rotated[n][11:0]));
+        xi = longint'($signed(rotated[n][23:12]));
+        yr = longint'($signed(rotated[n + FFT_SIZE][11:0]));
+        yi = longint'($signed(rotated[n + FFT_SIZE][23:12]));
+        cr += yr * xr + yi * xi;
+        ci += yi * xr - yr * xi;
+        energy += xr * xr + xi * xi + yr * yr + yi * yi;
+      end
+      a = cr >>> 6;
+      b = ci >>> 6;
+      h = energy >> 8;
+      metric = a * a + b * b;
+
+      // |C| reaches E/2 only where both windows hold the same samples, so the offsets rank by M - 4h^2
+      if (valid && metric >= h * h && (best == 99 || metric - 4 * h * h > best_metric)) begin
+        best_metric = metric - 4 * h * h;
+        best = d;
+        best_real = cr;
+        best_imag = ci;
+      end
+    end
+    prefix_checked++;
+    prefix_compared[c]++;
+    if (verbose) begin
+      $display("carrier %0d burst %0d: PREFIX %h, reference peak %0d, injected offset %0d", c, k, value, best,
+               sample_offset_at(c, mark));
+    end
+    if (best == sample_offset_at(c, mark)) begin
+      prefix_at_offset[c]++;
+    end else if (best != 99 && (best < sample_offset_at(c, mark) - 1 || best > sample_offset_at(c, mark) + 1)) begin
+      fail($sformatf("carrier %0d burst %0d: the reference peak at offset %0d is more than one sample from the injected %0d",
+                     c, k, best, sample_offset_at(c, mark)));
+    end
+    if (best == 99) begin
+      if (value[16] !== 1'b0) begin
+        fail($sformatf("carrier %0d burst %0d: PREFIX %h reports a peak, the reference finds none", c, k, value));
+      end
+      return;
+    end
+    if (value[16] !== 1'b1 || $signed(value[28:24]) != best) begin
+      fail($sformatf("carrier %0d burst %0d: PREFIX %h, reference peak at offset %0d", c, k, value, best));
+      return;
+    end
+    angle = $atan2(real'(best_imag), real'(best_real));
+    model_angle = longint'(round_away(angle * 32768.0 / PI));
+    reported_angle = signed16(value[15:0]);
+    if (!angle_close(int'(model_angle), value[15:0], ANGLE_TOLERANCE)) begin
+      fail($sformatf("carrier %0d burst %0d: prefix angle %0d, reference %0d", c, k, reported_angle, model_angle));
+    end
+  endfunction
+
+  int offset_switch_word [4];
+  int offset_after_switch [4];
+
+  function automatic int sample_offset_at(int c, int mark);
+    if (offset_switch_word[c] > 0 && mark >= offset_switch_word[c]) begin
+      return offset_after_switch[c];
+    end
+    return sample_offset[c];
+  endfunction
+
+  // PILOT REFERENCE
+  int     store_p_real [4][128];
+  int     store_p_imag [4][128];
+  int     store_s_real [4][128];
+  int     store_s_imag [4][128];
+  bit     store_primed [4];
+  bit     store_written [4];           // a symbol's pilots were stored since the last core reset
+  longint bins_open_cycle = 0;             // bins are taken from this cycle on
+  bit     record_measured [4][RECORD_DEPTH];
+  bit     record_stale [4][RECORD_DEPTH];
+  int     record_cpe_angle [4][RECORD_DEPTH];
+  int     record_drift_angle [4][RECORD_DEPTH];
+  bit     record_angles_valid [4][RECORD_DEPTH];
+  int     pilots_checked = 0;
+  int     stale_measurements = 0;
+  logic [31:0] pilot_last_read [4];
+
+  function automatic int wrap24(longint value);
+    longint wrapped = value & 64'hFF_FFFF;
+    if (wrapped >= 64'h80_0000) begin
+      wrapped -= 64'h100_0000;
+    end
+    return int'(wrapped);
+  endfunction
+
+  function automatic int angle_of(longint real_part, longint imag_part);
+    return round_away($atan2(real'(imag_part), real'(real_part)) * 32768.0 / PI);
+  endfunction
+
+  // one symbol's pilots, as the pilot correlator should take them when bin 0 arrives at cycle
+  function automatic void pilot_model(int slot, longint cycle);
+    int     c;
+    int     k;
+    int     shift;
+    longint pr;
+    longint pi;
+    longint qr;
+    longint qi;
+    longint cr;
+    longint ci;
+    int     c16r [128];
+    int     c16i [128];
+    longint cpe_real;
+    longint cpe_imag;
+    longint drift_real;
+    longint drift_imag;
+    longint difference;
+    int     q;
+    int     p;
+    c = return_carrier[slot];
+    k = return_sequence[slot];
+    if (return_epoch[slot] != core_epoch || k >= RECORD_DEPTH) begin
+      return;
+    end
+    record_measured[c][k] = 0;
+    record_stale[c][k] = 0;
+    record_angles_valid[c][k] = 0;
+    if (cycle < bins_open_cycle + 8) begin
+      if (cycle > bins_open_cycle - 8) begin
+        fail($sformatf("bench: bins of carrier %0d burst %0d start too close to the end of the discard window", c, k));
+      end
+      return;
+    end
+    shift = int'(gains_value[27:24]);
+    if (record_fill[c][k] || !store_written[c]) begin
+      record_stale[c][k] = !record_fill[c][k];
+      if (record_stale[c][k]) begin
+        stale_measurements++;
+        if (verbose) begin
+          $display("carrier %0d burst %0d: no pilots stored since the core reset, so no measurement is expected", c, k);
+        end
+      end
+      for (q = 0; q < 128; q++) begin
+        store_p_real[c][q] = int'($signed(return_bins[slot][8 * q][15:0]));
+        store_p_imag[c][q] = int'($signed(return_bins[slot][8 * q][31:16]));
+        store_s_real[c][q] = 0;
+        store_s_imag[c][q] = 0;
+      end
+      store_primed[c] = 0;
+      store_written[c] = 1;
+      return;
+    end
+    cpe_real = 0;
+    cpe_imag = 0;
+    for (q = 0; q < 128; q++) begin
+      pr = longint'($signed(return_bins[slot][8 * q][15:0]));
+      pi = longint'($signed(return_bins[slot][8 * q][31:16]));
+      qr = store_p_real[c][q];
+      qi = store_p_imag[c][q];
+      cr = pr * qr + pi * qi;
+      ci = pi * qr - pr * qi;
+      c16r[q] = saturate(cr >>> 15, 16);
+      c16i[q] = saturate(ci >>> 15, 16);
+      cpe_real += c16r[q];
+      cpe_imag += c16i[q];
+      store_p_real[c][q] = int'(pr);
+      store_p_imag[c][q] = int'(pi);
+      if (!store_primed[c]) begin
+        store_s_real[c][q] = c16r[q];
+        store_s_imag[c][q] = c16i[q];
+      end else begin
+        difference = longint'(c16r[q]) - store_s_real[c][q];
+        store_s_real[c][q] = saturate(store_s_real[c][q] + (difference >>> shift), 16);
+        difference = longint'(c16i[q]) - store_s_imag[c][q];
+        store_s_imag[c][q] = saturate(store_s_imag[c][q] + (difference >>> shift), 16);
+      end
+    end
+    store_primed[c] = 1;
+    drift_real = 0;
+    drift_imag = 0;
+    for (q = 0; q < 128; q++) begin
+      if (q == 64) begin
+        continue;
+      end
+      p = (q == 0) ? 127 : q - 1;
+      drift_real += (longint'(store_s_real[c][q]) * store_s_real[c][p] + longint'(store_s_imag[c][q]) * store_s_imag[c][p]
+                     + DRIFT_ROUNDING) >>> 15;
+      drift_imag += (longint'(store_s_imag[c][q]) * store_s_real[c][p] - longint'(store_s_real[c][q]) * store_s_imag[c][p]
+                     + DRIFT_ROUNDING) >>> 15;
+    end
+    record_measured[c][k] = 1;
+    cpe_real = wrap24(cpe_real);
+    cpe_imag = wrap24(cpe_imag);
+    drift_real = wrap24(drift_real);
+    drift_imag = wrap24(drift_imag);
+    if (magnitude(cpe_real) + magnitude(cpe_imag) > 256 && magnitude(drift_real) + magnitude(drift_imag) > 256) begin
+      record_cpe_angle[c][k] = angle_of(cpe_real, cpe_imag);
+      record_drift_angle[c][k] = angle_of(drift_real, drift_imag);
+      record_angles_valid[c][k] = 1;
+    end
+  endfunction
+
+  function automatic bit angle_close(int reference, logic [15:0] reported, int tolerance);
+    int difference;
+    difference = (reference - int'(signed16(reported))) & 16'hFFFF;
+    return difference <= tolerance || difference >= 65536 - tolerance;
+  endfunction
+
+  // FFT MODEL
+  int          return_carrier [RETURN_DEPTH];
+  int          return_sequence [RETURN_DEPTH];
+  int          return_epoch [RETURN_DEPTH];
+  longint      return_start [RETURN_DEPTH];
+  logic [31:0] return_bins [RETURN_DEPTH][FFT_SIZE];
+  int          return_head = 0;
+  int          return_tail = 0;
+  int          return_pair = 0;
+  longint      return_last_end = 0;
+
+  function automatic void fft_model_burst(int c, int k);
+    int     slot;
+    longint start;
+    int     bin_real;
+    int     bin_imag;
+    if (return_tail - return_head >= RETURN_DEPTH) begin
+      fail("bench: FFT model return queue overflowed");
+      return;
+    end
+    for (int n = 0; n < FFT_SIZE; n++) begin
+      fft_real[n] = real'(burst_samples_real[n + PREFIX_LENGTH]);
+      fft_imag[n] = real'(burst_samples_imag[n + PREFIX_LENGTH]);
+    end
+    run_fft(0);
+    slot = return_tail % RETURN_DEPTH;
+    for (int n = 0; n < FFT_SIZE; n++) begin
+      bin_real = saturate(longint'(round_away(fft_real[n])), 16);
+      bin_imag = saturate(longint'(round_away(fft_imag[n])), 16);
+      return_bins[slot][n] = {bin_imag[15:0], bin_real[15:0]};
+    end
+    if (round_trip == 0) begin
+      start = core_cycle + 16;
+    end else begin
+      start = burst_first_cycle + round_trip - 508;
+      if (start < core_cycle + 16) begin
+        start = core_cycle + 16;
+      end
+    end
+    if (start <= return_last_end) begin
+      start = return_last_end + 1;
+    end
+    return_last_end = start + 511;
+    return_carrier[slot] = c;
+    return_sequence[slot] = k;
+    return_epoch[slot] = core_epoch;
+    return_start[slot] = start;
+    return_tail++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    fft_ready_step();
+    bin_step();
+  end
+
+  task automatic fft_ready_step();
+    if (ready_hold) begin
+      fft_ready = 0;
+    end else if (ready_percent >= 100) begin
+      fft_ready = 1;
+    end else begin
+      fft_ready = (random_next() % 100) < ready_percent;
+    end
+  endtask
+
+  task automatic bin_step();
+    int     slot;
+    int     c;
+    int     k;
+    longint last_pilot;
+    bin_valid = 0;
+    bin_data = {random_next(), random_next()};
+    bin_index = 10'(random_next());
+    bin_carrier = 2'(random_next());
+    if (return_head == return_tail) begin
+      return;
+    end
+    slot = return_head % RETURN_DEPTH;
+    if (core_cycle < return_start[slot]) begin
+      return;
+    end
+    if (bin_gaps && random_next() % 4 == 0) begin
+      return_last_end++;
+      return;
+    end
+    bin_valid = 1;
+    bin_index = 10'(2 * return_pair);
+    bin_carrier = 2'(return_carrier[slot]);
+    bin_data = {return_bins[slot][2 * return_pair + 1], return_bins[slot][2 * return_pair]};
+    if (return_pair == 0) begin
+      pilot_model(slot, core_cycle + 1);
+    end
+    if (return_pair == 508) begin
+      c = return_carrier[slot];
+      k = return_sequence[slot];
+      last_pilot = core_cycle + 1;
+      if (round_trip != 0 && return_epoch[slot] == core_epoch && k < RECORD_DEPTH
+          && last_pilot - record_start[c][k] > round_trip + 1 && !bin_gaps && ready_percent >= 100) begin
+        fail("bench: FFT model returned a last pilot late");
+      end
+      if (track_loops && return_epoch[slot] == core_epoch) begin
+        fork
+          pilot_read(c, k, core_epoch, last_pilot);
+        join_none
+      end
+    end
+    return_pair++;
+    if (return_pair == FFT_SIZE / 2) begin
+      return_pair = 0;
+      return_head++;
+    end
+  endtask
+
+  // RESETS
+  bit     release_access = 0;              // start a register read in the first clk_reg cycle after a reset
+
+  task automatic core_reset(real length);
+    rst_core_n = 0;
+    core_epoch++;
+    model_blind = 1;
+    if (burst_active) begin
+      burst_cut_allowed = 1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      framing_reset(c);
+      phase_mark[c] = '0;
+      increment_next[c] = '0;
+      increment_pending[c] = 0;
+      burst_count[c] = 0;
+      skipped_symbols[c] = 0;
+    end
+    group_size = 0;
+    control_value = CONTROL_RESET;
+    gains_value = GAINS_RESET;
+    #(length);
+    rst_core_n = 1;
+    bins_open_cycle = core_cycle + 4096;
+    for (int c = 0; c < 4; c++) begin
+      store_primed[c] = 0;
+      store_written[c] = 0;
+      pilot_last_read[c] = '0;
+    end
+    fork
+      check_release_strobe();
+      unblind_after(4);
+    join_none
+    if (release_access) begin
+      first_cycle_read(ADDRESS_CONTROL, CONTROL_RESET, "read in the first cycle after rst_core_n");
+    end
+  endtask
+
+  task automatic adc_reset(real length);
+    rst_adc_n = 0;
+    mark_recent_optional(4);
+    model_blind = 1;
+    #(length);
+    rst_adc_n = 1;
+    fork
+      unblind_after(8);
+    join_none
+  endtask
+
+  task automatic unblind_after(int adc_cycles);
+    repeat (adc_cycles) @(negedge clk_adc);
+    if (rst_core_n === 1'b1 && rst_adc_n === 1'b1) begin
+      model_blind = 0;
+    end
+  endtask
+
+  task automatic first_cycle_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit          done;
+    fork
+      begin
+        if (register_busy) begin
+          fail($sformatf("bench: the register port was busy when %s was due", what));
+        end
+        register_access(0, address, '0, value, done, 1);
+        register_hold = 0;
+        if (!done || value !== expected) begin
+          fail($sformatf("%s: 0x%03h reads %h (done %0d), expected %h", what, address, value, done, expected));
+        end
+      end
+    join_none
+  endtask
+
+  // WATCHDOG
+  initial begin
+    watchdog_ns = 150000.0;
+    #1;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // RUN SET-UP
+  task automatic start_defaults();
+    for (int c = 0; c < 4; c++) begin
+      for (int w = 0; w < STREAM_WORDS; w++) begin
+        received[c][w] = 0;
+        received_gap[c][w] = 0;
+        mark_plan[c][w] = 0;
+        gap_plan[c][w] = 0;
+      end
+      for (int k = 0; k < RECORD_DEPTH; k++) begin
+        record_prefix_valid[c][k] = 0;
+        record_pilot_valid[c][k] = 0;
+        record_measured[c][k] = 0;
+        record_stale[c][k] = 0;
+        record_angles_valid[c][k] = 0;
+        record_fill[c][k] = 1;
+      end
+      burst_count[c] = 0;
+      increment_pending[c] = 0;
+      prefix_at_offset[c] = 0;
+      prefix_compared[c] = 0;
+      pilot_last_read[c] = '0;
+      store_primed[c] = 0;
+      store_written[c] = 0;
+      last_complete_word[c] = 0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      frequency_offset[c] = 0.0;
+      sample_offset[c] = 0;
+      first_mark[c] = 4;
+      carrier_on[c] = 1;
+      generated_samples[c] = 0;
+      generated_symbols[c] = 0;
+      timing_drift[c] = 0.0;
+      word_position[c] = 0;
+      phase_mark[c] = '0;
+      increment_next[c] = '0;
+      skipped_symbols[c] = 0;
+      offset_switch_word[c] = 0;
+      offset_after_switch[c] = 0;
+      framing_reset(c);
+    end
+    drift = 0.0;
+    round_trip = 0;
+    ready_percent = 100;
+    ready_hold = 0;
+    bin_gaps = 0;
+    track_loops = 1;
+    check_corrections = 0;
+    check_prefix_model = 0;
+    drops_allowed = 0;
+    traffic_on = 0;
+    model_blind = 1;
+    control_value = CONTROL_RESET;
+    gains_value = GAINS_RESET;
+    symbols_per_carrier = 6;
+    adc_valid = '0;
+    adc_mark = '0;
+    adc_data = '0;
+    fft_ready = 0;
+    bin_valid = 0;
+    bin_data = '0;
+    bin_index = '0;
+    bin_carrier = '0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    rst_core_n = 0;
+    rst_adc_n = 0;
+    rst_reg_n = 0;
+  endtask
+
+  // all three resets together at the minimum length, then the stream starts
+  task automatic power_on_reset();
+    #(128.0);
+    rst_core_n = 1;
+    rst_adc_n = 1;
+    rst_reg_n = 1;
+    monitors_on = 1;
+    bins_open_cycle = core_cycle + 4096;
+    fork
+      check_release_strobe();
+    join_none
+    repeat (10) @(negedge clk_adc);
+    model_blind = 0;
+  endtask
+
+  task automatic plan_all();
+    for (int c = 0; c < 4; c++) begin
+      plan_marks(c, symbols_per_carrier);
+    end
+  endtask
+
+  task automatic wait_traffic_done(int extra_cycles);
+    bit busy;
+    int waited;
+    waited = 0;
+    do begin
+      wait_core_cycles(100);
+      waited += 100;
+      busy = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (carrier_on[c] && word_position[c] < stop_word[c]) begin
+          busy = 1;
+        end
+      end
+    end while (busy);
+    wait_core_cycles(extra_cycles);
+  endtask
+
+  // registers agree with the framing reference
+  task automatic check_counters(input bit errors_expected_zero);
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      if (!carrier_on[c]) begin
+        continue;
+      end
+      register_read(carrier_address(c, SYMBOLS_OFFSET), value);
+      if (value[15:0] != 16'(expect_symbols[c]) && !(drops_allowed && value[15:0] == 16'(expect_symbols[c] - skipped_symbols[c]))) begin
+        fail($sformatf("carrier %0d SYMBOLS counts %0d completed symbols, expected %0d", c, value[15:0], expect_symbols[c]));
+      end
+      if (value[31:16] != 16'(burst_count[c])) begin
+        fail($sformatf("carrier %0d SYMBOLS counts %0d bursts, %0d seen at the port", c, value[31:16], burst_count[c]));
+      end
+      register_read(carrier_address(c, ERRORS_OFFSET), value);
+      if (errors_expected_zero) begin
+        if (value != 0) begin
+          fail($sformatf("carrier %0d ERRORS %h, expected 0", c, value));
+        end
+      end else begin
+        if (value[7:0] != 8'(expect_early[c]) || value[15:8] != 8'(expect_excess[c])
+            || value[23:16] != 8'(expect_gap[c]) || value[31:24] != 8'(skipped_symbols[c])) begin
+          fail($sformatf("carrier %0d ERRORS %h, expected early %0d excess %0d gaps %0d drops %0d", c, value,
+                         expect_early[c], expect_excess[c], expect_gap[c], skipped_symbols[c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_all_sent();
+    for (int c = 0; c < 4; c++) begin
+      while (candidate_head[c] < candidate_tail[c]) begin
+        if (!candidate_optional[c][candidate_head[c] % QUEUE_DEPTH]) begin
+          fail($sformatf("carrier %0d symbol marked at word %0d was never sent",
+                         c, candidate_mark[c][candidate_head[c] % QUEUE_DEPTH]));
+        end
+        candidate_head[c]++;
+      end
+    end
+    if (burst_active) begin
+      fail("the last burst did not finish");
+    end
+  endtask
+
+  // TESTS
+  initial begin
+    #0.5;
+    start_defaults();
+    case (test_name)
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "offset_pos":    test_loop(1, 0, 0);
+      "offset_neg":    test_loop(-1, 0, 3000);
+      "drift_pos":     test_loop(0, 1, 0);
+      "drift_neg":     test_loop(0, -1, 3000);
+      "timing":        test_timing();
+      "registers":     test_registers();
+      "errors":        test_errors();
+      "reset_traffic": test_reset_traffic();
+      "reset_phases":  test_reset_phases();
+      "reset_idle":    test_reset_idle();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // sustained four-carrier traffic with aligned marks
+  task automatic test_workload();
+    symbols_per_carrier = 8;
+    check_corrections = 1;
+    for (int c = 0; c < 4; c++) begin
+      frequency_offset[c] = (c - 1.5) * 0.01 / FFT_SIZE;
+    end
+    plan_all();
+    power_on_reset();
+    traffic_on = 1;
+    wait_traffic_done(4000);
+    check_all_sent();
+    check_counters(1);
+    $display("workload: %0d bursts, %0d groups of four", bursts_total, frame_groups);
+    if (frame_groups < symbols_per_carrier - 1) begin
+      fail($sformatf("only %0d groups of four queued bursts were seen", frame_groups));
+    end
+    $display("FIGURE burst_cycles %0d", longest_burst);
+    $display("FIGURE frame_cycles %0d", longest_frame);
+    if (longest_burst > SYMBOL_WORDS) begin
+      fail($sformatf("burst_cycles %0d is over 576", longest_burst));
+    end
+    if (longest_frame > 2373) begin
+      fail($sformatf("frame_cycles %0d is over 2,373", longest_frame));
+    end
+  endtask
+
+  // random fft_ready on two carriers, with fixed increments and the loops off
+  task automatic test_backpressure();
+    symbols_per_carrier = 7;
+    carrier_on[2] = 0;
+    carrier_on[3] = 0;
+    first_mark[1] = 4 + 290;
+    frequency_offset[0] = 0.21 / FFT_SIZE;
+    frequency_offset[1] = -0.37 / FFT_SIZE;
+    ready_percent = 60;
+    track_loops = 0;
+    plan_all();
+    power_on_reset();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+    register_write(carrier_address(0, INCREMENT_OFFSET), 32'hFFEA_3D71);
+    register_write(carrier_address(1, INCREMENT_OFFSET), 32'h0025_E354);
+    increment_next[0] = 32'hFFEA_3D71;
+    increment_next[1] = 32'h0025_E354;
+    expect_register(carrier_address(0, INCREMENT_OFFSET), 32'hFFEA_3D71, "INCREMENT write");
+    traffic_on = 1;
+    wait_traffic_done(6000);
+    check_all_sent();
+    check_counters(1);
+    $display("backpressure: %0d bursts, longest %0d cycles", bursts_total, longest_burst);
+    if (bursts_total != 2 * symbols_per_carrier) begin
+      fail($sformatf("%0d bursts, expected %0d", bursts_total, 2 * symbols_per_carrier));
+    end
+  endtask
+
+  // frequency offsets of one sign, or a sampling drift of one sign, and the loops closing on them
+  task automatic test_loop(int offset_sign, int drift_sign, int trip);
+    real    target;
+    longint error_first;
+    longint error_middle;
+    longint error_last;
+    longint rate_target;
+    longint rate_error_middle;
+    longint rate_error_last;
+    int     last;
+    symbols_per_carrier = (drift_sign != 0) ? 30 : 16;
+    round_trip = trip;
+    check_corrections = 1;
+    first_mark[1] = 4 + 2;
+    first_mark[2] = 4 + 5;
+    first_mark[3] = 4 + 7;
+    if (offset_sign != 0) begin
+      frequency_offset[0] = offset_sign * 0.05 / FFT_SIZE;
+      frequency_offset[1] = offset_sign * 0.13 / FFT_SIZE;
+      frequency_offset[2] = offset_sign * 0.27 / FFT_SIZE;
+      frequency_offset[3] = offset_sign * 0.45 / FFT_SIZE;
+    end else begin
+      frequency_offset[0] = 0.02 / FFT_SIZE;
+      frequency_offset[1] = -0.03 / FFT_SIZE;
+      frequency_offset[2] = 0.04 / FFT_SIZE;
+      frequency_offset[3] = -0.01 / FFT_SIZE;
+      drift = drift_sign * 40.0e-6;
+    end
+    plan_all();
+    power_on_reset();
+    traffic_on = 1;
+    wait_traffic_done(round_trip + 4000);
+    check_all_sent();
+    check_counters(1);
+    for (int c = 0; c < 4; c++) begin
+      last = burst_count[c] - 1;
+      target = -frequency_offset[c] * 4294967296.0;
+      error_first = longint'(target);
+      error_middle = longint'($signed(record_increment[c][last / 2])) - longint'(target);
+      error_last = longint'($signed(record_increment[c][last])) - longint'(target);
+      $display("carrier %0d: INCREMENT target %0d, error %0d at burst 0, %0d at burst %0d, %0d at burst %0d",
+               c, longint'(target), error_first, error_middle, last / 2, error_last, last);
+      if (offset_sign != 0 && !(magnitude(error_last) * 10 < magnitude(error_first) && magnitude(error_last) <= magnitude(error_middle) + 2000)) begin
+        fail($sformatf("carrier %0d INCREMENT did not converge: error %0d, from %0d", c, error_last, error_first));
+      end
+    end
+    rate_target = longint'(-drift * 8589934592.0);
+    rate_error_middle = longint'($signed(rate_at(core_cycle / 2))) - rate_target;
+    rate_error_last = longint'($signed(rate_word)) - rate_target;
+    $display("rate_word target %0d, error %0d at the middle, %0d at the end", rate_target, rate_error_middle, rate_error_last);
+    if (drift_sign != 0 && !(magnitude(rate_error_last) * 2 < magnitude(rate_target))) begin
+      fail($sformatf("rate_word did not converge: error %0d at the end, %0d at the middle, target %0d",
+                     rate_error_last, rate_error_middle, rate_target));
+    end
+
+    // with no drift injected, rate_word must end nearer than the 40 ppm that the drift runs start from
+    if (drift_sign == 0 && magnitude(rate_error_last) > 343597) begin
+      fail($sformatf("rate_word ended %0d (%0.0f ppm) from its target with no drift injected", rate_error_last,
+                     real'(rate_error_last) / 8589.934592));
+    end
+    $display("%0d corrections, %0d rate updates and %0d pilot measurements checked", corrections_checked,
+             rate_updates_checked, pilots_checked);
+    if (pilots_checked < 2 * (symbols_per_carrier - 3)) begin
+      fail($sformatf("only %0d pilot measurements were checked", pilots_checked));
+    end
+    if (corrections_checked < 4 * (symbols_per_carrier - 3)) begin
+      fail($sformatf("only %0d corrections were checked", corrections_checked));
+    end
+  endtask
+
+  // marks d samples before or after the true symbol start, d = -4..3
+  task automatic test_timing();
+    symbols_per_carrier = 12;
+    check_prefix_model = 1;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 3 * c;
+      sample_offset[c] = c - 4;
+      offset_after_switch[c] = c;
+      frequency_offset[c] = (c - 1.5) * 0.02 / FFT_SIZE;
+    end
+    plan_all();
+    // four samples further on, the mark moves two words earlier
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 6; m <= symbols_per_carrier; m++) begin
+        mark_plan[c][mark_word(c, m)] = 0;
+        mark_plan[c][mark_word(c, m) - 2] = 1;
+      end
+      offset_switch_word[c] = mark_word(c, 6) - 2;
+      stop_word[c] = mark_word(c, symbols_per_carrier) + 8;
+    end
+    power_on_reset();
+    traffic_on = 1;
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
+    for (int c = 0; c < 4; c++) begin
+      $display("carrier %0d: offset %0d then %0d, reference peak on it in %0d of %0d bursts",
+               c, sample_offset[c], offset_after_switch[c], prefix_at_offset[c], prefix_compared[c]);
+      if (prefix_at_offset[c] * 5 < prefix_compared[c] * 4) begin
+        fail($sformatf("carrier %0d: the prefix peak fell on the injected offset in only %0d of %0d bursts",
+                       c, prefix_at_offset[c], prefix_compared[c]));
+      end
+    end
+    if (prefix_checked < 4 * (symbols_per_carrier - 2)) begin
+      fail($sformatf("only %0d prefix results were checked", prefix_checked));
+    end
+  endtask
+
+  // reset values, read and write, read-only and unmapped addresses
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped [12];
+    int          strobes;
+    power_on_reset();
+    read_every_register("after reset");
+    register_write(ADDRESS_CONTROL, 32'hFFFF_FFFA);
+    expect_register(ADDRESS_CONTROL, 32'h2, "CONTROL write");
+    register_write(ADDRESS_CONTROL, 32'h5);
+    expect_register(ADDRESS_CONTROL, 32'h5, "CONTROL write");
+    register_write(ADDRESS_GAINS, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_GAINS, 32'h0FFF_FFFF, "GAINS write");
+    register_write(ADDRESS_GAINS, 32'h5A1B_2C3D);
+    expect_register(ADDRESS_GAINS, 32'h0A1B_2C3D, "GAINS write");
+    strobes = rate_strobes;
+    register_write(ADDRESS_RATE, 32'hFF80_0001);
+    wait_core_cycles(20);
+    expect_register(ADDRESS_RATE, 32'h0080_0001, "RATE write");
+    if (rate_word !== 24'h800001) begin
+      fail($sformatf("rate_word %h after a RATE write of 800001", rate_word));
+    end
+    register_write(ADDRESS_RATE, 32'h0000_1234);
+    register_write(ADDRESS_RATE, 32'h0000_1234);
+    wait_core_cycles(20);
+    if (rate_strobes - strobes != 3) begin
+      fail($sformatf("%0d rate_strobe pulses for three RATE writes", rate_strobes - strobes));
+    end
+    for (int c = 0; c < 4; c++) begin
+      register_write(carrier_address(c, INCREMENT_OFFSET), 32'hA5C3_0F01 ^ (c << 28));
+    end
+    for (int c = 0; c < 4; c++) begin
+      expect_register(carrier_address(c, INCREMENT_OFFSET), 32'hA5C3_0F01 ^ (c << 28), "INCREMENT write");
+    end
+
+    // read-only registers ignore writes
+    register_write(ADDRESS_ID, 32'h1234_5678);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    for (int c = 0; c < 4; c++) begin
+      register_write(carrier_address(c, PREFIX_OFFSET), 32'hFFFF_FFFF);
+      register_write(carrier_address(c, PILOT_OFFSET), 32'hFFFF_FFFF);
+      register_write(carrier_address(c, SYMBOLS_OFFSET), 32'hFFFF_FFFF);
+      register_write(carrier_address(c, ERRORS_OFFSET), 32'hFFFF_FFFF);
+    end
+    for (int c = 0; c < 4; c++) begin
+      expect_register(carrier_address(c, PREFIX_OFFSET), 32'h0, "PREFIX after a write");
+      expect_register(carrier_address(c, PILOT_OFFSET), 32'h0, "PILOT after a write");
+      expect_register(carrier_address(c, SYMBOLS_OFFSET), 32'h0, "SYMBOLS after a write");
+      expect_register(carrier_address(c, ERRORS_OFFSET), 32'h0, "ERRORS after a write");
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped = '{12'h010, 12'h014, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h174, 12'h180, 12'h184,
+                 12'h200, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hDEAD_BEEF);
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+    end
+    expect_register(ADDRESS_CONTROL, 32'h5, "CONTROL after unmapped writes");
+    expect_register(ADDRESS_GAINS, 32'h0A1B_2C3D, "GAINS after unmapped writes");
+    expect_register(ADDRESS_RATE, 32'h0000_1234, "RATE after unmapped writes");
+    for (int c = 0; c < 4; c++) begin
+      expect_register(carrier_address(c, INCREMENT_OFFSET), 32'hA5C3_0F01 ^ (c << 28), "INCREMENT after unmapped writes");
+    end
+    if (acks_seen != requests_raised) begin
+      fail($sformatf("%0d acknowledges for %0d requests", acks_seen, requests_raised));
+    end
+
+    // a core reset returns every register to its reset value
+    core_reset(128.0);
+    wait_core_cycles(200);
+    read_every_register("after rst_core_n");
+  endtask
+
+  task automatic read_every_register(input string what);
+    expect_register(ADDRESS_ID, ID_VALUE, {"ID ", what});
+    expect_register(ADDRESS_CONTROL, CONTROL_RESET, {"CONTROL ", what});
+    expect_register(ADDRESS_GAINS, GAINS_RESET, {"GAINS ", what});
+    expect_register(ADDRESS_RATE, 32'h0, {"RATE ", what});
+    for (int c = 0; c < 4; c++) begin
+      expect_register(carrier_address(c, INCREMENT_OFFSET), 32'h0, {"INCREMENT ", what});
+      expect_register(carrier_address(c, PREFIX_OFFSET), 32'h0, {"PREFIX ", what});
+      expect_register(carrier_address(c, PILOT_OFFSET), 32'h0, {"PILOT ", what});
+      expect_register(carrier_address(c, SYMBOLS_OFFSET), 32'h0, {"SYMBOLS ", what});
+      expect_register(carrier_address(c, ERRORS_OFFSET), 32'h0, {"ERRORS ", what});
+    end
+    if (rate_word !== 24'h0) begin
+      fail($sformatf("rate_word %h %s", rate_word, what));
+    end
+  endtask
+
+  // early, late and missing marks, gaps, an overflow and bins with gaps
+  task automatic test_errors();
+    symbols_per_carrier = 24;
+    bin_gaps = 1;
+    check_corrections = 1;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 150 * c;
+      frequency_offset[c] = (c + 1) * 0.04 / FFT_SIZE;
+    end
+    plan_all();
+
+    // carrier 0: an early mark, then a late one
+    mark_plan[0][mark_word(0, 3)] = 0;
+    mark_plan[0][mark_word(0, 3) - 100] = 1;
+    mark_plan[0][mark_word(0, 6)] = 0;
+    mark_plan[0][mark_word(0, 6) + 10] = 1;
+
+    // carrier 1: a missing mark
+    mark_plan[1][mark_word(1, 3)] = 0;
+
+    // carrier 2: a short gap inside a symbol, then a gap of exactly one symbol ending on a mark
+    for (int i = 0; i < 3; i++) begin
+      gap_plan[2][mark_word(2, 2) + 200 + i] = 1;
+    end
+    for (int w = mark_word(2, 5); w < mark_word(2, 6); w++) begin
+      gap_plan[2][w] = 1;
+    end
+
+    // carrier 3: a gap just after a complete symbol and a late mark
+    gap_plan[3][mark_word(3, 3)] = 1;
+    gap_plan[3][mark_word(3, 3) + 1] = 1;
+    mark_plan[3][mark_word(3, 3)] = 0;
+    mark_plan[3][mark_word(3, 3) + 2] = 1;
+    mark_plan[3][mark_word(3, 6)] = 0;
+    mark_plan[3][mark_word(3, 6) + 3] = 1;
+
+    power_on_reset();
+    traffic_on = 1;
+
+    // loops off, so that every held correction has landed before the overflow
+    wait_word(0, mark_word(0, 10));
+    check_corrections = 0;
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+    $display("errors: framing part done, %0d bursts, %0d corrections checked", bursts_total, corrections_checked);
+    wait_word(0, mark_word(0, 13));
+    track_loops = 0;
+
+    // overflow: fft_ready held low for five symbol periods
+    wait_word(0, mark_word(0, 14) + 100);
+    drops_allowed = 1;
+    ready_hold = 1;
+    wait_core_cycles(12000);
+    ready_hold = 0;
+    wait_traffic_done(6000);
+    check_all_sent();
+    check_counters(0);
+    for (int c = 0; c < 4; c++) begin
+      $display("carrier %0d: %0d symbols dropped in the overflow, early %0d excess %0d gaps %0d", c,
+               skipped_symbols[c], expect_early[c], expect_excess[c], expect_gap[c]);
+      if (skipped_symbols[c] == 0) begin
+        fail($sformatf("carrier %0d dropped no symbol while fft_ready was low", c));
+      end
+    end
+  endtask
+
+  // extends a carrier's stream by more aligned symbols after its last planned one
+  function automatic void plan_more(int c, int symbols);
+    int first;
+    first = mark_word(c, symbols_per_carrier);
+    for (int m = 0; m <= symbols; m++) begin
+      mark_plan[c][first + SYMBOL_WORDS * m] = 1;
+    end
+    stop_word[c] = first + SYMBOL_WORDS * symbols + 8;
+  endfunction
+
+  // a reset is placed where no carrier has a mark within the words its synchronizers may lose
+  function automatic bit marks_clear(int ahead);
+    for (int c = 0; c < 4; c++) begin
+      if (!carrier_on[c]) begin
+        continue;
+      end
+      for (int w = word_position[c] - 6; w <= word_position[c] + ahead; w++) begin
+        if (w >= 0 && w < STREAM_WORDS && mark_plan[c][w]) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_word(int c, int target);
+    while (word_position[c] < target) begin
+      @(negedge clk_adc);
+    end
+  endtask
+
+  task automatic wait_marks_clear(int ahead);
+    @(negedge clk_adc);
+    while (!marks_clear(ahead)) begin
+      @(negedge clk_adc);
+    end
+    #(0.3);
+  endtask
+
+  // each reset alone in mid-traffic, an access after each, and a core reset while bins return
+  task automatic test_reset_traffic();
+    logic [31:0] value;
+    longint      release_cycle;
+    symbols_per_carrier = 12;
+    check_corrections = 1;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 144 * c;
+      frequency_offset[c] = (c - 2) * 0.03 / FFT_SIZE;
+    end
+    plan_all();
+    power_on_reset();
+    traffic_on = 1;
+
+    // core reset in the middle of a burst, with its bins and older ones still to come back
+    wait (burst_count[2] == 2 && burst_active && burst_word > 300);
+    wait_marks_clear(60);
+    register_hold = 1;
+    wait (!register_busy);
+    release_access = 1;
+    core_reset(128.0);
+    release_access = 0;
+    release_cycle = core_cycle;
+    wait_core_cycle(release_cycle + 3500);
+    for (int c = 0; c < 4; c++) begin
+      expect_register(carrier_address(c, PILOT_OFFSET), 32'h0, "PILOT while old bins return");
+      expect_register(carrier_address(c, INCREMENT_OFFSET), 32'h0, "INCREMENT while old bins return");
+    end
+
+    // adc reset in mid-symbol of every carrier
+    wait_word(0, mark_word(0, 6) + 20);
+    wait_marks_clear(60);
+    adc_reset(128.0);
+
+    // register port reset between accesses, then a read in its first cycle
+    wait_word(0, mark_word(0, 7) + 300);
+    register_read(ADDRESS_ID, value);
+    register_hold = 1;
+    wait (!register_busy);
+    rst_reg_n = 0;
+    #(128.0);
+    @(negedge clk_reg);
+    rst_reg_n = 1;
+    first_cycle_read(ADDRESS_GAINS, GAINS_RESET, "read in the first cycle after rst_reg_n");
+    wait_traffic_done(round_trip + 2000);
+    check_all_sent();
+    check_counters(0);
+    $display("reset_traffic: %0d bursts, %0d corrections and %0d pilot measurements checked", bursts_total,
+             corrections_checked, pilots_checked);
+  endtask
+
+  // resets in every cycle of a register handshake and of a FIFO transfer
+  task automatic test_reset_phases();
+    logic [31:0] value;
+    logic [31:0] gains;
+    bit          done;
+    int          acks;
+    symbols_per_carrier = 18;
+    track_loops = 0;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 144 * c;
+    end
+    plan_all();
+    power_on_reset();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+    traffic_on = 1;
+
+    // adc reset released at every phase against clk_core and at eight FIFO positions
+    for (int i = 0; i < 8; i++) begin
+      wait_word(0, mark_word(0, 1 + 2 * i) + 20 + 17 * i);
+      wait_marks_clear(60);
+      #(0.13 * i);
+      adc_reset(128.0 + 0.13 * i);
+    end
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
+    traffic_on = 0;
+
+    // core reset at each core cycle of a read of ID
+    for (int offset = 0; offset < 48; offset++) begin
+      acks = acks_seen;
+      fork
+        begin
+          register_access(0, ADDRESS_ID, '0, value, done);
+          if (!done || value !== ID_VALUE) begin
+            fail($sformatf("read of ID with rst_core_n %0d ns after the request: %h (done %0d)", offset, value, done));
+          end
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(offset * 1.0);
+          core_reset(128.0);
+        end
+      join
+      wait (!register_busy);
+      wait_core_cycles(40);
+      if (acks_seen - acks != 1) begin
+        fail($sformatf("%0d acknowledges around a core reset %0d ns into an access", acks_seen - acks, offset));
+      end
+    end
+
+    // core reset at each core cycle of a write of GAINS: the write lands once or is cleared
+    for (int offset = 0; offset < 48; offset += 3) begin
+      gains = 32'h0100_0000 * (offset % 15) + 32'h0011_2233 + offset;
+      fork
+        register_access(1, ADDRESS_GAINS, gains, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(offset * 1.0);
+          core_reset(128.0);
+        end
+      join
+      wait (!register_busy);
+      register_read(ADDRESS_GAINS, value);
+      if (value !== GAINS_RESET && value !== (gains & 32'h0FFF_FFFF)) begin
+        fail($sformatf("GAINS %h after a write met rst_core_n %0d ns into it", value, offset));
+      end
+    end
+
+    // register port reset at each clk_reg cycle of a write, then a read in its first cycle
+    for (int offset = 0; offset < 16; offset++) begin
+      register_read(ADDRESS_ID, value);
+      gains = 32'h0300_0000 + 32'h0001_0101 * (offset + 1);
+      fork
+        register_access(1, ADDRESS_GAINS, gains, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset) @(posedge clk_reg);
+          #(0.7);
+          rst_reg_n = 0;
+          #(128.0);
+          rst_reg_n = 1;
+        end
+      join
+      first_cycle_gains(gains);
+      wait (!register_busy);
+      wait_core_cycles(40);
+    end
+  endtask
+
+  // the read after a bus-side reset sees GAINS itself, old or new, never a stale read word
+  task automatic first_cycle_gains(logic [31:0] gains);
+    logic [31:0] value;
+    bit          done;
+    register_access(0, ADDRESS_GAINS, '0, value, done);
+    if (!done || value[31:28] !== 4'h0 || (value[27:24] !== 4'h3 && value !== GAINS_RESET)) begin
+      fail($sformatf("read after rst_reg_n returns %h (done %0d), expected GAINS", value, done));
+    end
+  endtask
+
+  // random start state, every reset at its minimum length alone and together, no traffic
+  task automatic test_reset_idle();
+    logic [31:0] value;
+    logic [31:0] written [4];
+    power_on_reset();
+    read_every_register("after the first reset");
+    random_writes(written);
+
+    // all three together
+    rst_core_n = 0;
+    rst_adc_n = 0;
+    rst_reg_n = 0;
+    #(128.0);
+    rst_core_n = 1;
+    rst_adc_n = 1;
+    rst_reg_n = 1;
+    check_release_strobe();
+    bins_open_cycle = core_cycle + 4096;
+    read_every_register("after all three resets");
+
+    // rst_reg_n and rst_adc_n alone keep the register file
+    random_writes(written);
+    rst_reg_n = 0;
+    #(128.0);
+    rst_reg_n = 1;
+    expect_register(ADDRESS_CONTROL, written[0], "CONTROL after rst_reg_n");
+    expect_register(ADDRESS_GAINS, written[1], "GAINS after rst_reg_n");
+    rst_adc_n = 0;
+    #(128.0);
+    rst_adc_n = 1;
+    wait_core_cycles(50);
+    expect_register(ADDRESS_RATE, written[2], "RATE after rst_adc_n");
+    expect_register(carrier_address(3, INCREMENT_OFFSET), written[3], "INCREMENT after rst_adc_n");
+
+    // rst_core_n alone
+    core_reset(128.0);
+    wait_core_cycles(50);
+    read_every_register("after rst_core_n alone");
+    if (rate_changes == 0) begin
+      fail("random register writes never moved rate_word");
+    end
+  endtask
+
+  task automatic random_writes(output logic [31:0] written [4]);
+    written[0] = 32'(random_next() % 8);
+    written[1] = random_next() & 32'h0FFF_FFFF;
+    written[2] = random_next() & 32'h00FF_FFFF;
+    written[3] = random_next();
+    register_write(ADDRESS_CONTROL, written[0]);
+    register_write(ADDRESS_GAINS, written[1]);
+    register_write(ADDRESS_RATE, written[2]);
+    for (int c = 0; c < 4; c++) begin
+      register_write(carrier_address(c, INCREMENT_OFFSET), written[3]);
+    end
+  endtask
+
+endmodule
