@@ -34,3 +34,48 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 [power]
 workload = "test=workload,seed=1"
+
+# PORTS WITHOUT A BUDGET IN THE SPECIFICATION
+[[timing.port]]
+name = "scan_*"                 # idle in func, timed against its chain's clock
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "adc_*"                  # held by the tester while the chains shift
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "bin_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rate_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,126 @@
+include tools/tools.mk
+include tools/checks.mk
+
+DESIGN := quesnel_afc
+PREFIX_OFFSETS ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+CHECK_DIR := build/check
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT ?=
+
+export SYNTH_DIR FLOW_DIR FUNC_SDC SHIFT_SDC PREFIX_OFFSETS SYNTH_THREADS
+export RTL_FILES := $(RTL_FILES)
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: all synth floorplan place ci signoff equivalence early floorplan_check clean FORCE
+all: place
+
+# STAMPS
+# A step runs again only when the content of its inputs changes: each step's .sum holds their
+# checksums and is rewritten only when one differs.
+define sums
+@mkdir -p $(@D)
+@{ md5sum $(filter-out FORCE,$^); echo "PREFIX_OFFSETS=$(PREFIX_OFFSETS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(sums)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
+	@rm -rf $(SYNTH_DIR)/stages
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rc.tcl $(LAYOUT_HOOK)
+
+# step name, script, inputs beside the scripts
+define step
+$(FLOW_DIR)/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(sums)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@start=$$$$(date +%s); \
+	$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	$(UNMATCHED_CONSTRAINT) $(FLOW_DIR)/$(1).log || exit 1; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+endef
+
+$(eval $(call step,1_floorplan,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC)))
+$(eval $(call step,2_scan_swap,scan_swap,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call step,3_macros,macros,$(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call step,4_pins,pins,$(FLOW_DIR)/3_macros.odb))
+$(eval $(call step,5_grid,grid,$(FLOW_DIR)/4_pins.odb))
+$(eval $(call step,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb $(FUNC_SDC)))
+$(eval $(call step,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FUNC_SDC) flow/scan.tcl))
+$(eval $(call step,8_place,place,$(FLOW_DIR)/7_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC)))
+
+# Both modes' constraints must leave no path unchecked on the placed design.
+$(FLOW_DIR)/constraints.ok: $(FLOW_DIR)/8_place.odb flow/check_constraints.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@for mode in func shift; do \
+	  MODE=$$mode $(LAYOUT) flow/check_constraints.tcl > $(FLOW_DIR)/constraints_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/constraints_$$mode.log; exit 1; }; \
+	  $(UNMATCHED_CONSTRAINT) $(FLOW_DIR)/constraints_$$mode.log || exit 1; \
+	done
+	@touch $@
+
+floorplan: $(FLOW_DIR)/5_grid.odb
+place: $(FLOW_DIR)/8_place.odb $(FLOW_DIR)/constraints.ok
+
+# CHECKS
+equivalence: place
+	$(EQUIVALENCE_JOB) $(FLOW_DIR)/$(DESIGN).v build/equivalence
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(DESIGN).def -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early)
+
+floorplan_check: place
+	@mkdir -p $(CHECK_DIR)
+	$(LAYOUT) flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || { cat $(CHECK_DIR)/floorplan.log; exit 1; }
+	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := rtl_checks place equivalence early floorplan_check
+.PHONY: $(addprefix ci_,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_rtl_checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
+ci_place: place
+	@cat $(FLOW_DIR)/reports/place_summary.rpt
+ci_equivalence: equivalence
+ci_early: early
+ci_floorplan_check: floorplan_check
+
+# Clock tree, routing and finishing stages run here once their scripts exist.
+LATER_STEPS := $(wildcard flow/clock_tree.tcl flow/route.tcl flow/finish.tcl)
+signoff: $(FLOW_DIR)/8_place.odb
+	@test -n "$(LATER_STEPS)" || { echo "the clock tree, routing and finishing steps are not written yet"; exit 1; }
+	@for step in $(LATER_STEPS); do $(LAYOUT) $$step > $(FLOW_DIR)/$$(basename $$step .tcl).log 2>&1 || exit 1; done
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(CHECK_DIR) build/equivalence
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.log $(FLOW_DIR)/*.time $(FLOW_DIR)/*.ok \
+	  $(FLOW_DIR)/reports $(FLOW_DIR)/$(DESIGN).def $(FLOW_DIR)/$(DESIGN).v
+
+FORCE:

@@ -1,0 +1,371 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/8_place.odb"}]
+read_db $database
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc result {name ok detail} {
+  puts [format "CHECK %-24s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  expr {$value / 1000.0}
+}
+
+proc near {a b} {
+  expr {abs($a - $b) < 0.002}
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# SETTINGS
+result settings_utilization [expr {$core_utilization == 0.54}] "starting utilization $core_utilization"
+result settings_aspect [expr {$aspect_limit <= 1.3}] "aspect limit $aspect_limit"
+result settings_gaps [expr {$channel_width >= $least_gap && $input_strip >= $least_gap && $least_gap >= 14}] \
+  "channels $channel_width um, input strip $input_strip um, least gap $least_gap um"
+set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+lassign [split $signal_layers -] low_layer high_layer
+result settings_layers [expr {$max_signal_layer eq "M7" && $high_layer eq "M7" && [[$tech findLayer $low_layer] getRoutingLevel] >= 1}] \
+  "signals on $signal_layers, clocks on $clock_layers"
+result settings_chains [expr {$scan_chain_count == 8 && [llength $scan_chain_clocks] == 8}] "$scan_chain_count chains"
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {max($core_width / $core_height, $core_height / $core_width)}]
+result aspect [expr {$aspect <= $aspect_limit}] [format "core %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getName] ne $tap_cell} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+result utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $core_utilization + 0.06}] \
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), started at %.0f%%" [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}]]
+
+# MACROS
+set bank_height 42.0
+set banks {}
+set pilots {}
+foreach inst $macros {
+  if {[regexp {bank_c(\d)_b(\d)} [$inst getName] -> carrier bank]} {
+    dict set banks $carrier $bank $inst
+  } elseif {[regexp {pilot_store_c(\d)} [$inst getName] -> carrier]} {
+    dict set pilots $carrier $inst
+  }
+}
+result macro_count [expr {[llength $macros] == 20 && [dict size $banks] == 4 && [dict size $pilots] == 4}] \
+  "[llength $macros] macros, [dict size $banks] bank rows, [dict size $pilots] pilot stores"
+
+set problems {}
+for {set carrier 0} {$carrier < 4} {incr carrier} {
+  set previous_right {}
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set inst [dict get $banks $carrier $bank]
+    set box [$inst getBBox]
+    set want [expr {$bank % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $want} {
+      lappend problems "[$inst getName] is [$inst getOrient], not $want"
+    }
+    if {![near [microns [$box yMin]] [expr {$core_bottom + $carrier * $bank_height}]]} {
+      lappend problems "[$inst getName] is not in row $carrier of the array"
+    }
+    set left [microns [$box xMin]]
+    if {$bank == 0} {
+      set gap [expr {$left - $core_left}]
+      set range [list $input_strip [expr {$input_strip + $site_width}]]
+    } else {
+      set gap [expr {$left - $previous_right}]
+      set range [expr {$bank == 2 ? {0 0} : [list $channel_width [expr {$channel_width + $site_width}]]}]
+    }
+    if {$gap < [lindex $range 0] - 0.002 || $gap > [lindex $range 1] + 0.002} {
+      lappend problems [format "gap west of %s is %.3f um" [$inst getName] $gap]
+    }
+    set previous_right [microns [$box xMax]]
+  }
+}
+result bank_array [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "4 rows flush south, banks MY R0 MY R0, channels $channel_width um"}]
+
+set problems {}
+set previous_bottom $core_top
+for {set carrier 0} {$carrier < 4} {incr carrier} {
+  set inst [dict get $pilots $carrier]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    lappend problems "[$inst getName] is [$inst getOrient]"
+  }
+  if {![near [microns [$box xMax]] $core_right] || ![near [microns [$box yMax]] $previous_bottom]} {
+    lappend problems "[$inst getName] is not stacked flush with the east edge"
+  }
+  set previous_bottom [microns [$box yMin]]
+}
+result pilot_stack [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "4 stacked in the north-east corner, R0 with pins west"}]
+
+# Every gap beside a macro, to another macro or to the core edge, is zero or at least the least gap.
+set problems {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+  set west [expr {$x1 - [$core xMin]}]; set east [expr {[$core xMax] - $x2}]
+  set south [expr {$y1 - [$core yMin]}]; set north [expr {[$core yMax] - $y2}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < $y2 && [$other_box yMax] > $y1} {
+      if {[$other_box xMax] <= $x1} { set west [expr {min($west, $x1 - [$other_box xMax])}] }
+      if {[$other_box xMin] >= $x2} { set east [expr {min($east, [$other_box xMin] - $x2)}] }
+    }
+    if {[$other_box xMin] < $x2 && [$other_box xMax] > $x1} {
+      if {[$other_box yMax] <= $y1} { set south [expr {min($south, $y1 - [$other_box yMax])}] }
+      if {[$other_box yMin] >= $y2} { set north [expr {min($north, [$other_box yMin] - $y2)}] }
+    }
+  }
+  foreach side {west east south north} {
+    set gap [microns [set $side]]
+    if {$gap > 0.002 && $gap < $least_gap - 0.002} {
+      lappend problems [format "%s has %.3f um on its %s side" [$inst getName] $gap $side]
+    }
+  }
+}
+result macro_gaps [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every gap is 0 or at least $least_gap um"}]
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * 1000)}]
+set intruders {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo &&
+        [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+result keep_outs [expr {![llength $intruders]}] "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
+
+# PINS
+set array_right 0
+foreach bank [dict values [dict get $banks 0]] {
+  set array_right [expr {max($array_right, [microns [[$bank getBBox] xMax]])}]
+}
+set pilot_bottom [microns [[[dict get $pilots 3] getBBox] yMin]]
+set die [$block getDieArea]
+set problems {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend problems "$name is not placed"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set layer [[$box getTechLayer] getName]
+  if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+    lappend problems "$name is on $layer"
+  }
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  set where ""
+  if {[regexp {^adc_data\[(\d+)\]$} $name -> bit] || [regexp {^adc_(?:valid|mark)\[(\d)\]$} $name -> carrier]} {
+    if {[info exists bit]} {
+      set carrier [expr {$bit / 48}]
+      unset bit
+    }
+    set low [expr {$core_bottom + $carrier * $bank_height}]
+    set ok [expr {$side eq "west" && $y >= $low && $y <= $low + $bank_height}]
+    set where "west, level with bank row $carrier"
+  } elseif {$name in {clk_adc rst_adc_n}} {
+    set ok [expr {$side eq "west"}]
+    set where west
+  } elseif {[string match bin_* $name]} {
+    set ok [expr {$side eq "east" && $y < $pilot_bottom}]
+    set where "east, below the pilot stores"
+    set bin_lowest [expr {[info exists bin_lowest] ? min($bin_lowest, $y) : $y}]
+  } elseif {[string match fft_* $name]} {
+    set ok [expr {$side eq "east" && $y < $core_bottom + $core_height / 2}]
+    set where "east, south half"
+    set fft_highest [expr {[info exists fft_highest] ? max($fft_highest, $y) : $y}]
+  } elseif {[string match reg_* $name] || [string match rate_* $name] || $name in {clk_reg rst_reg_n}} {
+    set ok [expr {$side eq "north"}]
+    set where north
+  } elseif {$name in {clk_core rst_core_n scan_clk test_mode scan_en} || [string match scan_* $name]} {
+    set ok [expr {$side eq "south" && $x > $array_right}]
+    set where "south, east of the bank array"
+  } else {
+    set ok 0
+    set where "no side is planned"
+  }
+  if {!$ok} {
+    lappend problems [format "%s at (%.2f, %.2f) %s, wanted %s" $name $x $y $side $where]
+  }
+  incr pin_count
+}
+if {[info exists bin_lowest] && [info exists fft_highest] && $fft_highest >= $bin_lowest} {
+  lappend problems "fft_ pins reach above the bin_ pins"
+}
+result pin_sides [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] misplaced: [join [lrange $problems 0 4] {; }]" : "$pin_count pins on their planned edges"}]
+
+# ROUTING LAYERS
+set problems {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        lappend problems "[$net getName] on [$layer getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    lappend problems "[$net getName] is routed before its step"
+  }
+}
+result routing_layers [expr {![llength [lsort -unique $problems]]}] \
+  [expr {[llength $problems] ? [join [lrange [lsort -unique $problems] 0 4] "; "] : "supply and pins within M1 to $max_signal_layer"}]
+
+# SCAN
+# Chains are traced from each scan_in through buffers and inverters only.
+proc buffer_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[buffer_loads [$out getNet]]
+        }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found $bterm
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] {}
+  }
+}
+set chained {}
+set problems {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set clock [lindex $scan_chain_clocks $chain]
+  set domain {}
+  foreach inst [domain_flops $clock] {
+    dict set domain [$inst getName] 1
+  }
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set next {}
+    set reached_out 0
+    foreach load [buffer_loads $net] {
+      if {[string match *dbBTerm* $load]} {
+        if {[$load getName] eq "scan_out\[$chain\]"} {
+          set reached_out 1
+        }
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        lappend next [$load getInst]
+      }
+    }
+    if {[llength $next] > 1} {
+      lappend problems "chain $chain forks after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+      break
+    }
+    if {![llength $next]} {
+      if {!$reached_out} {
+        lappend problems "chain $chain stops after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+      }
+      break
+    }
+    set last [lindex $next 0]
+    set name [$last getName]
+    if {[dict exists $chained $name]} {
+      lappend problems "$name is on two chains"
+      break
+    }
+    dict set chained $name $chain
+    if {![dict exists $domain $name]} {
+      lappend problems "$name on chain $chain is not clocked by $clock"
+    }
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$last ne "" && [first_stage [$last getName] $clock]} {
+    lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+set missing [expr {[dict size $scan_flops] - [dict size $chained]}]
+if {$missing} {
+  lappend problems "$missing scan flops are on no chain"
+}
+result scan_chains [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $chained] flops in chains of [join $lengths {, }]"}]
+
+# Every scan enable comes from scan_en, through buffers only.
+set scan_enable_loads {}
+foreach load [buffer_loads [[$block findBTerm scan_en] getNet]] {
+  if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SE"} {
+    dict set scan_enable_loads [[$load getInst] getName] 1
+  }
+}
+set open 0
+dict for {name unused} $scan_flops {
+  if {![dict exists $scan_enable_loads $name]} {
+    incr open
+  }
+}
+result scan_enable [expr {!$open}] "$open scan flops without scan_en on SE; [dict size $scan_enable_loads] SE pins reached"
+result test_ports [expr {[$block findBTerm test_mode] ne "NULL" && [$block findBTerm scan_en] ne "NULL" && [$block findBTerm scan_clk] ne "NULL"}] \
+  "scan_en, test_mode, scan_clk, scan_in and scan_out present"
+
+if {$failures} {
+  error "$failures floorplan or scan checks failed on $database"
+}
+puts "CHECK all passed on $database"
