@@ -91,7 +91,7 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := rtl_checks place equivalence early floorplan_check
+CI_STEPS := rtl_checks model place equivalence early floorplan_check
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -105,6 +105,8 @@ ci:
 
 ci_rtl_checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
+ci_model:
+	python3 -m unittest discover -s model
 ci_place: place
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 ci_equivalence: equivalence
@@ -124,3 +126,11 @@ clean:
 	  $(FLOW_DIR)/reports $(FLOW_DIR)/$(DESIGN).def $(FLOW_DIR)/$(DESIGN).v
 
 FORCE:
+
+# PICTURE
+PICTURE_DEF ?= $(FLOW_DIR)/$(DESIGN).def
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=420 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > build/picture.log 2>&1
+picture: doc/layout.png
+.PHONY: picture
