@@ -38,14 +38,17 @@ module afc_fft_port (
   end
 
   // TRANSFER CONDITIONS
+  // The port register holds a word until a cycle that follows fft_ready high, and fft_valid
+  // shows it only in such a cycle, so every word presented is a transfer.
+  logic                  word_present;
   logic                  arriving;
   logic                  leaving;
   logic                  advance;
   logic [ENTRY_BITS-1:0] arriving_entry;
 
   assign arriving = rotated_valid & rotated_send;
-  assign leaving = fft_valid & ready_port;
-  assign advance = !fft_valid | ready_port;
+  assign leaving = word_present & ready_port;
+  assign advance = !word_present | ready_port;
   assign arriving_entry = {rotated_mark, rotated_carrier, rotated_data};
 
   // SKID BUFFER
@@ -88,20 +91,22 @@ module afc_fft_port (
   // EAST PORT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fft_valid <= 1'b0;
+      word_present <= 1'b0;
       fft_start <= 1'b0;
       fft_carrier <= '0;
       fft_data <= '0;
     end else if (pop) begin
-      fft_valid <= 1'b1;
+      word_present <= 1'b1;
       {fft_start, fft_carrier, fft_data} <= skid_entry[read_pointer];
     end else if (bypass) begin
-      fft_valid <= 1'b1;
+      word_present <= 1'b1;
       {fft_start, fft_carrier, fft_data} <= arriving_entry;
     end else if (advance) begin
-      fft_valid <= 1'b0;
+      word_present <= 1'b0;
     end
   end
+
+  assign fft_valid = word_present & ready_port;
 
   // CREDITS
   // Every word issued at the buffer holds a credit until it leaves the port, so the skid buffer never overflows.
