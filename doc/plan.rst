@@ -389,7 +389,36 @@ Floorplan
 - ``clk_core``, ``rst_core_n`` and the scan ports enter on the south edge east of the array. Gaps
   beside macros are either zero or at least 14 um, so every row gets taps.
 
-SIZE_SECTION
+Size
+----
+
+The plan counted about 40,400 cells by hand at N = 8 and set the block at about 50,000. The first
+synthesis (run 01 in ``runs/``) gave 64,429 cells at N = 8 and 60,928 at N = 4, so each offset
+costs about 880 cells and no setting reaches 50,000. We build N = 4, the nearest, and the planned
+size is corrected to about 61,000 cells. The growth comes from the derotator's four sine tables,
+the 16-word skid buffer, the prefix store and the wider peak search, with ASAP7's small
+arithmetic cells throughout. No logic was added or removed to move the count.
+
+The outline follows from the placed cell area at 54% starting utilization, counting each flop at
+the size of its scan twin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells after the scan swap (run 03)
+     - 10,192 um2
+   * - macros (16 x 702.2 + 4 x 361.2)
+     - 12,680 um2
+   * - core
+     - 204.5 x 205.2 um (aspect 1.003:1)
+   * - die, with 2.16 um for the pins
+     - 208.8 x 209.5 um
+
+The core is nearly square because the 4 by 4 bank array (four rows of 42 um and four columns of
+16.7 um with two 14 um channels) and the input strip fix its south half, and the logic east of
+the array fills the rest.
 
 Power
 -----
