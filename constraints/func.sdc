@@ -71,7 +71,7 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # SCAN PORTS
 # Scan data ports are idle in this mode. Each chain keeps to one clock domain (chains 0 to 4 clk_core,
 # 5 and 6 clk_adc, 7 clk_reg), so each port is timed against its chain's clock with half a period outside.
-set adc_outside [list -clock clk_adc]
+set adc_outside [at_mean_arrival clk_adc]
 foreach {chain outside period} [list 0 $core_outside 1000 1 $core_outside 1000 2 $core_outside 1000 \
     3 $core_outside 1000 4 $core_outside 1000 5 $adc_outside 4160 6 $adc_outside 4160 7 $reg_outside 4000] {
   set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_in[$chain]"]
