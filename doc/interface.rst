@@ -218,7 +218,7 @@ first to the last word of the fourth. Bursts never interleave. Complete symbols 
 first.
 
 The samples are rotated before they are sent. For word w of a burst (w = 0 at ``fft_start``), and
-with N the number of prefix offsets (8 in this build), the phase of the earlier sample is
+with N the number of prefix offsets (4 in this build), the phase of the earlier sample is
 
     phase(w) = phase_mark + (2w) x inc   (modulo 2^32)
 

@@ -7,7 +7,7 @@ module quesnel_afc_tb;
   localparam int PREFIX_LENGTH = 128;
   localparam int SYMBOL_LENGTH = 1152;
   localparam int SYMBOL_WORDS  = 576;
-  localparam int OFFSETS       = 8;       // prefix offsets of the default build
+  localparam int OFFSETS       = 4;       // PREFIX_OFFSETS of this build
   localparam int STREAM_WORDS  = 65536;   // per carrier
   localparam int QUEUE_DEPTH   = 64;
   localparam int RECORD_DEPTH  = 256;     // bursts recorded per carrier
@@ -19,6 +19,10 @@ module quesnel_afc_tb;
   localparam int SETTLED_LIMIT = 3277;      // 0.05 subcarrier spacing in angle units
   localparam int SETTLED_BURSTS = 8;
   localparam int ANGLE_TOLERANCE = 4;       // arctangent against the exact angle, in angle units
+  localparam int PILOT_TO_DRIFT = 22;       // last pilot at bin_ to the drift angle, from the pilot loop budget
+  localparam int TIMING_SLACK   = 12;
+  localparam int SATURATION_SYMBOLS = 12;
+  localparam int CUT_PAIRS = 200;          // bins of a cut symbol before the next bin 0
 
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -79,6 +83,8 @@ module quesnel_afc_tb;
   int          symbols_per_carrier = 0;
   real         frequency_offset [4];   // cycles per sample
   real         drift;                  // fractional clk_adc error, positive is fast
+  bit          rate_follow = 1;        // the front end steers clk_adc by rate_word
+  real         amplitude [4];          // per bin and component
   int          sample_offset [4];      // true symbol start minus mark, in samples
   int          first_mark [4];
   bit          carrier_on [4];
@@ -317,6 +323,18 @@ module quesnel_afc_tb;
   int          word_position [4];
   bit          traffic_on = 0;
 
+  // pilot signs from x^11 + x^2 + 1 started at all ones, so that the pilots add to no pulse that clips
+  int pilot_sign [FFT_SIZE / 8];
+
+  initial begin
+    logic [10:0] register;
+    register = '1;
+    for (int q = 0; q < FFT_SIZE / 8; q++) begin
+      pilot_sign[q] = register[10] ? -1 : 1;
+      register = {register[9:0], register[10] ^ register[8]};
+    end
+  end
+
   function automatic void generate_symbol(int c);
     int  start;
     int  n;
@@ -333,11 +351,11 @@ module quesnel_afc_tb;
     start = 2 * first_mark[c] + sample_offset[c] + SYMBOL_LENGTH * (generated_symbols[c] - 1);
     for (int bin = 0; bin < FFT_SIZE; bin++) begin
       if (bin % 8 == 0) begin
-        data_real = AMPLITUDE;
-        data_imag = AMPLITUDE;
+        data_real = pilot_sign[bin / 8] * amplitude[c];
+        data_imag = pilot_sign[bin / 8] * amplitude[c];
       end else begin
-        data_real = (random_next() % 2 == 1) ? AMPLITUDE : -AMPLITUDE;
-        data_imag = (random_next() % 2 == 1) ? AMPLITUDE : -AMPLITUDE;
+        data_real = (random_next() % 2 == 1) ? amplitude[c] : -amplitude[c];
+        data_imag = (random_next() % 2 == 1) ? amplitude[c] : -amplitude[c];
       end
       k = (bin < FFT_SIZE / 2) ? bin : bin - FFT_SIZE;
       angle = -2.0 * PI * k * timing_drift[c] / FFT_SIZE;
@@ -359,7 +377,10 @@ module quesnel_afc_tb;
       stream[c][p] = {quantized_imag, quantized_real};
     end
     generated_samples[c] = start + SYMBOL_LENGTH;
-    effective = drift + real'($signed(rate_word)) / 8589934592.0;
+    effective = drift;
+    if (rate_follow) begin
+      effective += real'($signed(rate_word)) / 8589934592.0;
+    end
     timing_drift[c] = timing_drift[c] + SYMBOL_LENGTH * effective;
     generated_symbols[c]++;
   endfunction
@@ -399,6 +420,7 @@ module quesnel_afc_tb;
   int  candidate_mark [4][QUEUE_DEPTH];
   bit  candidate_fill [4][QUEUE_DEPTH];
   bit  candidate_optional [4][QUEUE_DEPTH];
+  real candidate_time [4][QUEUE_DEPTH];
   int  candidate_head [4];
   int  candidate_tail [4];
   int  last_complete_word [4];
@@ -460,6 +482,7 @@ module quesnel_afc_tb;
           candidate_mark[c][candidate_tail[c] % QUEUE_DEPTH] = frame_mark[c];
           candidate_fill[c][candidate_tail[c] % QUEUE_DEPTH] = frame_fill[c];
           candidate_optional[c][candidate_tail[c] % QUEUE_DEPTH] = 0;
+          candidate_time[c][candidate_tail[c] % QUEUE_DEPTH] = $realtime;
           candidate_tail[c]++;
         end
       end
@@ -546,6 +569,7 @@ module quesnel_afc_tb;
   logic [31:0] record_pilot [4][RECORD_DEPTH];
   bit          record_pilot_valid [4][RECORD_DEPTH];
   longint      record_last_pilot [4][RECORD_DEPTH];
+  longint      record_returned [4][RECORD_DEPTH];    // cycle of the last pilot at bin_, 0 until then
   int          group_carrier [4];
   longint      group_first_cycle = 0;
   int          group_size = 0;
@@ -569,19 +593,35 @@ module quesnel_afc_tb;
     verbose = $test$plusargs("verbose");
   end
 
+  // fft_ready as sampled at the previous edge, which alone may admit a word
+  logic ready_before = 0;
+  int   words_after_ready_low = 0;
+
   always @(posedge clk_core) begin
     if ($realtime >= trace_from && $realtime <= trace_to) begin
       $display("%0.3f port valid %b ready %b start %b carrier %0d data %h | bin valid %b index %0d carrier %0d | word %0d",
                $realtime, fft_valid, fft_ready, fft_start, fft_carrier, fft_data, bin_valid, bin_index, bin_carrier, burst_word);
     end
+    if (fft_valid === 1'b1 && ready_before !== 1'b1) begin
+      words_after_ready_low++;
+      if (words_after_ready_low <= 3) begin
+        fail($sformatf("fft_valid high in the cycle after fft_ready was low (carrier %0d, burst word %0d)",
+                       fft_carrier, burst_word));
+      end
+    end
+    if (fft_valid !== 1'b0 && fft_valid !== 1'b1 && rst_core_n === 1'b1 && core_cycle > 20) begin
+      fail("fft_valid is unknown");
+    end
     port_monitor();
+    ready_before = fft_ready;
   end
 
+  // every word presented with fft_valid high is taken
   task automatic port_monitor();
     if (rst_core_n !== 1'b1) begin
       return;
     end
-    if (!(fft_valid === 1'b1 && fft_ready === 1'b1)) begin
+    if (fft_valid !== 1'b1) begin
       return;
     end
     if (fft_start === 1'b1) begin
@@ -644,6 +684,7 @@ module quesnel_afc_tb;
       burst_mark = -1;
     end else begin
       burst_mark = w;
+      check_oldest_first(c, candidate_time[c][candidate_head[c] % QUEUE_DEPTH]);
       candidate_head[c]++;
     end
     k = burst_count[c];
@@ -655,6 +696,7 @@ module quesnel_afc_tb;
       record_fill[c][k] = matched ? candidate_fill[c][(candidate_head[c] - 1) % QUEUE_DEPTH] : 1'b1;
       record_prefix_valid[c][k] = 0;
       record_pilot_valid[c][k] = 0;
+      record_returned[c][k] = 0;
     end
     if (group_size == 0) begin
       group_first_cycle = core_cycle;
@@ -664,6 +706,24 @@ module quesnel_afc_tb;
       schedule_burst_reads(c, k);
     end
   endtask
+
+  // a symbol that completed two clk_adc cycles or more before this one must have gone first
+  function automatic void check_oldest_first(int c, real completed);
+    int slot;
+    if (drops_allowed) begin
+      return;
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (other == c || candidate_head[other] >= candidate_tail[other]) begin
+        continue;
+      end
+      slot = candidate_head[other] % QUEUE_DEPTH;
+      if (!candidate_optional[other][slot] && candidate_time[other][slot] < completed - 2.0 * adc_period) begin
+        fail($sformatf("burst of carrier %0d went before an older symbol of carrier %0d (completed %0.1f ns earlier)", c,
+                       other, completed - candidate_time[other][slot]));
+      end
+    end
+  endfunction
 
   task automatic check_word();
     logic [23:0] expected_early;
@@ -707,6 +767,11 @@ module quesnel_afc_tb;
       record_end[c][k] = core_cycle;
     end
     fft_model_burst(c, k);
+    if (track_loops) begin
+      fork
+        prefix_read(c, k, core_epoch, core_cycle + 3 * OFFSETS + 14 + 60);
+      join_none
+    end
     burst_count[c]++;
     bursts_total++;
     group_size++;
@@ -834,6 +899,7 @@ module quesnel_afc_tb;
   logic [31:0] reg_rdata_held;
   int   reg_reset_cycles = 0;
   int   reg_core_reset_cycles = 0;      // clk_reg cycles since rst_core_n was last low
+  bit   shift_mode = 0;                 // from entering shift until the resets after it
 
   always @(posedge clk_reg) begin
     if (rst_core_n !== 1'b1) begin
@@ -849,7 +915,7 @@ module quesnel_afc_tb;
       if (reg_reset_cycles > 6 && reg_ack === 1'b1) begin
         fail("reg_ack high while rst_reg_n is asserted");
       end
-    end else begin
+    end else if (!shift_mode) begin
       reg_reset_cycles = 0;
       if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
         acks_seen++;
@@ -871,31 +937,45 @@ module quesnel_afc_tb;
 
   // SCHEDULED REGISTER READS AROUND BURSTS
   task automatic schedule_burst_reads(int c, int k);
-    int     epoch;
-    longint at;
-    epoch = core_epoch;
-    at = core_cycle + 1800;
     increment_pending[c] = 1;
     fork
-      burst_reads(c, k, epoch, at);
+      increment_read(c, k, core_epoch, core_cycle);
     join_none
   endtask
 
-  task automatic burst_reads(int c, int k, int epoch, longint at);
+  // corrections of burst k-1 land once burst k has started and the pilots of k-1 are back
+  task automatic increment_read(int c, int k, int epoch, longint start);
     logic [31:0] value;
-    wait_core_cycle(at);
+    wait_core_cycle(start + 100);
+    while (k > 0 && k <= RECORD_DEPTH && record_returned[c][k - 1] == 0 && core_cycle < start + 1800
+           && epoch == core_epoch) begin
+      @(posedge clk_core);
+    end
+    if (k > 0 && k <= RECORD_DEPTH && record_returned[c][k - 1] != 0) begin
+      wait_core_cycle(record_returned[c][k - 1] + 100);
+    end
     register_read(carrier_address(c, INCREMENT_OFFSET), value);
     if (epoch != core_epoch) begin
       return;
     end
-    if (burst_count[c] != k + 1 || burst_active && burst_carrier == c) begin
+    if (!(burst_count[c] == k && burst_active && burst_carrier == c)
+        && !(burst_count[c] == k + 1 && !(burst_active && burst_carrier == c))) begin
       fail($sformatf("bench: INCREMENT of carrier %0d read after its next burst started", c));
     end
     increment_next[c] = value;
     increment_pending[c] = 0;
+  endtask
+
+  // the prefix result of a burst is ready 3N+14 cycles after its last word
+  task automatic prefix_read(int c, int k, int epoch, longint at);
+    logic [31:0] value;
+    wait_core_cycle(at);
     register_read(carrier_address(c, PREFIX_OFFSET), value);
     if (epoch != core_epoch || k >= RECORD_DEPTH) begin
       return;
+    end
+    if (burst_count[c] > k + 1 && record_end[c][k + 1] + 3 * OFFSETS + 14 < core_cycle) begin
+      fail($sformatf("bench: PREFIX of carrier %0d burst %0d read after the next result", c, k));
     end
     record_prefix[c][k] = value;
     record_prefix_valid[c][k] = 1;
@@ -907,7 +987,7 @@ module quesnel_afc_tb;
   task automatic pilot_read(int c, int k, int epoch, longint last_pilot);
     logic [31:0] value;
     string       reason;
-    wait_core_cycle(last_pilot + 600);
+    wait_core_cycle(last_pilot + 150);
     register_read(carrier_address(c, PILOT_OFFSET), value);
     if (epoch != core_epoch || k >= RECORD_DEPTH) begin
       return;
@@ -1066,12 +1146,12 @@ module quesnel_afc_tb;
     return value;
   endfunction
 
-  // the drift of burst k counts only after eight prefix estimates in a row within 0.05 spacing
-  function automatic bit rate_settled(int c, int k);
-    if (k < SETTLED_BURSTS - 1) begin
+  // eight prefix estimates in a row within 0.05 spacing, the last of them from burst last
+  function automatic bit run_settled(int c, int last);
+    if (last < SETTLED_BURSTS - 1) begin
       return 0;
     end
-    for (int j = k - SETTLED_BURSTS + 1; j <= k; j++) begin
+    for (int j = last - SETTLED_BURSTS + 1; j <= last; j++) begin
       if (!record_prefix_valid[c][j] || !record_prefix[c][j][16]
           || magnitude(signed16(record_prefix[c][j][15:0])) >= SETTLED_LIMIT) begin
         return 0;
@@ -1079,6 +1159,37 @@ module quesnel_afc_tb;
     end
     return 1;
   endfunction
+
+  // The drift of burst k counts once the prefix estimates ready before its angle were settled. With a
+  // long round trip the next burst's estimate can be ready within cycles of the angle, so 2 means either.
+  function automatic int rate_settled(int c, int k);
+    longint angle_cycle;
+    longint ready_cycle;
+    int     early;
+    int     late;
+    bit     early_settled;
+    bit     late_settled;
+    angle_cycle = record_last_pilot[c][k] + PILOT_TO_DRIFT;
+    early = k;
+    late = k;
+    for (int j = k + 1; j < burst_count[c] && j < RECORD_DEPTH; j++) begin
+      ready_cycle = record_end[c][j] + 3 * OFFSETS + 14;
+      if (ready_cycle <= angle_cycle - TIMING_SLACK) begin
+        early = j;
+      end
+      if (ready_cycle <= angle_cycle + TIMING_SLACK) begin
+        late = j;
+      end
+    end
+    early_settled = run_settled(c, early);
+    late_settled = run_settled(c, late);
+    if (early_settled != late_settled) begin
+      return 2;
+    end
+    return int'(early_settled);
+  endfunction
+
+  int settle_races = 0;
 
   function automatic void check_rate_update(int c, int k);
     longint      delta;
@@ -1088,10 +1199,12 @@ module quesnel_afc_tb;
     int          found;
     logic [23:0] seen;
     longint      from;
+    int          settled;
     from = record_last_pilot[c][k];
     rate_before = rate_at(from);
     delta = 0;
-    if (control_value[2] && record_measured[c][k] && rate_settled(c, k)) begin
+    settled = rate_settled(c, k);
+    if (control_value[2] && record_measured[c][k] && settled != 0) begin
       delta = (longint'(gains_value[23:16]) * (signed16(record_pilot[c][k][31:16]) * 14564)) >>> 10;
     end
     sum = longint'($signed(rate_before)) + delta;
@@ -1105,6 +1218,12 @@ module quesnel_afc_tb;
       end
     end
     rate_updates_checked++;
+    if (settled == 2) begin
+      settle_races++;
+      if (found == 0) begin
+        expected = rate_before;
+      end
+    end
     if (expected == rate_before) begin
       if (found != 0) begin
         fail($sformatf("rate_word moved after carrier %0d burst %0d without a measurement", c, k));
@@ -1117,8 +1236,8 @@ module quesnel_afc_tb;
 
   // PREFIX REFERENCE
   function automatic void check_prefix(int c, int k, logic [31:0] value);
-    logic [23:0] rotated [-8:1160];
-    bit          present [-8:1160];
+    logic [23:0] rotated [-OFFSETS / 2:SYMBOL_LENGTH + OFFSETS / 2 - 1];
+    bit          present [-OFFSETS / 2:SYMBOL_LENGTH + OFFSETS / 2 - 1];
     int          mark;
     longint      cr;
     longint      ci;
@@ -1140,21 +1259,27 @@ module quesnel_afc_tb;
     longint      reported_angle;
     longint      model_angle;
     mark = record_mark[c][k];
-    if (mark < 2) begin
+    if (mark < OFFSETS / 4) begin
       return;
     end
     for (int n = -OFFSETS / 2; n < SYMBOL_LENGTH + OFFSETS / 2; n++) begin
       rotated[n] = rotate_sample(stream[c][2 * mark + n], record_phase[c][k] + 32'(n) * record_increment[c][k]);
     end
+    // a word around the symbol counts only if no gap lies between it and the symbol
     for (int n = -OFFSETS / 2; n < 0; n++) begin
-      present[n] = received[c][mark + (n - 1) / 2] && !received_gap[c][mark] && !received_gap[c][mark - 1];
+      present[n] = received[c][mark + (n - 1) / 2];
+      for (int w = mark + (n - 1) / 2 + 1; w <= mark; w++) begin
+        present[n] = present[n] && !received_gap[c][w];
+      end
     end
     for (int n = 0; n < SYMBOL_LENGTH; n++) begin
       present[n] = 1;
     end
     for (int n = SYMBOL_LENGTH; n < SYMBOL_LENGTH + OFFSETS / 2; n++) begin
-      present[n] = received[c][mark + n / 2] && !received_gap[c][mark + SYMBOL_WORDS]
-                   && !received_gap[c][mark + n / 2];
+      present[n] = received[c][mark + n / 2];
+      for (int w = mark + SYMBOL_WORDS; w <= mark + n / 2; w++) begin
+        present[n] = present[n] && !received_gap[c][w];
+      end
     end
     best = 99;
     best_metric = 0;
@@ -1196,7 +1321,8 @@ module quesnel_afc_tb;
     end
     if (best == sample_offset_at(c, mark)) begin
       prefix_at_offset[c]++;
-    end else if (best != 99 && (best < sample_offset_at(c, mark) - 1 || best > sample_offset_at(c, mark) + 1)) begin
+    end else if (test_name == "timing" && best != 99
+                 && (best < sample_offset_at(c, mark) - 1 || best > sample_offset_at(c, mark) + 1)) begin
       fail($sformatf("carrier %0d burst %0d: the reference peak at offset %0d is more than one sample from the injected %0d",
                      c, k, best, sample_offset_at(c, mark)));
     end
@@ -1242,6 +1368,7 @@ module quesnel_afc_tb;
   int     record_drift_angle [4][RECORD_DEPTH];
   bit     record_angles_valid [4][RECORD_DEPTH];
   int     pilots_checked = 0;
+  int     cut_fills = 0;
   int     stale_measurements = 0;
   logic [31:0] pilot_last_read [4];
 
@@ -1292,6 +1419,24 @@ module quesnel_afc_tb;
       return;
     end
     shift = int'(gains_value[27:24]);
+
+    // a symbol cut short gives nothing, and the next one only fills the store
+    if (return_cut[slot] != 0) begin
+      cut_follows[c] = 1;
+      return;
+    end
+    if (cut_follows[c]) begin
+      cut_follows[c] = 0;
+      cut_fills++;
+      for (q = 0; q < 128; q++) begin
+        store_p_real[c][q] = int'($signed(return_bins[slot][8 * q][15:0]));
+        store_p_imag[c][q] = int'($signed(return_bins[slot][8 * q][31:16]));
+        store_s_real[c][q] = 0;
+        store_s_imag[c][q] = 0;
+      end
+      store_primed[c] = 0;
+      return;
+    end
     if (record_fill[c][k] || !store_written[c]) begin
       record_stale[c][k] = !record_fill[c][k];
       if (record_stale[c][k]) begin
@@ -1376,6 +1521,10 @@ module quesnel_afc_tb;
   int          return_tail = 0;
   int          return_pair = 0;
   longint      return_last_end = 0;
+  longint      last_return_cycle = 0;
+  int          return_cut [RETURN_DEPTH];     // pairs sent before the next symbol's bin 0, or 0 for all
+  int          cut_mark [4];                  // mark word of the burst whose bins are cut short
+  bit          cut_follows [4];               // the carrier's next symbol is handled as fill-only
 
   function automatic void fft_model_burst(int c, int k);
     int     slot;
@@ -1411,6 +1560,7 @@ module quesnel_afc_tb;
     return_last_end = start + 511;
     return_carrier[slot] = c;
     return_sequence[slot] = k;
+    return_cut[slot] = (k < RECORD_DEPTH && record_mark[c][k] == cut_mark[c]) ? CUT_PAIRS : 0;
     return_epoch[slot] = core_epoch;
     return_start[slot] = start;
     return_tail++;
@@ -1458,10 +1608,19 @@ module quesnel_afc_tb;
     if (return_pair == 0) begin
       pilot_model(slot, core_cycle + 1);
     end
+    if (return_cut[slot] != 0 && return_pair == return_cut[slot] - 1) begin
+      return_pair = 0;
+      return_head++;
+      return;
+    end
     if (return_pair == 508) begin
       c = return_carrier[slot];
       k = return_sequence[slot];
       last_pilot = core_cycle + 1;
+      last_return_cycle = last_pilot;
+      if (return_epoch[slot] == core_epoch && k < RECORD_DEPTH) begin
+        record_returned[c][k] = last_pilot;
+      end
       if (round_trip != 0 && return_epoch[slot] == core_epoch && k < RECORD_DEPTH
           && last_pilot - record_start[c][k] > round_trip + 1 && !bin_gaps && ready_percent >= 100) begin
         fail("bench: FFT model returned a last pilot late");
@@ -1554,7 +1713,7 @@ module quesnel_afc_tb;
 
   // WATCHDOG
   initial begin
-    watchdog_ns = 150000.0;
+    watchdog_ns = 200000.0;
     #1;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
@@ -1590,6 +1749,7 @@ module quesnel_afc_tb;
     end
     for (int c = 0; c < 4; c++) begin
       frequency_offset[c] = 0.0;
+      amplitude[c] = AMPLITUDE;
       sample_offset[c] = 0;
       first_mark[c] = 4;
       carrier_on[c] = 1;
@@ -1602,6 +1762,8 @@ module quesnel_afc_tb;
       skipped_symbols[c] = 0;
       offset_switch_word[c] = 0;
       offset_after_switch[c] = 0;
+      cut_mark[c] = -1;
+      cut_follows[c] = 0;
       framing_reset(c);
     end
     drift = 0.0;
@@ -1611,7 +1773,7 @@ module quesnel_afc_tb;
     bin_gaps = 0;
     track_loops = 1;
     check_corrections = 0;
-    check_prefix_model = 0;
+    check_prefix_model = 1;
     drops_allowed = 0;
     traffic_on = 0;
     model_blind = 1;
@@ -1776,6 +1938,9 @@ module quesnel_afc_tb;
     frequency_offset[1] = -0.37 / FFT_SIZE;
     ready_percent = 60;
     track_loops = 0;
+
+    // carrier 1 clips at the input, so that its rotated samples saturate both ways
+    amplitude[1] = 4.0 * AMPLITUDE;
     plan_all();
     power_on_reset();
     register_write(ADDRESS_CONTROL, 32'h0);
@@ -1805,12 +1970,14 @@ module quesnel_afc_tb;
     longint rate_error_middle;
     longint rate_error_last;
     int     last;
-    symbols_per_carrier = (drift_sign != 0) ? 30 : 16;
+    int     last_loop_burst;
+    logic [23:0] rate_end;
+    symbols_per_carrier = (drift_sign != 0) ? 40 + SATURATION_SYMBOLS : 16;
     round_trip = trip;
     check_corrections = 1;
-    first_mark[1] = 4 + 2;
-    first_mark[2] = 4 + 5;
-    first_mark[3] = 4 + 7;
+    first_mark[0] = 4 + 7;
+    first_mark[1] = 4 + 5;
+    first_mark[2] = 4 + 2;
     if (offset_sign != 0) begin
       frequency_offset[0] = offset_sign * 0.05 / FFT_SIZE;
       frequency_offset[1] = offset_sign * 0.13 / FFT_SIZE;
@@ -1826,11 +1993,21 @@ module quesnel_afc_tb;
     plan_all();
     power_on_reset();
     traffic_on = 1;
+    if (drift_sign != 0) begin
+      wait_word(0, mark_word(0, symbols_per_carrier - SATURATION_SYMBOLS));
+      rate_end = rate_word;
+      last_loop_burst = burst_count[0] - 1;
+      saturate_rate(drift_sign);
+    end
     wait_traffic_done(round_trip + 4000);
     check_all_sent();
     check_counters(1);
+    if (drift_sign == 0) begin
+      rate_end = rate_word;
+      last_loop_burst = burst_count[0] - 1;
+    end
     for (int c = 0; c < 4; c++) begin
-      last = burst_count[c] - 1;
+      last = last_loop_burst;
       target = -frequency_offset[c] * 4294967296.0;
       error_first = longint'(target);
       error_middle = longint'($signed(record_increment[c][last / 2])) - longint'(target);
@@ -1843,7 +2020,7 @@ module quesnel_afc_tb;
     end
     rate_target = longint'(-drift * 8589934592.0);
     rate_error_middle = longint'($signed(rate_at(core_cycle / 2))) - rate_target;
-    rate_error_last = longint'($signed(rate_word)) - rate_target;
+    rate_error_last = longint'($signed(rate_end)) - rate_target;
     $display("rate_word target %0d, error %0d at the middle, %0d at the end", rate_target, rate_error_middle, rate_error_last);
     if (drift_sign != 0 && !(magnitude(rate_error_last) * 2 < magnitude(rate_target))) begin
       fail($sformatf("rate_word did not converge: error %0d at the end, %0d at the middle, target %0d",
@@ -1855,8 +2032,8 @@ module quesnel_afc_tb;
       fail($sformatf("rate_word ended %0d (%0.0f ppm) from its target with no drift injected", rate_error_last,
                      real'(rate_error_last) / 8589.934592));
     end
-    $display("%0d corrections, %0d rate updates and %0d pilot measurements checked", corrections_checked,
-             rate_updates_checked, pilots_checked);
+    $display("%0d corrections, %0d rate updates (%0d with a prefix estimate ready as the drift angle) and %0d pilot measurements checked",
+             corrections_checked, rate_updates_checked, settle_races, pilots_checked);
     if (pilots_checked < 2 * (symbols_per_carrier - 3)) begin
       fail($sformatf("only %0d pilot measurements were checked", pilots_checked));
     end
@@ -1865,27 +2042,58 @@ module quesnel_afc_tb;
     end
   endtask
 
-  // marks d samples before or after the true symbol start, d = -4..3
+  // The front end stops following rate_word, so the loop keeps pushing it one way, and RATE is then
+  // written next to its limit. The write is placed between rate updates, away from every update window.
+  task automatic saturate_rate(int drift_sign);
+    logic [23:0] limit_word;
+    int          strobes;
+    limit_word = (drift_sign < 0) ? 24'h7FFFF8 : 24'h800008;
+    rate_follow = 0;
+    wait_word(0, mark_word(0, symbols_per_carrier - SATURATION_SYMBOLS / 2));
+    while (core_cycle < last_return_cycle + 320 || core_cycle > last_return_cycle + 360) begin
+      @(posedge clk_core);
+    end
+    strobes = rate_strobes;
+    register_write(ADDRESS_RATE, 32'(limit_word));
+    if (core_cycle > last_return_cycle + 500 || rate_word !== limit_word) begin
+      fail($sformatf("bench: RATE write of %h landed late, rate_word %h", limit_word, rate_word));
+    end
+    wait_word(0, mark_word(0, symbols_per_carrier));
+    $display("rate_word %h after the write of %h and %0d strobes", rate_word, limit_word, rate_strobes - strobes);
+    if (rate_word !== ((drift_sign < 0) ? 24'h7FFFFF : 24'h800000)) begin
+      fail($sformatf("rate_word %h did not saturate after RATE was written to %h", rate_word, limit_word));
+    end
+  endtask
+
+  // true symbol starts at every searched offset d = -N/2..N/2-1 from the mark
   task automatic test_timing();
+    int shift;
     symbols_per_carrier = 12;
     check_prefix_model = 1;
     for (int c = 0; c < 4; c++) begin
       first_mark[c] = 4 + 3 * c;
-      sample_offset[c] = c - 4;
-      offset_after_switch[c] = c;
-      frequency_offset[c] = (c - 1.5) * 0.02 / FFT_SIZE;
+      sample_offset[c] = c - OFFSETS / 2;
+      frequency_offset[c] = (c - 1.5) * 0.2 / FFT_SIZE;
     end
+
+    // loops off, so that the prefix angles stay large, and carrier 2 at 12 rms, so that low bits of the sums count
+    amplitude[2] = AMPLITUDE / 32.0;
     plan_all();
-    // four samples further on, the mark moves two words earlier
+
+    // from the sixth symbol the marks move by N/4 words, so that each carrier sees two offsets
     for (int c = 0; c < 4; c++) begin
+      shift = (sample_offset[c] < 0) ? -OFFSETS / 4 : OFFSETS / 4;
+      offset_after_switch[c] = sample_offset[c] - 2 * shift;
       for (int m = 6; m <= symbols_per_carrier; m++) begin
         mark_plan[c][mark_word(c, m)] = 0;
-        mark_plan[c][mark_word(c, m) - 2] = 1;
+        mark_plan[c][mark_word(c, m) + shift] = 1;
       end
-      offset_switch_word[c] = mark_word(c, 6) - 2;
+      offset_switch_word[c] = mark_word(c, 6) + shift;
       stop_word[c] = mark_word(c, symbols_per_carrier) + 8;
     end
     power_on_reset();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
     traffic_on = 1;
     wait_traffic_done(3000);
     check_all_sent();
@@ -2022,6 +2230,20 @@ module quesnel_afc_tb;
       gap_plan[2][w] = 1;
     end
 
+    // carrier 1: a run of marks on consecutive words, enough to saturate the early-mark count
+    for (int w = mark_word(1, 7); w < mark_word(1, 7) + 300; w++) begin
+      mark_plan[1][w] = 1;
+    end
+
+    // carrier 1: the bins of symbol 9 cut short by the next symbol's bin 0
+    cut_mark[1] = mark_word(1, 9);
+
+    // carrier 3: a mark then a gap, 300 times, to saturate the gap count
+    for (int i = 0; i < 300; i++) begin
+      mark_plan[3][mark_word(3, 7) + 2 * i] = 1;
+      gap_plan[3][mark_word(3, 7) + 2 * i + 1] = 1;
+    end
+
     // carrier 3: a gap just after a complete symbol and a late mark
     gap_plan[3][mark_word(3, 3)] = 1;
     gap_plan[3][mark_word(3, 3) + 1] = 1;
@@ -2051,6 +2273,9 @@ module quesnel_afc_tb;
     wait_traffic_done(6000);
     check_all_sent();
     check_counters(0);
+    if (cut_fills != 1) begin
+      fail($sformatf("bench: %0d symbols followed a cut one, expected one", cut_fills));
+    end
     for (int c = 0; c < 4; c++) begin
       $display("carrier %0d: %0d symbols dropped in the overflow, early %0d excess %0d gaps %0d", c,
                skipped_symbols[c], expect_early[c], expect_excess[c], expect_gap[c]);
@@ -2085,6 +2310,22 @@ module quesnel_afc_tb;
     return 1;
   endfunction
 
+  // a core reset of 128 ns loses the words under it, so only marks near its two edges are in doubt
+  function automatic bit marks_clear_edges();
+    for (int c = 0; c < 4; c++) begin
+      if (!carrier_on[c]) begin
+        continue;
+      end
+      for (int w = word_position[c] - 6; w <= word_position[c] + 48; w++) begin
+        if ((w <= word_position[c] + 8 || w >= word_position[c] + 24) && w >= 0 && w < STREAM_WORDS
+            && mark_plan[c][w]) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic wait_word(int c, int target);
     while (word_position[c] < target) begin
       @(negedge clk_adc);
@@ -2099,6 +2340,8 @@ module quesnel_afc_tb;
     #(0.3);
   endtask
 
+  localparam int PAUSED_SYMBOL = 9;
+
   // each reset alone in mid-traffic, an access after each, and a core reset while bins return
   task automatic test_reset_traffic();
     logic [31:0] value;
@@ -2110,14 +2353,25 @@ module quesnel_afc_tb;
       frequency_offset[c] = (c - 2) * 0.03 / FFT_SIZE;
     end
     plan_all();
+    for (int c = 0; c < 4; c++) begin
+      for (int w = mark_word(c, PAUSED_SYMBOL); w < mark_word(c, PAUSED_SYMBOL + 1); w++) begin
+        gap_plan[c][w] = 1;
+      end
+    end
     power_on_reset();
     traffic_on = 1;
 
-    // core reset in the middle of a burst, with its bins and older ones still to come back
-    wait (burst_count[2] == 2 && burst_active && burst_word > 300);
-    wait_marks_clear(60);
-    register_hold = 1;
-    wait (!register_busy);
+    // core reset late in a burst, inside the prefix correlator's second window, with bins still to come back
+    forever begin
+      wait (burst_count[2] >= 2 && burst_active && burst_word >= 500);
+      register_hold = 1;
+      wait (burst_word >= 530 || !burst_active);
+      if (burst_active && burst_word < 540 && !register_busy && marks_clear_edges()) begin
+        break;
+      end
+      register_hold = 0;
+      wait (!burst_active);
+    end
     release_access = 1;
     core_reset(128.0);
     release_access = 0;
@@ -2143,6 +2397,10 @@ module quesnel_afc_tb;
     @(negedge clk_reg);
     rst_reg_n = 1;
     first_cycle_read(ADDRESS_GAINS, GAINS_RESET, "read in the first cycle after rst_reg_n");
+
+    // adc reset while every carrier pauses after a complete symbol, so that no word is in flight
+    wait_word(3, mark_word(3, PAUSED_SYMBOL) + 60);
+    adc_reset(128.0);
     wait_traffic_done(round_trip + 2000);
     check_all_sent();
     check_counters(0);
@@ -2255,6 +2513,7 @@ module quesnel_afc_tb;
   task automatic test_reset_idle();
     logic [31:0] value;
     logic [31:0] written [4];
+    bit          done;
     power_on_reset();
     read_every_register("after the first reset");
     random_writes(written);
@@ -2292,6 +2551,65 @@ module quesnel_afc_tb;
     if (rate_changes == 0) begin
       fail("random register writes never moved rate_word");
     end
+
+    // shift mode entered in mid-burst with rate_strobe high, and again with reg_ack high
+    carrier_on[1] = 0;
+    carrier_on[2] = 0;
+    carrier_on[3] = 0;
+    track_loops = 0;
+    plan_marks(0, 2);
+    traffic_on = 1;
+    wait (burst_active && burst_word > 200);
+    fork
+      register_access(1, ADDRESS_RATE, 32'h0000_0ACE, value, done);
+    join_none
+    @(posedge clk_core iff rate_strobe === 1'b1);
+    #(0.1);
+    shift_hold("a burst and a rate_strobe pulse");
+    all_resets();
+    wait (!register_busy);
+    @(negedge clk_reg);
+    reg_addr = ADDRESS_ID;
+    reg_write = 0;
+    reg_req = 1;
+    @(posedge clk_reg iff reg_ack === 1'b1);
+    #(0.1);
+    shift_hold("an acknowledged read");
+    reg_req = 0;
+    all_resets();
+    read_every_register("after shift");
+  endtask
+
+  // while shifting, fft_valid, rate_strobe and reg_ack stay low
+  task automatic shift_hold(string what);
+    shift_mode = 1;
+    test_mode = 1;
+    scan_en = 1;
+    for (int i = 0; i < 200; i++) begin
+      #(0.5);
+      if (fft_valid !== 1'b0 || rate_strobe !== 1'b0 || reg_ack !== 1'b0) begin
+        fail($sformatf("in shift after %s: fft_valid %b rate_strobe %b reg_ack %b", what, fft_valid, rate_strobe,
+                       reg_ack));
+        break;
+      end
+    end
+  endtask
+
+  // the state after shift is undefined until all three resets have acted
+  task automatic all_resets();
+    traffic_on = 0;
+    rst_adc_n = 0;
+    rst_reg_n = 0;
+    rst_core_n = 0;
+    reg_req = 0;
+    #(1.0);
+    scan_en = 0;
+    test_mode = 0;
+    core_reset(128.0);
+    rst_adc_n = 1;
+    rst_reg_n = 1;
+    wait_core_cycles(20);
+    shift_mode = 0;
   endtask
 
   task automatic random_writes(output logic [31:0] written [4]);
