@@ -23,6 +23,8 @@ module quesnel_afc_tb;
   localparam int TIMING_SLACK   = 12;
   localparam int SATURATION_SYMBOLS = 12;
   localparam int CUT_PAIRS = 200;          // bins of a cut symbol before the next bin 0
+  localparam int BUFFER_WORDS = 1024;      // per carrier
+  localparam int CREDITS = 16;             // words of a burst read ahead of fft_ready
 
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID      = 12'h000;
@@ -1420,6 +1422,11 @@ module quesnel_afc_tb;
     end
     shift = int'(gains_value[27:24]);
 
+    // the burst queue was full when this burst was sent, so the carrier has nothing outstanding
+    if (return_lost[slot]) begin
+      return;
+    end
+
     // a symbol cut short gives nothing, and the next one only fills the store
     if (return_cut[slot] != 0) begin
       cut_follows[c] = 1;
@@ -1445,6 +1452,10 @@ module quesnel_afc_tb;
           $display("carrier %0d burst %0d: no pilots stored since the core reset, so no measurement is expected", c, k);
         end
       end
+      if (c == craft_carrier && craft_stage <= 1) begin
+        craft_reference(slot);
+        craft_stage = 1;
+      end
       for (q = 0; q < 128; q++) begin
         store_p_real[c][q] = int'($signed(return_bins[slot][8 * q][15:0]));
         store_p_imag[c][q] = int'($signed(return_bins[slot][8 * q][31:16]));
@@ -1454,6 +1465,10 @@ module quesnel_afc_tb;
       store_primed[c] = 0;
       store_written[c] = 1;
       return;
+    end
+    if (c == craft_carrier && craft_stage == 1 && !store_primed[c]) begin
+      craft_boundary(slot);
+      craft_stage = 2;
     end
     cpe_real = 0;
     cpe_imag = 0;
@@ -1505,6 +1520,41 @@ module quesnel_afc_tb;
     end
   endfunction
 
+  // CRAFTED PILOTS
+  // Pilots of (16384, 0) followed by pilots 2S make the first measured correlations exactly S. Pilots
+  // 0 to 63 hold one real value, and 64 to 127 turn by a quarter turn per pilot with magnitudes 256 and
+  // 448. Each drift term of the upper half is then exactly 3.5 before rounding, so the drift angle
+  // shows any error in the low bits of the drift products.
+  int craft_carrier = -1;
+  int craft_stage = 0;
+
+  function automatic void craft_reference(int slot);
+    for (int q = 0; q < 128; q++) begin
+      return_bins[slot][8 * q] = {16'd0, 16'd16384};
+    end
+  endfunction
+
+  function automatic void craft_boundary(int slot);
+    int magnitude_q;
+    int s_real;
+    int s_imag;
+    for (int q = 0; q < 128; q++) begin
+      if (q < 64) begin
+        s_real = 362;
+        s_imag = 0;
+      end else begin
+        magnitude_q = (q % 2 == 0) ? 256 : 448;
+        case ((q - 64) % 4)
+          0: begin s_real = magnitude_q;  s_imag = 0;            end
+          1: begin s_real = 0;            s_imag = magnitude_q;  end
+          2: begin s_real = -magnitude_q; s_imag = 0;            end
+          default: begin s_real = 0;      s_imag = -magnitude_q; end
+        endcase
+      end
+      return_bins[slot][8 * q] = {16'(2 * s_imag), 16'(2 * s_real)};
+    end
+  endfunction
+
   function automatic bit angle_close(int reference, logic [15:0] reported, int tolerance);
     int difference;
     difference = (reference - int'(signed16(reported))) & 16'hFFFF;
@@ -1525,6 +1575,22 @@ module quesnel_afc_tb;
   int          return_cut [RETURN_DEPTH];     // pairs sent before the next symbol's bin 0, or 0 for all
   int          cut_mark [4];                  // mark word of the burst whose bins are cut short
   bit          cut_follows [4];               // the carrier's next symbol is handled as fill-only
+  bit          bins_held = 0;                 // the FFT holds back every bin
+  bit          return_lost [RETURN_DEPTH];    // pushed into a full burst queue, so its bins are discarded
+  int          lost_returns = 0;
+
+  // bursts of a carrier whose bins have not come back, which is the burst queue while bins are held
+  function automatic int bursts_waiting(int c);
+    int count;
+    count = 0;
+    for (int i = return_head; i < return_tail; i++) begin
+      if (return_carrier[i % RETURN_DEPTH] == c && return_epoch[i % RETURN_DEPTH] == core_epoch
+          && !return_lost[i % RETURN_DEPTH]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic void fft_model_burst(int c, int k);
     int     slot;
@@ -1563,6 +1629,10 @@ module quesnel_afc_tb;
     return_cut[slot] = (k < RECORD_DEPTH && record_mark[c][k] == cut_mark[c]) ? CUT_PAIRS : 0;
     return_epoch[slot] = core_epoch;
     return_start[slot] = start;
+    return_lost[slot] = bins_held && bursts_waiting(c) >= 4;
+    if (return_lost[slot]) begin
+      lost_returns++;
+    end
     return_tail++;
   endfunction
 
@@ -1590,7 +1660,7 @@ module quesnel_afc_tb;
     bin_data = {random_next(), random_next()};
     bin_index = 10'(random_next());
     bin_carrier = 2'(random_next());
-    if (return_head == return_tail) begin
+    if (return_head == return_tail || bins_held) begin
       return;
     end
     slot = return_head % RETURN_DEPTH;
@@ -1601,13 +1671,13 @@ module quesnel_afc_tb;
       return_last_end++;
       return;
     end
+    if (return_pair == 0) begin
+      pilot_model(slot, core_cycle + 1);
+    end
     bin_valid = 1;
     bin_index = 10'(2 * return_pair);
     bin_carrier = 2'(return_carrier[slot]);
     bin_data = {return_bins[slot][2 * return_pair + 1], return_bins[slot][2 * return_pair]};
-    if (return_pair == 0) begin
-      pilot_model(slot, core_cycle + 1);
-    end
     if (return_cut[slot] != 0 && return_pair == return_cut[slot] - 1) begin
       return_pair = 0;
       return_head++;
@@ -2078,6 +2148,7 @@ module quesnel_afc_tb;
 
     // loops off, so that the prefix angles stay large, and carrier 2 at 12 rms, so that low bits of the sums count
     amplitude[2] = AMPLITUDE / 32.0;
+    craft_carrier = 0;
     plan_all();
 
     // from the sixth symbol the marks move by N/4 words, so that each carrier sees two offsets
@@ -2109,6 +2180,14 @@ module quesnel_afc_tb;
     if (prefix_checked < 4 * (symbols_per_carrier - 2)) begin
       fail($sformatf("only %0d prefix results were checked", prefix_checked));
     end
+    if (craft_stage != 2) begin
+      fail("bench: the crafted pilots never reached a measured symbol");
+    end
+
+    // the estimates of the last burst are still in the arctangent's registers when the core reset comes
+    core_reset(128.0);
+    wait_core_cycles(50);
+    read_every_register("after rst_core_n");
   endtask
 
   // reset values, read and write, read-only and unmapped addresses
@@ -2283,6 +2362,40 @@ module quesnel_afc_tb;
         fail($sformatf("carrier %0d dropped no symbol while fft_ready was low", c));
       end
     end
+    queue_overflow();
+  endtask
+
+  // The FFT holds back carrier 3's bins for five bursts, far beyond its round trip. The fifth burst
+  // finds the carrier's burst queue full and is lost, so its bins are discarded and PILOT keeps its value.
+  task automatic queue_overflow();
+    logic [31:0] value;
+    int          first;
+    int          bursts_before;
+    for (int c = 0; c < 3; c++) begin
+      carrier_on[c] = 0;
+    end
+    bin_gaps = 0;
+    first = mark_word(3, symbols_per_carrier + 1);
+    for (int m = 0; m <= 5; m++) begin
+      mark_plan[3][first + SYMBOL_WORDS * m] = 1;
+    end
+    stop_word[3] = first + SYMBOL_WORDS * 5 + 8;
+    register_read(carrier_address(3, PILOT_OFFSET), value);
+    pilot_last_read[3] = value;
+    track_loops = 1;
+    bins_held = 1;
+    bursts_before = burst_count[3];
+    wait (burst_count[3] == bursts_before + 5);
+    wait_core_cycles(50);
+    bins_held = 0;
+    wait_traffic_done(4000);
+    check_all_sent();
+    check_counters(0);
+    $display("queue overflow: %0d bursts sent with their bins held, %0d lost to the full queue", burst_count[3] - bursts_before,
+             lost_returns);
+    if (lost_returns != 1) begin
+      fail($sformatf("bench: %0d bursts were pushed into a full queue, expected one", lost_returns));
+    end
   endtask
 
   // extends a carrier's stream by more aligned symbols after its last planned one
@@ -2406,6 +2519,38 @@ module quesnel_afc_tb;
     check_counters(0);
     $display("reset_traffic: %0d bursts, %0d corrections and %0d pilot measurements checked", bursts_total,
              corrections_checked, pilots_checked);
+    buffer_limit();
+  endtask
+
+  // Carrier 2 alone. Its symbol waits at the port, which has read the word before the mark and 16
+  // words, and an input reset falls in the pause of one symbol after it. The next symbol then fits the
+  // buffer up to its word 1,024 - 576 + 16 = 464, and fft_ready returns eight words before that, so it
+  // must still be sent.
+  task automatic buffer_limit();
+    int first;
+    int release_words;
+    release_words = BUFFER_WORDS - SYMBOL_WORDS + CREDITS - 8;
+    carrier_on[0] = 0;
+    carrier_on[1] = 0;
+    carrier_on[3] = 0;
+    check_corrections = 0;
+    first = mark_word(2, symbols_per_carrier + 1);
+    mark_plan[2][first] = 1;
+    for (int w = first + SYMBOL_WORDS; w < first + 2 * SYMBOL_WORDS; w++) begin
+      gap_plan[2][w] = 1;
+    end
+    mark_plan[2][first + 2 * SYMBOL_WORDS] = 1;
+    mark_plan[2][first + 3 * SYMBOL_WORDS] = 1;
+    stop_word[2] = first + 3 * SYMBOL_WORDS + 8;
+    wait_word(2, first + 500);
+    ready_hold = 1;
+    wait_word(2, first + SYMBOL_WORDS + 100);
+    adc_reset(128.0);
+    wait_word(2, first + 2 * SYMBOL_WORDS + release_words);
+    ready_hold = 0;
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
   endtask
 
   // resets in every cycle of a register handshake and of a FIFO transfer
