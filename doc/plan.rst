@@ -465,3 +465,12 @@ pilot within 3,000 cycles of the burst's first word at ``fft_data``.
 B0 to ``fft_data`` takes 10 cycles (read register, eight derotator stages and the port register).
 The prefix estimate of a burst is ready 3N+14 cycles after its last word and its correction 18
 cycles later, far inside the same deadline.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 475d1f0, once the testbench passed every run, coverage reached
+99.8% of lines and 99.9% of branches, and the first routed layout met setup and hold at SS and FF
+in both modes. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and the outline (die 208.8 x 209.5 um at 54% starting utilization) joins the
+locked limits.
