@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/checks.mk
+include flow/backend.mk
 
 DESIGN := quesnel_afc
 PREFIX_OFFSETS ?= 4
@@ -113,12 +114,15 @@ ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
 
-# Clock tree, routing and finishing stages run here once their scripts exist.
-LATER_STEPS := $(wildcard flow/clock_tree.tcl flow/route.tcl flow/finish.tcl)
-signoff: $(FLOW_DIR)/8_place.odb
-	@test -n "$(LATER_STEPS)" || { echo "the clock tree, routing and finishing steps are not written yet"; exit 1; }
-	@for step in $(LATER_STEPS); do $(LAYOUT) $$step > $(FLOW_DIR)/$$(basename $$step .tcl).log 2>&1 || exit 1; done
-	signoff run $(SIGNOFF_CONFIG)
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command, then the project's own checks; the verdict is last.
+SIGNOFF_ARGS ?=
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks four-state scan-shift SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(CHECK_DIR) build/equivalence

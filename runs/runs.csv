@@ -3,3 +3,9 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 01,ef7748a,synthesis,4,60928,-354,-70994,,,,21296,synthesis estimate with ideal clocks before repair
 02,pre-2bdcda9,placement,8,64222,-2.8,-2.8,9.4,,,21761,first placement; worst path from pilot store c0 read data
 03,2bdcda9,placement,4,61205,28.4,0.0,10.4,,,23067,placement at N = 4; worst path in the derotator product stage
+04,uncommitted,routed (own extraction),8,75724,33.9,0.0,13.3,0,15 router,24234,clock tree with SRAM branches by bank row; figures from the flow's extraction, not sign-off
+05,uncommitted,sign-off,8,74884,41.4,0.0,-2.7,0,15 router / 0 deck,24175,first whole sign-off of the routed layout; shift hold at FF; M4 spacing at stacked macro pins
+06,uncommitted,sign-off timing and routing,8,75724,39.3,0.0,7.8,0,15 router,24234,scan_clk buffers; port buffers; ECO hold repair per mode
+07,uncommitted,sign-off,4,72847,36.8,0.0,8.7,0,15 router / 0 deck,23766,whole sign-off at N = 4; 24 signal slew misses; M4 spacing at stacked macro pins
+08,uncommitted,sign-off timing and routing,4,71897,35.0,0.0,12.5,0,15 router,23713,repair_design in the ECO; clock branches sized again on extracted wires; 15 slew misses on the scan enable tree
+09,uncommitted,sign-off electrical and slack,4,71900,35.0,0.0,12.5,,,23713,scan enable tree repaired in the ECO; electrical 13 of 13; other checks not run

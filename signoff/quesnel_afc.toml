@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/quesnel_afc.v"
-def = "build/flow/final/quesnel_afc.def"
-gds = "build/flow/final/quesnel_afc.gds"
+def = "build/backend/final/quesnel_afc.def"
+gds = "build/backend/final/quesnel_afc.gds"
 
 # MODES
 [[mode]]

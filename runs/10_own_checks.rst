@@ -1,4 +1,4 @@
-Run 04: the project's own checks and their bad inputs
+Run 10: the project's own checks and their bad inputs
 =====================================================
 
 Sign-off does not trace scan chains, look for unknown outputs after reset, or hold the layout to

@@ -1,0 +1,263 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set backend $::env(BACKEND_DIR)
+read_db $backend/0_place.odb
+read_sdc $::env(FUNC_SDC)
+source [file join [file dirname [info script]] rc.tcl]
+set_thread_count 4
+set reports $backend/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The tree runs on M5 and above, at 19 ohm/um against the platform's blended 51.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, far from their flops' timing.
+# Their clock pins are taken off here and hung on the register tree once it stands.
+set macro_roots {}
+foreach inst [macro_insts] {
+  set pin [$inst findITerm clk]
+  dict set macro_roots [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# CLOCK TREES
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+  -max_skew 40 -max_slew 60 -apply_ndr half -no_tree_balance -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+
+# EARLY MACRO BRANCHES
+# The SRAMs get a branch of their own from the clock root: a trunk buffer, a buffer for the two
+# banks that face each channel in a row and one for the pilot stack, and one for each SRAM. Buffer
+# sizes then trim each SRAM to 35 ps before the mean of the flops it exchanges data with.
+set macro_lead 35.0
+
+proc beside_pin {inst} {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 1500 : [$box xMax] + 1500}]
+  list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+}
+
+proc middle {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+set macro_groups {}
+set roots {}
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  if {[regexp {bank_c(\d)_b(\d)} $name -> carrier bank]} {
+    dict lappend macro_groups "bank_c${carrier}_[expr {$bank < 2 ? "channel_a" : "channel_b"}]" $inst
+  } else {
+    dict lappend macro_groups pilot_stack $inst
+  }
+  dict set roots [dict get $macro_roots $name] 1
+}
+if {[dict size $roots] != 1} {
+  error "the SRAMs hang on [dict size $roots] clock nets"
+}
+set root [$block findNet [lindex [dict keys $roots] 0]]
+
+# The trunk stands beside the root's own load, so that its wire hardly slows the register tree.
+lassign [[[lindex [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst] getLocation] root_x root_y
+set root_point [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0 + 0.54}]]
+
+set macro_buffers {}
+set group_buffers {}
+set group_points {}
+dict for {group insts} $macro_groups {
+  set pins {}
+  set points {}
+  foreach inst $insts {
+    [$inst findITerm clk] connect $root
+    lappend pins [get_pins [$inst getName]/clk]
+    lappend points [beside_pin $inst]
+  }
+  set point [middle $points]
+  lappend group_points $point
+  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location $point \
+    -buffer_name ${group}_clock_buffer -net_name ${group}_clock]
+  dict set group_buffers $group [get_full_name $buffer]
+  foreach inst $insts {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -location [beside_pin $inst] -buffer_name macro_clock_buffer -net_name macro_clock]
+    dict set macro_buffers [$inst getName] [get_full_name $buffer]
+  }
+}
+set trunk [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+  -load_pins [lmap buffer [dict values $group_buffers] {get_pins $buffer/A}] \
+  -location $root_point -buffer_name macro_trunk_buffer -net_name macro_trunk]
+set trunk [get_full_name $trunk]
+detailed_placement
+estimate_parasitics -placement
+
+# Sizes a buffer for the least total miss over its pins, each given as a pin and its aim.
+proc trim {buffer sizes aims} {
+  set best_size ""
+  set best_error 1e9
+  foreach size $sizes {
+    replace_cell $buffer $size
+    estimate_parasitics -placement
+    set error 0.0
+    foreach aim $aims {
+      lassign $aim pin target
+      set error [expr {$error + abs([late_arrival $pin] - $target)}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best_size $size
+    }
+  }
+  replace_cell $buffer $best_size
+  estimate_parasitics -placement
+}
+
+proc macro_aims {insts} {
+  lmap inst $insts {list [get_pins [$inst getName]/clk] [dict get $::macro_targets [$inst getName]]}
+}
+
+# The branch loads the tree a little, so the aims are taken again before each round. The SRAM
+# buffers stay at x4 or more to keep the edge at their clock pins sharp.
+set trunk_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set group_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_targets {}
+foreach round {1 2 3} {
+  foreach inst [macro_insts] {
+    dict set macro_targets [$inst getName] [expr {[macro_neighbour_mean $inst] - $macro_lead}]
+  }
+  trim $trunk $trunk_sizes [macro_aims [macro_insts]]
+  dict for {group insts} $macro_groups {
+    trim [dict get $group_buffers $group] $group_sizes [macro_aims $insts]
+    foreach inst $insts {
+      trim [dict get $macro_buffers [$inst getName]] $macro_sizes [macro_aims [list $inst]]
+    }
+  }
+}
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  puts [format "%s: aim %.1f, late arrival %.1f" $name [dict get $macro_targets $name] [late_arrival [get_pins $name/clk]]]
+}
+
+# EAST PORT BRANCH
+# The fft_ and bin_ port registers leave their leaves for a balanced branch of their own from the
+# root: three trunk buffers, then one leaf buffer for each of equal runs of at most 16 registers in
+# place order. The sizes put the branch on the mean late arrival of the other flops.
+set east_places {}
+foreach name [east_port_registers] {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $root
+  lassign [$iterm getAvgXY] found x y
+  lappend east_places [list [get_pins $name/CLK] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+set east_places [lsort -real -index 2 $east_places]
+set leaf_buffers {}
+set leaf_points {}
+set runs [expr {int(ceil([llength $east_places] / 16.0))}]
+set run_size [expr {int(ceil([llength $east_places] / double($runs)))}]
+for {set first 0} {$first < [llength $east_places]} {incr first $run_size} {
+  set run [lrange $east_places $first [expr {$first + $run_size - 1}]]
+  set point [middle [lmap place $run {lrange $place 1 2}]]
+  lappend leaf_points $point
+  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap place $run {lindex $place 0}] \
+    -location $point -buffer_name east_port_clock_buffer -net_name east_port_clock]
+  lappend leaf_buffers [get_full_name $buffer]
+}
+set east_middle [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+  -load_pins [lmap buffer $leaf_buffers {get_pins $buffer/A}] \
+  -location [middle $leaf_points] -buffer_name east_port_middle_buffer -net_name east_port_middle]
+set east_middle [get_full_name $east_middle]
+set east_feed [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_middle/A] \
+  -location [middle [list $root_point [middle $leaf_points]]] -buffer_name east_port_feed_buffer -net_name east_port_feed]
+set east_feed [get_full_name $east_feed]
+set east_trunk [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_feed/A] \
+  -location $root_point -buffer_name east_port_trunk_buffer -net_name east_port_trunk]
+set east_trunk [get_full_name $east_trunk]
+detailed_placement
+estimate_parasitics -placement
+
+proc flop_late_mean {} {
+  set total 0.0
+  set names [clock_flops clk_core]
+  foreach name $names {
+    set total [expr {$total + [late_arrival [clock_pin_of $name]]}]
+  }
+  expr {$total / [llength $names]}
+}
+
+proc same_aim {pins target} {
+  lmap pin $pins {list $pin $target}
+}
+
+set all_east_pins [lmap place $east_places {lindex $place 0}]
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach round {1 2} {
+  set target [flop_late_mean]
+  trim $east_trunk $trunk_sizes [same_aim $all_east_pins $target]
+  trim $east_feed $group_sizes [same_aim $all_east_pins $target]
+  trim $east_middle $group_sizes [same_aim $all_east_pins $target]
+  foreach buffer $leaf_buffers {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
+    trim $buffer $leaf_sizes [same_aim $pins $target]
+  }
+}
+# A last round evens the leaves out around the branch's own mean. A leaf still 3 ps early at its
+# smallest size gets a BUFx2 ahead of it.
+set target [expr {[tcl::mathop::+ {*}[lmap pin $all_east_pins {late_arrival $pin}]] / [llength $all_east_pins]}]
+foreach buffer $leaf_buffers {
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
+  trim $buffer $leaf_sizes [same_aim $pins $target]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+  if {$mean < $target - 3} {
+    lassign [[[$block findInst $buffer] findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name east_port_delay_buffer -net_name east_port_delay
+    trim $buffer $leaf_sizes [same_aim $pins $target]
+  }
+}
+puts [format "east port branch: %.1f ps late on average" $target]
+
+# SCAN CLOCK
+# The functional constraints hold scan_clk at 0, so the tree builder leaves its net alone. It runs
+# from the south edge to all three clock muxes: a buffer at the port and one at each mux keep its
+# edges within the slew limit in shift mode.
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name scan_clock_buffer -net_name scan_clock
+}
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_clk \
+  -location [list [expr {[$port_box xMin] / 1000.0}] [expr {[$port_box yMax] / 1000.0 + 1.0}]] \
+  -buffer_name scan_clock_port_buffer -net_name scan_clock_port
+
+# LEGALIZE
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_clock_skew -digits 1 >> $reports/cts_latency.rpt
+write_sink_arrivals $reports/cts_sinks.tsv
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_hold.rpt
+report_worst_slack -max -digits 1 > $reports/cts_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_summary.rpt
+report_tns -digits 1 >> $reports/cts_summary.rpt
+
+write_db $backend/1_cts.odb

@@ -1,0 +1,247 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set backend $::env(BACKEND_DIR)
+read_db $backend/3_route.odb
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(FUNC_SDC)
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc $::env(SHIFT_SDC)
+set_mode func
+source [file join [file dirname [info script]] rc.tcl]
+set_thread_count 8
+set reports $backend/reports
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+proc scene_slacks {tag} {
+  set worst {}
+  foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
+    set_mode $mode
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    report_check_types -max_slew -max_capacitance -violators > $::reports/eco_${tag}_limits_$mode.rpt
+    foreach scene $scenes {
+      report_checks -path_delay max -corner $scene -group_path_count 5 -digits 1 > $::reports/eco_${tag}_setup_$scene.rpt
+      report_checks -path_delay min -corner $scene -group_path_count 5 -digits 1 > $::reports/eco_${tag}_hold_$scene.rpt
+      dict set worst $scene [list [worst_in $::reports/eco_${tag}_setup_$scene.rpt] [worst_in $::reports/eco_${tag}_hold_$scene.rpt]]
+    }
+  }
+  set_mode func
+  puts "eco $tag: $worst"
+  return $worst
+}
+
+# CLOCK BUFFER SIZING
+# The SRAM and east port branches were sized on placement estimates, which read the SRAM leads
+# up to 5 ps off. Their buffers are sized again here on extracted wires, and their nets rerouted.
+proc driver_of {pin_name} {
+  set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+  [[$net getFirstOutput] getInst] getName
+}
+
+proc branch_error {pins target} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + abs([late_arrival $pin] - $target)}]
+  }
+  return $total
+}
+
+proc retrim {buffer sizes pins target} {
+  set start [get_property [get_cells $buffer] ref_name]
+  set best_size $start
+  set best_error [branch_error $pins $target]
+  foreach size $sizes {
+    replace_cell $buffer $size
+    set error [branch_error $pins $target]
+    if {$error < $best_error - 0.5} {
+      set best_error $error
+      set best_size $size
+    }
+  }
+  replace_cell $buffer $best_size
+  if {$best_size ne $start} {
+    dict set ::resized $buffer 1
+  }
+}
+
+proc mark_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::marked [$net getName] $net
+    }
+  }
+}
+
+# One incremental round: resized cells are legalized, limits and timing are repaired by mode,
+# cells that moved lose their wires with the nets of the resized ones and of the markers, and the
+# router goes on from what is left.
+proc reroute {repairs} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  dict for {buffer unused} $::resized {
+    mark_nets [$block findInst $buffer]
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  # Routed wires can be longer than their estimates: slew and load limits are repaired first.
+  # The scan enable tree is held constant in both modes, which hides its slews from repair, so
+  # its case analysis is lifted meanwhile.
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  dict for {mode kinds} $repairs {
+    set_mode $mode
+    if {"-setup" in $kinds} {
+      repair_timing -setup -setup_margin 5 -skip_last_gasp
+    }
+    if {"-hold" in $kinds} {
+      repair_timing -hold -hold_margin 6
+    }
+  }
+  set_mode func
+  detailed_placement
+  global_connect
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+      mark_nets $inst
+    }
+  }
+  dict for {name net} $::marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1
+}
+
+set slacks [scene_slacks before]
+
+# PASS 1
+set_mode func
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set resized {}
+set marked {}
+
+# TREE TAILS
+# Leaves whose flops sit more than 12 ps off the flop mean are sized toward it, which trims the
+# tails of the unscheduled skew.
+set leaf_pins {}
+set flop_pins {}
+set east_names {}
+foreach name [east_port_registers] {
+  dict set east_names $name 1
+}
+foreach name [clock_flops clk_core] {
+  if {[dict exists $east_names $name]} continue
+  set pin [clock_pin_of $name]
+  lappend flop_pins $pin
+  dict lappend leaf_pins [driver_of [get_full_name $pin]] $pin
+}
+set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+dict for {leaf pins} $leaf_pins {
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+  if {abs($mean - $flop_mean) <= 12} continue
+  if {[string match clkbuf_* $leaf]} {
+    retrim $leaf $leaf_sizes $pins $flop_mean
+  } elseif {$mean < $flop_mean && [string match ICG* [get_property [get_cells $leaf] ref_name]]} {
+    # An early group straight behind a clock gate gets a buffer of its own.
+    lassign [[$block findITerm [get_full_name [lindex $pins 0]]] getAvgXY] found x y
+    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gated_delay_buffer -net_name gated_delay]]
+    dict set resized $buffer 1
+    retrim $buffer $leaf_sizes $pins $flop_mean
+  }
+}
+puts "eco: [dict size $resized] leaf buffers resized or added"
+if {[dict size $resized]} {
+  reroute {}
+  set slacks [scene_slacks tails]
+}
+
+# PASS 2
+set_mode func
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set resized {}
+set marked {}
+
+# SRAM AND EAST PORT BRANCHES
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_targets {}
+set macro_pins {}
+set macro_buffers {}
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  dict set macro_targets $name [expr {[macro_neighbour_mean $inst] - 35.0}]
+  set macro_buffer [driver_of $name/clk]
+  set group_buffer [driver_of $macro_buffer/A]
+  dict lappend macro_pins $group_buffer [get_pins $name/clk]
+  dict set macro_buffers $name $macro_buffer
+}
+foreach round {1 2} {
+  dict for {group_buffer pins} $macro_pins {
+    set names [lmap pin $pins {get_full_name [get_property $pin instance]}]
+    set target [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $macro_targets $name}]] / [llength $names]}]
+    retrim $group_buffer [concat $sizes BUFx24_ASAP7_75t_L] $pins $target
+    foreach name $names {
+      retrim [dict get $macro_buffers $name] $sizes [get_pins $name/clk] [dict get $macro_targets $name]
+    }
+  }
+}
+set east_pins [lmap name [east_port_registers] {get_pins $name/CLK}]
+set east_mean [expr {[tcl::mathop::+ {*}[lmap pin $east_pins {late_arrival $pin}]] / [llength $east_pins]}]
+set leaves {}
+foreach pin $east_pins {
+  dict lappend leaves [driver_of [get_full_name $pin]] $pin
+}
+dict for {leaf pins} $leaves {
+  retrim $leaf [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $sizes] $pins $east_mean
+}
+puts "eco: [dict size $resized] clock buffers resized or added"
+
+# TIMING MISSES
+# Hold needs 5 ps in hand here, the most by which this extraction and sign-off's were seen to differ.
+set repairs {}
+foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
+  foreach scene $scenes {
+    lassign [dict get $slacks $scene] setup hold
+    if {$setup ne "" && $setup < 0} {
+      dict lappend repairs $mode -setup
+    }
+    if {$hold ne "" && $hold < 5} {
+      dict lappend repairs $mode -hold
+    }
+  }
+}
+
+# ROUTER VIOLATIONS
+# Nets at the checker's markers lose their wires and are routed again.
+drt::check_drc -output_file $reports/eco_drc_before.rpt
+set file [open $reports/eco_drc_before.rpt]
+foreach line [split [read $file] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set marked $name $net
+    }
+  }
+}
+close $file
+puts "eco: [dict size $marked] nets marked, repairs: $repairs"
+
+if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
+  reroute $repairs
+  scene_slacks after
+}
+
+write_db $backend/4_eco.odb

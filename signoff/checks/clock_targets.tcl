@@ -1,0 +1,147 @@
+source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] .. .. flow clock_sinks.tcl]
+set database $::env(CHECK_DB)
+if {![file exists $database]} {
+  error "$database is missing"
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source [file join [file dirname [info script]] .. .. flow rc.tcl]
+set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/backend/checks"}]
+file mkdir $out_dir
+
+# PARASITICS
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+set failures 0
+proc result {name ok detail} {
+  puts [format "CHECK %-22s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# ARRIVALS AT SS
+# Late and early arrivals carry the SDC's derates. The nominal arrival is read again with the
+# derates set to one.
+set sinks {}
+foreach inst [macro_insts] {
+  dict set sinks [$inst getName] macro
+}
+foreach name [clock_flops clk_core] {
+  dict set sinks $name flop
+}
+foreach name [east_port_registers] {
+  dict set sinks $name east_port
+}
+set late {}
+set early {}
+dict for {name kind} $sinks {
+  set pin [clock_pin_of $name]
+  dict set late $name [late_arrival $pin]
+  dict set early $name [early_arrival $pin]
+}
+set macro_means {}
+foreach inst [macro_insts] {
+  dict set macro_means [$inst getName] [macro_neighbour_mean $inst]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram*]
+set nominal {}
+dict for {name kind} $sinks {
+  dict set nominal $name [late_arrival [clock_pin_of $name]]
+}
+
+# INSERTION DELAY
+# Every flop and macro: the earliest early arrival at least 200 ps, the latest late one at most 350.
+set low_name [lindex [dict keys $sinks] 0]
+set high_name $low_name
+dict for {name kind} $sinks {
+  if {[dict get $early $name] < [dict get $early $low_name]} { set low_name $name }
+  if {[dict get $late $name] > [dict get $late $high_name]} { set high_name $name }
+}
+set low [dict get $early $low_name]
+set high [dict get $late $high_name]
+set outside 0
+dict for {name kind} $sinks {
+  if {[dict get $early $name] < 200 || [dict get $late $name] > 350} {
+    incr outside
+  }
+}
+result insertion_window [expr {!$outside}] \
+  [format "%d sinks, early %.1f ps (%s), late %.1f ps (%s), %d outside 200 to 350" [dict size $sinks] $low $low_name $high $high_name $outside]
+
+# EAST PORT BRANCH
+# The east port registers must sit between 280 and 320 ps, within 10 ps of each other. The
+# window is read on nominal arrivals, because the SDC's derates alone pull late and early arrivals
+# of one pin 15% apart, more than the window's own 14%.
+set east [dict filter $sinks value east_port]
+set values [lmap name [dict keys $east] {dict get $nominal $name}]
+set east_low [tcl::mathfunc::min {*}$values]
+set east_high [tcl::mathfunc::max {*}$values]
+set east_late [tcl::mathfunc::max {*}[lmap name [dict keys $east] {dict get $late $name}]]
+set east_early [tcl::mathfunc::min {*}[lmap name [dict keys $east] {dict get $early $name}]]
+result east_port_window [expr {$east_low >= 280 && $east_high <= 320}] \
+  [format "%d registers, nominal %.1f to %.1f ps (late up to %.1f, early from %.1f with derates)" [dict size $east] $east_low $east_high $east_late $east_early]
+result east_port_spread [expr {$east_high - $east_low <= 10}] [format "spread %.1f ps" [expr {$east_high - $east_low}]]
+
+# UNSCHEDULED SKEW
+# Between flops outside the east branch: latest late arrival less earliest early arrival.
+set flops [dict keys [dict filter $sinks value flop]]
+set skew [expr {[tcl::mathfunc::max {*}[lmap name $flops {dict get $late $name}]] - [tcl::mathfunc::min {*}[lmap name $flops {dict get $early $name}]]}]
+set nominal_skew [expr {[tcl::mathfunc::max {*}[lmap name $flops {dict get $nominal $name}]] - [tcl::mathfunc::min {*}[lmap name $flops {dict get $nominal $name}]]}]
+result unscheduled_skew [expr {$skew <= 80}] [format "%.1f ps with derates (%.1f nominal) over %d flops, limit 80" $skew $nominal_skew [llength $flops]]
+
+# SKEW SCHEDULE
+# Each sink's offset from the flop mean; each macro's lead on its own flops, 30 to 40 ps.
+set flop_mean [expr {[tcl::mathop::+ {*}[lmap name $flops {dict get $nominal $name}]] / [llength $flops]}]
+set schedule [open $out_dir/skew_schedule.tsv w]
+puts $schedule "sink\tkind\tnominal_ps\tlate_ps\tearly_ps\toffset_ps\twindow\tresult"
+set misses 0
+dict for {name kind} $sinks {
+  set offset [expr {[dict get $nominal $name] - $flop_mean}]
+  switch $kind {
+    macro {
+      set lead [expr {[dict get $macro_means $name] - [dict get $late $name]}]
+      set ok [expr {$lead >= 30 && $lead <= 40 && [dict get $early $name] >= 200 && [dict get $late $name] <= 350}]
+      set window [format "lead %.1f of 30 to 40" $lead]
+    }
+    east_port {
+      set ok [expr {[dict get $nominal $name] >= 280 && [dict get $nominal $name] <= 320}]
+      set window "280 to 320 nominal"
+    }
+    default {
+      set ok [expr {[dict get $early $name] >= 200 && [dict get $late $name] <= 350}]
+      set window "200 to 350"
+    }
+  }
+  if {!$ok} {
+    incr misses
+  }
+  puts $schedule [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%s\t%s" $name $kind [dict get $nominal $name] \
+    [dict get $late $name] [dict get $early $name] $offset $window [expr {$ok ? "pass" : "FAIL"}]]
+}
+close $schedule
+set leads [lmap inst [macro_insts] {expr {[dict get $macro_means [$inst getName]] - [dict get $late [$inst getName]]}}]
+result macro_lead [expr {[tcl::mathfunc::min {*}$leads] >= 30 && [tcl::mathfunc::max {*}$leads] <= 40}] \
+  [format "macros clocked %.1f to %.1f ps before their flops" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+result skew_schedule [expr {!$misses}] [format "%d of %d sinks outside their window, flop mean %.1f ps nominal, %s" $misses [dict size $sinks] $flop_mean $out_dir/skew_schedule.tsv]
+
+if {$failures} {
+  error "$failures clock targets missed on $database"
+}
+puts "CHECK all clock targets met on $database"
