@@ -34,8 +34,8 @@ set core_height [expr {$core_top - $core_bottom}]
 # SETTINGS
 result settings_utilization [expr {$core_utilization == 0.54}] "starting utilization $core_utilization"
 result settings_aspect [expr {$aspect_limit <= 1.3}] "aspect limit $aspect_limit"
-result settings_gaps [expr {$channel_width >= $least_gap && $input_strip >= $least_gap && $least_gap >= 14}] \
-  "channels $channel_width um, input strip $input_strip um, least gap $least_gap um"
+result settings_gaps [expr {$channel_width >= $least_gap && $input_strip >= $least_gap && $least_gap >= 14 && $stack_gap <= 2 * $macro_halo}] \
+  "channels $channel_width um, input strip $input_strip um, least gap $least_gap um, stack gap $stack_gap um"
 set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
 lassign [split $signal_layers -] low_layer high_layer
 result settings_layers [expr {$max_signal_layer eq "M7" && $high_layer eq "M7" && [[$tech findLayer $low_layer] getRoutingLevel] >= 1}] \
@@ -88,7 +88,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
     if {[$inst getOrient] ne $want} {
       lappend problems "[$inst getName] is [$inst getOrient], not $want"
     }
-    if {![near [microns [$box yMin]] [expr {$core_bottom + $carrier * $bank_height}]]} {
+    if {![near [microns [$box yMin]] [expr {$core_bottom + $carrier * ($bank_height + $stack_gap)}]]} {
       lappend problems "[$inst getName] is not in row $carrier of the array"
     }
     set left [microns [$box xMin]]
@@ -105,7 +105,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
     set previous_right [microns [$box xMax]]
   }
 }
-result bank_array [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "4 rows flush south, banks MY R0 MY R0, channels $channel_width um"}]
+result bank_array [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "4 rows flush south, $stack_gap um apart, banks MY R0 MY R0, channels $channel_width um"}]
 
 set problems {}
 set previous_bottom $core_top
@@ -118,11 +118,12 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
   if {![near [microns [$box xMax]] $core_right] || ![near [microns [$box yMax]] $previous_bottom]} {
     lappend problems "[$inst getName] is not stacked flush with the east edge"
   }
-  set previous_bottom [microns [$box yMin]]
+  set previous_bottom [expr {[microns [$box yMin]] - $stack_gap}]
 }
 result pilot_stack [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "4 stacked in the north-east corner, R0 with pins west"}]
 
-# Every gap beside a macro, to another macro or to the core edge, is zero or at least the least gap.
+# Every gap beside a macro, to another macro or to the core edge, is zero, at least the least gap,
+# or narrow enough to lie inside the halos on both sides, so that it holds no row without taps.
 set problems {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -143,12 +144,12 @@ foreach inst $macros {
   }
   foreach side {west east south north} {
     set gap [microns [set $side]]
-    if {$gap > 0.002 && $gap < $least_gap - 0.002} {
+    if {$gap > 2 * $macro_halo + 0.002 && $gap < $least_gap - 0.002} {
       lappend problems [format "%s has %.3f um on its %s side" [$inst getName] $gap $side]
     }
   }
 }
-result macro_gaps [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every gap is 0 or at least $least_gap um"}]
+result macro_gaps [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every gap is within the halos or at least $least_gap um"}]
 
 # KEEP-OUTS
 set halo [expr {round($macro_halo * 1000)}]
@@ -205,7 +206,7 @@ foreach bterm [$block getBTerms] {
       set carrier [expr {$bit / 48}]
       unset bit
     }
-    set low [expr {$core_bottom + $carrier * $bank_height}]
+    set low [expr {$core_bottom + $carrier * ($bank_height + $stack_gap)}]
     set ok [expr {$side eq "west" && $y >= $low && $y <= $low + $bank_height}]
     set where "west, level with bank row $carrier"
   } elseif {$name in {clk_adc rst_adc_n}} {

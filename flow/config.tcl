@@ -24,6 +24,7 @@ set channel_width 14.0               ;# between the bank columns facing each oth
 set least_gap 14.0                   ;# a gap beside a macro is zero or at least this wide
 set north_space 20.0                 ;# least space above the bank array
 set macro_halo 1.0                   ;# placement keep-out round each macro
+set stack_gap 1.92                   ;# between stacked macros, inside both halos, 40 M4 tracks
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set site asap7sc7p5t

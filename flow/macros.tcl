@@ -27,7 +27,10 @@ proc on_sites {x} {
 
 # BANK ARRAY
 # One row per carrier, flush with the south edge. Banks 0 and 1 face channel A and banks 2 and 3
-# face channel B, so 0 and 2 are mirrored to bring their pins to the east side.
+# face channel B, so 0 and 2 are mirrored to bring their pins to the east side. Stacked macros
+# stand a small gap apart, because the router's access to an upper macro's lowest pin breaks
+# M4 spacing to the obstruction of a macro abutting below. The gap lies inside both halos, so it
+# holds no row.
 set bank_width 16.72
 set bank_height 42.0
 set column_left [list [on_sites [expr {$core_left + $input_strip}]]]
@@ -39,7 +42,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set inst [find_macro "*bank_c${carrier}_b${bank}*"]
     place_macro -macro_name [$inst getName] \
-      -location [list [lindex $column_left $bank] [expr {$core_bottom + $carrier * $bank_height}]] \
+      -location [list [lindex $column_left $bank] [expr {$core_bottom + $carrier * ($bank_height + $stack_gap)}]] \
       -orientation [lindex $column_orient $bank]
   }
 }
@@ -51,7 +54,7 @@ set pilot_height 21.6
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set inst [find_macro "*pilot_store_c${carrier}*"]
   place_macro -macro_name [$inst getName] \
-    -location [list [expr {$core_right - $pilot_width}] [expr {$core_top - ($carrier + 1) * $pilot_height}]] \
+    -location [list [expr {$core_right - $pilot_width}] [expr {$core_top - ($carrier + 1) * $pilot_height - $carrier * $stack_gap}]] \
     -orientation R0
 }
 

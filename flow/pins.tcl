@@ -38,13 +38,13 @@ foreach inst [$block getInsts] {
     set pilot_bottom [expr {min($pilot_bottom, [$box yMin] / 1000.0)}]
   }
 }
-set row_pitch [expr {($array_top - $core_bottom) / 4}]
+set row_pitch [expr {($array_top - $core_bottom + $stack_gap) / 4}]
 
 # WEST: SAMPLES IN
 # Each carrier's samples stand level with its bank row.
 for {set carrier 0} {$carrier < 4} {incr carrier} {
   set low [expr {$core_bottom + $carrier * $row_pitch + 1}]
-  set high [expr {$core_bottom + ($carrier + 1) * $row_pitch - 1}]
+  set high [expr {$core_bottom + ($carrier + 1) * $row_pitch - $stack_gap - 1}]
   set names {}
   for {set bit [expr {48 * $carrier}]} {$bit < 48 * ($carrier + 1)} {incr bit} {
     lappend names "adc_data\[$bit\]"

@@ -598,13 +598,17 @@ module quesnel_afc_tb;
   // fft_ready as sampled at the previous edge, which alone may admit a word
   logic ready_before = 0;
   int   words_after_ready_low = 0;
+  int   first_reset_cycles = 0;          // the port is judged only once a core reset has acted
 
   always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0 && first_reset_cycles < 8) begin
+      first_reset_cycles++;
+    end
     if ($realtime >= trace_from && $realtime <= trace_to) begin
       $display("%0.3f port valid %b ready %b start %b carrier %0d data %h | bin valid %b index %0d carrier %0d | word %0d",
                $realtime, fft_valid, fft_ready, fft_start, fft_carrier, fft_data, bin_valid, bin_index, bin_carrier, burst_word);
     end
-    if (fft_valid === 1'b1 && ready_before !== 1'b1) begin
+    if (fft_valid === 1'b1 && ready_before !== 1'b1 && first_reset_cycles > 6) begin
       words_after_ready_low++;
       if (words_after_ready_low <= 3) begin
         fail($sformatf("fft_valid high in the cycle after fft_ready was low (carrier %0d, burst word %0d)",
