@@ -1,6 +1,5 @@
 include tools/tools.mk
 include tools/checks.mk
-include flow/backend.mk
 
 DESIGN := quesnel_afc
 PREFIX_OFFSETS ?= 4
@@ -113,6 +112,8 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
+
+include flow/backend.mk
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command, then the project's own checks; the verdict is last.
