@@ -121,7 +121,7 @@ SIGNOFF_ARGS ?=
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks four-state scan-shift SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	$(MAKE) -k --no-print-directory own-checks four-state scan-shift SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 

@@ -111,7 +111,7 @@ testbench, named by their ``+test`` value, and model tests are those under ``mod
      - serious
      - 50 ps skew target, macros 30 to 40 ps early, flop mean near 290 ps, east port registers on
        a balanced branch.
-     - clock-tree run with the insertion, skew and schedule report (not run yet)
+     - clock-tree run 04 in ``runs/`` and the own clock checks (``make own-checks``) with the skew schedule
    * - B3
      - A burst length figure of 576 is met by construction and misses gaps between bursts that
        drop symbols after about ten symbol periods.

@@ -8,9 +8,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, without the grid and the routing layers
+# cells, macros and signal wiring, without the power grid
 save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Layers/* false} \
-  -display_option {Nets/* false} \
+  -display_option {Layers/* true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)

@@ -9,3 +9,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 07,uncommitted,sign-off,4,72847,36.8,0.0,8.7,0,15 router / 0 deck,23766,whole sign-off at N = 4; 24 signal slew misses; M4 spacing at stacked macro pins
 08,uncommitted,sign-off timing and routing,4,71897,35.0,0.0,12.5,0,15 router,23713,repair_design in the ECO; clock branches sized again on extracted wires; 15 slew misses on the scan enable tree
 09,uncommitted,sign-off electrical and slack,4,71900,35.0,0.0,12.5,,,23713,scan enable tree repaired in the ECO; electrical 13 of 13; other checks not run
+11,aeedb77,sign-off (make signoff),4,72147,31.3,0.0,12.9,0,0,23694,whole sign-off SIGNOFF PASS in func and shift at SS TT FF; own checks miss the macro lead by 0.3 ps on one pilot store
