@@ -84,3 +84,8 @@ max = 576
 [[goal]]
 figure = "bench_frame_cycles"   # four queued bursts, first sample to last, gaps of at most 23
 max = 2373
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # 54% starting utilization, fixed at RTL freeze
+max = 43700
