@@ -18,24 +18,26 @@ define backend_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BACKEND_DIR)/$(1).time
 endef
 
-$(BACKEND_DIR)/0_place.odb: $(PLACED_DB)
-	@mkdir -p $(BACKEND_DIR)
+# A stage runs again only when the content of its inputs changes (the .sum files, as in the front end).
+define backend_step
+$(BACKEND_DIR)/$(1).sum: flow/$(2).tcl $(BACKEND_COMMON) $(3) FORCE
+	$$(sums)
+
+$(4): $(BACKEND_DIR)/$(1).sum
+	$$(call backend_stage,$(1),$(2))
+endef
+
+$(BACKEND_DIR)/0_place.sum: $(PLACED_DB) FORCE
+	$(sums)
+
+$(BACKEND_DIR)/0_place.odb: $(BACKEND_DIR)/0_place.sum
 	cp $(PLACED_DB) $@
 
-$(BACKEND_DIR)/1_cts.odb: $(BACKEND_DIR)/0_place.odb flow/cts.tcl flow/setup.tcl $(BACKEND_COMMON) $(FUNC_SDC)
-	$(call backend_stage,1_cts,cts)
-
-$(BACKEND_DIR)/2_post_cts.odb: $(BACKEND_DIR)/1_cts.odb flow/post_cts.tcl $(BACKEND_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
-	$(call backend_stage,2_post_cts,post_cts)
-
-$(BACKEND_DIR)/3_route.odb: $(BACKEND_DIR)/2_post_cts.odb flow/route.tcl $(BACKEND_COMMON)
-	$(call backend_stage,3_route,route)
-
-$(BACKEND_DIR)/4_eco.odb: $(BACKEND_DIR)/3_route.odb flow/eco.tcl $(BACKEND_COMMON) $(SHIFT_SDC)
-	$(call backend_stage,4_eco,eco)
-
-$(FINAL_DIR)/$(DESIGN).gds: $(ROUTED_DB) flow/finish.tcl flow/merge_gds.py $(BACKEND_COMMON)
-	$(call backend_stage,5_finish,finish)
+$(eval $(call backend_step,1_cts,cts,$(BACKEND_DIR)/0_place.odb flow/setup.tcl $(FUNC_SDC),$(BACKEND_DIR)/1_cts.odb))
+$(eval $(call backend_step,2_post_cts,post_cts,$(BACKEND_DIR)/1_cts.odb $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_DIR)/2_post_cts.odb))
+$(eval $(call backend_step,3_route,route,$(BACKEND_DIR)/2_post_cts.odb,$(BACKEND_DIR)/3_route.odb))
+$(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC),$(BACKEND_DIR)/4_eco.odb))
+$(eval $(call backend_step,5_finish,finish,$(ROUTED_DB) flow/merge_gds.py,$(FINAL_DIR)/$(DESIGN).gds))
 
 cts: $(BACKEND_DIR)/2_post_cts.odb
 route: $(BACKEND_DIR)/3_route.odb

@@ -176,27 +176,87 @@ set resized {}
 set marked {}
 
 # SRAM AND EAST PORT BRANCHES
+# Each SRAM hangs on its own buffer below a group buffer. One size step of the SRAM buffer moves its
+# clock by up to 20 ps, so group and SRAM buffers are sized together, aiming at a lead of 35 ps, the
+# middle of the schedule's 30 to 40.
 set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set macro_targets {}
-set macro_pins {}
+# The SRAM buffers also take the in-between drives and RVT twins, whose steps are a few
+# picoseconds, so that the lead can be set to about a picosecond.
+set group_sizes [concat $sizes BUFx24_ASAP7_75t_L]
+set macro_sizes {}
+foreach size {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  lappend macro_sizes ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+}
+set macro_lead 35.0
+set macro_groups {}
 set macro_buffers {}
 foreach inst [macro_insts] {
   set name [$inst getName]
-  dict set macro_targets $name [expr {[macro_neighbour_mean $inst] - 35.0}]
   set macro_buffer [driver_of $name/clk]
-  set group_buffer [driver_of $macro_buffer/A]
-  dict lappend macro_pins $group_buffer [get_pins $name/clk]
+  dict lappend macro_groups [driver_of $macro_buffer/A] $name
   dict set macro_buffers $name $macro_buffer
 }
-foreach round {1 2} {
-  dict for {group_buffer pins} $macro_pins {
-    set names [lmap pin $pins {get_full_name [get_property $pin instance]}]
-    set target [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $macro_targets $name}]] / [llength $names]}]
-    retrim $group_buffer [concat $sizes BUFx24_ASAP7_75t_L] $pins $target
+
+proc macro_leads {} {
+  set leads {}
+  foreach inst [macro_insts] {
+    set name [$inst getName]
+    dict set leads $name [expr {[macro_neighbour_mean $inst] - [late_arrival [get_pins $name/clk]]}]
+  }
+  return $leads
+}
+
+# Every group size is tried, each SRAM buffer then takes the size nearest its target, and the
+# group keeps the choice with the smallest worst error.
+proc size_macro_group {group_buffer names} {
+  set targets {}
+  foreach name $names {
+    dict set targets $name [expr {[macro_neighbour_mean [[ord::get_db_block] findInst $name]] - $::macro_lead}]
+  }
+  set starts [list $group_buffer [get_property [get_cells $group_buffer] ref_name]]
+  foreach name $names {
+    set buffer [dict get $::macro_buffers $name]
+    lappend starts $buffer [get_property [get_cells $buffer] ref_name]
+  }
+  set best {}
+  set best_worst ""
+  foreach group_size $::group_sizes {
+    replace_cell $group_buffer $group_size
+    set choice [list $group_buffer $group_size]
+    set worst 0.0
     foreach name $names {
-      retrim [dict get $macro_buffers $name] $sizes [get_pins $name/clk] [dict get $macro_targets $name]
+      set buffer [dict get $::macro_buffers $name]
+      set pin [get_pins $name/clk]
+      set name_best ""
+      foreach size $::macro_sizes {
+        replace_cell $buffer $size
+        set error [expr {abs([late_arrival $pin] - [dict get $targets $name])}]
+        if {$name_best eq "" || $error < $name_error} {
+          set name_best $size
+          set name_error $error
+        }
+      }
+      replace_cell $buffer $name_best
+      lappend choice $buffer $name_best
+      set worst [expr {max($worst, $name_error)}]
+    }
+    if {$best_worst eq "" || $worst < $best_worst - 0.2} {
+      set best $choice
+      set best_worst $worst
     }
   }
+  dict for {buffer size} $best {
+    replace_cell $buffer $size
+    if {$size ne [dict get $starts $buffer]} {
+      dict set ::resized $buffer 1
+    }
+  }
+  return $best_worst
+}
+
+dict for {group_buffer names} $macro_groups {
+  set worst [size_macro_group $group_buffer $names]
+  puts [format "eco: SRAM group %s, worst lead error %.1f ps" $group_buffer $worst]
 }
 set east_pins [lmap name [east_port_registers] {get_pins $name/CLK}]
 set east_mean [expr {[tcl::mathop::+ {*}[lmap pin $east_pins {late_arrival $pin}]] / [llength $east_pins]}]
@@ -243,5 +303,40 @@ if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
   reroute $repairs
   scene_slacks after
 }
+
+# SRAM LEADS ON THE ROUTED WIRES
+# Rerouting moves the leads by a picosecond or so. A group with an SRAM less than 2 ps inside the
+# window is sized again and rerouted, with hold repair in both modes, since the SRAM's inputs move
+# with its clock.
+foreach round {1 2 3} {
+  set_mode func
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set leads [macro_leads]
+  puts "eco leads, round $round: [join [lmap {name lead} $leads {format %.1f $lead}] { }]"
+  set resized {}
+  set marked {}
+  dict for {group_buffer names} $macro_groups {
+    set off 0
+    foreach name $names {
+      set lead [dict get $leads $name]
+      if {$lead < 32.0 || $lead > 38.0} {
+        set off 1
+      }
+    }
+    if {$off} {
+      size_macro_group $group_buffer $names
+    }
+  }
+  if {![dict size $resized]} {
+    break
+  }
+  puts "eco: [dict size $resized] SRAM clock buffers resized again"
+  reroute {func -hold shift -hold}
+  scene_slacks leads_$round
+}
+set_mode func
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set leads [dict values [macro_leads]]
+puts [format "eco: SRAM leads %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 write_db $backend/4_eco.odb
