@@ -16,6 +16,9 @@ set reports $backend/reports
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
+# With both modes loaded, a pin's arrival is read in the shift scenes, where the scan clock reaches
+# the same tree below the clock mux. Every clk_core sink carries the same offset, which cancels in
+# the leads and means that the sizing below aims at.
 proc scene_slacks {tag} {
   set worst {}
   foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
@@ -258,8 +261,36 @@ dict for {group_buffer names} $macro_groups {
   set worst [size_macro_group $group_buffer $names]
   puts [format "eco: SRAM group %s, worst lead error %.1f ps" $group_buffer $worst]
 }
+# The tree step left the east branch about 12 ps before the flop mean, with its feed and middle
+# buffers at the smallest size it offers. Here they may go down to BUFx2 and are sized together
+# toward the flop mean, the middle of the 280 to 320 ps window, before the leaves are evened out.
 set east_pins [lmap name [east_port_registers] {get_pins $name/CLK}]
+set flop_late_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
+set east_feed [get_full_name [get_cells east_port_feed_buffer*]]
+set east_middle [get_full_name [get_cells east_port_middle_buffer*]]
+set east_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set east_start [list [get_property [get_cells $east_feed] ref_name] [get_property [get_cells $east_middle] ref_name]]
+set east_best $east_start
+set east_error [branch_error $east_pins $flop_late_mean]
+foreach feed_size $east_sizes {
+  replace_cell $east_feed $feed_size
+  foreach middle_size $east_sizes {
+    replace_cell $east_middle $middle_size
+    set error [branch_error $east_pins $flop_late_mean]
+    if {$error < $east_error - 0.5 * [llength $east_pins]} {
+      set east_error $error
+      set east_best [list $feed_size $middle_size]
+    }
+  }
+}
+replace_cell $east_feed [lindex $east_best 0]
+replace_cell $east_middle [lindex $east_best 1]
+if {$east_best ne $east_start} {
+  dict set resized $east_feed 1
+  dict set resized $east_middle 1
+}
 set east_mean [expr {[tcl::mathop::+ {*}[lmap pin $east_pins {late_arrival $pin}]] / [llength $east_pins]}]
+puts [format "eco: east branch %s, mean %.1f ps against a flop mean of %.1f ps" $east_best $east_mean $flop_late_mean]
 set leaves {}
 foreach pin $east_pins {
   dict lappend leaves [driver_of [get_full_name $pin]] $pin
