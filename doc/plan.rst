@@ -300,10 +300,65 @@ delay must lie between 200 and 350 ps at every flop and macro and between 280 an
 east port registers, to match the FFT block, with 80 ps of unscheduled skew. We read the window at
 SS with OCV, so the latest late arrival is at most 350 ps and the earliest early arrival at least
 200 ps. The tree aims at 50 ps of unscheduled skew around a flop mean near 290 ps. The schedule
-clocks the 20 macros 30 to 40 ps before their flops, which shortens B1 and covers about half of
-their 58 ps of input hold at FF, and gives the east port registers a balanced branch at 300 ps
+clocks the 20 macros 30 to 40 ps before their flops, which shortens B1 and eases their 58 ps of
+input hold at FF, and gives the east port registers a balanced branch at 300 ps
 with at most 10 ps of spread. ``clk_adc`` has a small tree over the input stage, kept short
 because its budget counts from the pin, and ``clk_reg`` a small tree over the bridge.
+
+The clock gates are not held to the 200 to 350 ps window, because the requirement names flops
+and macros and a gate's clock pin lies inside the tree, ahead of its flops. Each of the 45 gates of
+``clk_core`` is held instead to the window of the flops that it drives. In run 11, 8 gates would
+miss 200 to 350 ps themselves (the earliest at 140.5 ps early), while every flop behind them lies
+inside. The own clock check lists every ``clk_core`` sink (flop, clock gate, macro and east port
+register) with its nominal, early and late arrival at SS, its offset from the flop mean, its
+window and the result, and sums them up by kind.
+
+The east port window is read on nominal arrivals at SS, with the derates set to one. The FFT block
+sits on the same die, so at a corner both trees move together, and the 5% derates stand for local
+variation, which the FFT's flops see as much as ours. The port paths depend on the difference
+between our launch or capture clock and the FFT's. The constraints clock the FFT's flops at our
+reference pin, the register nearest the mean arrival of ``clk_core``, with the same derates, so
+each port check already sets a late clock on one side against an early one on the other, and the
+local variation is paid there. The window states where our nominal tree must lie to match the
+FFT's nominal insertion. Read on our early and late arrivals against the FFT's nominal figure, it
+would count that variation a second time and charge it to our side alone. The 200 to 350 ps window
+is a plain range at every sink, so it takes the earliest early and the latest late arrival.
+
+Read on derated arrivals, the east window cannot be met by a tree of this depth. At the east port
+registers the early arrival is 0.897 of the nominal one and the late arrival 1.050 of it, because
+the early analysis also takes the lower of the extracted loads (with the derates at one, 272.3
+against 289.5 ps at ``fft_data[0]``). An early arrival of at least 280 ps then needs 312 ps
+nominal, and a late one of at most 320 ps allows 305 ps. One pin spreads over 15% of its arrival,
+more than the window's 40 ps at any insertion above 261 ps. In run 11 one register spans 262.9 to
+306.9 ps, and the registers together 258.7 to 306.9 ps.
+
+In run 11 the east branch sat 11.4 to 14.2 ps below the flop mean of 303.7 ps, at 289.5 to
+292.2 ps nominal. The port paths did not need it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths (run 11)
+     - Setup slack at SS
+     - Hold slack at FF
+   * - ``fft_`` outputs, 450 ps output delay
+     - 192.4 ps
+     - 36.4 ps
+   * - ``bin_`` inputs, 500 ps input delay
+     - 208.7 ps
+     - 37.7 ps
+   * - ``fft_ready``, 500 ps input delay
+     - 219.1 ps
+     - 39.9 ps
+
+A branch 1 ps later at SS gives the outputs about 0.5 ps more hold at FF and the inputs about 0.6
+ps less, and the reverse in setup at SS. Centred on the flop mean, every port path keeps at least
+30 ps of hold at FF and 175 ps of setup at SS. The offset came from the tree stages. The
+clock-tree stage left the branch 8.5 ps below the flop mean on placement estimates (337.5 against
+346.0 ps late), with its feed and middle buffers at BUFx4, the smallest size in their list, and
+the ECO evened out the leaves around the branch's own mean, where the gap grew to 13.6 ps on
+extracted wires. The ECO now sizes the feed and middle buffers together toward the flop mean on
+extracted wires, with BUFx2 and BUFx3 among their sizes, before it evens out the leaves.
 
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
@@ -439,6 +494,94 @@ Timing budgets
 - SLVT is at most 28% of cells. Synthesis maps to LVT and RVT, and only timing repair may use
   SLVT.
 
+Hold buffers
+------------
+
+Run 11's final database holds 7,852 hold buffers, 671.3 um2 or 6.10% of the standard-cell area,
+where the budget expected about 180 um2 at SRAM inputs. Each buffer is charged to the worst hold
+path through it over both modes at SS and FF, which lies at FF for every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Endpoints
+     - Mode
+   * - SRAM inputs
+     - 894
+     - 71.2
+     - 576
+     - functional
+   * - ``adc_`` inputs
+     - 2,553
+     - 249.7
+     - 200
+     - functional
+   * - scan links
+     - 2,487
+     - 193.6
+     - 2,184
+     - shift
+   * - crossings and resets
+     - 1,247
+     - 104.7
+     - 283
+     - shift
+   * - ``clk_core`` register paths
+     - 363
+     - 28.0
+     - 337
+     - functional
+   * - ports held while shifting (``reg_rdata``, ``bin_``, ``fft_ready``)
+     - 308
+     - 24.4
+     - 78
+     - shift
+   * - total
+     - 7,852
+     - 671.3
+     - 3,658
+     - both
+
+The SRAM inputs came out below the budget, with 576 of the 1,476 connected SRAM inputs taking 1.6
+buffers each. The rest of the area has causes that the budget left out:
+
+- The ``adc_`` budget counts from the ``clk_adc`` pin with a minimum of 0, so each capture
+  register needs its whole clock insertion at FF (133 to 142 ps) plus hold and uncertainty as data
+  delay. An input takes 12.8 buffers.
+- The chains are stitched by location, so many links join flops on different clock leaves. There
+  the capture clock at FF is 12.8 ps late against the launch clock at the median, after CRPR,
+  against at most 1.8 ps within a leaf. 2,153 of the 2,184 buffered links are of that kind.
+- In shift mode ``scan_clk`` drives every domain, and a ``clk_adc`` flop launches at about 186 ps
+  at FF into a ``clk_core`` flop clocked at about 249 ps.
+- The shift constraints time the ports that the tester holds against ``scan_clk``.
+
+The repairs at three stages (15, 10 and 6 ps of margin, on placement estimates, global routes and
+extracted wires) also left about 2,170 buffers (184 um2) on paths that keep more than one buffer's
+delay above 15 ps at FF. The median ``adc_`` input keeps 78 ps.
+
+The scan-chain order can recover most of the scan links' share. ``clk_core`` has 12,132 links over
+344 clock leaves, of which 4,283 cross between leaves, and ``clk_adc`` has 1,875 links over 116
+leaves, of which 1,634 cross. Chains stitched leaf by leaf would cross at most 339 and 114 times
+(five and two chains). With the skew of a link within one leaf, 2,125 of the buffered links would
+keep the 15 ps margin without their 2,420 buffers. Even if every remaining crossing took a buffer,
+about 1,970 buffers (150 um2) would go, and the share would fall to about 4.8%. Walking the leaves
+from the latest to the earliest would give each crossing a launch clock no earlier than its capture
+clock, which should spare many of those buffers too.
+
+The macro lead recovers little as it stands. It is set on late arrivals at SS and is about 0.6 of
+that at FF, some 21 ps, which the spread between the launching flop's early and the SRAM's late
+arrival takes back, so the buffered SRAM paths see +2.3 ps of skew at the median. Their 58 ps of
+hold are met by the flop's clock-to-output, the path and the buffers. Without their buffers these
+inputs lack 6.2 to 18.7 ps (first to third quartile) of the 15 ps margin. A lead raised to the
+schedule's ceiling of 40 ps would remove about 40 buffers (3 um2), and a lead of about 70 ps about
+640 (50 um2). Such a lead keeps the SRAMs' earliest early arrival above 200 ps (238.8 ps now),
+leaves the worst setup path into an SRAM 197.5 ps at SS and shortens B1, but the schedule's window
+of 30 to 40 ps would have to widen. Both estimates take each path's slack at FF less the delay of
+its hold buffers, and neither change has been tried in a layout.
+
 Pilot loop latency
 ------------------
 
@@ -465,6 +608,17 @@ pilot within 3,000 cycles of the burst's first word at ``fft_data``.
 B0 to ``fft_data`` takes 10 cycles (read register, eight derotator stages and the port register).
 The prefix estimate of a burst is ready 3N+14 cycles after its last word and its correction 18
 cycles later, far inside the same deadline.
+
+The cycles are counted from the one in which the last pilot (bin 1,016) is at ``bin_``, so the
+port register is the first of them, to the first cycle in which the carrier's pending increment
+holds the CPE correction. The testbench sees only the ports, and a read of INCREMENT through the
+register port cannot place that write within a cycle, so we time it with a probe bound into the
+block in the simulator's runs of every bench run (``make bench-pilot-loop``). The probe pairs each
+last pilot at the port with its symbol's correction, prints the largest count of a run as
+``FIGURE pilot_loop_cycles`` and fails any symbol above 30 cycles. A correction that waits for
+burst k+1 is counted to the cycle in which it enters the held sum, one cycle before an increment
+write, and symbols without a pilot correction (fill-only, prefix estimates out of range, loop off)
+are not timed.
 
 RTL freeze
 ----------

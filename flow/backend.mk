@@ -55,7 +55,7 @@ own-checks:
 	@test -f $(CHECK_DB) || { echo "FAIL own-checks: $(CHECK_DB) is missing"; exit 1; }
 	@mkdir -p $(BACKEND_DIR)/checks
 	@failed=0; \
-	for check in clock_targets cell_targets; do \
+	for check in clock_targets cell_targets hold_buffers; do \
 	  CHECK_DB=$(CHECK_DB) CHECK_OUT=$(BACKEND_DIR)/checks $(LAYOUT) signoff/checks/$$check.tcl > $(BACKEND_DIR)/checks/$$check.log 2>&1 || failed=1; \
 	  grep -h "^CHECK" $(BACKEND_DIR)/checks/$$check.log || { echo "FAIL $$check: no result, see $(BACKEND_DIR)/checks/$$check.log"; failed=1; }; \
 	done; \

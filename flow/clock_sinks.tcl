@@ -131,6 +131,43 @@ proc write_sink_arrivals {file_name} {
   close $out
 }
 
+# CLOCK GATES
+# Clock gates whose clock pin a clock reaches.
+proc clock_gates {clock} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      lappend names [get_full_name [get_property $pin instance]]
+    }
+  }
+  return $names
+}
+
+# Clock pins that a gate drives, through the buffers and inverters of its branch.
+proc gated_clock_pins {name} {
+  set pins {}
+  set nets [list [[[[ord::get_db_block] findInst $name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
 # REPORT READING
 # Worst slack of a path report, the first path being the worst of its group.
 proc worst_in {file_name} {

@@ -8,6 +8,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source [file join [file dirname [info script]] .. .. flow rc.tcl]
+set_thread_count 4
 set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/backend/checks"}]
 file mkdir $out_dir
 
@@ -46,10 +47,21 @@ foreach name [clock_flops clk_core] {
 foreach name [east_port_registers] {
   dict set sinks $name east_port
 }
+# The window binds the flops and macros. A clock gate sits inside the tree, one or more levels
+# ahead of its flops, so it is held to the window of the flops that it drives.
+set gates {}
+foreach name [clock_gates clk_core] {
+  dict set gates $name [lmap pin [gated_clock_pins $name] {get_full_name [get_property $pin instance]}]
+}
 set late {}
 set early {}
 dict for {name kind} $sinks {
   set pin [clock_pin_of $name]
+  dict set late $name [late_arrival $pin]
+  dict set early $name [early_arrival $pin]
+}
+foreach name [dict keys $gates] {
+  set pin [get_pins $name/CLK]
   dict set late $name [late_arrival $pin]
   dict set early $name [early_arrival $pin]
 }
@@ -64,6 +76,9 @@ set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram*]
 set nominal {}
 dict for {name kind} $sinks {
   dict set nominal $name [late_arrival [clock_pin_of $name]]
+}
+foreach name [dict keys $gates] {
+  dict set nominal $name [late_arrival [get_pins $name/CLK]]
 }
 
 # INSERTION DELAY
@@ -112,6 +127,7 @@ set flop_mean [expr {[tcl::mathop::+ {*}[lmap name $flops {dict get $nominal $na
 set schedule [open $out_dir/skew_schedule.tsv w]
 puts $schedule "sink\tkind\tnominal_ps\tlate_ps\tearly_ps\toffset_ps\twindow\tresult"
 set misses 0
+set rows {}
 dict for {name kind} $sinks {
   set offset [expr {[dict get $nominal $name] - $flop_mean}]
   switch $kind {
@@ -134,12 +150,61 @@ dict for {name kind} $sinks {
   }
   puts $schedule [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%s\t%s" $name $kind [dict get $nominal $name] \
     [dict get $late $name] [dict get $early $name] $offset $window [expr {$ok ? "pass" : "FAIL"}]]
+  dict set rows $name [list $kind $offset $window $ok]
+}
+dict for {name driven} $gates {
+  set offset [expr {[dict get $nominal $name] - $flop_mean}]
+  set outside 0
+  foreach sink $driven {
+    if {![dict exists $sinks $sink] || [dict get $early $sink] < 200 || [dict get $late $sink] > 350} {
+      incr outside
+    }
+  }
+  set ok [expr {[llength $driven] && !$outside}]
+  set window [format "%d flops behind it, %d outside 200 to 350" [llength $driven] $outside]
+  if {!$ok} {
+    incr misses
+  }
+  puts $schedule [format "%s\tclock_gate\t%.1f\t%.1f\t%.1f\t%+.1f\t%s\t%s" $name [dict get $nominal $name] \
+    [dict get $late $name] [dict get $early $name] $offset $window [expr {$ok ? "pass" : "FAIL"}]]
+  dict set rows $name [list clock_gate $offset $window $ok]
 }
 close $schedule
+
+# SCHEDULE SUMMARY
+set summary [open $out_dir/skew_schedule_summary.txt w]
+puts $summary [format "clk_core skew schedule of %s at SS, flop mean %.1f ps nominal" $database $flop_mean]
+puts $summary ""
+puts $summary [format "%-11s %6s  %-16s  %-16s  %8s  %8s  %s" kind count nominal_ps offset_ps early_ps late_ps misses]
+foreach kind {flop east_port macro clock_gate} {
+  set names [dict keys [dict filter $rows script {name row} {expr {[lindex $row 0] eq $kind}}]]
+  if {![llength $names]} continue
+  set nominals [lmap name $names {dict get $nominal $name}]
+  set offsets [lmap name $names {lindex [dict get $rows $name] 1}]
+  set kind_misses [llength [lsearch -all -exact [lmap name $names {lindex [dict get $rows $name] 3}] 0]]
+  puts $summary [format "%-11s %6d  %6.1f to %-6.1f  %+6.1f to %+-6.1f  %8.1f  %8.1f  %d" $kind [llength $names] \
+    [tcl::mathfunc::min {*}$nominals] [tcl::mathfunc::max {*}$nominals] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [tcl::mathfunc::min {*}[lmap name $names {dict get $early $name}]] \
+    [tcl::mathfunc::max {*}[lmap name $names {dict get $late $name}]] $kind_misses]
+}
+puts $summary ""
+puts $summary "windows: flop 200 to 350 (early and late with derates), east_port 280 to 320 nominal,"
+puts $summary "macro 200 to 350 and a lead of 30 to 40 on its flops, clock_gate the window of the flops it drives"
+puts $summary ""
+puts $summary [format "misses: %d of %d sinks" $misses [dict size $rows]]
+dict for {name row} $rows {
+  lassign $row kind offset window ok
+  if {!$ok} {
+    puts $summary [format "  %s  %s  nominal %.1f  late %.1f  early %.1f  offset %+.1f  %s" $name $kind \
+      [dict get $nominal $name] [dict get $late $name] [dict get $early $name] $offset $window]
+  }
+}
+close $summary
 set leads [lmap inst [macro_insts] {expr {[dict get $macro_means [$inst getName]] - [dict get $late [$inst getName]]}}]
 result macro_lead [expr {[tcl::mathfunc::min {*}$leads] >= 30 && [tcl::mathfunc::max {*}$leads] <= 40}] \
   [format "macros clocked %.1f to %.1f ps before their flops" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-result skew_schedule [expr {!$misses}] [format "%d of %d sinks outside their window, flop mean %.1f ps nominal, %s" $misses [dict size $sinks] $flop_mean $out_dir/skew_schedule.tsv]
+result skew_schedule [expr {!$misses}] [format "%d of %d sinks outside their window, flop mean %.1f ps nominal, %s" $misses [dict size $rows] $flop_mean $out_dir/skew_schedule.tsv]
 
 if {$failures} {
   error "$failures clock targets missed on $database"
