@@ -63,4 +63,21 @@ scan-shift:
 	  -f $(CHECKS_DIR)/scan_shift/chain_lengths.f > $(CHECKS_DIR)/scan_shift/run.log 2>&1; \
 	$(call check_verdict,$(CHECKS_DIR)/scan_shift,scan-shift on $(SCAN_NETLIST))
 
+# THE TESTBENCH IN POPPY
+# Runs of the sign-off testbench for what its Verilator runs can't show.
+BENCH_FILES   ?= tb/quesnel_afc_tb.sv $(CHECK_RTL)
+BENCH_SIMULATE = $(POPPY_RUN) --top quesnel_afc_tb --timescale 1ns/1ps
+
+# Every flop and memory word of the block starts at random, drawn from start number $(1). The
+# testbench itself starts as it does in Verilator.
+RANDOM_START  = --two-state=random:$(1) --two-state-module quesnel_afc
+
+# A run passes on exit 0 and its BENCH PASS line, with no ERROR line from the testbench or from
+# poppy, which also exits 1 on an error.
+define bench_verdict
+status=$$?; \
+if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1) && ! grep -qE '^(ERROR|BENCH FAIL)' $(1); then \
+  echo "PASS $(2)"; else echo "FAIL $(2): exit $$status, see $(1)"; false; fi
+endef
+
 .DEFAULT_GOAL := $(checks_previous_goal)

@@ -16,6 +16,10 @@ REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck
 EQUIVALENCE_JOB = tools/equivalence.sh
 
+# TIMING
+# OpenSTA, which reads the block's timing models as the timer of a top's sign-off would.
+STA = sta -no_init -threads 4 -exit
+
 # Lines of a layout log that show a constraint naming no object.
 UNMATCHED_CONSTRAINT = tools/unmatched_constraints.sh
 
