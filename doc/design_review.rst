@@ -72,7 +72,8 @@ testbench, named by their ``+test`` value, and model tests are those under ``mod
        values.
      - serious
      - Every clock gate opens while its domain is in reset.
-     - bench run ``reset_idle`` (random start, then every register read); four-state simulation
+     - bench run ``reset_idle`` from three random starts in ``make bench-random-resets``, then
+       every register read; four-state simulation
    * - L3
      - Bins of symbols sent before ``rst_core_n`` keep arriving and prime the pilot store, and a
        fill-only flag set on a drop lands on the wrong symbol.
@@ -161,3 +162,105 @@ testbench, named by their ``+test`` value, and model tests are those under ``mod
      - The first symbol after ``rst_core_n`` is fill-only, and the first measured symbol writes
        S = c without using the stored value.
      - model test of the primed rule; bench run ``reset_traffic``
+
+Reset tests
+-----------
+
+The requirements ask for each reset alone in traffic, an access in the first cycle after each
+reset ends, every reset at its minimum length of 128 ns alone and together from a random start
+state, and a reset in each cycle of a transfer between clocks. The table maps each rule to the
+bench runs that show it.
+
+Sign-off takes at most twelve bench runs, so the three runs added for these rules go on after an
+existing run in the same simulation, once all three resets have cleared the block: ``reset_traffic``
+continues with ``reset_entry``, ``reset_phases`` with ``reset_crossings``, and ``reset_idle`` starts
+with ``reset_alone``, which needs the start state. Each of them also runs alone under its own name.
+The sign-off bench starts every flop at zero, so ``make bench-random-resets`` runs ``reset_idle``,
+``reset_traffic`` and ``reset_phases`` in the simulator with every flop and memory word of the
+block at random, from three starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 40 16
+
+   * - Rule
+     - Runs
+     - What is checked
+     - Result
+   * - ``rst_core_n`` alone in traffic
+     - ``reset_traffic`` (late in a burst, bins still returning), ``reset_crossings`` (eight
+       resets in traffic)
+     - ``fft_valid``, ``rate_strobe`` and ``reg_ack`` low in the reset, one ``rate_strobe`` with
+       ``rate_word`` 0 after it, every later symbol sent with exact samples, counters from zero,
+       PILOT and INCREMENT still 0 after 3,500 cycles
+     - pass
+   * - ``rst_adc_n`` alone in traffic
+     - ``reset_traffic``, ``reset_phases``, ``reset_crossings``, ``reset_entry``
+     - partial symbols dropped and counted as gaps, complete symbols still sent, the next one
+       fill-only (PILOT unchanged), CONTROL and INCREMENT kept
+     - pass
+   * - ``rst_reg_n`` alone in traffic
+     - ``reset_traffic`` (between accesses), ``reset_phases`` (in a write), ``reset_crossings``
+       (in a read)
+     - ``reg_ack`` low in the reset and never high without a request, the access completes or is
+       raised again, a read returns its own register
+     - pass
+   * - sample word in the first cycle after ``rst_adc_n``
+     - ``reset_entry``
+     - a mark that is the first word sampled after the reset is discarded, its symbol is never
+       sent and the next one is sent as fill-only
+     - pass
+   * - traffic and a register access in the first cycle after ``rst_core_n``
+     - ``reset_entry``, ``reset_alone``, ``reset_traffic``
+     - a mark in the first ``clk_adc`` cycle is discarded, and a read of CONTROL raised as the
+       reset ends returns 0x7
+     - pass
+   * - register access in the first cycle after ``rst_reg_n``
+     - ``reset_entry``, ``reset_phases``, ``reset_crossings``, ``reset_traffic``
+     - a read of GAINS raised as the reset ends returns GAINS, never the read word held from the
+       access before
+     - pass
+   * - all three together at 128 ns from a random start
+     - ``reset_traffic`` and ``reset_phases`` in ``make bench-random-resets``, and the power-on
+       reset of every sign-off run from zero
+     - every check of the runs, which begin with this reset
+     - pass
+   * - ``rst_reg_n`` alone at 128 ns from a random start
+     - ``reset_alone`` (first in ``reset_idle``), three random starts
+     - ``reg_ack`` low after the reset while the core is still in its start state
+     - pass
+   * - ``rst_core_n`` alone at 128 ns from a random start
+     - ``reset_alone``, three random starts
+     - one ``rate_strobe`` with 0, a read raised as the reset ends returns 0x7, every register
+       at its reset value, then symbols sent exactly through an input side that only
+       ``rst_core_n`` has cleared
+     - pass
+   * - ``rst_adc_n`` alone at 128 ns from a random start
+     - ``reset_alone``, ``reset_idle`` (alone at 128 ns, not from a random start)
+     - only after ``rst_core_n``, because the core behind the input side is in its start state
+       until then and ``rst_core_n`` clears the input side as well
+     - miss: not seen at the ports
+   * - ``rst_adc_n`` in each cycle of a FIFO transfer
+     - ``reset_phases`` (releases at eight phases against ``clk_core``), ``reset_crossings``
+       (starts half a core cycle apart over one ``clk_adc`` cycle), both at eight FIFO positions
+     - exact samples, complete symbols sent, partial symbols dropped, gap counts
+     - pass
+   * - ``rst_core_n`` in each cycle of a FIFO transfer
+     - ``reset_crossings`` (as for ``rst_adc_n``)
+     - as above, with the buffers and counters cleared
+     - pass
+   * - ``rst_core_n`` in each cycle of a register transfer
+     - ``reset_phases`` (48 core cycles of a read), ``reset_crossings`` (48 of a write)
+     - one acknowledge per access, a read returns ID, GAINS holds the written word or its reset
+       value
+     - pass
+   * - ``rst_reg_n`` in each cycle of a register transfer
+     - ``reset_phases`` (16 ``clk_reg`` cycles of a write), ``reset_crossings`` (16 of a read)
+     - a finished read returns ID, and the read raised as the reset ends returns GAINS
+     - pass
+
+Bins in the first cycle after ``rst_core_n`` are not tested on their own. No burst is outstanding
+then and the first symbol is fill-only, so a set taken by mistake would leave nothing at the
+ports. The discard window behind them is tested in ``reset_traffic``. The input resets are placed
+where no mark is near, so a fault that replays old FIFO words without a mark after ``rst_adc_n``
+is dropped by the gap bit and also leaves nothing at the ports.

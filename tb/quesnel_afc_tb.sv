@@ -22,6 +22,12 @@ module quesnel_afc_tb;
   localparam int PILOT_TO_DRIFT = 22;       // last pilot at bin_ to the drift angle, from the pilot loop budget
   localparam int TIMING_SLACK   = 12;
   localparam int SATURATION_SYMBOLS = 12;
+  localparam int LOOP_SYMBOLS = 80;        // symbols of the offset and drift runs before the saturation
+  localparam int TRACKING_BURST = 64;      // first burst whose rate update counts as tracking
+  localparam longint RATE_STEP_ACQUISITION = 96000;        // rate_word bounds in LSBs of 2^-33
+  localparam longint RATE_EXCURSION_ACQUISITION = 506000;
+  localparam longint RATE_STEP_TRACKING = 6000;
+  localparam longint RATE_EXCURSION_TRACKING = 73000;
   localparam int CUT_PAIRS = 200;          // bins of a cut symbol before the next bin 0
   localparam int BUFFER_WORDS = 1024;      // per carrier
   localparam int CREDITS = 16;             // words of a burst read ahead of fft_ready
@@ -622,9 +628,9 @@ module quesnel_afc_tb;
     ready_before = fft_ready;
   end
 
-  // every word presented with fft_valid high is taken
+  // every word presented with fft_valid high is taken, once a core reset has acted
   task automatic port_monitor();
-    if (rst_core_n !== 1'b1) begin
+    if (rst_core_n !== 1'b1 || first_reset_cycles <= 6) begin
       return;
     end
     if (fft_valid !== 1'b1) begin
@@ -806,7 +812,8 @@ module quesnel_afc_tb;
   int  requests_raised = 0;
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 output logic [31:0] value, output bit done, input bit urgent = 0);
+                                 output logic [31:0] value, output bit done, input bit urgent = 0,
+                                 input bit immediate = 0);
     int waited;
     done = 0;
     value = '0;
@@ -824,7 +831,9 @@ module quesnel_afc_tb;
         return;
       end
     end
-    @(negedge clk_reg);
+    if (!immediate) begin
+      @(negedge clk_reg);
+    end
     reg_addr = address;
     reg_write = write;
     reg_wdata = write ? data : random_next();
@@ -1967,9 +1976,29 @@ module quesnel_afc_tb;
       "timing":        test_timing();
       "registers":     test_registers();
       "errors":        test_errors();
-      "reset_traffic": test_reset_traffic();
-      "reset_phases":  test_reset_phases();
-      "reset_idle":    test_reset_idle();
+      "reset_entry":   test_reset_entry();
+      "reset_crossings": test_reset_crossings();
+      "reset_alone":   test_reset_alone();
+
+      // Sign-off takes twelve runs at most, so each reset run goes on with a second one after a
+      // reset of all three domains. reset_alone comes first, because it needs the start state.
+      "reset_traffic": begin
+        watchdog_ns = 400000.0;
+        test_reset_traffic();
+        restart_bench();
+        test_reset_entry();
+      end
+      "reset_phases": begin
+        watchdog_ns = 400000.0;
+        test_reset_phases();
+        restart_bench();
+        test_reset_crossings();
+      end
+      "reset_idle": begin
+        test_reset_alone();
+        restart_bench();
+        test_reset_idle();
+      end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2034,6 +2063,74 @@ module quesnel_afc_tb;
     end
   endtask
 
+  // RATE WORD STEPS AND EXCURSIONS
+  // Tracking starts at the last pilot of the first burst TRACKING_BURST to return. In acquisition the
+  // excursion counts only beyond the span from the reset value to the settled value, which the word must cross.
+  function automatic void rate_figures(longint settled, longint loop_end);
+    longint boundary;
+    longint low;
+    longint high;
+    longint word;
+    longint previous;
+    longint step;
+    longint step_acquisition;
+    longint excursion_acquisition;
+    longint step_tracking;
+    longint excursion_tracking;
+    boundary = loop_end;
+    for (int c = 0; c < 4; c++) begin
+      if (record_pilot_valid[c][TRACKING_BURST] && record_last_pilot[c][TRACKING_BURST] < boundary) begin
+        boundary = record_last_pilot[c][TRACKING_BURST];
+      end
+    end
+    low = (settled < 0) ? settled : 0;
+    high = (settled > 0) ? settled : 0;
+    previous = 0;
+    step_acquisition = 0;
+    excursion_acquisition = 0;
+    step_tracking = 0;
+    excursion_tracking = 0;
+    for (int i = 0; i < rate_changes && rate_change_cycle[i] < loop_end; i++) begin
+      word = longint'($signed(rate_change_value[i]));
+      step = magnitude(word - previous);
+      previous = word;
+      if (rate_change_cycle[i] < boundary) begin
+        step_acquisition = (step > step_acquisition) ? step : step_acquisition;
+        excursion_acquisition = (low - word > excursion_acquisition) ? low - word : excursion_acquisition;
+        excursion_acquisition = (word - high > excursion_acquisition) ? word - high : excursion_acquisition;
+      end else begin
+        step_tracking = (step > step_tracking) ? step : step_tracking;
+        excursion_tracking = (magnitude(word - settled) > excursion_tracking) ? magnitude(word - settled)
+                                                                               : excursion_tracking;
+      end
+    end
+
+    $display("FIGURE rate_step_acquisition_lsb %0d", step_acquisition);
+    $display("FIGURE rate_excursion_acquisition_lsb %0d", excursion_acquisition);
+    $display("FIGURE rate_step_tracking_lsb %0d", step_tracking);
+    $display("FIGURE rate_excursion_tracking_lsb %0d", excursion_tracking);
+    $display("rate_word in acquisition: step %0.2f ppm, excursion %0.2f ppm; in tracking: step %0.2f ppm, excursion %0.2f ppm",
+             real'(step_acquisition) / 8589.934592, real'(excursion_acquisition) / 8589.934592,
+             real'(step_tracking) / 8589.934592, real'(excursion_tracking) / 8589.934592);
+    if (boundary == loop_end) begin
+      fail($sformatf("bench: no burst %0d returned its pilots before the loop phase ended", TRACKING_BURST));
+    end
+    if (step_acquisition > RATE_STEP_ACQUISITION) begin
+      fail($sformatf("rate_word stepped by %0d LSB in acquisition, bound %0d", step_acquisition, RATE_STEP_ACQUISITION));
+    end
+    if (excursion_acquisition > RATE_EXCURSION_ACQUISITION) begin
+      fail($sformatf("rate_word went %0d LSB beyond its span in acquisition, bound %0d", excursion_acquisition,
+                     RATE_EXCURSION_ACQUISITION));
+    end
+    if (step_tracking > RATE_STEP_TRACKING) begin
+      fail($sformatf("rate_word stepped by %0d LSB in tracking, bound %0d", step_tracking, RATE_STEP_TRACKING));
+    end
+    if (excursion_tracking > RATE_EXCURSION_TRACKING) begin
+      fail($sformatf("rate_word lay %0d LSB from its settled value %0d in tracking, bound %0d", excursion_tracking,
+                     settled, RATE_EXCURSION_TRACKING));
+    end
+  endfunction
+
   // frequency offsets of one sign, or a sampling drift of one sign, and the loops closing on them
   task automatic test_loop(int offset_sign, int drift_sign, int trip);
     real    target;
@@ -2045,8 +2142,10 @@ module quesnel_afc_tb;
     longint rate_error_last;
     int     last;
     int     last_loop_burst;
+    longint loop_end;
     logic [23:0] rate_end;
-    symbols_per_carrier = (drift_sign != 0) ? 40 + SATURATION_SYMBOLS : 16;
+    symbols_per_carrier = (drift_sign != 0) ? LOOP_SYMBOLS + SATURATION_SYMBOLS : LOOP_SYMBOLS;
+    watchdog_ns = 400000.0;
     round_trip = trip;
     check_corrections = 1;
     first_mark[0] = 4 + 7;
@@ -2071,6 +2170,7 @@ module quesnel_afc_tb;
       wait_word(0, mark_word(0, symbols_per_carrier - SATURATION_SYMBOLS));
       rate_end = rate_word;
       last_loop_burst = burst_count[0] - 1;
+      loop_end = core_cycle;
       saturate_rate(drift_sign);
     end
     wait_traffic_done(round_trip + 4000);
@@ -2079,6 +2179,7 @@ module quesnel_afc_tb;
     if (drift_sign == 0) begin
       rate_end = rate_word;
       last_loop_burst = burst_count[0] - 1;
+      loop_end = core_cycle;
     end
     for (int c = 0; c < 4; c++) begin
       last = last_loop_burst;
@@ -2096,6 +2197,7 @@ module quesnel_afc_tb;
     rate_error_middle = longint'($signed(rate_at(core_cycle / 2))) - rate_target;
     rate_error_last = longint'($signed(rate_end)) - rate_target;
     $display("rate_word target %0d, error %0d at the middle, %0d at the end", rate_target, rate_error_middle, rate_error_last);
+    rate_figures(rate_target, loop_end);
     if (drift_sign != 0 && !(magnitude(rate_error_last) * 2 < magnitude(rate_target))) begin
       fail($sformatf("rate_word did not converge: error %0d at the end, %0d at the middle, target %0d",
                      rate_error_last, rate_error_middle, rate_target));
@@ -2142,11 +2244,16 @@ module quesnel_afc_tb;
   // true symbol starts at every searched offset d = -N/2..N/2-1 from the mark
   task automatic test_timing();
     int shift;
+    int held_mark;
+    int start_offset [4];
     symbols_per_carrier = 12;
     check_prefix_model = 1;
+
+    // offset +1 needs the word after the symbol, which each carrier counts on its own, so carriers 0 and 3 take it in turn
+    start_offset = '{1, -2, 0, -1};
     for (int c = 0; c < 4; c++) begin
       first_mark[c] = 4 + 3 * c;
-      sample_offset[c] = c - OFFSETS / 2;
+      sample_offset[c] = start_offset[c];
       frequency_offset[c] = (c - 1.5) * 0.2 / FFT_SIZE;
     end
 
@@ -2187,6 +2294,25 @@ module quesnel_afc_tb;
     if (craft_stage != 2) begin
       fail("bench: the crafted pilots never reached a measured symbol");
     end
+
+    // Carrier 3 alone, now at offset +1. Its burst waits at the port while the next symbol completes with no
+    // word after it, and the waiting burst must still count its own word after the symbol as present.
+    for (int c = 0; c < 3; c++) begin
+      carrier_on[c] = 0;
+    end
+    shift = (sample_offset[3] < 0) ? -OFFSETS / 4 : OFFSETS / 4;
+    held_mark = mark_word(3, symbols_per_carrier + 1) + shift;
+    mark_plan[3][held_mark] = 1;
+    mark_plan[3][held_mark + SYMBOL_WORDS] = 1;
+    stop_word[3] = held_mark + 2 * SYMBOL_WORDS;
+    wait (burst_active && burst_carrier == 3 && burst_word >= 200);
+    ready_hold = 1;
+    wait_word(3, stop_word[3]);
+    wait_core_cycles(100);
+    ready_hold = 0;
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
 
     // the estimates of the last burst are still in the arctangent's registers when the core reset comes
     core_reset(128.0);
@@ -2772,6 +2898,247 @@ module quesnel_afc_tb;
     for (int c = 0; c < 4; c++) begin
       register_write(carrier_address(c, INCREMENT_OFFSET), written[3]);
     end
+  endtask
+
+  // RESETS AT THE EDGES OF TRANSFERS
+  // clears the bench for a second run in the same simulation, and leaves all three resets asserted
+  task automatic restart_bench();
+    traffic_on = 0;
+    wait_core_cycles(200);
+    wait (!register_busy);
+    register_hold = 0;
+    core_epoch++;
+    if (burst_active) begin
+      burst_cut_allowed = 1;
+    end
+    return_head = return_tail;
+    return_pair = 0;
+    start_defaults();
+  endtask
+
+  // Returns when a reset of 128 ns must start to end 0.3 ns after carrier c's word w is put on adc_,
+  // so that w is the first word sampled after the reset.
+  task automatic wait_reset_before_word(int c, int w);
+    real presented;
+    @(negedge clk_adc);
+    #(0.3);
+    presented = $realtime - 0.3 + (w - word_position[c] + 1) * adc_period;
+    if (presented - 128.0 < $realtime) begin
+      fail($sformatf("bench: word %0d of carrier %0d is too close for a reset to end on it", w, c));
+      return;
+    end
+    #(presented + 0.3 - 128.0 - $realtime);
+  endtask
+
+  task automatic wait_marks_clear_edges();
+    @(negedge clk_adc);
+    while (!marks_clear_edges()) begin
+      @(negedge clk_adc);
+    end
+  endtask
+
+  // a request raised in the step in which a reset ends, so that the first clk_reg edge after it sees it
+  task automatic first_edge_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit          done;
+    if (register_busy || reg_ack !== 1'b0) begin
+      fail($sformatf("bench: the register port was busy when %s was due", what));
+    end
+    fork
+      begin
+        register_access(0, address, '0, value, done, 1, 1);
+        register_hold = 0;
+        if (!done || value !== expected) begin
+          fail($sformatf("%s: 0x%03h reads %h (done %0d), expected %h", what, address, value, done, expected));
+        end
+      end
+    join_none
+  endtask
+
+  // a sample word and a register read in the first cycle after each reset ends
+  task automatic test_reset_entry();
+    logic [31:0] value;
+    int          word;
+    symbols_per_carrier = 10;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 144 * c;
+      frequency_offset[c] = (c - 2) * 0.03 / FFT_SIZE;
+    end
+    track_loops = 0;
+    plan_all();
+    power_on_reset();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+    register_write(carrier_address(3, INCREMENT_OFFSET), 32'h0123_4567);
+    increment_next[3] = 32'h0123_4567;
+    traffic_on = 1;
+
+    // rst_adc_n ends as carrier 1 puts a mark on adc_, so that its symbol is never sent
+    word = mark_word(1, 3);
+    wait_word(1, word - 40);
+    wait_reset_before_word(1, word);
+    adc_reset(128.0);
+    wait_core_cycles(20);
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after rst_adc_n");
+    expect_register(carrier_address(3, INCREMENT_OFFSET), 32'h0123_4567, "INCREMENT after rst_adc_n");
+
+    // rst_core_n ends as carrier 2 puts a mark on adc_ and a read of CONTROL is raised, and the
+    // loops are turned off again long before the first correction after it
+    word = mark_word(2, 5);
+    wait_word(2, word - 40);
+    wait_reset_before_word(2, word);
+    core_reset(128.0);
+    first_edge_read(ADDRESS_CONTROL, CONTROL_RESET, "read raised as rst_core_n ends");
+    wait_core_cycles(1);
+    wait (!register_busy);
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+
+    // rst_reg_n after a read of ID, and a read of GAINS raised as it ends
+    register_read(ADDRESS_ID, value);
+    register_hold = 1;
+    wait (!register_busy);
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    #(128.0);
+    rst_reg_n = 1;
+    first_edge_read(ADDRESS_GAINS, GAINS_RESET, "read raised as rst_reg_n ends");
+
+    wait_traffic_done(round_trip + 2000);
+    check_all_sent();
+    check_counters(0);
+    $display("reset_entry: %0d bursts, %0d register accesses", bursts_total, acks_seen);
+  endtask
+
+  // input and core resets at each core cycle of the FIFO transfers, and resets in each cycle of a handshake
+  task automatic test_reset_crossings();
+    logic [31:0] value;
+    logic [31:0] gains;
+    bit          done;
+    int          acks;
+    symbols_per_carrier = 34;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 144 * c;
+    end
+    plan_all();
+    power_on_reset();
+    register_write(ADDRESS_CONTROL, 32'h0);
+    control_value = 0;
+    traffic_on = 1;
+
+    // eight starts half a core cycle apart across one clk_adc cycle, at eight FIFO positions, for each reset
+    for (int i = 0; i < 16; i++) begin
+      wait_word(0, mark_word(0, 1 + 2 * i) + 20 + 17 * (i % 8));
+      if (i < 8) begin
+        wait_marks_clear(60);
+      end else begin
+        wait_marks_clear_edges();
+      end
+      @(posedge clk_adc);
+      #(0.01 + 0.52 * (i % 8));
+      if (i < 8) begin
+        adc_reset(128.0);
+      end else begin
+        core_reset(128.0);
+      end
+    end
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
+    traffic_on = 0;
+
+    // core reset at each core cycle of a write of GAINS: the write lands once or is cleared
+    for (int offset = 0; offset < 48; offset++) begin
+      acks = acks_seen;
+      gains = 32'h0200_0000 + 32'h0001_0203 * (offset + 1);
+      fork
+        register_access(1, ADDRESS_GAINS, gains, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(offset * 1.0);
+          core_reset(128.0);
+        end
+      join
+      wait (!register_busy);
+      wait_core_cycles(40);
+      if (acks_seen - acks != 1) begin
+        fail($sformatf("%0d acknowledges for a write met by rst_core_n %0d ns into it", acks_seen - acks, offset));
+      end
+      register_read(ADDRESS_GAINS, value);
+      if (value !== GAINS_RESET && value !== gains) begin
+        fail($sformatf("GAINS %h after a write of %h met rst_core_n %0d ns into it", value, gains, offset));
+      end
+    end
+
+    // register port reset at each clk_reg cycle of a read of ID, then a read of GAINS raised as it ends
+    gains = 32'h0155_AA33;
+    register_write(ADDRESS_GAINS, gains);
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        begin
+          register_access(0, ADDRESS_ID, '0, value, done);
+          if (done && value !== ID_VALUE) begin
+            fail($sformatf("read of ID met by rst_reg_n %0d cycles into it returns %h", offset, value));
+          end
+        end
+        begin
+          wait (reg_req === 1'b1);
+          repeat (offset) @(posedge clk_reg);
+          #(0.7);
+          rst_reg_n = 0;
+          #(128.0);
+          rst_reg_n = 1;
+        end
+      join
+      first_edge_read(ADDRESS_GAINS, gains, $sformatf("read raised as rst_reg_n ends, %0d cycles into a read", offset));
+      wait_core_cycles(2);
+      wait (!register_busy);
+      wait_core_cycles(40);
+    end
+    $display("reset_crossings: %0d bursts, %0d register accesses", bursts_total, acks_seen);
+  endtask
+
+  // From the start state: rst_reg_n alone, then rst_core_n alone, each for 128 ns, then traffic through
+  // the input side that only rst_core_n has cleared, rst_adc_n alone in it, and all three together.
+  task automatic test_reset_alone();
+    symbols_per_carrier = 5;
+    for (int c = 0; c < 4; c++) begin
+      first_mark[c] = 4 + 144 * c;
+    end
+    plan_all();
+    rst_core_n = 1;
+    rst_adc_n = 1;
+    #(128.0);
+    rst_reg_n = 1;
+    repeat (20) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack is not low after rst_reg_n alone");
+      end
+    end
+
+    core_reset(128.0);
+    first_edge_read(ADDRESS_CONTROL, CONTROL_RESET, "read raised as rst_core_n ends after a start with no core reset");
+    monitors_on = 1;
+    wait_core_cycles(2);
+    wait (!register_busy);
+    wait_core_cycles(50);
+    read_every_register("after rst_core_n alone");
+
+    traffic_on = 1;
+    wait_word(0, mark_word(0, 2) + 100);
+    wait_marks_clear(60);
+    adc_reset(128.0);
+    wait_traffic_done(3000);
+    check_all_sent();
+    check_counters(0);
+    if (bursts_total < 4 * (symbols_per_carrier - 2)) begin
+      fail($sformatf("only %0d bursts after the resets alone", bursts_total));
+    end
+
+    restart_bench();
+    power_on_reset();
+    read_every_register("after all three resets together");
   endtask
 
 endmodule
