@@ -5,20 +5,24 @@ SUBCARRIER_INCREMENT = 2.0 ** 32 / 1024         # increment of one subcarrier sp
 
 
 def run(symbols, offsets=(0.0,) * CARRIERS, drift=0.0, snr_db=None, seed=1,
-        timing_offset=0, prefix_offsets=8, smoothing_shift=3, transform=pilot_bins, **gains):
+        timing_offset=0, prefix_offsets=8, smoothing_shift=3, transform=pilot_bins, rate_delay=0, **gains):
     """Runs the block on every carrier with the rate word fed back to the sources.
 
     A symbol is generated with the rate word after the pilots of two symbols
-    earlier, which is when a correction reaches the synthesizer.
+    earlier, which is when a correction reaches the synthesizer. rate_delay
+    adds whole symbol periods to that, as a long FFT round trip does.
     """
     tracker = Tracker(transform, prefix_offsets=prefix_offsets,
                       smoothing_shift=smoothing_shift, **gains)
     streams = [WordStream(OfdmSource(seed + 17 * carrier, offsets[carrier], drift, snr_db),
                           timing_offset)
                for carrier in range(CARRIERS)]
+    history = []
     for _ in range(symbols):
         for carrier in range(CARRIERS):
-            words, marks = streams[carrier].next_symbol(tracker.estimator.rate_word)
+            history.append(tracker.estimator.rate_word)
+            rate_word = history[max(0, len(history) - 1 - CARRIERS * rate_delay)]
+            words, marks = streams[carrier].next_symbol(rate_word)
             tracker.words(carrier, words, marks)
     return tracker
 
