@@ -114,14 +114,18 @@ ci_early: early
 ci_floorplan_check: floorplan_check
 
 include flow/backend.mk
+include flow/views.mk
+include tests/resets.mk
+include tests/pilot_loop.mk
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command, then the project's own checks; the verdict is last.
 SIGNOFF_ARGS ?=
+OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k --no-print-directory own-checks four-state scan-shift SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
