@@ -292,6 +292,65 @@ pipeline stage. The result is rounded to the 16-bit angle. It lies within 2.1 un
 angle over 200,000 random inputs of the model. The prefix and pilot terms are applied as separate
 corrections, each scaled and shifted on its own, as the interface note gives.
 
+Rate word swing
+~~~~~~~~~~~~~~~
+
+The clock synthesizer follows every step of ``rate_word``, so we bound the step of one update and
+the excursion from the settled value. The settled value is the rate word that cancels the sampling
+error exactly, that is -e x 2^33 for a ``clk_adc`` that runs fast by e. One LSB is 2^-33 of the
+sample rate, 1.164e-4 ppm, so 8,590 LSB make one ppm.
+
+- Acquisition covers every update from the end of ``rst_core_n`` up to the drift angles of burst
+  63 of each carrier, and tracking every update from burst 64 on. From 0.45 spacing a carrier
+  passes the settled gate near burst 13, and burst 64 comes about three rate loop time constants
+  later.
+- The step is the change of ``rate_word`` at one ``rate_strobe``.
+- In acquisition the word has to cross from its reset value to the settled value, so the excursion
+  counts only how far it goes beyond that span. In tracking it is the distance from the settled
+  value.
+
+The bounds hold for carrier offsets up to 0.45 subcarrier spacing of either sign and drifts up to
+40 ppm of either sign. We ran the model over offsets of 0.05, 0.15, 0.3 and 0.45 on all four
+carriers, the testbench's 0.05, 0.13, 0.27 and 0.45, each of either sign, 0.45 of alternating sign
+and two random sets per seed, with drifts of 0, 20 and 40 ppm of either sign, without noise and at
+15 dB, for seeds 1 to 6 and loop delays of two, three and four symbols. That is 2,340 cases of 100
+symbols. Each bound is the worst case plus 25%, rounded up to 1,000 LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Bound on step
+     - Bound on excursion
+     - Worst in the model, step and excursion
+     - Margin, step and excursion
+   * - acquisition
+     - 96,000 LSB (11.2 ppm)
+     - 506,000 LSB (58.9 ppm)
+     - 76,461 LSB (8.90 ppm), 404,192 LSB (47.1 ppm)
+     - 26%, 25%
+   * - tracking
+     - 6,000 LSB (0.70 ppm)
+     - 73,000 LSB (8.50 ppm)
+     - 4,097 LSB (0.48 ppm), 57,684 LSB (6.72 ppm)
+     - 46%, 27%
+
+The table comes from ``python3 rate_bounds.py`` in ``model/`` (four workers, about six minutes),
+which exits with 1 when a case exceeds a bound. The model's unit tests rerun the worst case of
+each figure.
+
+Most of the acquisition swing comes from a carrier that has just passed the settled gate. Its
+smoothed pilot correlations still hold about a third ((7/8)^8) of the interference from the offset
+it started at, so one of its first drift angles can reach 168 units, which moves ``rate_word`` by
+76,461 LSB in one update. A drift adds the rate loop's own overshoot of about 35%, and a longer loop
+delay raises both. The bounds describe the loop as built. They lie well inside the steering range
+of plus or minus 977 ppm, and no tighter limit of the synthesizer is specified.
+
+The testbench prints the four figures (``FIGURE rate_step_acquisition_lsb``,
+``rate_excursion_acquisition_lsb``, ``rate_step_tracking_lsb`` and ``rate_excursion_tracking_lsb``)
+over the first 80 symbols of the runs ``offset_pos``, ``offset_neg``, ``drift_pos`` and
+``drift_neg``, and fails above the bounds.
+
 Clocks
 ------
 
