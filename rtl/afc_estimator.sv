@@ -55,7 +55,7 @@ module afc_estimator (
   // largest prefix angle that lets the pilot term through (0.4 subcarrier spacing)
   localparam logic signed [15:0] PREFIX_LIMIT = 16'sd26214;
   localparam logic signed [15:0] SETTLED_LIMIT = 16'sd3277;     // 0.05 subcarrier spacing
-  localparam logic [3:0]         SETTLED_BURSTS = 4'd8;
+  localparam logic [3:0]         SETTLED_BURSTS = 4'd15;
 
   // CLOCK GATE
   logic gated_clk;

@@ -81,7 +81,7 @@ module afc_regs_file (
       loop_enable <= 3'b111;
       prefix_gain <= 8'd64;
       pilot_gain <= 8'd32;
-      rate_gain <= 8'd32;
+      rate_gain <= 8'd16;
       smoothing_shift <= 4'd3;
     end else begin
       if (write_control) begin
