@@ -21,7 +21,7 @@ def frequency_loop(prefix_gain=64, pilot_gain=32):
     return np.array([1.0, -1.0, gp + b * gc, a * gc])
 
 
-def rate_loop(rate_gain=32, smoothing_shift=3, carriers=4, delay=2):
+def rate_loop(rate_gain=16, smoothing_shift=3, carriers=4, delay=2):
     """Characteristic polynomial of the residual drift, one step a symbol period.
 
     s[k] = (1 - A)*s[k-1] + A*e[k-delay]; e[k] = e[k-1] - G*s[k]
@@ -81,7 +81,7 @@ def quantized_step(symbols, offset, prefix_gain=64, pilot_gain=32):
     return [value / spacing for value in residual]
 
 
-def rate_step(symbols, rate_gain=32, smoothing_shift=3, carriers=4, delay=2):
+def rate_step(symbols, rate_gain=16, smoothing_shift=3, carriers=4, delay=2):
     """Residual drift after a unit drift step, the first symbol fill-only."""
     smoothing = 2.0 ** -smoothing_shift
     gain = carriers * rate_gain / 1024 * DRIFT_SCALE * 9 / 2 ** 17
@@ -100,6 +100,12 @@ def rate_step(symbols, rate_gain=32, smoothing_shift=3, carriers=4, delay=2):
 def time_constant(pole):
     magnitude = abs(pole)
     return math.inf if magnitude >= 1 else -1 / math.log(magnitude) if magnitude > 0 else 0.0
+
+
+def damping(pole):
+    """Damping ratio of the continuous pair that a complex pole stands for."""
+    decay = math.log(abs(pole))
+    return -decay / math.hypot(decay, cmath.phase(pole))
 
 
 def describe(name, polynomial):
@@ -133,6 +139,13 @@ def main():
         print(f"integer step of 0.05, gains {gains[0]}, {gains[1]}: "
               + " ".join(f"{value / 0.05:+.3f}" for value in response[:12])
               + f"  final {response[-1] * 2 ** 22:+.0f} increment units")
+    for rate_gain in (16, 32):
+        for delay in (1, 2, 3):
+            response = rate_step(120, rate_gain, delay=delay)
+            low = min(response)
+            settle = max(k for k, value in enumerate(response) if abs(value) > 0.01) + 1
+            print(f"rate gain {rate_gain}, delay {delay}: damping {damping(poles(rate_loop(rate_gain, delay=delay))[0]):.2f}, "
+                  f"overshoot {-low:.1%} at symbol {response.index(low)}, within 1% from symbol {settle}")
     response = rate_step(100)
     print("rate step residual, every tenth symbol: " + " ".join(f"{value:+.3f}" for value in response[::10]))
 

@@ -9,35 +9,41 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
+import afc_model
 import closed_loop
 from afc_model import CARRIERS
 
 # PHASES
 TRACKING_BURST = 64                 # first burst whose rate update counts as tracking
-LSB_PPM = 1e6 / 2 ** 33
 
-# BOUNDS IN RATE WORD LSBS
-MARGIN = 0.25
-ROUNDING = 1000
+# BOUNDS
+# Each bound is set in ppm from the system and floored to whole LSBs.
+LSB_PER_PPM = 2 ** 33 / 1e6
+BOUNDS_PPM = dict(step_acquisition=4.0, excursion_acquisition=10.0, step_tracking=1.0, excursion_tracking=10.0)
+BOUNDS = {name: math.floor(ppm * LSB_PER_PPM) for name, ppm in BOUNDS_PPM.items()}
 
-# worst value of each figure over the sweep below, and the case that gave it
+# worst value of each figure over the sweep below at the default gate and gain, and the case that gave it
 WORST_CASES = dict(
-    step_acquisition=(76461, dict(offsets=(0.101, -0.436, -0.281, 0.322), drift=40e-6, snr_db=None, seed=1,
+    step_acquisition=(10468, dict(offsets=(0.301, 0.429, -0.304, -0.003), drift=-40e-6, snr_db=15.0, seed=5,
                                   rate_delay=2, prefix_offsets=4)),
-    excursion_acquisition=(404192, dict(offsets=(0.45, -0.45, 0.45, -0.45), drift=-40e-6, snr_db=None, seed=5,
-                                        rate_delay=2, prefix_offsets=4)),
-    step_tracking=(4097, dict(offsets=(0.101, -0.436, -0.281, 0.322), drift=-40e-6, snr_db=15.0, seed=1,
+    excursion_acquisition=(56967, dict(offsets=(0.3,) * 4, drift=-40e-6, snr_db=15.0, seed=6,
+                                       rate_delay=2, prefix_offsets=4)),
+    step_tracking=(1820, dict(offsets=(0.45, -0.45, 0.45, -0.45), drift=-40e-6, snr_db=15.0, seed=6,
                               rate_delay=2, prefix_offsets=4)),
-    excursion_tracking=(57684, dict(offsets=(-0.45,) * 4, drift=-40e-6, snr_db=15.0, seed=6,
+    excursion_tracking=(37499, dict(offsets=(-0.45,) * 4, drift=40e-6, snr_db=15.0, seed=1,
                                     rate_delay=2, prefix_offsets=4)),
 )
 
+# worst acquisition excursion of the earlier gate of 8 bursts with a rate gain of 32, which the bounds reject
+SHORT_GATE = dict(settled_bursts=8, rate_gain=32)
+SHORT_GATE_WORST = (404192, dict(offsets=(0.45, -0.45, 0.45, -0.45), drift=-40e-6, snr_db=None, seed=5,
+                                 rate_delay=2, prefix_offsets=4))
 
-def bound_for(worst):
-    return ROUNDING * math.ceil(worst * (1 + MARGIN) / ROUNDING)
 
+def interference_db(excursion_ppm, subcarrier=512):
+    """Interference between subcarriers at one subcarrier from a residual sampling offset, against the signal."""
+    return 10 * math.log10((math.pi * subcarrier * excursion_ppm * 1e-6) ** 2 / 3)
 
-BOUNDS = {name: bound_for(value) for name, (value, _) in WORST_CASES.items()}
 
 # CASES
 PREFIX_OFFSETS = 4
@@ -115,26 +121,32 @@ def main():
     parser = argparse.ArgumentParser(description="rate word steps and excursions over the specified cases")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seeds", type=int, default=len(SEEDS))
+    parser.add_argument("--settled-bursts", type=int, default=afc_model.SETTLED_BURSTS)
+    parser.add_argument("--rate-gain", type=int, default=afc_model.DEFAULT_RATE_GAIN)
     arguments = parser.parse_args()
 
+    # design under test
+    # The workers are forked after this, so they inherit the gate length.
+    afc_model.SETTLED_BURSTS = arguments.settled_bursts
+    todo = [dict(case, rate_gain=arguments.rate_gain) for case in cases(range(1, arguments.seeds + 1))]
+
     # sweep
-    todo = cases(range(1, arguments.seeds + 1))
     with Pool(arguments.jobs) as pool:
         results = pool.map(case_figures, todo, chunksize=4)
     worst = {name: max(zip((result[name] for result in results), range(len(todo)))) for name in BOUNDS}
 
     # table
     print(f"{len(todo)} cases of {SYMBOLS} symbols, tracking from burst {TRACKING_BURST}, "
-          f"margin {MARGIN:.0%} rounded up to {ROUNDING} LSB")
-    print(f"{'figure':24s} {'worst LSB':>10s} {'ppm':>7s} {'bound LSB':>10s} {'ppm':>7s} {'margin':>7s}  case")
+          f"settled gate {arguments.settled_bursts} bursts, rate gain {arguments.rate_gain}")
+    print(f"{'figure':24s} {'worst LSB':>10s} {'ppm':>7s} {'bound LSB':>10s} {'ppm':>7s} {'margin ppm':>11s}  case")
     exceeded = False
     for name, (value, index) in worst.items():
         bound = BOUNDS[name]
-        margin = f"{bound / value - 1:+.0%}" if value else "-"
-        print(f"{name:24s} {value:10d} {value * LSB_PPM:7.2f} {bound:10d} {bound * LSB_PPM:7.2f} {margin:>7s}  "
+        margin = (bound - value) / LSB_PER_PPM
+        print(f"{name:24s} {value:10d} {value / LSB_PER_PPM:7.2f} {bound:10d} {BOUNDS_PPM[name]:7.2f} {margin:+11.2f}  "
               f"{describe(todo[index])}")
         if value > bound:
-            print(f"{name} exceeds its bound, which the same margin would put at {bound_for(value)}")
+            print(f"{name} exceeds its bound")
             exceeded = True
     return 1 if exceeded else 0
 

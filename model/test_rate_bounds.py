@@ -1,5 +1,6 @@
 import unittest
 
+import afc_model
 import rate_bounds
 
 
@@ -16,15 +17,28 @@ class RateBoundsTest(unittest.TestCase):
         self.assertEqual(rate_bounds.figures(updates, -40000)["excursion_acquisition"], 5000)
         self.assertEqual(rate_bounds.figures(updates, 0)["excursion_acquisition"], 45000)
 
-    def test_bounds_follow_worst_seen(self):
-        for name, (value, _) in rate_bounds.WORST_CASES.items():
-            self.assertEqual(rate_bounds.BOUNDS[name], rate_bounds.bound_for(value), name)
+    def test_bounds_from_system(self):
+        bounds = rate_bounds.BOUNDS_PPM
+        self.assertLessEqual(rate_bounds.interference_db(bounds["excursion_tracking"]), -40.0)
+        self.assertLessEqual(bounds["excursion_acquisition"], 0.25 * 40)
+        self.assertLessEqual(bounds["step_acquisition"], 40 / 10)
+        self.assertLessEqual(bounds["step_tracking"], bounds["excursion_tracking"] / 10)
+        self.assertEqual(rate_bounds.BOUNDS["excursion_tracking"], 85899)
 
     def test_worst_cases_within_bounds(self):
-        for name, (_, case) in rate_bounds.WORST_CASES.items():
+        for name, (value, case) in rate_bounds.WORST_CASES.items():
             result = rate_bounds.case_figures(case)
+            self.assertEqual(result[name], value, name)
             for figure, bound in rate_bounds.BOUNDS.items():
                 self.assertLessEqual(result[figure], bound, f"{figure}, worst case of {name}")
+
+    def test_short_gate_exceeds_bound(self):
+        value, case = rate_bounds.SHORT_GATE_WORST
+        self.addCleanup(setattr, afc_model, "SETTLED_BURSTS", afc_model.SETTLED_BURSTS)
+        afc_model.SETTLED_BURSTS = rate_bounds.SHORT_GATE["settled_bursts"]
+        result = rate_bounds.case_figures(dict(case, rate_gain=rate_bounds.SHORT_GATE["rate_gain"]))
+        self.assertEqual(result["excursion_acquisition"], value)
+        self.assertGreater(value, rate_bounds.BOUNDS["excursion_acquisition"])
 
 
 if __name__ == "__main__":
