@@ -2,7 +2,8 @@ Quesnel-AFC design review
 =========================
 
 The plan was reviewed against the requirements before design work, by working concrete cases
-through it. A second reading of the plan and the requirements later added the cases S1 to S4.
+through it. A second reading of the plan and the requirements later added the cases S1 to S4,
+and the bounds on the rate word's swing added R1.
 Every finding below was fixed in the plan, and the specification (Quesnel-AFC plan) carries the
 fix. The last column names the test or run that covers it. Bench runs are those of the top-level
 testbench, named by their ``+test`` value, and model tests are those under ``model/``.
@@ -162,6 +163,15 @@ testbench, named by their ``+test`` value, and model tests are those under ``mod
      - The first symbol after ``rst_core_n`` is fill-only, and the first measured symbol writes
        S = c without using the stored value.
      - model test of the primed rule; bench run ``reset_traffic``
+   * - R1
+     - With the settled gate at eight bursts and a rate gain of 32, ``rate_word`` went 47 ppm
+       beyond its span in acquisition in the model and 34 ppm in bench run ``offset_neg``,
+       against the bound of 10 ppm. A carrier that has just passed the gate still holds a third of
+       the interference from its starting offset, and the rate loop overshoots by 35%.
+     - serious
+     - Settled gate of 15 bursts and a default rate gain of 16 (GAINS resets to 0x03102040).
+     - ``FIGURE rate_*`` checks in bench runs ``offset_pos``, ``offset_neg``, ``drift_pos`` and
+       ``drift_neg``; model test of the rate bounds
 
 Reset tests
 -----------

@@ -286,7 +286,7 @@ state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
      - GAINS
      - RW
      - [7:0] prefix gain, [15:8] pilot gain, [23:16] rate gain, [27:24] smoothing shift k
-     - 0x03202040
+     - 0x03102040
    * - 0x00C
      - RATE
      - RW

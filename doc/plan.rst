@@ -270,9 +270,9 @@ and listed here.
    * - frequency, per carrier (prefix gain g_p = 64/256, pilot gain g_c = 32/256)
      - z^3 - z^2 + (g_p + 0.555 g_c) z + 0.445 g_c
      - 0.561 +/- 0.377j and -0.122 (largest magnitude 0.676, time constant 2.6 symbols)
-   * - rate (rate gain 32/256, smoothing shift 3, four carriers, two symbols of delay)
+   * - rate (rate gain 16/256, smoothing shift 3, four carriers, two symbols of delay)
      - see ``model/loop_analysis.rst``
-     - 0.938 +/- 0.108j (magnitude 0.944, time constant 17 symbol periods)
+     - 0.938 +/- 0.063j (magnitude 0.940, time constant 16 symbol periods, damping ratio 0.68)
 
 The CPE term splits between two symbols (0.445 and 0.555), because a pilot's phase is taken at the
 middle of the FFT window, 639.5 samples after the mark. The frequency loop stays stable up to a
@@ -280,10 +280,14 @@ pilot gain of 168 at the default prefix gain, and up to a prefix gain of 222 at 
 gain. A step settles in about ten symbols.
 
 During frequency acquisition, interference between subcarriers turns the drift angle at random,
-and the smoothed correlations carry that error for about eight symbols. The rate loop therefore
-takes a carrier's drift angle only after eight prefix estimates in a row within 0.05 subcarrier
-spacing (3,277 in angle units). The rate loop's resolution is one angle unit, which is 1.7 ppm of
-drift, so it settles within about 1 ppm.
+and the smoothed correlations carry that error with a time constant of eight symbols. The rate
+loop therefore takes a carrier's drift angle only after 15 prefix estimates in a row within 0.05
+subcarrier spacing (3,277 in angle units), the most that the estimator's 4-bit count holds. By
+then the correlations keep (7/8)^15, about 13%, of the error from the starting offset. A step of
+the drift overshoots by 8% at the default rate gain of 16 and settles within 1% in about 65 symbol
+periods. While only one carrier has passed its gate, the loop runs at a quarter of that gain, with
+a pole at 0.982. The rate loop's resolution is one angle unit, which is 1.7 ppm of drift, so it
+settles within about 1 ppm.
 
 The arctangent is a CORDIC in vectoring mode: both inputs are shifted left by their common
 redundant sign bits and cut to 17 bits, the left half plane is folded by negating both and
@@ -302,54 +306,105 @@ sample rate, 1.164e-4 ppm, so 8,590 LSB make one ppm.
 
 - Acquisition covers every update from the end of ``rst_core_n`` up to the drift angles of burst
   63 of each carrier, and tracking every update from burst 64 on. From 0.45 spacing a carrier
-  passes the settled gate near burst 13, and burst 64 comes about three rate loop time constants
+  passes the settled gate near burst 20, and burst 64 comes nearly three rate loop time constants
   later.
 - The step is the change of ``rate_word`` at one ``rate_strobe``.
 - In acquisition the word has to cross from its reset value to the settled value, so the excursion
   counts only how far it goes beyond that span. In tracking it is the distance from the settled
   value.
 
+We set the bounds from what the receiver can tolerate, not from the loop as built, so that a loop
+that swings too far fails them. Each is floored to whole LSBs.
+
+- Tracking excursion, 10 ppm. A residual sampling offset e moves subcarrier k by k e of the
+  subcarrier spacing, which leaks about (pi k e)^2 / 3 of its power into the other subcarriers.
+  At the band edge (k = 512) this stays below -40 dB for e up to 10.8 ppm, and at 10 ppm it is
+  -40.6 dB.
+- Acquisition excursion beyond the span, 10 ppm. That is 25% of the largest drift the loop
+  cancels (40 ppm), the overshoot of a second-order loop with a damping ratio of 0.4 on a step of
+  the full range. A word that goes no further than this never asks the synthesizer for more than
+  the tracking limit beyond where it has to go.
+- Step in acquisition, 4 ppm, a tenth of the drift range, so that the word crosses the full range
+  in no fewer than ten updates and the synthesizer follows a ramp, not a jump.
+- Step in tracking, 1 ppm, a tenth of the tracking band by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Gate 8, gain 32, worst in the model
+     - Gate 15, gain 16, worst in the model
+     - Margin at gate 15, gain 16
+   * - step in acquisition
+     - 34,359 LSB (4 ppm)
+     - 76,461 LSB (8.90 ppm)
+     - 10,468 LSB (1.22 ppm)
+     - 2.78 ppm
+   * - excursion in acquisition
+     - 85,899 LSB (10 ppm)
+     - 404,192 LSB (47.05 ppm)
+     - 56,967 LSB (6.63 ppm)
+     - 3.37 ppm
+   * - step in tracking
+     - 8,589 LSB (1 ppm)
+     - 4,097 LSB (0.48 ppm)
+     - 1,820 LSB (0.21 ppm)
+     - 0.79 ppm
+   * - excursion in tracking
+     - 85,899 LSB (10 ppm)
+     - 57,684 LSB (6.72 ppm)
+     - 37,499 LSB (4.37 ppm)
+     - 5.63 ppm
+
 The bounds hold for carrier offsets up to 0.45 subcarrier spacing of either sign and drifts up to
 40 ppm of either sign. We ran the model over offsets of 0.05, 0.15, 0.3 and 0.45 on all four
 carriers, the testbench's 0.05, 0.13, 0.27 and 0.45, each of either sign, 0.45 of alternating sign
 and two random sets per seed, with drifts of 0, 20 and 40 ppm of either sign, without noise and at
 15 dB, for seeds 1 to 6 and loop delays of two, three and four symbols. That is 2,340 cases of 100
-symbols. Each bound is the worst case plus 25%, rounded up to 1,000 LSB.
+symbols. The worst case of every figure has a loop delay of four symbols. The table comes from
+``python3 rate_bounds.py --jobs 4`` in ``model/`` (about six minutes), and the earlier design from
+the same command with ``--settled-bursts 8 --rate-gain 32``. It exits with 1 when a case exceeds a
+bound. The model's unit tests rerun the worst case of each figure and check that the earlier
+design exceeds the acquisition excursion bound.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - Bound on step
-     - Bound on excursion
-     - Worst in the model, step and excursion
-     - Margin, step and excursion
-   * - acquisition
-     - 96,000 LSB (11.2 ppm)
-     - 506,000 LSB (58.9 ppm)
-     - 76,461 LSB (8.90 ppm), 404,192 LSB (47.1 ppm)
-     - 26%, 25%
-   * - tracking
-     - 6,000 LSB (0.70 ppm)
-     - 73,000 LSB (8.50 ppm)
-     - 4,097 LSB (0.48 ppm), 57,684 LSB (6.72 ppm)
-     - 46%, 27%
-
-The table comes from ``python3 rate_bounds.py`` in ``model/`` (four workers, about six minutes),
-which exits with 1 when a case exceeds a bound. The model's unit tests rerun the worst case of
-each figure.
-
-Most of the acquisition swing comes from a carrier that has just passed the settled gate. Its
-smoothed pilot correlations still hold about a third ((7/8)^8) of the interference from the offset
-it started at, so one of its first drift angles can reach 168 units, which moves ``rate_word`` by
-76,461 LSB in one update. A drift adds the rate loop's own overshoot of about 35%, and a longer loop
-delay raises both. The bounds describe the loop as built. They lie well inside the steering range
-of plus or minus 977 ppm, and no tighter limit of the synthesizer is specified.
+With the gate at eight bursts and a rate gain of 32 both acquisition figures failed. A carrier
+that had just passed the gate still held about a third ((7/8)^8) of the interference from the
+offset it started at in its smoothed pilot correlations, so one of its first drift angles could
+reach 168 units and move ``rate_word`` by 8.9 ppm in one update. The loop then overshot by about
+35% (damping ratio 0.45), and the word went 47.05 ppm beyond its span. We lengthened the gate to
+15 bursts, where 13% of the interference is left, and halved the default rate gain to 16, which
+raises the damping ratio to 0.68 and cuts the overshoot to 8%. The tracking figures fell as well.
 
 The testbench prints the four figures (``FIGURE rate_step_acquisition_lsb``,
 ``rate_excursion_acquisition_lsb``, ``rate_step_tracking_lsb`` and ``rate_excursion_tracking_lsb``)
 over the first 80 symbols of the runs ``offset_pos``, ``offset_neg``, ``drift_pos`` and
-``drift_neg``, and fails above the bounds.
+``drift_neg``, and fails above the bounds. The table lists the largest figures over the four
+runs of ``signoff run signoff/quesnel_afc.toml --only design,bench``. The earlier design ran
+through the same testbench with its own gate length and GAINS reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Gate 8, gain 32
+     - Gate 15, gain 16
+   * - step in acquisition
+     - 56,890 LSB (6.62 ppm, ``offset_neg``)
+     - 5,690 LSB (0.66 ppm, ``drift_pos``)
+   * - excursion in acquisition
+     - 294,000 LSB (34.23 ppm, ``offset_neg``)
+     - 45,237 LSB (5.27 ppm, ``drift_neg``)
+   * - step in tracking
+     - 1,365 LSB (0.16 ppm, ``drift_neg``)
+     - 456 LSB (0.05 ppm, ``drift_neg``)
+   * - excursion in tracking
+     - 32,671 LSB (3.80 ppm, ``offset_neg``)
+     - 19,473 LSB (2.27 ppm, ``drift_neg``)
+
+With the earlier design the testbench failed the acquisition excursion in all four runs and the
+acquisition step in ``offset_neg``. All the bounds lie well inside the steering range of plus or
+minus 977 ppm, and no tighter limit of the synthesizer is specified.
 
 Clocks
 ------
