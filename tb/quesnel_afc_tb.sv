@@ -17,17 +17,17 @@ module quesnel_afc_tb;
   localparam real AMPLITUDE    = 12.5;    // gives 400 rms per component in time
   localparam int DRIFT_ROUNDING = 1 << 14;  // each drift term is rounded before the sum
   localparam int SETTLED_LIMIT = 3277;      // 0.05 subcarrier spacing in angle units
-  localparam int SETTLED_BURSTS = 8;
+  localparam int SETTLED_BURSTS = 15;
   localparam int ANGLE_TOLERANCE = 4;       // arctangent against the exact angle, in angle units
   localparam int PILOT_TO_DRIFT = 22;       // last pilot at bin_ to the drift angle, from the pilot loop budget
   localparam int TIMING_SLACK   = 12;
   localparam int SATURATION_SYMBOLS = 12;
   localparam int LOOP_SYMBOLS = 80;        // symbols of the offset and drift runs before the saturation
   localparam int TRACKING_BURST = 64;      // first burst whose rate update counts as tracking
-  localparam longint RATE_STEP_ACQUISITION = 96000;        // rate_word bounds in LSBs of 2^-33
-  localparam longint RATE_EXCURSION_ACQUISITION = 506000;
-  localparam longint RATE_STEP_TRACKING = 6000;
-  localparam longint RATE_EXCURSION_TRACKING = 73000;
+  localparam longint RATE_STEP_ACQUISITION = 34359;        // 4 ppm, rate_word bounds in LSBs of 2^-33
+  localparam longint RATE_EXCURSION_ACQUISITION = 85899;   // 10 ppm
+  localparam longint RATE_STEP_TRACKING = 8589;            // 1 ppm
+  localparam longint RATE_EXCURSION_TRACKING = 85899;      // 10 ppm
   localparam int CUT_PAIRS = 200;          // bins of a cut symbol before the next bin 0
   localparam int BUFFER_WORDS = 1024;      // per carrier
   localparam int CREDITS = 16;             // words of a burst read ahead of fft_ready
@@ -44,7 +44,7 @@ module quesnel_afc_tb;
   localparam int ERRORS_OFFSET    = 'h10;
   localparam logic [31:0] ID_VALUE      = 32'h0AFC0001;
   localparam logic [31:0] CONTROL_RESET = 32'h7;
-  localparam logic [31:0] GAINS_RESET   = 32'h03202040;
+  localparam logic [31:0] GAINS_RESET   = 32'h03102040;
 
   // DESIGN PORTS
   logic         clk_core;
@@ -1161,7 +1161,7 @@ module quesnel_afc_tb;
     return value;
   endfunction
 
-  // eight prefix estimates in a row within 0.05 spacing, the last of them from burst last
+  // SETTLED_BURSTS prefix estimates in a row within 0.05 spacing, the last of them from burst last
   function automatic bit run_settled(int c, int last);
     if (last < SETTLED_BURSTS - 1) begin
       return 0;
