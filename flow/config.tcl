@@ -18,6 +18,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DL
 # FLOORPLAN
 set core_utilization 0.54
 set aspect_limit 1.3
+set frozen_core {204.12 205.2}       ;# core at RTL freeze, 54% starting utilization
 set core_margin 2.16                 ;# die edge to core, for the pins
 set input_strip 15.0                 ;# west strip for the input stage
 set channel_width 14.0               ;# between the bank columns facing each other

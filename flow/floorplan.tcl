@@ -24,16 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# The bank array is four macro rows high and needs space above it for the register bridge.
-set bank_height 42.0
-set least_height [expr {4 * $bank_height + $north_space}]
-set core_height [expr {max(sqrt($core_area), $least_height)}]
-set core_height [expr {ceil($core_height / $height_step) * $height_step}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze, when the netlist gave 54% starting utilization in this
+# core. Later netlists keep it, and the floorplan check holds their utilization near 54%.
+lassign $frozen_core core_width core_height
 if {max($core_width / $core_height, $core_height / $core_width) > $aspect_limit} {
   error "core of $core_width by $core_height um is beyond the aspect limit"
 }
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization (%.0f um2 at 54%%)" $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_area]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
