@@ -136,36 +136,60 @@ set resized {}
 set marked {}
 
 # TREE TAILS
-# Leaves whose flops sit more than 12 ps off the flop mean are sized toward it, which trims the
+# Leaves whose flops sit more than a limit off the flop mean are sized toward it, which trims the
 # tails of the unscheduled skew.
-set leaf_pins {}
-set flop_pins {}
+set leaf_sizes {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {
+  lappend leaf_sizes ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+}
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set east_names {}
 foreach name [east_port_registers] {
   dict set east_names $name 1
 }
-foreach name [clock_flops clk_core] {
-  if {[dict exists $east_names $name]} continue
-  set pin [clock_pin_of $name]
-  lappend flop_pins $pin
-  dict lappend leaf_pins [driver_of [get_full_name $pin]] $pin
-}
-set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
-set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-dict for {leaf pins} $leaf_pins {
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
-  if {abs($mean - $flop_mean) <= 12} continue
-  if {[string match clkbuf_* $leaf]} {
-    retrim $leaf $leaf_sizes $pins $flop_mean
-  } elseif {$mean < $flop_mean && [string match ICG* [get_property [get_cells $leaf] ref_name]]} {
-    # An early group straight behind a clock gate gets a buffer of its own.
-    lassign [[$block findITerm [get_full_name [lindex $pins 0]]] getAvgXY] found x y
-    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gated_delay_buffer -net_name gated_delay]]
-    dict set resized $buffer 1
-    retrim $buffer $leaf_sizes $pins $flop_mean
+
+proc trim_tails {limit} {
+  set leaf_pins {}
+  set flop_pins {}
+  foreach name [clock_flops clk_core] {
+    if {[dict exists $::east_names $name]} continue
+    set pin [clock_pin_of $name]
+    lappend flop_pins $pin
+    dict lappend leaf_pins [driver_of [get_full_name $pin]] $pin
   }
+  set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
+  dict for {leaf pins} $leaf_pins {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+    if {abs($mean - $flop_mean) <= $limit} continue
+    set is_gate [string match ICG* [get_property [get_cells $leaf] ref_name]]
+    if {!$is_gate} {
+      retrim $leaf $::leaf_sizes $pins $flop_mean
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+    if {$mean < $flop_mean - $limit} {
+      # An early group, behind a clock gate or on a short leaf, gets a buffer of its own.
+      lassign [[[ord::get_db_block] findITerm [get_full_name [lindex $pins 0]]] getAvgXY] found x y
+      set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gated_delay_buffer -net_name gated_delay]]
+      dict set ::resized $buffer 1
+      retrim $buffer $::leaf_sizes $pins $flop_mean
+    } elseif {$mean > $flop_mean + $limit && !$is_gate} {
+      # A late leaf behind a clock gate: the gate is sized up.
+      set up $leaf
+      for {set level 0} {$level < 3} {incr level} {
+        set up [driver_of $up/A]
+        if {$up eq "" || [string match ICG* [get_property [get_cells $up] ref_name]]} break
+        if {[llength [get_pins -quiet $up/A]] == 0} break
+      }
+      if {[string match ICG* [get_property [get_cells $up] ref_name]]} {
+        retrim $up $::gate_sizes $pins $flop_mean
+      }
+    }
+  }
+  return $flop_pins
 }
+
+set flop_pins [trim_tails 12]
 puts "eco: [dict size $resized] leaf buffers resized or added"
 if {[dict size $resized]} {
   reroute {}
@@ -335,10 +359,10 @@ if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
   scene_slacks after
 }
 
-# SRAM LEADS ON THE ROUTED WIRES
+# SRAM LEADS AND TREE TAILS ON THE ROUTED WIRES
 # Rerouting moves the leads by a picosecond or so. A group with an SRAM less than 2 ps inside the
-# window is sized again and rerouted, with hold repair in both modes, since the SRAM's inputs move
-# with its clock.
+# window is sized again, and leaves more than 10 ps off the flop mean once more, and the design is
+# rerouted with hold repair in both modes, since the SRAM's inputs move with its clock.
 foreach round {1 2 3} {
   set_mode func
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -358,10 +382,11 @@ foreach round {1 2 3} {
       size_macro_group $group_buffer $names
     }
   }
+  trim_tails 10
   if {![dict size $resized]} {
     break
   }
-  puts "eco: [dict size $resized] SRAM clock buffers resized again"
+  puts "eco: [dict size $resized] SRAM and leaf clock buffers resized again"
   reroute {func -hold shift -hold}
   scene_slacks leads_$round
 }
