@@ -117,11 +117,12 @@ include flow/backend.mk
 include flow/views.mk
 include tests/resets.mk
 include tests/pilot_loop.mk
+include tests/mutants/mutants.mk
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command, then the project's own checks; the verdict is last.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop
+OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop mutant-proofs mutant-proofs-bad
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \

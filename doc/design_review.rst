@@ -274,3 +274,72 @@ then and the first symbol is fill-only, so a set taken by mistake would leave no
 ports. The discard window behind them is tested in ``reset_traffic``. The input resets are placed
 where no mark is near, so a fault that replays old FIFO words without a mark after ``rst_adc_n``
 is dropped by the gap bit and also leaves nothing at the ports.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check left seven survivors. We answered each with a bench check, a proof that
+the mutant is equal at the ports, or a reason why neither applies. Both bench checks are in the
+``timing`` run. The proofs are in ``make mutant-proofs``, which runs SymbiYosys with Z3
+k-induction (PDR for the staging proof) and fails unless every proof ends in PASS. Each proof
+starts from all registers at zero, takes clock gates as register enables and SRAM read data as
+free inputs, and lets the mutant share every register that the mutated signal cannot reach, so it
+covers every input sequence, ``scan_en`` and ``test_mode`` included. ``make mutant-proofs-bad``
+runs the same sum proof with sign-off mutant 9 (caught by ``timing``) in place of the survivor,
+and it does not pass (UNKNOWN, sby exit 4, script exit 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 54
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Evidence
+   * - 5
+     - ``take_both`` of one offset keeps no reset (``afc_prefix.sv``:255)
+     - proved equal
+     - ``prefix_sums`` (one task per offset) and ``prefix_search``: PASS, exit 0. The sums differ
+       only from a reset to the next burst's clear, and the search reads none of them in between.
+   * - 20
+     - FIFO 1's output register clocked by the inverted core clock (``afc_clock_gate.sv``:9)
+     - miss
+     - The register takes the same word half a cycle early, and the buffer takes it only with
+       ``word_valid``. It shows only when FIFO 1 delivers in consecutive core cycles, which needs
+       ``clk_adc`` under two core periods or test mode on ``scan_clk``, where the interface
+       defines no transfer. A cycle-based equivalence proof does not hold for a falling-edge
+       register, and the half-cycle path is a timing question.
+   * - 23
+     - chip enable of bank c1 b1 ignores ``test_mode`` (``afc_sram_256x64.sv``:15)
+     - miss
+     - It differs only at the bank's pins while ``test_mode`` is 1. The flops hold scan data
+       after a shift, so no port can be judged before the resets that end it, and after them the
+       design never shows a stale word (sign-off's gate-level runs, which start the memories at
+       random and at all ones, pass). No bench check can see the bank's content across a shift.
+   * - 92
+     - ``write_grant`` stuck at 0 in the hold term of ``next_valid`` (``afc_buffer_carrier.sv``:267)
+     - miss
+     - It changes the second staging entry, which is never filled at the specified clocks:
+       ``staging`` PASS with words at least four core cycles apart and a write waiting at most two
+       cycles, and the same proof fails at step 5 with words two cycles apart. Only ``clk_adc``
+       under about 2 ns or test mode reaches it.
+   * - 96
+     - ``burst_post_live`` stuck at 1 (``afc_buffer_scheduler.sv``:126)
+     - killed
+     - ``timing``: carrier 3's burst waits at the port while its next symbol completes with no
+       word after it. Mutant: ``carrier 3 burst 11: PREFIX 00014c9b, reference peak at offset 1``.
+   * - 103
+     - constant 1 becomes 0 in ``post_written + 3'd1`` (``afc_buffer_carrier.sv``:282)
+     - killed
+     - ``timing``: carrier 0 now starts at offset +1, which needs the word after the symbol.
+       Mutant: ``carrier 0 burst 0: PREFIX 0001b3ec, reference peak at offset 1``.
+   * - 107
+     - drift sum's clock gate does not open in reset (``afc_pilot.sv``:647)
+     - proved equal
+     - ``pilot_drift`` and ``estimator_drift``: PASS, exit 0. The sums differ only until the first
+       pilot after the reset clears them, before any measured result leaves. An unmeasured drift
+       angle may differ, and neither the loops nor the register file take it.
+
+With the two checks the mutant scores are 27 of 30 and 18 of 20 (16 of 20 before), from
+``signoff run signoff/quesnel_afc.toml --only mutants -j 4`` at commit bfdaab1 (489 s). Sign-off
+still lists 5, 20, 23, 92 and 107 as survivors, because its own proofs stop after about a minute.
