@@ -10,3 +10,5 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 08,uncommitted,sign-off timing and routing,4,71897,35.0,0.0,12.5,0,15 router,23713,repair_design in the ECO; clock branches sized again on extracted wires; 15 slew misses on the scan enable tree
 09,uncommitted,sign-off electrical and slack,4,71900,35.0,0.0,12.5,,,23713,scan enable tree repaired in the ECO; electrical 13 of 13; other checks not run
 11,aeedb77,sign-off (make signoff),4,72147,31.3,0.0,12.9,0,0,23694,whole sign-off SIGNOFF PASS in func and shift at SS TT FF; own checks miss the macro lead by 0.3 ps on one pilot store
+12,cd444a3 + views scripts,views readback,4,72147,,,,,,23694,block views written from run 11's database and read back under a small top; port slacks within 0.6 ps of flat timing
+13,92f8884,sign-off (make signoff),4,72178,31.3,0.0,12.9,0,0,23697,every check passed but record (four new bench figures not yet in signoff.csv); own checks all pass; SRAM leads 33.6 to 37.5 ps; east branch 301.5 to 308.1 ps
