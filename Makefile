@@ -91,7 +91,7 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := rtl_checks model place equivalence early floorplan_check
+CI_STEPS := rtl_checks bench_probes model place equivalence early floorplan_check
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -105,6 +105,8 @@ ci:
 
 ci_rtl_checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
+ci_bench_probes:
+	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop
 ci_model:
 	python3 -m unittest discover -s model
 ci_place: place
