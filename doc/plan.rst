@@ -740,5 +740,10 @@ RTL freeze
 The RTL was frozen at commit 475d1f0, once the testbench passed every run, coverage reached
 99.8% of lines and 99.9% of branches, and the first routed layout met setup and hold at SS and FF
 in both modes. From here on an RTL change needs a reason from a report, a review finding or a
-failing test, and the outline (die 208.8 x 209.5 um at 54% starting utilization) joins the
-locked limits.
+failing test, and the outline (die 208.44 x 209.52 um at 54% starting utilization) joins the
+locked limits. The floorplan keeps that core (204.12 x 205.2 um) for every later netlist.
+
+One change has been made since, at commit 91a0cd8: the settled gate of the rate loop waits for 15
+prefix estimates instead of 8, and the rate gain resets to 16 instead of 32. Its reason is review
+row R1, where the rate word went up to 47 ppm beyond its span in acquisition in the model and
+34 ppm in the testbench, against the bound of 10 ppm in section Rate word swing.
