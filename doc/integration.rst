@@ -5,8 +5,8 @@ Quesnel-AFC is delivered as a hardened block: GDS, an abstract LEF, Liberty timi
 TT and FF, the routed netlist with and without supply pins, SPEF at each corner, the constraints
 of both modes and the ``clk_core`` skew schedule. ``make views`` writes all of them from the final
 database into ``build/backend/views/``, and ``make signoff`` rebuilds them from a clean checkout.
-The figures below come from run 13 (``make signoff`` on the release commit, record in
-``runs/13_release.rst``). The interface note (Quesnel-AFC interface) gives the ports, registers and
+The figures below come from run 14 (``make signoff`` from an empty build folder, record in
+``runs/14_release.rst``). The interface note (Quesnel-AFC interface) gives the ports, registers and
 protocols, and the plan (Quesnel-AFC plan) the inside of the block.
 
 Outline and pins
@@ -46,9 +46,9 @@ Supply
 core width, one of each net per pitch. Below them the grid has M5 straps at the same pitch and M1
 and M2 rails under the rows, and the SRAMs' M4 supply pins join the M5 straps. The top connects
 with M7 straps over the M6 pins. Between M6 and M7 the vias need a cut pitch of 0.078 um or
-more, or the kit's V6 spacing rule fails. The block's own static drop is 0.95% of 0.7 V per rail
+more, or the kit's V6 spacing rule fails. The block's own static drop is 0.61% of 0.7 V per rail
 (sign-off at the power workload, with 1.5 mW per 256x64 and 1.0 mW per 128x64 SRAM), which leaves
-the top about 1% of the 2% limit.
+the top about 1.4% of the 2% limit.
 
 Clocks
 ------
@@ -62,24 +62,24 @@ Clocks
      - With 5% derates (early to late)
    * - ``clk_core``, flops
      - 12,034
-     - 290.6 to 315.0 ps, mean 303.7 ps
-     - 254.1 to 330.7 ps
+     - 294.0 to 319.6 ps, mean 305.0 ps
+     - 256.9 to 335.6 ps
    * - ``clk_core``, SRAMs
      - 20
-     - 263.0 to 271.9 ps, 33.6 to 37.5 ps before their flops
-     - 237.4 to 285.5 ps
+     - 272.6 to 280.4 ps, 32.2 to 37.8 ps before their flops
+     - 244.4 to 294.4 ps
    * - ``clk_core``, east port registers
      - 98
-     - 301.5 to 308.1 ps
-     - 270.3 to 323.5 ps
+     - 301.3 to 306.4 ps
+     - 271.7 to 321.7 ps
    * - ``clk_adc``
      - 1,875
-     - 219.7 to 232.7 ps
-     - 192.7 to 244.3 ps
+     - 265.6 to 279.3 ps
+     - 236.5 to 293.3 ps
    * - ``clk_reg``
      - 83
-     - 138.8 to 140.3 ps
-     - 124.1 to 147.3 ps
+     - 136.9 to 138.5 ps
+     - 121.8 to 145.4 ps
 
 The east port registers have a branch of their own, placed at the flop mean, so that the FFT
 block's flops, with their 280 to 320 ps insertion, see the same clock as ours. The window is met
@@ -171,7 +171,7 @@ Views
 
 The models were read back under a small top in the layout tool and in OpenSTA, and their port
 slacks compared with flat timing of the routed block at each corner (``make views-check``, record
-in ``runs/12_views.rst``). They agree within 0.6 ps, with two known differences that a top must
+in ``runs/12_views.rst``). In run 14 they agreed within 0.48 ps, with two known differences that a top must
 allow for:
 
 - The models cannot credit the clock path that an output's register shares with the reference

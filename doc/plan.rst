@@ -472,7 +472,8 @@ clock-tree stage left the branch 8.5 ps below the flop mean on placement estimat
 346.0 ps late), with its feed and middle buffers at BUFx4, the smallest size in their list, and
 the ECO evened out the leaves around the branch's own mean, where the gap grew to 13.6 ps on
 extracted wires. The ECO now sizes the feed and middle buffers together toward the flop mean on
-extracted wires, with BUFx2 and BUFx3 among their sizes, before it evens out the leaves.
+extracted wires, with BUFx2 and BUFx3 among their sizes, before it evens out the leaves. In run
+14 the branch lies at 301.3 to 306.4 ps nominal, within 4 ps of the flop mean of 305.0 ps.
 
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
@@ -613,7 +614,10 @@ Hold buffers
 
 Run 11's final database holds 7,852 hold buffers, 671.3 um2 or 6.10% of the standard-cell area,
 where the budget expected about 180 um2 at SRAM inputs. Each buffer is charged to the worst hold
-path through it over both modes at SS and FF, which lies at FF for every one of them.
+path through it over both modes at SS and FF, which lies at FF for every one of them. In run 14, after the rate loop change, the
+release database holds 8,630 buffers, 727.0 um2 or 6.55%: 1,393 at SRAM inputs, 2,334 on scan
+links, 825 on crossings and 4,078 for the rest, of which 3,406 on the ``adc_`` inputs, since that
+run's ``clk_adc`` tree came out about 45 ps longer.
 
 .. list-table::
    :header-rows: 1

@@ -12,3 +12,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 11,aeedb77,sign-off (make signoff),4,72147,31.3,0.0,12.9,0,0,23694,whole sign-off SIGNOFF PASS in func and shift at SS TT FF; own checks miss the macro lead by 0.3 ps on one pilot store
 12,cd444a3 + views scripts,views readback,4,72147,,,,,,23694,block views written from run 11's database and read back under a small top; port slacks within 0.6 ps of flat timing
 13,92f8884,sign-off (make signoff),4,72178,31.3,0.0,12.9,0,0,23697,every check passed but record (four new bench figures not yet in signoff.csv); own checks all pass; SRAM leads 33.6 to 37.5 ps; east branch 301.5 to 308.1 ps
+14,8e04f7b,sign-off (make signoff from an empty build),4,73033,37.1,0.0,12.7,0,0,23786,release 1.0: SIGNOFF PASS in func and shift at SS TT FF and every own check passed; rate loop fix R1; SRAM leads 32.2 to 37.8 ps; skew 78.6 ps
