@@ -13,10 +13,10 @@ The picture is the routed design of run 14, from `make picture`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that brought this section in (tagged `v1.0` in the repository). Its
-figures come from run 14 in `runs/`: `make signoff` from an empty build folder on commit 8e04f7b.
-The commits after 8e04f7b change only documents, the run records and `runs/signoff.csv`, which
-that run wrote, so the release builds the same results. The sign-off command ended
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run 14 in `runs/`: `make signoff`
+from an empty build folder on commit 8e04f7b. The commits after 8e04f7b change only documents,
+the run records, the emptied `signoff/pending` and `runs/signoff.csv`, which that run wrote, so
+the release builds the same results. The sign-off command ended
 **SIGNOFF PASS quesnel_afc: 28 passed** in the functional and shift modes at the SS, TT and FF corners, and every own
 check of `make signoff` passed. `signoff/pending` lists nothing.
 
