@@ -23,6 +23,22 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 
+# CLK_ADC SINKS
+# clk_adc gets a tree of its own, built after the tree builder has run, so its sinks are taken off
+# the clock mux here.
+set adc_mux [[lindex [lmap iterm [[[$block findBTerm clk_adc] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set adc_root [[$adc_mux findITerm Y] getNet]
+set adc_sinks {}
+foreach iterm [$adc_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![regexp {^(SDFH|ICG)} $master]} {
+    error "clk_adc drives [[$iterm getInst] getName] ($master) before the tree is built"
+  }
+  lappend adc_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+
 # CLOCK TREES
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
@@ -30,6 +46,179 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.rpt
+
+# CLK_ADC TREE
+# The adc_ budget counts from the clk_adc pin with a minimum of 0, so each capture register must be
+# clocked as early as the tree allows. A root buffer at the mux feeds one buffer for each carrier's
+# row, and that buffer drives the row's capture registers, its eight FIFO entry gates and its
+# write-side registers. The entries then lag the capture registers by one gate, less than a capture
+# register's clock-to-output, so the writes into the FIFO need no hold padding either.
+foreach iterm [[[$block findBTerm clk_adc] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    remove_buffers [$inst getName]
+  }
+}
+foreach iterm [$adc_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    error "the tree builder hung [[$iterm getInst] getName] on the clk_adc mux"
+  }
+}
+set adc_groups {}
+foreach sink $adc_sinks {
+  lassign $sink name term
+  set inst [$block findInst $name]
+  [$inst findITerm $term] connect $adc_root
+  set plain [string map {\\ ""} $name]
+  if {[regexp {^u_input\.capture_data\[(\d+)\]} $plain -> bit]} {
+    set carrier [expr {$bit / 48}]
+  } elseif {[regexp {^u_input\.capture_(?:valid|mark)\[(\d)\]} $plain -> carrier]} {
+  } elseif {[regexp {gen_carrier\[(\d)\]} $plain -> carrier]} {
+  } else {
+    set carrier ""
+  }
+  dict lappend adc_groups $carrier [get_pins $name/$term]
+}
+
+# Registers of no carrier (reset synchronizers) join the row nearest to them.
+proc pin_y {pin} {
+  lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found x y
+  return $y
+}
+set row_middles {}
+foreach carrier {0 1 2 3} {
+  set ys [lmap pin [dict get $adc_groups $carrier] {pin_y $pin}]
+  dict set row_middles $carrier [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+if {[dict exists $adc_groups ""]} {
+  foreach pin [dict get $adc_groups ""] {
+    set nearest [lindex [lsort -real -index 1 [lmap {carrier middle} $row_middles {list $carrier [expr {abs($middle - [pin_y $pin])}]}]] 0 0]
+    dict lappend adc_groups $nearest $pin
+  }
+  dict unset adc_groups ""
+}
+
+# Each row gets two buffers: one for its column of capture registers and one for its entry gates
+# and write-side registers. The capture buffers hang on a root buffer of their own, which drives
+# nothing else, and each entry gate drives two leaf buffers, one for each half of its registers.
+proc middle_of {pins} {
+  set points [lmap pin $pins {lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found x y; list [expr {$x / 1000.0}] [expr {$y / 1000.0}]}]
+  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+set adc_branches {capture {} gate {}}
+foreach carrier {0 1 2 3} {
+  set capture {}
+  set rest {}
+  foreach pin [dict get $adc_groups $carrier] {
+    if {[string match u_input.capture_* [string map {\\ ""} [get_full_name $pin]]]} {
+      lappend capture $pin
+    } else {
+      lappend rest $pin
+    }
+  }
+  foreach {kind pins} [list capture $capture gate $rest] {
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins -location [middle_of $pins] \
+      -buffer_name adc_${kind}${carrier}_clock_buffer -net_name adc_${kind}${carrier}_clock]
+    dict lappend adc_branches $kind [get_full_name $buffer]
+  }
+}
+lassign [$adc_mux getLocation] mux_x mux_y
+set adc_roots {}
+foreach {kind buffers} $adc_branches {
+  dict set adc_roots $kind [get_full_name [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+    -load_pins [lmap buffer $buffers {get_pins $buffer/A}] \
+    -location [list [expr {$mux_x / 1000.0 + 1.0}] [expr {$mux_y / 1000.0}]] -buffer_name adc_${kind}_root_buffer -net_name adc_${kind}_root]]
+}
+set adc_leaves {}
+foreach gate [clock_gates clk_adc] {
+  set pins [lsort -command {apply {{a b} {expr {[pin_y $a] < [pin_y $b] ? -1 : 1}}}} [gated_clock_pins $gate]]
+  set half [expr {[llength $pins] / 2}]
+  foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    lappend adc_leaves [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $part \
+      -location [middle_of $part] -buffer_name adc_entry_clock_buffer -net_name adc_entry_clock]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc adc_pins {pattern} {
+  set found {}
+  foreach name [clock_flops clk_adc] {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      lappend found [clock_pin_of $name]
+    }
+  }
+  return $found
+}
+
+proc latest {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]
+}
+
+proc worst_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
+# Every cell of the tree is sized, leaves first, for the earliest clock at the registers below it
+# within the slew limit.
+proc clock_pins_below {cell} {
+  set pins {}
+  set nets [list [[[[ord::get_db_block] findInst $cell] findITerm [expr {[string match *u_icg $cell] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } else {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc size_for_speed {cell sizes limit} {
+  set pins [clock_pins_below $cell]
+  set best ""
+  foreach size $sizes {
+    replace_cell $cell $size
+    estimate_parasitics -placement
+    set arrival [latest $pins]
+    set slew [worst_slew $pins]
+    set score [expr {$arrival + 10.0 * max(0.0, $slew - $limit)}]
+    if {$best eq "" || $score < $best_score - 0.5} {
+      set best $size
+      set best_score $score
+    }
+  }
+  replace_cell $cell $best
+}
+
+set adc_slew_limit 55.0
+set buffer_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+foreach round {1 2} {
+  foreach cell $adc_leaves {
+    size_for_speed $cell $buffer_sizes $adc_slew_limit
+  }
+  foreach cell [clock_gates clk_adc] {
+    size_for_speed $cell $gate_sizes $adc_slew_limit
+  }
+  foreach cell [concat [dict get $adc_branches capture] [dict get $adc_branches gate] [dict values $adc_roots]] {
+    size_for_speed $cell $buffer_sizes $adc_slew_limit
+  }
+}
+set capture_pins [adc_pins u_input.capture_*]
+set entry_pins [adc_pins *gen_entry*]
+estimate_parasitics -placement
+puts [format "clk_adc tree: capture registers %.1f to %.1f ps, entries %.1f to %.1f ps, worst slew %.1f ps" \
+  [tcl::mathfunc::min {*}[lmap pin $capture_pins {late_arrival $pin}]] [latest $capture_pins] \
+  [tcl::mathfunc::min {*}[lmap pin $entry_pins {late_arrival $pin}]] [latest $entry_pins] [worst_slew [concat $capture_pins $entry_pins]]]
 
 # EARLY MACRO BRANCHES
 # The SRAMs get a branch of their own from the clock root: a trunk buffer, a buffer for the two
