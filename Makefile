@@ -128,7 +128,7 @@ OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-re
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_LAYOUT=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
