@@ -21,7 +21,6 @@ puts "global route: setup [worst_in $reports/global_route_setup.rpt] ps, hold [w
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 global_connect
