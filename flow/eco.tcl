@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] rc.tcl]
 set_thread_count 8
 set reports $backend/reports
 set block [ord::get_db_block]
+set hold_margin 5.0
 
 # TIMING ON EXTRACTED WIRES
 # With both modes loaded, a pin's arrival is read in the shift scenes, where the scan clock reaches
@@ -105,7 +106,7 @@ proc reroute {repairs} {
       repair_timing -setup -setup_margin 5 -skip_last_gasp
     }
     if {"-hold" in $kinds} {
-      repair_timing -hold -hold_margin 6
+      repair_timing -hold -hold_margin $::hold_margin
     }
   }
   set_mode func
@@ -139,7 +140,7 @@ set marked {}
 # Leaves whose flops sit more than a limit off the flop mean are sized toward it, which trims the
 # tails of the unscheduled skew.
 set leaf_sizes {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f} {
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24} {
   lappend leaf_sizes ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
 }
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -184,12 +185,58 @@ proc trim_tails {limit} {
       if {[string match ICG* [get_property [get_cells $up] ref_name]]} {
         retrim $up $::gate_sizes $pins $flop_mean
       }
+      # A leaf at its largest size that stays late gets a larger feeding buffer, sized over every
+      # flop behind that buffer.
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+      set feed [driver_of $leaf/A]
+      if {$mean > $flop_mean + $limit && [regexp {^BUF} [get_property [get_cells $feed] ref_name]]} {
+        set below {}
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $feed/Y]] -filter "direction == input"] {
+          set inst [get_full_name [get_cells -of_objects $load]]
+          if {[dict exists $leaf_pins $inst]} {
+            lappend below {*}[dict get $leaf_pins $inst]
+          }
+        }
+        if {[llength $below]} {
+          retrim $feed $::leaf_sizes $below $flop_mean
+        }
+      }
     }
   }
   return $flop_pins
 }
 
-set flop_pins [trim_tails 12]
+# GATED BRANCHES
+# A gated branch whose flops stay late after its gate is sized, as the register file's does with two
+# buffer levels behind its gate, is moved one level nearer the root, behind a buffer of its own that
+# is sized to bring its flops to the flop mean.
+proc retap_late_gates {limit} {
+  set flop_pins [lmap name [clock_flops clk_core] {expr {[dict exists $::east_names $name] ? [continue] : [clock_pin_of $name]}}]
+  set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
+  foreach gate [clock_gates clk_core] {
+    set pins [gated_clock_pins $gate]
+    if {![llength $pins]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+    if {$mean <= $flop_mean + $limit} continue
+    set feed [driver_of $gate/CLK]
+    if {![regexp {^BUF} [get_property [get_cells $feed] ref_name]]} continue
+    set iterm [[ord::get_db_block] findITerm $gate/CLK]
+    set up_net [[[[ord::get_db_block] findInst $feed] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $up_net
+    lassign [$iterm getAvgXY] found x y
+    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gate_tap_buffer -net_name gate_tap]]
+    dict set ::resized $buffer 1
+    mark_nets [[ord::get_db_block] findInst $feed]
+    retrim $buffer $::leaf_sizes $pins $flop_mean
+    set after [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+    puts [format "eco: gate %s moved above %s, its flops %.1f ps late on average, were %.1f, flop mean %.1f" $gate $feed $after $mean $flop_mean]
+  }
+}
+
+retap_late_gates 8
+set flop_pins [trim_tails 8]
 puts "eco: [dict size $resized] leaf buffers resized or added"
 if {[dict size $resized]} {
   reroute {}
@@ -324,17 +371,14 @@ dict for {leaf pins} $leaves {
 }
 puts "eco: [dict size $resized] clock buffers resized or added"
 
-# TIMING MISSES
-# Hold needs 5 ps in hand here, the most by which this extraction and sign-off's were seen to differ.
+# SETUP MISSES
+# Hold waits until every clock buffer has its final size.
 set repairs {}
 foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
   foreach scene $scenes {
     lassign [dict get $slacks $scene] setup hold
     if {$setup ne "" && $setup < 0} {
       dict lappend repairs $mode -setup
-    }
-    if {$hold ne "" && $hold < 5} {
-      dict lappend repairs $mode -hold
     }
   }
 }
@@ -361,8 +405,8 @@ if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
 
 # SRAM LEADS AND TREE TAILS ON THE ROUTED WIRES
 # Rerouting moves the leads by a picosecond or so. A group with an SRAM less than 2 ps inside the
-# window is sized again, and leaves more than 10 ps off the flop mean once more, and the design is
-# rerouted with hold repair in both modes, since the SRAM's inputs move with its clock.
+# window is sized again, and leaves more than 6 ps off the flop mean once more, and the design is
+# rerouted.
 foreach round {1 2 3} {
   set_mode func
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -382,14 +426,22 @@ foreach round {1 2 3} {
       size_macro_group $group_buffer $names
     }
   }
-  trim_tails 10
+  trim_tails 6
   if {![dict size $resized]} {
     break
   }
   puts "eco: [dict size $resized] SRAM and leaf clock buffers resized again"
-  reroute {func -hold shift -hold}
+  reroute {}
   scene_slacks leads_$round
 }
+# HOLD
+# Hold is repaired once, on extracted wires with every clock buffer at its final size, in both modes
+# at both corners. The margin covers the difference between this extraction and sign-off's.
+set resized {}
+set marked {}
+reroute {func -hold shift -hold}
+set slacks [scene_slacks hold]
+
 set_mode func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set leads [dict values [macro_leads]]
