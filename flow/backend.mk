@@ -37,7 +37,7 @@ $(eval $(call backend_step,1_cts,cts,$(BACKEND_DIR)/0_place.odb flow/setup.tcl $
 $(eval $(call backend_step,1_scan_order,scan_order,$(BACKEND_DIR)/1_cts.odb flow/scan.tcl $(FUNC_SDC),$(BACKEND_DIR)/1_scan_order.odb))
 $(eval $(call backend_step,2_post_cts,post_cts,$(BACKEND_DIR)/1_scan_order.odb $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_DIR)/2_post_cts.odb))
 $(eval $(call backend_step,3_route,route,$(BACKEND_DIR)/2_post_cts.odb,$(BACKEND_DIR)/3_route.odb))
-$(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC),$(BACKEND_DIR)/4_eco.odb))
+$(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC) flow/hold_trim.tcl,$(BACKEND_DIR)/4_eco.odb))
 $(eval $(call backend_step,5_finish,finish,$(ROUTED_DB) flow/merge_gds.py,$(FINAL_DIR)/$(DESIGN).gds))
 
 cts: $(BACKEND_DIR)/2_post_cts.odb

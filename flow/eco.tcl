@@ -442,6 +442,16 @@ set marked {}
 reroute {func -hold shift -hold}
 set slacks [scene_slacks hold]
 
+# HOLD BUFFER TRIM
+# The repair pads an end for its worst corner with the buffer delay of another, so many ends keep
+# several buffers' worth of slack. A buffer goes where every corner and mode keeps the margin without
+# it, and setup holds, judged on rerouted and extracted wires.
+source [file join [file dirname [info script]] hold_trim.tcl]
+set marked [trim_hold_buffers $hold_margin]
+set resized {}
+reroute {}
+set slacks [scene_slacks trimmed]
+
 set_mode func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set leads [dict values [macro_leads]]
