@@ -106,7 +106,7 @@ proc reroute {repairs} {
       repair_timing -setup -setup_margin 5 -skip_last_gasp
     }
     if {"-hold" in $kinds} {
-      repair_timing -hold -hold_margin $::hold_margin
+      repair_timing -hold -hold_margin $::repair_margin
     }
   }
   set_mode func
@@ -143,7 +143,7 @@ set leaf_sizes {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24} {
   lappend leaf_sizes ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
 }
-set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set east_names {}
 foreach name [east_port_registers] {
   dict set east_names $name 1
@@ -163,7 +163,31 @@ proc trim_tails {limit} {
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
     if {abs($mean - $flop_mean) <= $limit} continue
     set is_gate [string match ICG* [get_property [get_cells $leaf] ref_name]]
-    if {!$is_gate} {
+    if {$is_gate} {
+      retrim $leaf $::gate_sizes $pins $flop_mean
+      # A gate is slower than a buffer of its drive, so a gated group that stays late gets its
+      # feeding buffer sized too, over every flop behind that buffer.
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
+      set feed [driver_of $leaf/CLK]
+      if {$mean > $flop_mean + $limit && [regexp {^BUF} [get_property [get_cells $feed] ref_name]]} {
+        set below {}
+        foreach iterm [[[[[ord::get_db_block] findInst $feed] findITerm Y] getNet] getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set name [[$iterm getInst] getName]
+          if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend below {*}[gated_clock_pins $name]
+          } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set below {}
+            break
+          } else {
+            lappend below [get_pins $name/[[$iterm getMTerm] getName]]
+          }
+        }
+        if {[llength $below]} {
+          retrim $feed $::leaf_sizes $below $flop_mean
+        }
+      }
+    } else {
       retrim $leaf $::leaf_sizes $pins $flop_mean
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
@@ -207,31 +231,72 @@ proc trim_tails {limit} {
 }
 
 # GATED BRANCHES
-# A gated branch whose flops stay late after its gate is sized, as the register file's does with two
-# buffer levels behind its gate, is moved one level nearer the root, behind a buffer of its own that
-# is sized to bring its flops to the flop mean.
+# A gate is slower than a buffer of its drive, and some gated branches have two buffer levels
+# behind their gate, so their flops stay late whatever the sizes. Such a gate is moved up to one of
+# the three nets above its feeding buffer, behind a buffer of its own, at the net and size that
+# bring its flops nearest the flop mean.
 proc retap_late_gates {limit} {
+  set block [ord::get_db_block]
   set flop_pins [lmap name [clock_flops clk_core] {expr {[dict exists $::east_names $name] ? [continue] : [clock_pin_of $name]}}]
   set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
   foreach gate [clock_gates clk_core] {
     set pins [gated_clock_pins $gate]
     if {![llength $pins]} continue
+    set start [branch_error $pins $flop_mean]
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
     if {$mean <= $flop_mean + $limit} continue
+    set iterm [$block findITerm $gate/CLK]
+    set home [$iterm getNet]
+    set candidates {}
     set feed [driver_of $gate/CLK]
-    if {![regexp {^BUF} [get_property [get_cells $feed] ref_name]]} continue
-    set iterm [[ord::get_db_block] findITerm $gate/CLK]
-    set up_net [[[[ord::get_db_block] findInst $feed] findITerm A] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+      if {![regexp {^BUF} [get_property [get_cells $feed] ref_name]] || [string match gate_tap_buffer* $feed]} break
+      set up_net [[[$block findInst $feed] findITerm A] getNet]
+      set feed [driver_of $feed/A]
+      # The clock mux drives the root buffer alone.
+      if {![regexp {^BUF} [get_property [get_cells $feed] ref_name]]} break
+      lappend candidates $up_net
+    }
+    if {![llength $candidates]} continue
     $iterm disconnect
-    $iterm connect $up_net
+    $iterm connect [lindex $candidates 0]
     lassign [$iterm getAvgXY] found x y
-    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+    set tap [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gate_tap_buffer -net_name gate_tap]]
-    dict set ::resized $buffer 1
-    mark_nets [[ord::get_db_block] findInst $feed]
-    retrim $buffer $::leaf_sizes $pins $flop_mean
+    set tap_input [[$block findInst $tap] findITerm A]
+    set best {}
+    set best_error $start
+    foreach net $candidates {
+      $tap_input disconnect
+      $tap_input connect $net
+      foreach size $::leaf_sizes {
+        replace_cell $tap $size
+        set error [branch_error $pins $flop_mean]
+        if {$error < $best_error - 0.5 * [llength $pins]} {
+          set best [list $net $size]
+          set best_error $error
+        }
+      }
+    }
+    if {![llength $best]} {
+      remove_buffers $tap
+      $iterm disconnect
+      $iterm connect $home
+      continue
+    }
+    lassign $best net size
+    $tap_input disconnect
+    $tap_input connect $net
+    replace_cell $tap $size
+    dict set ::resized $tap 1
+    mark_nets [$block findInst [driver_of $gate/CLK]]
+    foreach old [$home getITerms] {
+      if {[$old isOutputSignal]} {
+        mark_nets [$old getInst]
+      }
+    }
     set after [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
-    puts [format "eco: gate %s moved above %s, its flops %.1f ps late on average, were %.1f, flop mean %.1f" $gate $feed $after $mean $flop_mean]
+    puts [format "eco: gate %s on %s behind %s, its flops %.1f ps late on average, were %.1f, flop mean %.1f" $gate [$net getName] $size $after $mean $flop_mean]
   }
 }
 
@@ -437,8 +502,10 @@ foreach round {1 2 3} {
 # HOLD
 # Hold is repaired once, on extracted wires with every clock buffer at its final size, in both modes
 # at both corners. The margin covers the difference between this extraction and sign-off's.
+# The repair aims 2 ps above the margin, which routing its own buffers takes back on a few ends.
 set resized {}
 set marked {}
+set repair_margin [expr {$hold_margin + 2.0}]
 reroute {func -hold shift -hold}
 set slacks [scene_slacks hold]
 
@@ -451,6 +518,33 @@ set marked [trim_hold_buffers $hold_margin]
 set resized {}
 reroute {}
 set slacks [scene_slacks trimmed]
+
+# HOLD CHECK
+# Routing the trim's changes moves some ends by a picosecond or two, so any end that fell under the
+# margin is repaired again, and the step fails if one stays under zero.
+foreach round {1 2} {
+  set short {}
+  foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
+    foreach scene $scenes {
+      set hold [lindex [dict get $slacks $scene] 1]
+      if {$hold ne "" && $hold < $hold_margin} {
+        dict set short $mode -hold
+      }
+    }
+  }
+  if {![dict size $short]} break
+  set resized {}
+  set marked {}
+  set repair_margin $hold_margin
+  reroute $short
+  set slacks [scene_slacks hold_check_$round]
+}
+dict for {scene figures} $slacks {
+  set hold [lindex $figures 1]
+  if {$hold eq "" || $hold < 0} {
+    error "hold misses by [expr {$hold eq "" ? "an unknown amount" : -$hold}] ps in $scene after the ECO"
+  }
+}
 
 set_mode func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
