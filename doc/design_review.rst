@@ -173,6 +173,65 @@ testbench, named by their ``+test`` value, and model tests are those under ``mod
      - ``FIGURE rate_*`` checks in bench runs ``offset_pos``, ``offset_neg``, ``drift_pos`` and
        ``drift_neg``; model test of the rate bounds
 
+Hold-buffer and clock-tree recovery
+-----------------------------------
+
+The changes of release 1.1 to the plan (the ``clk_adc`` capture branch and the shift-mode clock
+delays, the scan order after the clock tree, and the single hold repair with its trim) were
+reviewed once more, against the requirements and the plan alone, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The repair pads ends to 5 ps on extracted wires, and its own buffers are routed after it.
+       The trim puts back only what it removed. An SRAM input end at 5.0 ps that the routing
+       moves by 5 ps sits at 0 ps in the flow, and at -2.1 ps at sign-off with the gap seen in
+       run 15.
+     - serious
+     - After the trim the ECO checks every scene on extracted wires, repairs again any end under
+       the margin, and fails if one still misses (plan, section Hold buffers).
+     - ECO hold check; sign-off ``slack`` in run 17
+   * - H2
+     - The FIFO entry registers sit 57 ps after the capture registers at FF. Clock-to-output and
+       the inverter give 60 ps, which does not cover 8 ps of uncertainty, the margin and the
+       on-chip variation on both branches, so the plan's "little padding" is wrong.
+     - minor
+     - The plan states the padding (one or two buffers on each capture register's output, 235
+       in the trial) and why the entry branch keeps its leaf level (slew at SS).
+     - hold-buffer breakdown in run 17
+   * - H3
+     - The shift-mode delay lines ``clk_adc`` up by the mean of all its flops, but the write
+       side, which launches the Gray pointers into ``clk_core``, lies about 49 ps ahead of that
+       mean, so those crossings still need padding.
+     - minor
+     - None in this release. The plan states the residue, and lining each domain up by its
+       crossing registers is left open.
+     - hold-buffer breakdown in run 17 (crossings)
+   * - H4
+     - The ``clk_adc`` tree holds a deliberate offset of about 97 ps nominal at SS between the
+       capture registers and the FIFO entries, and the skew schedule lists only ``clk_core``
+       sinks.
+     - minor
+     - None in this release. The insertion window, the 80 ps of unscheduled skew and the schedule
+       are those of ``clk_core``, whose insertion the requirements tie to the FFT block. Listing
+       the ``clk_adc`` and ``clk_reg`` sinks in the schedule is left open.
+     - not covered
+   * - H5
+     - The plan's example of over-repair added up wrongly (ten buffers at 17 ps leave 94 ps, not
+       62 ps), and it said that SS sets the ``adc_`` padding, where FF needs slightly more
+       buffers.
+     - minor
+     - Example and text corrected: seven BUFx4 and three BUFx2, 138 ps at FF, and FF sets the
+       padding.
+     - plan, section The ``clk_adc`` capture branch
+
 Reset tests
 -----------
 

@@ -475,6 +475,70 @@ extracted wires. The ECO now sizes the feed and middle buffers together toward t
 extracted wires, with BUFx2 and BUFx3 among their sizes, before it evens out the leaves. In run
 14 the branch lies at 301.3 to 306.4 ps nominal, within 4 ps of the flop mean of 305.0 ps.
 
+The ``clk_adc`` capture branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``adc_`` budget counts from the ``clk_adc`` pin with a minimum input delay of 0, so the
+capture registers have a hold check against their own clock insertion. With d the earliest data
+arrival at a capture register's D pin and L its latest clock arrival, hold needs
+
+    d + padding >= L + t_hold + 8 ps (uncertainty) + margin
+
+Without padding, d is the port's driver and the input buffer, about 24 ps at FF and 50 ps at SS.
+L holds the driver of the ``clk_adc`` port (9 ps at FF, 21 ps at SS) and the clock mux (23 and
+57 ps), which are fixed, and the tree below the mux. Every picosecond of that tree is padding on
+each of the 200 inputs. The clock path is nearly all cells and the data path mostly wire, so the
+shortfall is larger at SS (123 ps on ``adc_data[5]`` in run 15, against 76 ps at FF), but a hold
+buffer is slower there in the same ratio (about 30 ps against 17 ps for BUFx4), and FF needs
+slightly more buffers. The FF insertion is therefore the figure that sets the padding.
+
+We therefore build the shortest tree that keeps the clock edges within the slew limit:
+
+- ``clk_adc`` enters midway up the west edge, between the pins of carriers 1 and 2, and the
+  clock mux stands at the pin. Each capture register is fixed beside its own pin before
+  placement, so each carrier's 50 capture registers form a column level with its bank row.
+- A root buffer at the mux drives one buffer per carrier's column, and that buffer drives the
+  column's registers. The branch holds no other load.
+- A second root buffer at the mux drives one buffer per carrier for the eight FIFO entry gates and
+  the write-side registers. Each gate drives two leaf buffers, one for each half of its entry.
+- The tree builder does not touch ``clk_adc``. Its sinks are taken off the mux before the tree
+  builder runs and hung on this tree afterwards, and every cell of it is sized, leaves first, for
+  the earliest clock within 55 ps of slew at SS.
+
+The target is therefore two buffer levels below the mux, at most 160 ps at SS and 80 ps at FF on
+the capture registers, against 285 ps and 166 ps in run 14. With a buffer level at about 35 ps at
+SS, a single level for 200 registers over 150 um would miss the slew limit, and a third level
+would add its delay to every input. Setup at SS keeps about 2 ns: the data arrives 1,900 ps after
+the pin edge plus the input path and its padding (about 200 ps), and is captured at 4,160 ps plus
+the early insertion, less 100 ps of uncertainty and the setup time.
+
+The entry registers sit one gate and one leaf deeper than the capture registers, about 57 ps
+later at FF. The capture register's clock-to-output and the inverter on its output (about 60 ps
+at FF) cover most of that lag, but not the 8 ps of uncertainty, the 5 ps margin and the on-chip
+variation on the two branches, so each capture register takes one or two buffers on its output
+ahead of its eight-way fanout (235 in run 15, 20 um2). A shallower entry branch, with each gate
+driving its 50 registers itself, would break the slew limit at SS.
+
+Shift mode clocks
+~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_clk`` reaches all three domains through their clock muxes, and every path
+between domains, which the functional mode leaves to its maximum-delay bound, is timed for hold.
+The ``clk_adc`` and ``clk_reg`` trees are much shorter than ``clk_core``'s, so without care every
+crossing into ``clk_core`` would need its full difference as padding (491 buffers into
+``clk_core`` from ``clk_adc`` and 257 from ``clk_reg`` in run 14). After the tree, BUFx2 cells
+are added one at a time ahead of the ``scan_clk`` input of each of these muxes until the mean
+arrival of the domain's flops would pass the mean of the ``clk_core`` flops in shift mode. The
+chain stops just short of it: a domain a little early only eases the hold of the links into it,
+and the launching flop's clock-to-output covers the links out of it. ``clk_adc`` needs no buffer,
+because its mux stands on the west edge at the far end of the ``scan_clk`` wire from the south
+edge. ``clk_reg`` takes four. The functional clocks do not pass through these cells.
+
+The rule lines a domain up by the mean of all its flops. In ``clk_adc`` the write-side registers,
+which launch the Gray pointers, lie about 49 ps ahead of that mean, because the 1,600 entry
+registers sit deeper, so the pointer paths into ``clk_core`` keep some padding (46 buffers on
+crossings in run 15). Lining each domain up by its crossing registers instead would remove them.
+
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
 Each is bounded by a maximum delay of 1.0 ns with its hold check removed.
@@ -526,7 +590,8 @@ clocks all three domains through the clock muxes, the synchronized resets are he
 macros' chip enables are held low, and ``fft_valid``, ``rate_strobe`` and ``reg_ack`` are held low.
 Scan flops are swapped in after the floorplan and stitched by location after global placement
 into eight chains. No chain crosses a clock domain, so none needs a lockup latch, and none ends on
-a synchronizer's first stage. Clock gates (ICG, test enable on ``scan_en``) cover the prefix
+a synchronizer's first stage. Once the clock tree stands, the chains are stitched again leaf by
+leaf (see section Hold buffers), with the same chains, domains and lengths. Clock gates (ICG, test enable on ``scan_en``) cover the prefix
 store, the offset accumulators, the derotator's per-carrier state, the pilot pipeline, the
 estimator state, the register file and each FIFO entry.
 
@@ -604,101 +669,126 @@ Timing budgets
 - B1 at SS: 240 ps of access (218 ps with the 10% derate of a typical-only view), about 80 ps of
   mux, 60 ps of wire, 20 ps of setup, 30 ps of uncertainty and 5% derate, about 440 ps, less the
   macros' early clock.
-- Hold buffers stay under 10% of cell area. About 1,200 macro inputs need 58 ps of hold at FF, the
-  early macro clock covers about half, and two BUFx2 an input for the rest come to about 180 um2.
+- Hold buffers stay under 10% of cell area, and we aim at 4%. About 1,200 macro inputs need 58 ps
+  of hold at FF, the early macro clock covers about half, and two BUFx2 an input for the rest come
+  to about 180 um2. The ``adc_`` inputs, scan links and shift-mode crossings need more, see
+  section Hold buffers.
 - SLVT is at most 28% of cells. Synthesis maps to LVT and RVT, and only timing repair may use
   SLVT.
 
 Hold buffers
 ------------
 
-Run 11's final database holds 7,852 hold buffers, 671.3 um2 or 6.10% of the standard-cell area,
-where the budget expected about 180 um2 at SRAM inputs. Each buffer is charged to the worst hold
-path through it over both modes at SS and FF, which lies at FF for every one of them. In run 14, after the rate loop change, the
-release database holds 8,630 buffers, 727.0 um2 or 6.55%: 1,393 at SRAM inputs, 2,334 on scan
-links, 825 on crossings and 4,078 for the rest, of which 3,406 on the ``adc_`` inputs, since that
-run's ``clk_adc`` tree came out about 45 ps longer.
+Hold buffers are the instances that hold repair names ``hold*``, counted against the standard
+cells without fill and taps. Each is charged to the worst hold path through it over both modes at
+SS and FF. Release 1.0 (run 14) held 8,630 of them, 727.0 um2 or 6.55%, where the budget in section
+Timing budgets expected about 180 um2 at the SRAM inputs. The causes, and what we changed for
+each, are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (run 14)
+     - Buffers
+     - Area (um2)
+     - Change
+   * - ``adc_`` inputs
+     - 3,539
+     - 319.3
+     - capture branch of two levels (section The ``clk_adc`` capture branch)
+   * - scan links
+     - 2,334
+     - 182.7
+     - chains stitched again leaf by leaf after the tree
+   * - SRAM inputs
+     - 1,393
+     - 113.7
+     - none, beyond the single repair and the trim
+   * - crossings and resets (shift mode)
+     - 825
+     - 68.7
+     - ``scan_clk`` delayed into the shorter domains (section Shift mode clocks)
+   * - other register paths and ports
+     - 539
+     - 42.5
+     - none, beyond the single repair and the trim
+
+Scan order
+~~~~~~~~~~
+
+Stitched by location, 3,969 of 12,132 ``clk_core`` links and 1,659 of 1,875 ``clk_adc`` links
+joined flops on different clock leaves, and a link whose capture leaf is later than its launch
+leaf needs padding in shift mode. After the clock tree the chains are stitched again. In each
+domain the leaves (the nets on the flops' clock pins) are taken from the latest mean arrival to
+the earliest, so a link's launch clock is never earlier than its capture clock by more than the
+spread inside a leaf. Inside a leaf the flops are walked nearest first. Leaves whose means lie
+within 1 ps of each other may trade places, the nearest first, because the flops of one leaf
+already spread over several picoseconds; with no such tolerance the scan wire doubled (30 to
+63 mm), with it the wire grows to about 36 mm. The chains keep their numbers, domains and lengths
+from the first stitch, and a chain that would end on a synchronizer's first stage ends on the
+nearest usable flop of its leaf instead. Placement repeaters left driving nothing are removed.
+
+Repair and margin
+~~~~~~~~~~~~~~~~~
+
+Hold was repaired at three stages, 15 ps on placement estimates, 10 ps on global routes and 6 ps
+on extracted wires, and the estimates then moved. The repair also pads an end for the corner that
+binds it with the buffer delay of the other: in run 15 ``adc_data[5]``, short by 123 ps at SS and
+76 ps at FF, took seven BUFx4 and three BUFx2, 138 ps at FF, and kept 62 ps at FF and 157 ps at
+SS. In run 14 the median buffered path kept 43 ps of hold.
+
+We now repair hold once, in the ECO on extracted wires, after every clock buffer has its final
+size, in both modes with both corners loaded. A trim step then removes every hold buffer without
+which every end keeps the margin in all four scenes and setup keeps its slack. It removes a
+batch, reroutes and extracts the touched nets, and puts back the buffers of any end that falls
+short, until a round needs nothing put back. Buffers in series are taken as one chain, so no
+slack is spent twice, and buffers on a port's net stay, since sign-off wants a buffer at every
+switching port.
+
+The margin is 5 ps. The flow's extraction and sign-off's were seen to differ by at most 2.1 ps at
+the worst hold end (run 14: 13.0 ps in the flow, 12.7 ps at sign-off; run 15: 5.5 ps and 3.4 ps),
+so 5 ps leaves sign-off at least about 3 ps. The trim keeps a further 5 ps on every end it
+touches, because rerouting the same net moved its hold by up to 5 ps on the long SRAM input nets.
+The repair's own buffers are routed after it, which moves a few ends by up to a picosecond or two,
+so the ECO checks every scene once more on extracted wires, repairs again any end under the
+margin, and fails if one still misses.
+
+The SRAM lead is left at the schedule's 30 to 40 ps. A lead near 70 ps would remove some 640
+buffers that the trim now leaves at about 260, but it needs a wider window than the schedule's.
+
+Results
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
-     - Buffers
-     - Area (um2)
-     - Endpoints
-     - Mode
-   * - SRAM inputs
-     - 894
-     - 71.2
-     - 576
-     - functional
+     - Run 14
+     - Run 15 (trial)
    * - ``adc_`` inputs
-     - 2,553
-     - 249.7
-     - 200
-     - functional
+     - 3,539
+     - 1,138
+   * - ``clk_adc`` capture to FIFO entries
+     - 0
+     - 235
    * - scan links
-     - 2,487
-     - 193.6
-     - 2,184
-     - shift
+     - 2,334
+     - 15
+   * - SRAM inputs
+     - 1,393
+     - 260
    * - crossings and resets
-     - 1,247
-     - 104.7
-     - 283
-     - shift
-   * - ``clk_core`` register paths
-     - 363
-     - 28.0
-     - 337
-     - functional
-   * - ports held while shifting (``reg_rdata``, ``bin_``, ``fft_ready``)
-     - 308
-     - 24.4
-     - 78
-     - shift
+     - 825
+     - 46
+   * - other register paths and ports
+     - 539
+     - 168
    * - total
-     - 7,852
-     - 671.3
-     - 3,658
-     - both
+     - 8,630 (727.0 um2, 6.55%)
+     - 1,862 (177.6 um2, 1.69%)
 
-The SRAM inputs came out below the budget, with 576 of the 1,476 connected SRAM inputs taking 1.6
-buffers each. The rest of the area has causes that the budget left out:
-
-- The ``adc_`` budget counts from the ``clk_adc`` pin with a minimum of 0, so each capture
-  register needs its whole clock insertion at FF (133 to 142 ps) plus hold and uncertainty as data
-  delay. An input takes 12.8 buffers.
-- The chains are stitched by location, so many links join flops on different clock leaves. There
-  the capture clock at FF is 12.8 ps late against the launch clock at the median, after CRPR,
-  against at most 1.8 ps within a leaf. 2,153 of the 2,184 buffered links are of that kind.
-- In shift mode ``scan_clk`` drives every domain, and a ``clk_adc`` flop launches at about 186 ps
-  at FF into a ``clk_core`` flop clocked at about 249 ps.
-- The shift constraints time the ports that the tester holds against ``scan_clk``.
-
-The repairs at three stages (15, 10 and 6 ps of margin, on placement estimates, global routes and
-extracted wires) also left about 2,170 buffers (184 um2) on paths that keep more than one buffer's
-delay above 15 ps at FF. The median ``adc_`` input keeps 78 ps.
-
-The scan-chain order can recover most of the scan links' share. ``clk_core`` has 12,132 links over
-344 clock leaves, of which 4,283 cross between leaves, and ``clk_adc`` has 1,875 links over 116
-leaves, of which 1,634 cross. Chains stitched leaf by leaf would cross at most 339 and 114 times
-(five and two chains). With the skew of a link within one leaf, 2,125 of the buffered links would
-keep the 15 ps margin without their 2,420 buffers. Even if every remaining crossing took a buffer,
-about 1,970 buffers (150 um2) would go, and the share would fall to about 4.8%. Walking the leaves
-from the latest to the earliest would give each crossing a launch clock no earlier than its capture
-clock, which should spare many of those buffers too.
-
-The macro lead recovers little as it stands. It is set on late arrivals at SS and is about 0.6 of
-that at FF, some 21 ps, which the spread between the launching flop's early and the SRAM's late
-arrival takes back, so the buffered SRAM paths see +2.3 ps of skew at the median. Their 58 ps of
-hold are met by the flop's clock-to-output, the path and the buffers. Without their buffers these
-inputs lack 6.2 to 18.7 ps (first to third quartile) of the 15 ps margin. A lead raised to the
-schedule's ceiling of 40 ps would remove about 40 buffers (3 um2), and a lead of about 70 ps about
-640 (50 um2). Such a lead keeps the SRAMs' earliest early arrival above 200 ps (238.8 ps now),
-leaves the worst setup path into an SRAM 197.5 ps at SS and shortens B1, but the schedule's window
-of 30 to 40 ps would have to widen. Both estimates take each path's slack at FF less the delay of
-its hold buffers, and neither change has been tried in a layout.
+The ``adc_`` inputs still take 5.7 buffers each, which the two cells ahead of the branch (the
+port driver and the clock mux, about 80 ps at SS) and the two levels below it set.
 
 Pilot loop latency
 ------------------
