@@ -13,3 +13,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 12,cd444a3 + views scripts,views readback,4,72147,,,,,,23694,block views written from run 11's database and read back under a small top; port slacks within 0.6 ps of flat timing
 13,92f8884,sign-off (make signoff),4,72178,31.3,0.0,12.9,0,0,23697,every check passed but record (four new bench figures not yet in signoff.csv); own checks all pass; SRAM leads 33.6 to 37.5 ps; east branch 301.5 to 308.1 ps
 14,8e04f7b,sign-off (make signoff from an empty build),4,73033,37.1,0.0,12.7,0,0,23786,release 1.0: SIGNOFF PASS in func and shift at SS TT FF and every own check passed; rate loop fix R1; SRAM leads 32.2 to 37.8 ps; skew 78.6 ps
+15,aa65ec1,sign-off timing only (trial build in a scratch folder),4,68118,49.8,0.0,3.4,0,0,23347,clk_adc capture branch; scan order after the tree; shift-mode delay into clk_reg; single hold repair at 5 ps; 3747 hold buffers (3.02%); skew 71.8 ps
+16,64f7c03,own checks only (trial build in a scratch folder),4,66269,42.2,0.0,9.7,0,0,23210,figures from the flow's extraction; hold trim (1862 hold buffers 1.69%); gated branches moved up the tree; skew 72.2 ps; a retap in every ECO round was tried and dropped (skew 154.6 ps)
+17,53bd3c9,sign-off (make signoff from an empty build),4,66269,47.3,0.0,3.3,0,0,23210,release 1.1: SIGNOFF PASS in func and shift at SS TT FF and every own check passed; 1862 hold buffers 1.69%; skew 72.2 ps
