@@ -203,8 +203,8 @@ reviewed once more, against the requirements and the plan alone, in the same way
        the inverter give 60 ps, which does not cover 8 ps of uncertainty, the margin and the
        on-chip variation on both branches, so the plan's "little padding" is wrong.
      - minor
-     - The plan states the padding (one or two buffers on each capture register's output, 235
-       in the trial) and why the entry branch keeps its leaf level (slew at SS).
+     - The plan states the padding (one or two buffers on each capture register's output, 236
+       in run 17) and why the entry branch keeps its leaf level (slew at SS).
      - hold-buffer breakdown in run 17
    * - H3
      - The shift-mode delay lines ``clk_adc`` up by the mean of all its flops, but the write

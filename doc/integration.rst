@@ -6,7 +6,11 @@ TT and FF, the routed netlist with and without supply pins, SPEF at each corner,
 of both modes and the ``clk_core`` skew schedule. ``make views`` writes all of them from the final
 database into ``build/backend/views/``, and ``make signoff`` rebuilds them from a clean checkout.
 The figures below come from run 14 (``make signoff`` from an empty build folder, record in
-``runs/14_release.rst``). The interface note (Quesnel-AFC interface) gives the ports, registers and
+``runs/14_release.rst``), the release 1.0 build. Release 1.1 (run 17, ``runs/17_release_1_1.rst``)
+moves the ``clk_adc`` pin midway up the west edge, between the pins of carriers 1 and 2, and
+changes the clock tree and hold buffers inside the block. The views of run 17 passed the same
+readback (0.56 ps worst difference at the ports), but the other figures below were not taken
+again from it. The interface note (Quesnel-AFC interface) gives the ports, registers and
 protocols, and the plan (Quesnel-AFC plan) the inside of the block.
 
 Outline and pins

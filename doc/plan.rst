@@ -516,7 +516,7 @@ The entry registers sit one gate and one leaf deeper than the capture registers,
 later at FF. The capture register's clock-to-output and the inverter on its output (about 60 ps
 at FF) cover most of that lag, but not the 8 ps of uncertainty, the 5 ps margin and the on-chip
 variation on the two branches, so each capture register takes one or two buffers on its output
-ahead of its eight-way fanout (235 in run 15, 20 um2). A shallower entry branch, with each gate
+ahead of its eight-way fanout (236 in run 17, 19.5 um2). A shallower entry branch, with each gate
 driving its 50 registers itself, would break the slew limit at SS.
 
 Shift mode clocks
@@ -536,8 +536,8 @@ edge. ``clk_reg`` takes four. The functional clocks do not pass through these ce
 
 The rule lines a domain up by the mean of all its flops. In ``clk_adc`` the write-side registers,
 which launch the Gray pointers, lie about 49 ps ahead of that mean, because the 1,600 entry
-registers sit deeper, so the pointer paths into ``clk_core`` keep some padding (46 buffers on
-crossings in run 15). Lining each domain up by its crossing registers instead would remove them.
+registers sit deeper, so the pointer paths into ``clk_core`` keep some padding (48 buffers on
+crossings in run 17). Lining each domain up by its crossing registers instead would remove them.
 
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
@@ -754,7 +754,7 @@ so the ECO checks every scene once more on extracted wires, repairs again any en
 margin, and fails if one still misses.
 
 The SRAM lead is left at the schedule's 30 to 40 ps. A lead near 70 ps would remove some 640
-buffers that the trim now leaves at about 260, but it needs a wider window than the schedule's.
+buffers that the trim now leaves at 247, but it needs a wider window than the schedule's.
 
 Results
 ~~~~~~~
@@ -764,30 +764,30 @@ Results
 
    * - Cause
      - Run 14
-     - Run 15 (trial)
+     - Run 17 (release 1.1)
    * - ``adc_`` inputs
      - 3,539
-     - 1,138
+     - 1,129
    * - ``clk_adc`` capture to FIFO entries
      - 0
-     - 235
+     - 236
    * - scan links
      - 2,334
      - 15
    * - SRAM inputs
      - 1,393
-     - 260
+     - 247
    * - crossings and resets
      - 825
-     - 46
+     - 48
    * - other register paths and ports
      - 539
-     - 168
+     - 187
    * - total
      - 8,630 (727.0 um2, 6.55%)
-     - 1,862 (177.6 um2, 1.69%)
+     - 1,862 (177.9 um2, 1.69%)
 
-The ``adc_`` inputs still take 5.7 buffers each, which the two cells ahead of the branch (the
+The ``adc_`` inputs still take 5.6 buffers each, which the two cells ahead of the branch (the
 port driver and the clock mux, about 80 ps at SS) and the two levels below it set.
 
 Pilot loop latency
