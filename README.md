@@ -9,68 +9,77 @@ sampling-rate loop for the clock synthesizer. It is one flat block, `quesnel_afc
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed design of run 14, from `make picture`.
+The picture is the routed design of run 17, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 14 in `runs/`: `make signoff`
-from an empty build folder on commit 8e04f7b. The commits after 8e04f7b change only documents,
-the run records, the emptied `signoff/pending` and `runs/signoff.csv`, which that run wrote, so
-the release builds the same results. The sign-off command ended
-**SIGNOFF PASS quesnel_afc: 28 passed** in the functional and shift modes at the SS, TT and FF corners, and every own
-check of `make signoff` passed. `signoff/pending` lists nothing.
+Release 1.1 takes back most of the hold-buffer area of release 1.0 and widens the skew margin, with
+the RTL, the testbench, the port budgets and the limits unchanged. Its figures come from run 17 in
+`runs/`: `make signoff` from an empty build folder on commit 53bd3c9. The commits after 53bd3c9
+change only documents, run records, the layout picture and `runs/signoff.csv`, which that run
+wrote. The sign-off command ended **SIGNOFF PASS quesnel_afc: 28 passed** in both modes at SS, TT and FF, and every own check of `make signoff` passed ("make signoff: sign-off and own checks passed"). `signoff/pending` lists nothing.
 
-| Target | Required | Measured (run 14) | State |
-|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +37.1 ps at SS, +250.9 ps at TT, +300.5 ps at FF | met |
-| hold at SS, TT and FF, both modes | >= 0 ps | +25.0, +20.4, +12.7 ps | met |
-| uncertainties | 30 / 100 / 100 / 300 ps setup, 8 ps hold | in the SDC, checked by sign-off | met |
-| clk_core insertion at every flop and macro | 200 to 350 ps | 244.4 to 335.6 ps (early and late with derates) | met |
-| insertion at east port registers | 280 to 320 ps | 301.3 to 306.4 ps nominal, spread 5.1 ps | met (read on nominal arrivals, see below) |
-| unscheduled skew | 80 ps | 78.6 ps with derates (25.6 nominal) | met |
-| macros clocked early (plan) | 30 to 40 ps | 32.2 to 37.8 ps | met |
-| hold buffers | under 10% of cell area | 6.55% (8,630 buffers, 727.0 um2) | met |
-| SLVT cells | at most 28% | 0% | met |
-| static IR drop per rail | 2% | 0.61% (4.3 mV) | met (SRAM power as specified, typical-only SRAM views: estimate) |
-| signals | M1 to M7 | M2 to M7 | met |
-| outline | up to 1.3:1, 54% starting utilization, die at most 43,700 um2 | die 208.44 x 209.52 um (43,672 um2), core 1.005:1, 56.8% final | met |
-| throughput | burst_cycles <= 576, frame_cycles <= 2,373 | 576, 2,310 | met |
-| pilot loop latency | 30 cycles | 27 cycles (probe in every burst of every bench run) | met |
-| rate word swing (plan) | step 4 ppm, excursion 10 ppm in acquisition, 10 ppm in tracking | acquisition: step 0.66 ppm, excursion 5.27 ppm; tracking: step 0.05 ppm, excursion 2.27 ppm (testbench) | met |
-| cells | about 50,000 planned | 61,008 synthesized at N = 4 (planned size corrected, run 01) | corrected |
-| routing and DRC | no marker | 0 router, 0 deck markers beyond a stock block's | met |
-| testbench, coverage, mutants | bench passes, 90% lines and branches, 26/30 and 14/20 | 12 runs pass, 99.8% and 99.9%, 27/30 and 18/20 | met |
-| equivalence, crossings, LVS | pass | pass | met |
-
-The east port window is read on nominal arrivals at SS. With the 5% derates the registers' early
-arrivals reach down to 271.7 ps and their late ones up to 321.7 ps. The plan (section Clocks)
-derives why nominal is the right reading: the FFT block sees the same on-die variation, and the
-port budgets already charge it. Read on derated arrivals, no tree of this depth could meet the
-window, since one pin's early and late arrivals lie 15% apart.
+| Target | Required | Run 14 (release 1.0) | Run 17 (release 1.1) | State |
+|---|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +37.1 ps at SS, +250.9 at TT, +300.5 at FF | setup +47.3 ps at SS, +234.0 at TT, +286.2 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps | +25.0, +20.4, +12.7 ps | +3.3, +5.1, +7.7 ps | met |
+| hold in shift at SS, TT and FF | >= 0 ps | +25.0, +20.4, +12.7 ps | +8.0, +7.7, +7.7 ps | met |
+| uncertainties | 30 / 100 / 100 / 300 ps setup, 8 ps hold | in the SDC | in the SDC, checked by sign-off | met |
+| clk_core insertion at every flop and macro | 200 to 350 ps | 244.4 to 335.6 ps | 245.7 to 338.4 ps | met |
+| insertion at east port registers | 280 to 320 ps | 301.3 to 306.4 ps nominal, spread 5.1 | 306.5 to 311.7 ps nominal, spread 5.2 | met (nominal, see plan section Clocks) |
+| unscheduled skew | 80 ps (aim 70) | 78.6 ps with derates (25.6 nominal) | 72.2 ps with derates (18.3 nominal) | met; aim of 70 ps missed |
+| macros clocked early (plan) | 30 to 40 ps | 32.2 to 37.8 ps | 32.9 to 37.8 ps | met |
+| hold buffers | under 10% of cell area (aim 4%) | 8,630, 727.0 um2, 6.55% | 1,862, 177.9 um2, 1.69% | met, aim met |
+| hold buffers per adc_ input | as few as the port budget allows | 17.7 | 5.6 | |
+| SLVT cells | at most 28% | 0% | 0% | met |
+| static IR drop per rail | 2% | 0.61% | 0.78% (5.5 mV) | met (SRAM power as specified: estimate) |
+| power in the workload run | | 100.4 mW, of which cells 15.8 mW, clock network 3.5 mW | 99.9 mW, of which cells 15.4 mW, clock network 3.6 mW | estimate (typical-only SRAM views) |
+| standard cells | | 73,033 placed, 11,105.6 um2, 56.8% | 66,269 placed, 10,529.5 um2, 55.4% | |
+| outline | up to 1.3:1, 54% starting utilization, die at most 43,700 um2 | die 208.44 x 209.52 um (43,672 um2) | unchanged | met |
+| signals | M1 to M7 | M2 to M7 | M2 to M7 | met |
+| throughput | burst_cycles <= 576, frame_cycles <= 2,373 | 576, 2,310 | 576, 2,310 | met |
+| pilot loop latency | 30 cycles | 27 cycles | 27 cycles | met |
+| routing and DRC | no marker | 0 router, 0 deck markers beyond a stock block's | 0 router, 0 deck markers beyond a stock block's | met |
+| testbench, coverage, mutants | bench passes, 90% lines and branches, 26/30 and 14/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | met |
+| equivalence, crossings, LVS | pass | pass | pass | met |
 
 Closed in this release:
 
-- The SRAM clock leads are sized on extracted wires in the ECO and read again after rerouting,
-  and the east port branch is centred on the flop mean.
-- The rate loop waits for 15 settled prefix estimates instead of 8 and its gain resets to 16
-  instead of 32 (the one RTL change since freeze, review row R1), which brings the rate word's
-  acquisition excursion from 47 ppm to 6.6 ppm in the model.
-- The testbench times the pilot loop in every burst, checks the rate word's step and excursion,
-  and covers each reset alone, together, at its minimum length, from random start states, in each
-  cycle of the FIFO and bridge transfers and with an access in the first cycle after it.
-- Hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), the skew
-  schedule and the hold-buffer breakdown are built by make; the integration notes are in
-  `doc/integration.rst`.
+- The `clk_adc` capture registers stand beside their pins on a hand-built branch of two buffer
+  levels below the clock mux (166 ps at FF in run 14, 67 to 71 ps in run 17), and the FIFO entries hang
+  on a second branch through their gates.
+- In shift mode `scan_clk` into the `clk_reg` mux is delayed to the `clk_core` mean, so the
+  crossings lost their padding (825 buffers in run 14, 48 in run 17).
+- The scan chains are stitched again after the clock tree, leaf by leaf from the latest leaf to
+  the earliest (scan-link hold buffers: 2,334 in run 14, 15 in run 17; links across leaves
+  4,257 to 321 in `clk_core` and 1,580 to 71 in `clk_adc`).
+- Hold is repaired once, on extracted wires in the ECO, and a trim step then removes every hold
+  buffer that all corners and modes can do without (2,098 in run 17).
+- The register file's gated branch moved up the tree (its flops 367.9 to 358.0 ps late against a
+  flop mean of 356.2 ps, as the ECO reads them in shift mode).
+- Review rows H1 to H5 of the design review cover the plan's changes.
 
 Open:
 
-- Mutant survivors 20, 23 and 92 have neither a killing test nor a proof of equality at the ports
-  (reasons in the design review, section Surviving mutants). 5 and 107 are proved equal by SBY.
-- The unscheduled skew has 1.4 ps of margin. It is set by one two-flop leaf 11 ps early and the
-  register file's gated branch 14.6 ps late (run 14 record).
-- The Liberty models cannot credit the clock path shared with the reference register, so outputs
-  read 8 to 32 ps worse than flat timing, and the reset ports read better (integration notes).
-- All timing and power that touch an SRAM are estimates, because the SRAMs have typical views only.
+- The unscheduled skew aim of 70 ps is missed at 72.2 ps. Three attempts were made: tighter
+  tail trims (71.8 ps), gate and feeding-buffer sizing in the trims (72.4 ps), and moving gated
+  branches up the tree (72.2 ps). What limits it is the spread between a pin's early and late
+  arrivals: early arrivals are about 0.87 of nominal and late ones 1.05, about 55 ps at a 310 ps
+  mean before any nominal spread, so 70 ps needs a nominal spread near 14 ps, against 18.3 ps. The
+  latest flops sit behind clock gates (the derotator's mark gates, about 10 ps above the mean),
+  whose own delay exceeds a buffer's.
+- The hold of the `bin_` inputs at SS is the worst end of the design at +3.3 ps: the east port
+  branch delays its middle buffer with a BUFx2 to centre the branch on the flop mean.
+- Findings H3 and H4 of the design review: the shift-mode delay lines `clk_adc` up by its flop
+  mean rather than by its crossing registers, and the skew schedule lists `clk_core` sinks only.
+- Mutant survivors 20, 23 and 92, the Liberty views' missing CRPR credit, and the SRAM estimates
+  stay open as in release 1.0.
+
+## Release 1.0
+
+Release 1.0 is commit fbe897a (the repository holds no tag for it). Its figures come from run 14,
+`make signoff` from an empty build folder on commit 8e04f7b, and are kept in
+`runs/14_release.rst` and the column above. It ended SIGNOFF PASS with every own check passing.
 
 ## Layout of the repository
 
