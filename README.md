@@ -13,7 +13,8 @@ The picture is the routed design of run 17, from `make picture PICTURE_DEF=build
 
 ## Release 1.1
 
-Release 1.1 takes back most of the hold-buffer area of release 1.0 and widens the skew margin, with
+Release 1.1 is commit 4cc547f (later commits only name it here). It takes back most of the
+hold-buffer area of release 1.0 and widens the skew margin, with
 the RTL, the testbench, the port budgets and the limits unchanged. Its figures come from run 17 in
 `runs/`: `make signoff` from an empty build folder on commit 53bd3c9. The commits after 53bd3c9
 change only documents, run records, the layout picture and `runs/signoff.csv`, which that run
