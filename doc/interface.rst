@@ -264,6 +264,13 @@ Addresses are byte addresses of 32-bit registers. Reads of an unmapped address r
 writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
 state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
 
+From release 1.2, ERRORS c can be cleared at run time. A write to ERRORS c clears each of carrier
+c's four counters whose byte in the written word is not zero, and leaves the others, so 0x000000FF
+clears the early-mark count only and a write of 0 clears nothing. The other carriers' counters,
+SYMBOLS c and every other register are not affected. A read in the first access after the write
+returns the cleared value. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is
+ignored, so only ``rst_core_n`` clears it.
+
 .. list-table::
    :header-rows: 1
 
@@ -314,8 +321,9 @@ state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
      - 0
    * - 0x110 + 0x20c
      - ERRORS c
-     - RO
-     - [7:0] early marks, [15:8] excess-word runs, [23:16] gaps, [31:24] drops
+     - RO, W clears (1.2)
+     - [7:0] early marks, [15:8] excess-word runs, [23:16] gaps, [31:24] drops; a write clears
+       each count whose byte is not zero
      - 0
 
 Angles are signed 16-bit values in which 2^15 stands for pi. Gains are unsigned fractions of 256.
@@ -336,19 +344,31 @@ Where requests meet
 
    * - Requests that meet
      - Outcome
+     - From release
    * - A register write to INCREMENT c and a loop update of carrier c in the same cycle
      - The write wins and the update is lost.
+     - 1.0
    * - A register write to RATE and a rate loop update in the same cycle
      - The write wins and the update is lost. ``rate_strobe`` is raised once.
+     - 1.0
    * - A burst loading carrier c's increment and a write to INCREMENT c in the same cycle
      - The burst loads the old value. The new value applies from the next burst.
+     - 1.0
    * - A pilot store read and a write-back of the same carrier
      - The read goes first. The write waits one cycle, and a read of the row being written
        cannot occur, because pilots come at most one every four cycles.
+     - 1.0
    * - A buffer write and a burst read of the same bank
      - The read goes first. The write waits in a two-entry staging queue for one cycle.
+     - 1.0
    * - Prefix and pilot arctangent requests in the same cycle
      - The pilot requests go first. Every request is served, one per cycle.
+     - 1.0
    * - Corrections of symbol k of a carrier, from either estimate
      - Each waits until the carrier's burst k+1 has started and applies from burst k+2. Their
        order within that wait is free, since both only subtract from the pending increment.
+     - 1.0
+   * - A write to ERRORS c that clears a count and an event of that count in the same cycle
+     - The clear wins and the event is not counted. Events of the counts that the write leaves
+       are counted as usual.
+     - 1.2
