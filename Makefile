@@ -117,18 +117,32 @@ ci_floorplan_check: floorplan_check
 
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk
 include tests/resets.mk
 include tests/pilot_loop.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# The whole flow to GDS, the sign-off command, then the project's own checks; the verdict is last.
+# The whole flow to GDS and the release 1.2 ECO on it, both sign-off runs side by side, then the
+# project's own checks on each database; the verdict is last.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop mutant-proofs mutant-proofs-bad
-signoff: finish
+signoff: finish eco-finish
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff_eco) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	echo "== own checks, release 1.1 database"; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log || status=1; \
+	echo "== own checks, release 1.2 ECO database"; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	echo "== sign-off, release 1.1"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	echo "== sign-off, release 1.2 ECO"; cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 

@@ -6,7 +6,7 @@ if [ "${1:-}" = --expect-fail ]; then
   shift
 fi
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../rtl" && pwd)
+rtl=$(cd "${MUTANT_RTL:-$here/../../rtl}" && pwd) || exit 1
 work=$(realpath -m "$1")
 shift
 rm -rf "$work"
