@@ -91,7 +91,7 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := rtl_checks bench_probes model place equivalence early floorplan_check
+CI_STEPS := rtl_checks bench_probes model eco_bench place equivalence early floorplan_check
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -109,6 +109,10 @@ ci_bench_probes:
 	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop
 ci_model:
 	python3 -m unittest discover -s model
+# the release 1.2 bench and model, patched copies
+ci_eco_bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco_bench)
+	python3 -m unittest discover -s $(ECO_SRC)/model
 ci_place: place
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 ci_equivalence: equivalence
@@ -128,7 +132,7 @@ include tests/mutants/mutants.mk
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop mutant-proofs mutant-proofs-bad
-signoff: finish eco-finish
+signoff: finish eco-finish eco-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
@@ -141,6 +145,10 @@ signoff: finish eco-finish
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
+	echo "== ECO stage timing against sign-off"; \
+	python3 eco/correlation.py $(ECO_TIMING)/scenes.txt $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff_eco,$(DESIGN)_eco)/report.json 2 \
+	  > $(SIGNOFF_LOGS)/eco_timing.txt || status=1; \
+	cat $(SIGNOFF_LOGS)/eco_timing.txt; \
 	echo "== sign-off, release 1.1"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
 	echo "== sign-off, release 1.2 ECO"; cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \

@@ -13,7 +13,7 @@ ECO_BASE_DIR ?= $(BACKEND_DIR)
 ECO_START_DB := $(ECO_BASE_DIR)/final/$(DESIGN).odb
 ECO_CONFIG   := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-src eco-synth eco-layout eco-finish eco-signoff eco-own-checks
+.PHONY: eco-src eco-synth eco-layout eco-finish eco-timing eco-own-checks
 
 # PATCHED SOURCES
 $(ECO_DIR)/src.sum: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) design.json \
@@ -67,3 +67,30 @@ eco-own-checks:
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(ECO_VARIABLES) CHECKS_DIR=$(ECO_DIR)/checks \
 	  CHECK_RTL="$(ECO_CHECK_RTL)" CHECK_NETLIST=$(ECO_SYNTH) BENCH_FILES="$(ECO_SRC)/tb/quesnel_afc_tb.sv $(ECO_CHECK_RTL)" \
 	  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_CHAINS=$(ECO_BASE_DIR)/1_scan_order.log MUTANT_RTL=$(ECO_SRC)/rtl
+
+# TIMING AS SIGN-OFF READS IT
+# The layout tool's own extraction and timer read the release 1.1 layout up to 11 ps off sign-off's
+# worst hold (plan, section Timing of the ECO), so the final ECO database is extracted and timed in
+# OpenROAD, one session a scene, as sign-off times it.
+TIMER := openroad -no_splash -threads 2 -exit
+ECO_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+ECO_TIMING := $(ECO_BACKEND)/timing
+
+$(ECO_TIMING)/timing.sum: $(ECO_FINAL)/$(DESIGN).gds eco/extract.tcl eco/scene_timing.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(sums)
+
+$(ECO_TIMING)/scenes.txt: $(ECO_TIMING)/timing.sum
+	@TIMING_DEF=$(ECO_FINAL)/$(DESIGN).def TIMING_SPEF=$(ECO_TIMING)/$(DESIGN).spef $(TIMER) eco/extract.tcl \
+	  > $(ECO_TIMING)/extract.log 2>&1 || { tail -20 $(ECO_TIMING)/extract.log; exit 1; }
+	@for scene in $(ECO_SCENES); do \
+	  TIMING_SCENE="$$(echo $$scene | tr _ ' ')" TIMING_DEF=$(ECO_FINAL)/$(DESIGN).def TIMING_SPEF=$(ECO_TIMING)/$(DESIGN).spef \
+	    TIMING_OUT=$(ECO_TIMING) $(TIMER) eco/scene_timing.tcl > $(ECO_TIMING)/$$scene.log 2>&1 & \
+	done; \
+	wait; failed=0; \
+	for scene in $(ECO_SCENES); do \
+	  grep -h "^scene" $(ECO_TIMING)/$$scene.log || { tail -5 $(ECO_TIMING)/$$scene.log; echo "FAIL eco timing: no result for $$scene"; failed=1; }; \
+	done > $(ECO_TIMING)/scenes.new; \
+	cat $(ECO_TIMING)/scenes.new; \
+	test $$failed -eq 0 && mv $(ECO_TIMING)/scenes.new $@
+
+eco-timing: $(ECO_TIMING)/scenes.txt

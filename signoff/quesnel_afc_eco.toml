@@ -12,6 +12,25 @@ gds = "build/eco/backend/final/quesnel_afc.gds"
 [frozen]
 start = "build/backend/final/quesnel_afc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 adds the ERRORS c clear as a gate-level patch on the signed-off release 1.1 layout"
+
+# the patch's 167 cells and up to 8 of repair on them (plan, section Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 175
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the 341 nets that the patch touches and up to 5% more that the router moves aside
+[[goal]]
+figure = "nets_rerouted"
+max = 360
 
 # MODES
 [[mode]]

@@ -1,0 +1,34 @@
+import json
+import re
+import sys
+
+scenes_file, report_file, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+figures = json.load(open(report_file))["figures"]
+
+ours = {}
+for line in open(scenes_file):
+    found = re.match(r"scene (\w+) (\w+) setup (\S+) hold (\S+) setup_end (\S+) hold_end (\S+)$", line.strip())
+    if not found:
+        sys.exit(f"FAIL eco timing correlation: unread line in {scenes_file}: {line.strip()}")
+    mode, corner, setup, hold, setup_end, hold_end = found.groups()
+    ours[(mode, corner)] = {"setup": float(setup), "hold": float(hold), "setup_end": setup_end, "hold_end": hold_end}
+
+failed = False
+print(f"{'scene':10} {'kind':6} {'ECO stage':>10} {'sign-off':>10} {'diff':>6}  worst end (ECO stage)")
+for mode in ("func", "shift"):
+    for corner in ("SS", "TT", "FF"):
+        for kind in ("setup", "hold"):
+            name = f"{kind}_slack_{mode}_{corner}_ns"
+            if (mode, corner) not in ours or name not in figures:
+                print(f"FAIL eco timing correlation: {mode} {corner} {kind} is missing")
+                failed = True
+                continue
+            stage = ours[(mode, corner)][kind]
+            signoff = figures[name]["value"] * 1000 if isinstance(figures[name], dict) else figures[name] * 1000
+            difference = stage - signoff
+            mark = "" if abs(difference) <= tolerance else "  over tolerance"
+            failed |= bool(mark)
+            print(f"{mode + ' ' + corner:10} {kind:6} {stage:10.1f} {signoff:10.1f} {difference:+6.1f}  "
+                  f"{ours[(mode, corner)][kind + '_end']}{mark}")
+print(f"eco timing correlation: {'FAILED' if failed else 'passed'}, tolerance {tolerance} ps")
+sys.exit(1 if failed else 0)
