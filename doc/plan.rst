@@ -841,3 +841,115 @@ One change has been made since, at commit 91a0cd8: the settled gate of the rate 
 prefix estimates instead of 8, and the rate gain resets to 16 instead of 32. Its reason is review
 row R1, where the rate word went up to 47 ppm beyond its span in acquisition in the model and
 34 ppm in the testbench, against the bound of 10 ppm in section Rate word swing.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 lets firmware clear a carrier's error counts by a write to ERRORS c (interface notes,
+section Register port). The change came after the layout of release 1.1 was signed off, so it is
+made as an ECO on that database. The committed RTL, bench, model, constraints and flow scripts
+stay those of release 1.1, so make still rebuilds the release 1.1 database from them. The RTL,
+bench and model changes are patches (``eco/*.patch``) that make applies to copies in
+``build/eco/src``, and the patched RTL is synthesized again to give the netlist that sign-off
+proves the ECO against.
+
+Release 1.1 holds no spare cells, so the patch places new cells in free sites next to the
+register file and the base layers change with it. It is not a metal-only change.
+
+The patch
+~~~~~~~~~
+
+The counts are plain flops with a synchronous reset folded into their next state, so clearing a
+count is an AND of each bit's next state with its field's keep signal. The clear then wins over
+an event and over the saturation hold, and reset still gives 0. The stage finds the 128 count
+flops and the bridge's access registers, which drive the register file directly, by name, and
+builds the decode from the registers' inverted outputs. The patch is written once, as a
+gate-level script, and the patched RTL is never placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Count
+   * - write of any ERRORS c (address bits 11:7, 4:0, valid, write)
+     - OR4x1, INVx1, 2 AND4x1, AND3x1
+     - 5
+   * - carrier c (address bits 6:5)
+     - 2 INVx1, 4 AND3x1
+     - 6
+   * - nonzero byte of the written word
+     - 8 AND4x1, 4 NAND2x1
+     - 12
+   * - keep signal of each count (carrier and byte)
+     - 16 NAND2x1
+     - 16
+   * - next state of each count bit
+     - 128 AND2x2
+     - 128
+   * - total
+     -
+     - 167
+
+The new cells go first to the mean place of the cells they connect, fill within 2 um and two
+rows of those places is removed, and the detailed placer moves only the new cells, since every
+start cell is locked. Only the touched nets lose their wires: the 167 new nets, the 128 next-state
+nets whose flop moved to an AND gate, and the 46 register outputs that gained a load. The router
+then routes them and may push a few neighbours aside.
+
+Targets
+~~~~~~~
+
+The ECO's sign-off configuration holds it to the size of the patch:
+
+- ``cells_added`` at most 175: the 167 cells and up to 8 buffers or resized cells of repair on
+  the new logic.
+- ``cells_removed`` and ``cells_moved`` 0: no start cell goes or moves. Fill is not counted.
+- ``nets_rerouted`` at most 360: the 341 touched nets and up to 5% of them again for neighbours
+  that the router moves.
+
+Repair and checks
+~~~~~~~~~~~~~~~~~
+
+After routing, the stage extracts the wires and times every scene. Slew, load and hold repair
+then run with every start cell and net held, so they can only size or buffer the new logic, and
+any cell they add is placed and routed as the patch was. The stage fails if a scene's setup or
+hold slack is negative, or if the patch's own ends keep less than the flow's 5 ps hold margin.
+Raising that margin to 60 ps in a trial gave 36 repair buffers on the patch and no other change,
+and 1,000 ps failed the stage as it should. The flow's finishing stage then fills the sites that
+the patch left free, checks routing and writes the final database, DEF, netlists and GDS.
+
+Timing of the ECO
+~~~~~~~~~~~~~~~~~
+
+In run 17 sign-off read the worst hold at SS as +3.3 ps on ``bin_data[13]``, where the last check
+of the flow's ECO stage read 14.6 ps. We timed the release 1.1 database with each candidate cause
+undone alone, and found four, all in frozen scripts or in the layout tool itself:
+
+- Extraction. The layout tool's own extraction gives 58.7 pF on the signal nets against 53.9 pF
+  from OpenROAD's, which sign-off uses, and spreads it differently along the wires. The east
+  port branch then arrives about 11 ps early at SS. Undoing this alone reads SS hold 12.8 ps.
+  The via resistances are the same in both (the platform's RC script).
+- Reference registers. The SDC picks each port budget's reference register when it is read. The
+  ECO and finishing stages read it before extraction, with two corners loaded, and the ECO stage
+  keeps the pick it made on the first routed database. The layout tool's own version of the
+  pick also counts the 20 SRAM clock pins, which sign-off leaves out. Either moves the pick among
+  registers whose early arrivals differ by a few picoseconds, so hold moved by up to 5 ps.
+- Output budgets. The layout tool times an output against its reference register as if that
+  register captured the data, with clock-path credit. Sign-off's timer takes the plain arrival,
+  so the flow read TT setup 10 ps low on ``rate_word``.
+- Clock gates in shift mode. With the gates' test enable held high, OpenSTA passes no edge
+  through the gate views' arcs under their when conditions, and the gated registers drop out of
+  the mean arrival and out of timing. Sign-off reads the views without those conditions.
+
+None of these was changed in the frozen scripts. The ECO stage instead reads its final database
+the way sign-off does: OpenROAD extracts the DEF with the platform's via resistances, and times
+each scene in a session of one corner, with the parasitics read before the SDC and the
+sequential views copied without the gates' when conditions. On the release 1.1 database this
+reads all twelve worst setup and hold figures equal to sign-off's to 0.1 ps. make signoff prints
+the ECO stage's figures beside the ECO sign-off's and fails above 2 ps. The 5 ps hold margin of
+the flow's own repair rests on a difference of at most 2.1 ps between the flow's reading and
+sign-off's (section Hold buffers). Run 17 showed 11 ps at SS for the reasons above, which is why
+sign-off kept only 3.3 ps. The frozen flow keeps the margin. The ECO stage's repair of its own logic
+runs in the layout tool, but the patch's ends keep at least 54 ps of hold there, far more than
+these differences.
