@@ -193,18 +193,83 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
+# HELD WIRES
+# The router moves wires of other nets aside where the new ones need room, and neither dont_touch
+# nor a fixed wire type stops it. Every other net whose wire comes near the patch is therefore held
+# as a special net until the route ends: its wire is set aside and its shapes become special
+# wires, which the router keeps. The wires are put back afterwards as they were, and every net's
+# wire is compared with its start.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  list [$wire length] [$wire getLength]
+}
+
+set start_wires {}
+foreach net [$block getNets] {
+  dict set start_wires [$net getName] [wire_signature $net]
+}
+set reach 5000
+set boxes [lmap inst $new_cells { $inst getBBox }]
+set patch_region [odb::Rect \
+  [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $reach}] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $reach}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $reach}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $reach}]]
+
+# A new cell placed under a held wire on M1 or M2 could find no way into its pins, so those
+# shapes are placement blockages until the new cells are legal.
+set access_layers {M1 M2}
+set blockages {}
+set held {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[dict exists $touched_nets [$net getName]] || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![$patch_region intersects [$wire getBBox]]} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via ne "NULL"} {
+        odb::dbSBox_create $special $via $x $y NONE
+        set low [[$via getBottomLayer] getName]
+      } else {
+        set via [$shape getVia]
+        odb::dbSBox_create $special $via $x $y NONE
+        set low [[$via getBottomLayer] getName]
+      }
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set low [[$shape getTechLayer] getName]
+    }
+    if {$low in $access_layers} {
+      lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] [list $net $wire $special]
+}
+puts "eco: [dict size $held] nets near the patch held, [llength $blockages] of their shapes block placement"
+
 # ROOM FOR THE PATCH
-# Fill cells within 2 um and two rows of each first place are removed. The finishing stage fills
+# Fill cells within 4 um and three rows of each first place are removed. The finishing stage fills
 # whatever the new cells leave free.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set reach_x 2000
+set reach_x 4000
 set windows {}
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   set row [expr {$y / $row_height}]
-  for {set near [expr {$row - 2}]} {$near <= $row + 2} {incr near} {
-    dict lappend windows $near [list [expr {$x - $reach_x}] [expr {$x + 2 * $reach_x}]]
+  for {set near [expr {$row - 3}]} {$near <= $row + 3} {incr near} {
+    dict lappend windows $near [list [expr {$x - $reach_x}] [expr {$x + $reach_x}]]
   }
 }
 set removed_fill 0
@@ -238,6 +303,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $start_places $name] 1]
   }
 }
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -267,9 +335,29 @@ foreach net [dict values $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+dict for {name item} $held {
+  lassign $item net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
 puts "eco: [dict size $touched_nets] nets routed again, [llength $new_nets] of them new"
+set neighbours {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched_nets $name] || ![dict exists $start_wires $name]} continue
+  if {[dict get $start_wires $name] ne [wire_signature $net]} {
+    lappend neighbours "$name ([$net getSigType])"
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: the router moved clock net $name"
+    }
+  }
+}
+puts "eco: [llength $neighbours] other nets moved by the router [join $neighbours {, }]"
 
 # TIMING OF THE PATCH
 # The margin is that of the flow's own hold repair (plan, section Hold buffers). It can be raised
