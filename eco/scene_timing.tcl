@@ -67,5 +67,13 @@ foreach delay {max min} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
   lappend ends [get_full_name [get_property $path endpoint]]
 }
-puts [format "scene %s %s setup %.1f hold %.1f setup_end %s hold_end %s" $mode $corner \
-  [worst_slack -max] [worst_slack -min] {*}$ends]
+
+# The patch's own ends are the count registers' data pins behind the new AND gates.
+set patch_ends [get_pins -quiet -of_objects [get_nets -quiet eco_errors_next_*] -filter "direction == input"]
+set patch {}
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $patch_ends -sort_by_slack] 0]
+  lappend patch [expr {[llength $patch_ends] ? [format %.1f [get_property $path slack]] : "none"}]
+}
+puts [format "scene %s %s setup %.1f hold %.1f setup_end %s hold_end %s patch_ends %d patch_setup %s patch_hold %s" \
+  $mode $corner [worst_slack -max] [worst_slack -min] {*}$ends [llength $patch_ends] {*}$patch]

@@ -27,6 +27,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # the 341 nets that the patch touches and up to 5% more that the router moves aside
 [[goal]]
 figure = "nets_rerouted"
