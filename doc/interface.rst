@@ -260,16 +260,20 @@ The port is a four-phase handshake in ``clk_reg``. The master raises ``reg_req``
 while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low. An access
 takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
 
-Addresses are byte addresses of 32-bit registers. Reads of an unmapped address return 0, and
-writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
+Addresses are byte addresses of 32-bit registers, and only word-aligned addresses are mapped.
+Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
 state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
 
 From release 1.2, ERRORS c can be cleared at run time. A write to ERRORS c clears each of carrier
 c's four counters whose byte in the written word is not zero, and leaves the others, so 0x000000FF
 clears the early-mark count only and a write of 0 clears nothing. The other carriers' counters,
-SYMBOLS c and every other register are not affected. A read in the first access after the write
-returns the cleared value. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is
-ignored, so only ``rst_core_n`` clears it.
+SYMBOLS c and every other register are not affected. The clear takes effect in the ``clk_core``
+cycle in which the write is performed, so a read in the first access after the write returns 0
+plus the events counted since. Events counted between a read and a later clear are lost, because
+the clear takes the whole count. A write still in progress when ``rst_core_n`` is asserted can
+be performed after the reset ends, as for every register, and then clears the counts taken since
+the reset. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is ignored, so only
+``rst_core_n`` clears it.
 
 .. list-table::
    :header-rows: 1

@@ -866,6 +866,12 @@ flops and the bridge's access registers, which drive the register file directly,
 builds the decode from the registers' inverted outputs. The patch is written once, as a
 gate-level script, and the patched RTL is never placed.
 
+The bridge raises its access strobe for exactly one ``clk_core`` cycle per access, and its access
+registers are ``clk_core`` registers, so each clear lasts one cycle and every new path stays inside
+``clk_core``. The count flops sit behind the register file's clock gate, whose enable includes any
+access, so a write opens the gate in the cycle of its clear. The new cells are RVT, which leaves
+the SLVT share as it was.
+
 .. list-table::
    :header-rows: 1
 
@@ -891,11 +897,18 @@ gate-level script, and the patched RTL is never placed.
      -
      - 167
 
-The new cells go first to the mean place of the cells they connect, fill within 2 um and two
+The new cells go first to the mean place of the cells they connect, fill within 4 um and three
 rows of those places is removed, and the detailed placer moves only the new cells, since every
 start cell is locked. Only the touched nets lose their wires: the 167 new nets, the 128 next-state
-nets whose flop moved to an AND gate, and the 46 register outputs that gained a load. The router
-then routes them and may push a few neighbours aside.
+nets whose flop moved to an AND gate, and the 46 register outputs that gained a load.
+
+In a first trial the router pushed five other nets aside to reach the new cells' pins, one of
+them a clock leaf net of the register file, although those nets were marked dont_touch. Every
+other net whose wire comes within 5 um of the patch (7,925 nets) is therefore held while the
+router works: its wire is set aside and its shapes become special wires, which the router keeps,
+and its M1 and M2 shapes block the new cells' placement, so that their pins stay reachable. The
+wires are put back as they were once the route ends. The stage then compares every net's wire
+with its start, and fails if a clock net has moved.
 
 Targets
 ~~~~~~~
@@ -904,9 +917,9 @@ The ECO's sign-off configuration holds it to the size of the patch:
 
 - ``cells_added`` at most 175: the 167 cells and up to 8 buffers or resized cells of repair on
   the new logic.
-- ``cells_removed`` and ``cells_moved`` 0: no start cell goes or moves. Fill is not counted.
-- ``nets_rerouted`` at most 360: the 341 touched nets and up to 5% of them again for neighbours
-  that the router moves.
+- ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0: no start cell goes, moves or
+  changes its size. Fill is not counted.
+- ``nets_rerouted`` at most 341: the touched nets and no other.
 
 Repair and checks
 ~~~~~~~~~~~~~~~~~
@@ -923,8 +936,35 @@ Timing of the ECO
 ~~~~~~~~~~~~~~~~~
 
 In run 17 sign-off read the worst hold at SS as +3.3 ps on ``bin_data[13]``, where the last check
-of the flow's ECO stage read 14.6 ps. We timed the release 1.1 database with each candidate cause
-undone alone, and found four, all in frozen scripts or in the layout tool itself:
+of the flow's ECO stage read 14.6 ps. We timed the release 1.1 database in the layout tool with
+every cause below handled, and then with each undone alone. The causes do not add up, since each
+moves the pick of a reference register among near ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of func SS hold on the release 1.1 database
+     - ps
+   * - sign-off, run 17
+     - 3.3
+   * - OpenROAD, one scene a session (the ECO stage's timing below)
+     - 3.3
+   * - layout tool, every cause handled
+     - 5.5
+   * - the same with the layout tool's own extraction
+     - 12.8
+   * - the same with the SDC read before extraction
+     - 8.3
+   * - the same with two corners in one session
+     - 4.0
+   * - the same with the SRAM clock pins in the mean
+     - 4.9
+   * - the flow's finishing stage
+     - 15.5
+   * - the flow's ECO stage, with its pick from the first routed database
+     - 14.6
+
+The four causes lie in frozen scripts or in the layout tool itself:
 
 - Extraction. The layout tool's own extraction gives 58.7 pF on the signal nets against 53.9 pF
   from OpenROAD's, which sign-off uses, and spreads it differently along the wires. The east
