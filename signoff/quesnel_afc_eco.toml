@@ -31,10 +31,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 341 nets that the patch touches and up to 5% more that the router moves aside
+# the 341 nets that the patch touches, and no neighbour
 [[goal]]
 figure = "nets_rerouted"
-max = 360
+max = 341
 
 # MODES
 [[mode]]
