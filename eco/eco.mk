@@ -16,13 +16,14 @@ ECO_CONFIG   := signoff/$(DESIGN)_eco.toml
 .PHONY: eco-src eco-synth eco-layout eco-finish eco-timing eco-own-checks
 
 # PATCHED SOURCES
-$(ECO_DIR)/src.sum: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) design.json \
+$(ECO_DIR)/src.sum: $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json \
     $(ECO_PATCHES) eco/design_json.py FORCE
 	$(sums)
 
 $(ECO_DESIGN): $(ECO_DIR)/src.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb model $(ECO_SRC)/
+	@mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "FAIL eco: $$patch does not apply"; exit 1; }; \
 	done
