@@ -232,6 +232,134 @@ reviewed once more, against the requirements and the plan alone, in the same way
        padding.
      - plan, section The ``clk_adc`` capture branch
 
+Release 1.2 ECO
+---------------
+
+The ERRORS c clear of release 1.2 and the plan of its ECO (plan, sections Release 1.2 ECO and
+Timing of the ECO, and the interface notes) were reviewed against the requirements, the plan and
+the interface notes alone, with no code or results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - If the bridge's access strobe were a level held over the core side of the handshake, each
+       clear would last several cycles and swallow events that the interface counts.
+     - serious
+     - None needed: the strobe is high for exactly one ``clk_core`` cycle per access. The plan
+       and the interface notes now say so and give the clear's cycle.
+     - bench run ``registers`` (clears swept across framing events, one boundary per event kind);
+       sign-off ``equiv`` and ``rtl`` of the ECO netlist
+   * - E2
+     - If the count flops sat behind the register file's clock gate with an enable that a write
+       to a read-only register does not open, a clear on an idle carrier would never be taken.
+     - serious
+     - None needed: the gate's enable includes every access. The plan says so.
+     - bench run ``errors`` (clears on idle carriers, saturated counts among them); sign-off
+       ``gatesim`` on the ECO netlist
+   * - E3
+     - The decode reads registers that cross from ``clk_reg``, so the new paths might be new
+       crossings with no bound.
+     - moderate
+     - None needed: the decode reads the bridge's core copies, which are ``clk_core`` registers.
+       The plan says so.
+     - sign-off ``crossings`` and ``slack`` of the ECO
+   * - E4
+     - The patch's hold is read in the layout tool, which the plan found to read apart from
+       sign-off, and gated registers may drop out of shift-mode timing.
+     - moderate
+     - The ECO's own timing (OpenROAD, one scene a session, gate views without when conditions)
+       reports the 128 patched ends in every scene.
+     - ECO timing report in run 19
+   * - E5
+     - Rerouting and new loads could move existing ends with only 3.3 ps of hold, and a failing
+       start end could only fail the stage.
+     - moderate
+     - Only the 341 touched nets are routed again and no neighbour moves. The stage fails on any
+       negative slack, and the record compares every scene before and after.
+     - ECO stage check; sign-off ``slack`` of both configurations in run 19
+   * - E6
+     - The targets did not catch a resized start cell or a rerouted clock net, and the allowances
+       rested on no run.
+     - moderate
+     - Goal ``cells_resized`` 0 added. The stage compares every net's wire with its start and
+       fails on a moved clock net (it did, on a clock leaf, before the wires were held). The
+       targets now rest on the measured 167 cells and 341 nets.
+     - sign-off ``frozen`` and ``goals`` of the ECO; ECO stage log
+   * - E7
+     - The ECO starts from the database that make rebuilds, which might differ from the one
+       signed off.
+     - moderate
+     - make signoff signs off the rebuilt release 1.1 database in the same run, and its record
+       check holds its figures to those of run 17.
+     - sign-off of ``quesnel_afc`` in run 19
+   * - E8
+     - An ERRORS write that meets a reset has no stated outcome.
+     - moderate
+     - The interface notes now state it: a write still in progress when ``rst_core_n`` is
+       asserted can be performed after the reset and then clears the counts taken since. Taken
+       from the bridge's RTL.
+     - not covered: no bench run writes ERRORS across a reset
+   * - E9
+     - The same-cycle outcome cannot be placed from the ports, and "returns the cleared value"
+       ignores events after the clear.
+     - moderate
+     - The bench places each write's landing through ``rate_strobe`` and sweeps clears across
+       events, 0.16 ns a trial, until every kind of clear has met each kind of event. The
+       interface notes read "0 plus the events counted since". The sweep cannot tell "clear
+       wins" from "event wins and the count restarts at 1", which look alike from outside.
+     - bench run ``registers``; model tests of the ERRORS register
+   * - E10
+     - ID stays 0x0AFC0001, so firmware cannot tell release 1.2 from 1.1.
+     - moderate
+     - None: the change keeps every other register as in release 1.1, ID included.
+     - not covered
+   * - E11
+     - The comparison of the ECO's timing with sign-off's comes close to a copy of a sign-off
+       check, and its 2 ps bound lies under the 2.1 ps once accepted.
+     - moderate
+     - Kept: it judges the ECO stage's own reading, which must lie within 2 ps of sign-off's,
+       and changes no verdict of sign-off.
+     - ECO timing correlation in run 19
+   * - E12
+     - The project's own checks were not planned on the ECO database.
+     - moderate
+     - make signoff runs every own check on both databases.
+     - own checks of both databases in run 19
+   * - E13
+     - No test list: a byte-to-count swap or a one-bit decode error could pass tests that write
+       0xFF in every byte.
+     - moderate
+     - The bench clears each field alone with the four counts distinct, all four together, a
+       write of 0, and writes to SYMBOLS 0, 0x114, 0x190 and 0x910. Walking-one writes over all
+       32 bits were not added.
+     - bench run ``errors``
+   * - E14
+     - Misaligned addresses are undefined, and the query could find registers that synthesis
+       removed.
+     - minor
+     - The interface notes say only word-aligned addresses are mapped. The stage fails unless it
+       finds exactly one register for each of its 174 names.
+     - ECO stage
+   * - E15
+     - The causes of the 11 ps hold gap are not accounted one by one.
+     - minor
+     - The plan gives the reading with each cause undone alone.
+     - plan, section Timing of the ECO
+   * - E16
+     - The new cells' Vt, the database that the timing reads, the unpatched function with the
+       clear held off, and events lost between a read and a clear are not stated.
+     - minor
+     - RVT is stated, the ECO timing reads the final database, and the interface notes warn of
+       events lost between a read and a clear. The unpatched function is not proved apart.
+     - plan; interface notes
+
 Reset tests
 -----------
 
