@@ -16,3 +16,5 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 15,aa65ec1,sign-off timing only (trial build in a scratch folder),4,68118,49.8,0.0,3.4,0,0,23347,clk_adc capture branch; scan order after the tree; shift-mode delay into clk_reg; single hold repair at 5 ps; 3747 hold buffers (3.02%); skew 71.8 ps
 16,64f7c03,own checks only (trial build in a scratch folder),4,66269,42.2,0.0,9.7,0,0,23210,figures from the flow's extraction; hold trim (1862 hold buffers 1.69%); gated branches moved up the tree; skew 72.2 ps; a retap in every ECO round was tried and dropped (skew 154.6 ps)
 17,53bd3c9,sign-off (make signoff from an empty build),4,66269,47.3,0.0,3.3,0,0,23210,release 1.1: SIGNOFF PASS in func and shift at SS TT FF and every own check passed; 1862 hold buffers 1.69%; skew 72.2 ps
+18,1fe2c2f,ECO trials (scratch folders; sign-off on the ECO configuration),4,66436,47.3,0.0,3.3,0,0,23224,first ECO stage: 167 cells; the router moved 5 neighbouring nets (one a clock leaf) so nets_rerouted read 346; hold repair of the patch tried at 60 ps (36 buffers) and 1000 ps (stage failed as it should); trial sign-off 29 passed and record failed (no row yet) while its inputs were rebuilt mid-run
+19,c29daf0,sign-off (make signoff from an empty build),4,66436,47.3,0.0,3.3,0,0,23224,release 1.2: SIGNOFF PASS for quesnel_afc (28) and quesnel_afc_eco (29) and every own check on both databases; ECO 167 cells added and 0 removed moved or resized; 341 nets rerouted; ECO stage timing equal to sign-off in all 12 figures
