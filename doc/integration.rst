@@ -10,8 +10,12 @@ The figures below come from run 14 (``make signoff`` from an empty build folder,
 moves the ``clk_adc`` pin midway up the west edge, between the pins of carriers 1 and 2, and
 changes the clock tree and hold buffers inside the block. The views of run 17 passed the same
 readback (0.56 ps worst difference at the ports), but the other figures below were not taken
-again from it. The interface note (Quesnel-AFC interface) gives the ports, registers and
-protocols, and the plan (Quesnel-AFC plan) the inside of the block.
+again from it. Release 1.2 (run 19, ``runs/19_release_1_2.rst``) adds the ERRORS c clear as an
+ECO on the release 1.1 database, with 167 cells next to the register file and no change to pins,
+outline, clock tree or start cells. Its views come from the ECO database into
+``build/eco/backend/views/`` and passed the same readback (0.56 ps). The interface note
+(Quesnel-AFC interface) gives the ports, registers and protocols, and the plan (Quesnel-AFC plan)
+the inside of the block.
 
 Outline and pins
 ----------------

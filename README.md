@@ -9,7 +9,70 @@ sampling-rate loop for the clock synthesizer. It is one flat block, `quesnel_afc
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed design of run 17, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
+The picture is the routed release 1.2 database of run 19, from `make picture PICTURE_DEF=build/eco/backend/final/quesnel_afc.def`.
+
+## Release 1.2
+
+Release 1.2 lets firmware clear a carrier's error counts by a write to ERRORS c: each count
+whose byte in the written word is not zero is cleared, and the clear wins over an event in the
+same cycle (Quesnel-AFC interface, section Register port). It is made as an ECO on the signed-off
+release 1.1 database. The committed RTL, testbench, model, constraints and flow scripts are still
+those of release 1.1, so make rebuilds that database. The RTL, bench and model changes are patches
+in `eco/` that make applies to copies, and a gate-level stage (`eco/errors_clear.tcl`) adds 167
+cells in free sites next to the register file and routes only the 341 nets it touches. The new
+cells change the base layers, so this is not a metal-only change. The ECO has its own sign-off
+configuration, `signoff/quesnel_afc_eco.toml`, with the same locked limits, a `[frozen]` table
+that starts at the release 1.1 DEF, and goals derived from the patch (plan, section Release 1.2
+ECO).
+
+The figures come from run 19 in `runs/`: `make signoff SIGNOFF_ARGS=--record` from an empty
+build folder on commit c29daf0. Later commits change only documents, run records, the picture
+and `runs/signoff.csv`, which that run wrote. Sign-off ended **SIGNOFF PASS quesnel_afc: 28
+passed** and **SIGNOFF PASS quesnel_afc_eco: 29 passed**, and every own check passed on both
+databases ("make signoff: sign-off and own checks passed"). `signoff/pending` lists nothing.
+
+| Target | Required | Run 17 (release 1.1) | Run 19, ECO database (release 1.2) | State |
+|---|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +47.3 ps at SS, +234.0 at TT, +286.2 at FF | setup +47.3 ps at SS, +233.0 at TT, +286.0 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps | +3.3, +5.1, +7.7 ps | +3.3, +5.6, +7.7 ps | met |
+| hold in shift at SS, TT and FF | >= 0 ps | +8.0, +7.7, +7.7 ps | +8.1, +8.1, +7.7 ps | met |
+| patched count inputs, worst setup and hold | >= 0 ps | | setup +261.9 ps at SS, hold +54.3 ps at FF | met |
+| ECO cells added, removed, moved, resized | at most 175, 0, 0, 0 | | 167, 0, 0, 0 | met |
+| ECO nets rerouted | at most 341 | | 341 | met |
+| ECO frozen ports, pins, pin order, outline, placement, clock tree | unchanged | | unchanged | met |
+| ECO stage timing against sign-off, every scene | within 2 ps | flow read SS hold 14.6 ps, sign-off 3.3 | equal to 0.1 ps in all 12 figures | met |
+| clk_core insertion at every flop and macro | 200 to 350 ps | 245.7 to 338.4 ps | 245.7 to 338.5 ps | met |
+| insertion at east port registers | 280 to 320 ps | 306.5 to 311.7 ps nominal, spread 5.2 | 306.5 to 311.7 ps nominal, spread 5.2 | met (nominal) |
+| unscheduled skew | 80 ps (aim 70) | 72.2 ps with derates (18.3 nominal) | 72.2 ps (18.3) | met; aim missed |
+| hold buffers | under 10% of cell area (aim 4%) | 1,862, 177.9 um2, 1.69% | 1,862, 177.9 um2, 1.69% | met, aim met |
+| SLVT cells | at most 28% | 0% | 0% | met |
+| static IR drop per rail | 2% | 0.78% (5.46 mV) | 0.78% (5.46 mV) | met (estimate) |
+| power in the workload run | | 99.93 mW | 99.93 mW | estimate |
+| standard cells | | 66,269, 10,529.5 um2, 55.4% | 66,436, 10,544.1 um2, 55.4% | |
+| throughput, pilot loop latency | 576, 2,373, 30 cycles | 576, 2,310, 27 | 576, 2,310, 27 | met |
+| testbench, coverage, mutants | bench passes, 90%, 26/30 and 14/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | 12 runs with the ERRORS clear tests, 99.8% and 99.9%, 27/30 and 18/20 | met |
+| equivalence, crossings, DRC, LVS | pass | pass | pass, the ECO netlist proved against the resynthesized patched RTL | met |
+
+Closed in this release:
+
+- ERRORS c clear, with its interface text, the RTL patch, bench tests within the twelve runs
+  (fields alone and together, idle and saturated counts, other carriers, writes of 0 and to the
+  neighbouring registers, and clears swept across events through the write's landing), and the
+  model's ERRORS register with its tests.
+- The ECO stage holds every other net near the patch while the router works, so no neighbour
+  moves (a first trial moved five, one of them a clock leaf).
+- The flow's hold reading at SS was 11 ps above sign-off's. The causes are found and given in the
+  plan (section Timing of the ECO), and the ECO's own timing reads as sign-off does.
+- Review rows E1 to E16 of the design review cover the change and the ECO plan.
+
+Open:
+
+- The bench cannot tell "clear wins" from "event wins and the count restarts at 1" from the ports.
+  The proofs of sign-off tie the netlist to the patched RTL, but no RTL test separates the two.
+- No bench run writes ERRORS across a reset (review row E8), and ID still reads 0x0AFC0001 in
+  release 1.2 (E10).
+- The frozen flow keeps its own timing reading, which differs from sign-off's by up to 11 ps.
+- The open items of release 1.1 below stand.
 
 ## Release 1.1
 
@@ -93,6 +156,7 @@ Release 1.0 is commit fbe897a (the repository holds no tag for it). Its figures 
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, finishing and views, as OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the locked limits, the sign-off configuration and the own target checks |
+| `eco/` | the release 1.2 patches (RTL, bench, model), the ECO stage, its timing and its make include |
 | `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, views readback, mutant proofs) |
 | `doc/` | the plan (specification), the interface note, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -104,11 +168,12 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: sign-off's lock, design, bench, coverage and mutant checks, the testbench from random start states and the pilot loop probe, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan and scan check |
+| `make ci` | the test command of every landing: sign-off's lock, design, bench, coverage and mutant checks, the testbench from random start states and the pilot loop probe, the reference model's tests, the release 1.2 bench and model on their patched copies, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan and scan check |
 | `make place` | synthesis and the layout through placement |
 | `make finish` | the back end to the final database and GDS |
 | `make views`, `make views-check` | the hand-off views, and their readback against flat timing |
-| `make signoff` | the whole flow from a clean checkout to GDS, the full sign-off run, then every own check: clock and cell targets with the skew schedule and hold-buffer breakdown, four-state reset, scan shift, views, random-start resets, pilot loop probe and mutant proofs |
+| `make eco-finish`, `make eco-timing` | the release 1.2 ECO on the release 1.1 database, and its timing as sign-off reads it |
+| `make signoff` | the whole flow from a clean checkout to GDS and the release 1.2 ECO on it, both sign-off runs, then every own check on both databases: clock and cell targets with the skew schedule and hold-buffer breakdown, four-state reset, scan shift, views, random-start resets, pilot loop probe and mutant proofs, and the ECO stage's timing against sign-off's |
 
 `build/` holds every result and is never committed; make rebuilds it from the committed files. A
 stage runs again only when the content of its inputs changes. The tool versions and which tool
