@@ -25,7 +25,7 @@ configuration, `signoff/quesnel_afc_eco.toml`, with the same locked limits, a `[
 that starts at the release 1.1 DEF, and goals derived from the patch (plan, section Release 1.2
 ECO).
 
-The figures come from run 19 in `runs/`: `make signoff SIGNOFF_ARGS=--record` from an empty
+Release 1.2 is commit 0f08044 (later commits only name it here). The figures come from run 19 in `runs/`: `make signoff SIGNOFF_ARGS=--record` from an empty
 build folder on commit c29daf0. Later commits change only documents, run records, the picture
 and `runs/signoff.csv`, which that run wrote. Sign-off ended **SIGNOFF PASS quesnel_afc: 28
 passed** and **SIGNOFF PASS quesnel_afc_eco: 29 passed**, and every own check passed on both
