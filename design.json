@@ -24,6 +24,7 @@
     "rtl/afc_regs_bridge.sv",
     "rtl/afc_regs_file.sv",
     "rtl/afc_reset_sync.sv",
+    "rtl/afc_revision.sv",
     "rtl/afc_sine_table.sv",
     "rtl/afc_sram_128x64.sv",
     "rtl/afc_sram_256x64.sv",
