@@ -36,6 +36,11 @@ set clock_gates [get_cells -hierarchical *u_icg]
 puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
+# both tie cells of each revision bit stay, so that the revision can change in metal alone
+set revision_ties [get_cells -hierarchical *u_revision*u_tie_*]
+puts "revision tie cells kept: [llength $revision_ties]"
+set_dont_touch $revision_ties
+
 synthesize -stages $out/stages
 
 # REPORTS
