@@ -91,7 +91,7 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := rtl_checks bench_probes model eco_bench place equivalence early floorplan_check
+CI_STEPS := rtl_checks bench_probes model place equivalence early floorplan_check
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -109,10 +109,6 @@ ci_bench_probes:
 	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop
 ci_model:
 	python3 -m unittest discover -s model
-# the release 1.2 bench and model, patched copies
-ci_eco_bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco_bench)
-	python3 -m unittest discover -s $(ECO_SRC)/model
 ci_place: place
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 ci_equivalence: equivalence
@@ -121,36 +117,31 @@ ci_floorplan_check: floorplan_check
 
 include flow/backend.mk
 include flow/views.mk
-include eco/eco.mk
 include tests/resets.mk
 include tests/pilot_loop.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# The whole flow to GDS and the release 1.2 ECO on it, both sign-off runs side by side, then the
-# project's own checks on each database; the verdict is last.
+# The whole flow to GDS, sign-off beside the project's own checks, then the flow's final timing
+# against sign-off's in every scene; the verdict is last.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
+TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop mutant-proofs mutant-proofs-bad
-signoff: finish eco-finish eco-timing
+signoff: finish flow-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff_eco) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	echo "== own checks, release 1.1 database"; \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & run=$$!; \
+	echo "== own checks"; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log || status=1; \
-	echo "== own checks, release 1.2 ECO database"; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	echo "== ECO stage timing against sign-off"; \
-	python3 eco/correlation.py $(ECO_TIMING)/scenes.txt $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff_eco,$(DESIGN)_eco)/report.json 2 \
-	  > $(SIGNOFF_LOGS)/eco_timing.txt || status=1; \
-	cat $(SIGNOFF_LOGS)/eco_timing.txt; \
-	echo "== sign-off, release 1.1"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
-	echo "== sign-off, release 1.2 ECO"; cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
+	wait $$run || status=1; \
+	echo "== flow's final timing against sign-off"; \
+	python3 flow/timing_correlation.py $(FLOW_TIMING)/scenes.txt $(SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) \
+	  > $(SIGNOFF_LOGS)/timing.txt || status=1; \
+	cat $(SIGNOFF_LOGS)/timing.txt; \
+	echo "== sign-off"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 

@@ -2,13 +2,13 @@
 # Clock tree to GDS, from the placed database, one saved database a stage.
 BACKEND_DIR ?= build/backend
 PLACED_DB ?= $(FLOW_DIR)/8_place.odb
-ROUTED_DB ?= $(BACKEND_DIR)/4_eco.odb
+ROUTED_DB ?= $(BACKEND_DIR)/4_hold_fix.odb
 BACKEND_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 BACKEND_COMMON := flow/corners.tcl flow/clock_sinks.tcl flow/config.tcl flow/rc.tcl $(LAYOUT_HOOK)
 FINAL_DIR := $(BACKEND_DIR)/final
 export BACKEND_DIR ROUTED_DB
 
-.PHONY: cts route eco finish signoff-run own-checks
+.PHONY: cts route eco hold-fix finish flow-timing signoff-run own-checks
 
 # stage log name, script
 define backend_stage
@@ -38,11 +38,92 @@ $(eval $(call backend_step,1_scan_order,scan_order,$(BACKEND_DIR)/1_cts.odb flow
 $(eval $(call backend_step,2_post_cts,post_cts,$(BACKEND_DIR)/1_scan_order.odb $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_DIR)/2_post_cts.odb))
 $(eval $(call backend_step,3_route,route,$(BACKEND_DIR)/2_post_cts.odb,$(BACKEND_DIR)/3_route.odb))
 $(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC) flow/hold_trim.tcl,$(BACKEND_DIR)/4_eco.odb))
+
+# TIMING AS SIGN-OFF READS IT
+# The layout tool's own extraction and timer read the worst hold up to 11 ps off sign-off's (plan,
+# section Timing of the ECO). A DEF is therefore extracted by OpenROAD and each scene timed in a
+# session of one corner, with the parasitics read ahead of the SDC and the clock gates' views
+# without their when conditions. $(1) is the DEF, $(2) the output folder; every end under the hold
+# margin in any scene is listed in $(2)/short.txt, one line an end with its worst hold and setup.
+TIMER := openroad -no_splash -threads 2 -exit
+TIMING_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+HOLD_MARGIN_PS ?= 5.0
+HOLD_FIX_MARGIN_PS ?= 5.5
+HOLD_FIX_ROUNDS ?= 3
+TIMING_SCRIPTS := flow/timing_extract.tcl flow/timing_scene.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+define flow_timing
+mkdir -p $(2); \
+TIMING_DEF=$(1) TIMING_SPEF=$(2)/$(DESIGN).spef $(TIMER) flow/timing_extract.tcl > $(2)/extract.log 2>&1 \
+  || { tail -20 $(2)/extract.log; echo "FAIL timing: extraction of $(1) stopped"; exit 1; }; \
+for scene in $(TIMING_SCENES); do \
+  TIMING_SCENE="$$(echo $$scene | tr _ ' ')" TIMING_DEF=$(1) TIMING_SPEF=$(2)/$(DESIGN).spef TIMING_OUT=$(2) \
+    TIMING_HOLD_MARGIN=$(HOLD_FIX_MARGIN_PS) $(TIMER) flow/timing_scene.tcl > $(2)/$$scene.log 2>&1 & \
+done; \
+wait; \
+for scene in $(TIMING_SCENES); do \
+  grep -h "^scene" $(2)/$$scene.log || { tail -5 $(2)/$$scene.log; echo "FAIL timing: no result for $$scene"; exit 1; }; \
+  test -f $(2)/$${scene}_short.txt || { echo "FAIL timing: no list of short ends for $$scene"; exit 1; }; \
+done > $(2)/scenes.txt; \
+cat $(2)/*_short.txt | awk '{ if (!($$1 in hold) || $$2 < hold[$$1]) hold[$$1] = $$2; \
+  setup_slack = ($$3 == "none") ? 1e9 : $$3; if (!($$1 in setup) || setup_slack < setup[$$1]) setup[$$1] = setup_slack } \
+  END { for (end in hold) print end, hold[end], (setup[end] == 1e9 ? "none" : setup[end]) }' | sort > $(2)/short.txt
+endef
+
+# HOLD FIX
+# The last hold repair reads the routed database as sign-off does: each end under the margin gets a
+# buffer on its data pin, placed and routed incrementally, and the layout is timed again, for up to
+# three rounds. The stage fails if an end is still short.
+HOLD_FIX_DIR := $(BACKEND_DIR)/hold_fix
+
+$(BACKEND_DIR)/4_hold_fix.sum: flow/hold_fix.tcl $(BACKEND_COMMON) $(TIMING_SCRIPTS) $(BACKEND_DIR)/4_eco.odb FORCE
+	$(sums)
+
+$(BACKEND_DIR)/4_hold_fix.odb: $(BACKEND_DIR)/4_hold_fix.sum
+	@start=$$(date +%s); rm -rf $(HOLD_FIX_DIR); mkdir -p $(HOLD_FIX_DIR); \
+	HOLD_IN=$(BACKEND_DIR)/4_eco.odb HOLD_OUT=$(HOLD_FIX_DIR)/round_0.odb $(LAYOUT) flow/hold_fix.tcl > $(HOLD_FIX_DIR)/round_0.log 2>&1 \
+	  || { tail -20 $(HOLD_FIX_DIR)/round_0.log; exit 1; }; \
+	round=0; \
+	while :; do \
+	  $(call flow_timing,$(HOLD_FIX_DIR)/round_$$round.def,$(HOLD_FIX_DIR)/timing_$$round); \
+	  sed "s/^/hold fix round $$round: /" $(HOLD_FIX_DIR)/timing_$$round/scenes.txt; \
+	  if [ ! -s $(HOLD_FIX_DIR)/timing_$$round/short.txt ]; then break; fi; \
+	  if [ $$round -ge $(HOLD_FIX_ROUNDS) ]; then \
+	    echo "FAIL hold fix: $$(wc -l < $(HOLD_FIX_DIR)/timing_$$round/short.txt) ends under $(HOLD_FIX_MARGIN_PS) ps after $$round rounds"; \
+	    cat $(HOLD_FIX_DIR)/timing_$$round/short.txt; exit 1; \
+	  fi; \
+	  next=$$((round + 1)); \
+	  HOLD_IN=$(HOLD_FIX_DIR)/round_$$round.odb HOLD_ENDS=$(HOLD_FIX_DIR)/timing_$$round/short.txt HOLD_OUT=$(HOLD_FIX_DIR)/round_$$next.odb \
+	    $(LAYOUT) flow/hold_fix.tcl > $(HOLD_FIX_DIR)/round_$$next.log 2>&1 || { tail -20 $(HOLD_FIX_DIR)/round_$$next.log; exit 1; }; \
+	  grep -h "^hold fix: [0-9]" $(HOLD_FIX_DIR)/round_$$next.log; \
+	  round=$$next; \
+	done; \
+	cp $(HOLD_FIX_DIR)/round_$$round.odb $@; \
+	echo "4_hold_fix: $$round rounds, $$(( $$(date +%s) - start )) s" | tee $(BACKEND_DIR)/4_hold_fix.time
+
 $(eval $(call backend_step,5_finish,finish,$(ROUTED_DB) flow/merge_gds.py,$(FINAL_DIR)/$(DESIGN).gds))
+
+# FLOW'S FINAL TIMING
+# The final DEF timed as above. It fails on any scene with negative setup or with hold under the
+# margin, and make signoff sets its figures beside sign-off's.
+FLOW_TIMING := $(BACKEND_DIR)/timing
+
+$(FLOW_TIMING)/timing.sum: $(FINAL_DIR)/$(DESIGN).gds $(TIMING_SCRIPTS) FORCE
+	$(sums)
+
+$(FLOW_TIMING)/scenes.txt: $(FLOW_TIMING)/timing.sum
+	@rm -f $@; $(call flow_timing,$(FINAL_DIR)/$(DESIGN).def,$(FLOW_TIMING)/run)
+	@cat $(FLOW_TIMING)/run/scenes.txt
+	@awk -v margin=$(HOLD_MARGIN_PS) '{ if ($$5 < 0 || $$7 < margin) { print "FAIL flow timing: " $$2 " " $$3 " setup " $$5 " hold " $$7 " ps"; bad = 1 } } \
+	  END { exit bad }' $(FLOW_TIMING)/run/scenes.txt
+	@cp $(FLOW_TIMING)/run/scenes.txt $@
+
+flow-timing: $(FLOW_TIMING)/scenes.txt
 
 cts: $(BACKEND_DIR)/2_post_cts.odb
 route: $(BACKEND_DIR)/3_route.odb
 eco: $(BACKEND_DIR)/4_eco.odb
+hold-fix: $(BACKEND_DIR)/4_hold_fix.odb
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
 # One whole sign-off run takes over 20 minutes and up to 36 GB: run nothing heavy beside it.

@@ -4,6 +4,14 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_sdc $::env(FUNC_SDC)
 
+# REVISION FIELD
+# Both tie cells of each revision bit stay, one of them unloaded, for a later metal-only change.
+set revision_ties [get_cells -quiet u_regs.u_file.u_revision.gen_bit*]
+if {[llength $revision_ties] != 16} {
+  error "[llength $revision_ties] revision tie cells, expected 16"
+}
+set_dont_touch $revision_ties
+
 # CORE SIZE
 # Flops are counted at the size of their scan twins, which replace them next.
 set db [ord::get_db]

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] config.tcl]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -7,21 +7,20 @@ figures = json.load(open(report_file))["figures"]
 
 ours = {}
 for line in open(scenes_file):
-    found = re.match(r"scene (\w+) (\w+) setup (\S+) hold (\S+) setup_end (\S+) hold_end (\S+) patch_ends (\d+) patch_setup (\S+) patch_hold (\S+)$", line.strip())
+    found = re.match(r"scene (\w+) (\w+) setup (\S+) hold (\S+) setup_end (\S+) hold_end (\S+) short_ends (\d+)$", line.strip())
     if not found:
-        sys.exit(f"FAIL eco timing correlation: unread line in {scenes_file}: {line.strip()}")
-    mode, corner, setup, hold, setup_end, hold_end, patch_ends, patch_setup, patch_hold = found.groups()
-    ours[(mode, corner)] = {"setup": float(setup), "hold": float(hold), "setup_end": setup_end, "hold_end": hold_end,
-                            "patch": f"{patch_ends} patch ends: setup {patch_setup}, hold {patch_hold}"}
+        sys.exit(f"FAIL timing correlation: unread line in {scenes_file}: {line.strip()}")
+    mode, corner, setup, hold, setup_end, hold_end, short_ends = found.groups()
+    ours[(mode, corner)] = {"setup": float(setup), "hold": float(hold), "setup_end": setup_end, "hold_end": hold_end}
 
 failed = False
-print(f"{'scene':10} {'kind':6} {'ECO stage':>10} {'sign-off':>10} {'diff':>6}  worst end (ECO stage)")
+print(f"{'scene':10} {'kind':6} {'flow':>10} {'sign-off':>10} {'diff':>6}  worst end (flow)")
 for mode in ("func", "shift"):
     for corner in ("SS", "TT", "FF"):
         for kind in ("setup", "hold"):
             name = f"{kind}_slack_{mode}_{corner}_ns"
             if (mode, corner) not in ours or name not in figures:
-                print(f"FAIL eco timing correlation: {mode} {corner} {kind} is missing")
+                print(f"FAIL timing correlation: {mode} {corner} {kind} is missing")
                 failed = True
                 continue
             stage = ours[(mode, corner)][kind]
@@ -31,7 +30,5 @@ for mode in ("func", "shift"):
             failed |= bool(mark)
             print(f"{mode + ' ' + corner:10} {kind:6} {stage:10.1f} {signoff:10.1f} {difference:+6.1f}  "
                   f"{ours[(mode, corner)][kind + '_end']}{mark}")
-for (mode, corner), item in ours.items():
-    print(f"{mode} {corner}: {item['patch']} ps")
-print(f"eco timing correlation: {'FAILED' if failed else 'passed'}, tolerance {tolerance} ps")
+print(f"timing correlation: {'FAILED' if failed else 'passed'}, tolerance {tolerance} ps")
 sys.exit(1 if failed else 0)

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] config.tcl]
 lassign $::env(TIMING_SCENE) mode corner
 set out $::env(TIMING_OUT)
 
@@ -68,12 +68,22 @@ foreach delay {max min} {
   lappend ends [get_full_name [get_property $path endpoint]]
 }
 
-# The patch's own ends are the count registers' data pins behind the new AND gates.
-set patch_ends [get_pins -quiet -of_objects [get_nets -quiet eco_errors_next_*] -filter "direction == input"]
-set patch {}
-foreach delay {max min} {
-  set path [lindex [find_timing_paths -path_delay $delay -to $patch_ends -sort_by_slack] 0]
-  lappend patch [expr {[llength $patch_ends] ? [format %.1f [get_property $path slack]] : "none"}]
+# HOLD ENDS UNDER THE MARGIN
+# One line an end, with its hold and setup slack in this scene, for the hold fix that follows.
+set margin $::env(TIMING_HOLD_MARGIN)
+# Path ends are read whole before the next search, which frees them.
+set short_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  lappend short_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
-puts [format "scene %s %s setup %.1f hold %.1f setup_end %s hold_end %s patch_ends %d patch_setup %s patch_hold %s" \
-  $mode $corner [worst_slack -max] [worst_slack -min] {*}$ends [llength $patch_ends] {*}$patch]
+set short [open $out/${tag}_short.txt w]
+foreach item $short_ends {
+  lassign $item end hold
+  set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $end]] 0]
+  set setup [expr {$setup_path eq "" ? "none" : [format %.1f [get_property $setup_path slack]]}]
+  puts $short [format "%s %.1f %s" $end $hold $setup]
+}
+close $short
+set count [llength $short_ends]
+puts [format "scene %s %s setup %.1f hold %.1f setup_end %s hold_end %s short_ends %d" \
+  $mode $corner [worst_slack -max] [worst_slack -min] {*}$ends $count]
