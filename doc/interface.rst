@@ -264,16 +264,20 @@ Addresses are byte addresses of 32-bit registers, and only word-aligned addresse
 Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
 state is cleared by ``rst_core_n``. Counters saturate at their all-ones value.
 
-From release 1.2, ERRORS c can be cleared at run time. A write to ERRORS c clears each of carrier
-c's four counters whose byte in the written word is not zero, and leaves the others, so 0x000000FF
-clears the early-mark count only and a write of 0 clears nothing. The other carriers' counters,
-SYMBOLS c and every other register are not affected. The clear takes effect in the ``clk_core``
-cycle in which the write is performed, so a read in the first access after the write returns 0
-plus the events counted since. Events counted between a read and a later clear are lost, because
-the clear takes the whole count. A write still in progress when ``rst_core_n`` is asserted can
-be performed after the reset ends, as for every register, and then clears the counts taken since
-the reset. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is ignored, so only
-``rst_core_n`` clears it.
+A write to ERRORS c clears each of carrier c's four counters whose byte in the written word is
+not zero, and leaves the others, so 0x000000FF clears the early-mark count only and a write of 0
+clears nothing. The other carriers' counters, SYMBOLS c and every other register are not affected.
+The clear takes effect in the ``clk_core`` cycle in which the write is performed, so a read in the
+first access after the write returns 0 plus the events counted since. Events counted between a
+read and a later clear are lost, because the clear takes the whole count. A write still in
+progress when ``rst_core_n`` is asserted can be performed after the reset ends, as for every
+register, and then clears the counts taken since the reset. The clear came in release 1.2 as a
+change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
+1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
+
+ID is a constant, 0x0AFC0002 from release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low
+byte is the revision, which goes up by one with each later release, including one made in metal
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +290,8 @@ the reset. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is i
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x0AFC0001
-     - 0x0AFC0001
+     - [31:8] 0x0AFC00, [7:0] revision 0x02
+     - constant
    * - 0x004
      - CONTROL
      - RW
@@ -325,7 +329,7 @@ the reset. In releases 1.0 and 1.1, ERRORS c is read-only and a write to it is i
      - 0
    * - 0x110 + 0x20c
      - ERRORS c
-     - RO, W clears (1.2)
+     - RO, W clears
      - [7:0] early marks, [15:8] excess-word runs, [23:16] gaps, [31:24] drops; a write clears
        each count whose byte is not zero
      - 0

@@ -35,9 +35,15 @@ foreach end $ends {
     incr left
     continue
   }
+  # An output port's end is left to the ECO stage's repair, which buffers ports.
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "hold fix: no pin $pin"
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "hold fix: no pin $pin"
+    }
+    puts "hold fix: port $pin left, hold $hold ps"
+    incr left
+    continue
   }
   dict set marked [[$iterm getNet] getName] 1
   lassign [$iterm getAvgXY] found x y
