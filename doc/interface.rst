@@ -270,8 +270,11 @@ clears nothing. The other carriers' counters, SYMBOLS c and every other register
 The clear takes effect in the ``clk_core`` cycle in which the write is performed, so a read in the
 first access after the write returns 0 plus the events counted since. Events counted between a
 read and a later clear are lost, because the clear takes the whole count. A write still in
-progress when ``rst_core_n`` is asserted can be performed after the reset ends, as for every
-register, and then clears the counts taken since the reset. The clear came in release 1.2 as a
+progress when ``rst_core_n`` is asserted is performed exactly once, as for every register. If the
+core took it before its synchronized reset acts, ``reg_ack`` can still rise in the first 24
+``clk_core`` cycles of the reset (about 11 ns after ``rst_core_n`` falls), and the reset then
+clears the counts. Otherwise the write is performed after the reset ends, ``reg_ack`` rises about
+15 ns later, and the write clears the counts taken since the reset. The clear came in release 1.2 as a
 change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 

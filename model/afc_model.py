@@ -217,6 +217,30 @@ class Framer:
         return symbols
 
 
+# ERRORS REGISTER
+ERROR_COUNTS = ("early", "excess", "gap", "drop")       # bytes 0 to 3 of ERRORS c, as Framer names them
+COUNT_LIMIT = 255
+
+
+class ErrorsRegister:
+    """ERRORS of one carrier, one clk_core cycle at a time."""
+
+    def __init__(self):
+        self.counts = dict.fromkeys(ERROR_COUNTS, 0)
+
+    def read(self):
+        return sum(self.counts[name] << (8 * byte) for byte, name in enumerate(ERROR_COUNTS))
+
+    def cycle(self, events=(), write=None):
+        """Counts the named events of one cycle and applies a write of ERRORS in the same cycle."""
+        for byte, name in enumerate(ERROR_COUNTS):
+            if write is not None and (write >> (8 * byte)) & 0xFF:
+                self.counts[name] = 0
+            elif name in events:
+                self.counts[name] = min(self.counts[name] + 1, COUNT_LIMIT)
+        return self.read()
+
+
 # DEROTATOR
 class Derotator:
     def __init__(self, prefix_offsets=DEFAULT_PREFIX_OFFSETS):
