@@ -64,7 +64,8 @@ $(eval $(call step,3_macros,macros,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call step,4_pins,pins,$(FLOW_DIR)/3_macros.odb))
 $(eval $(call step,5_grid,grid,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call step,6_global_place,global_place,$(FLOW_DIR)/5_grid.odb $(FUNC_SDC)))
-$(eval $(call step,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb $(FUNC_SDC) flow/scan.tcl))
+$(eval $(call step,6_spares,spares,$(FLOW_DIR)/6_global_place.odb flow/units.tcl))
+$(eval $(call step,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_spares.odb $(FUNC_SDC) flow/scan.tcl))
 $(eval $(call step,8_place,place,$(FLOW_DIR)/7_scan_stitch.odb $(FUNC_SDC) $(SHIFT_SDC)))
 
 # Both modes' constraints must leave no path unchecked on the placed design.
@@ -106,7 +107,7 @@ ci:
 ci_rtl_checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
 ci_bench_probes:
-	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop
+	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad
 ci_model:
 	python3 -m unittest discover -s model
 ci_place: place
@@ -119,6 +120,8 @@ include flow/backend.mk
 include flow/views.mk
 include tests/resets.mk
 include tests/pilot_loop.mk
+include tests/regs_file.mk
+include tests/revision.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
@@ -128,7 +131,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
 TIMING_TOLERANCE_PS ?= 2
-OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop mutant-proofs mutant-proofs-bad
+OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
+  mutant-proofs mutant-proofs-bad revision-flip
 signoff: finish flow-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -138,7 +142,7 @@ signoff: finish flow-timing
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log || status=1; \
 	wait $$run || status=1; \
 	echo "== flow's final timing against sign-off"; \
-	python3 flow/timing_correlation.py $(FLOW_TIMING)/scenes.txt $(SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) \
+	python3 flow/timing_correlation.py $(FLOW_TIMING)/scenes.txt $(SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) $(BACKEND_DIR)/4_eco.log \
 	  > $(SIGNOFF_LOGS)/timing.txt || status=1; \
 	cat $(SIGNOFF_LOGS)/timing.txt; \
 	echo "== sign-off"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] units.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/8_place.odb"}]
 read_db $database
 read_sdc $::env(FUNC_SDC)
@@ -7,6 +8,41 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
+
+# FAULTS
+# FLOORPLAN_FAULT spoils the database in memory, never on disk, to show that the spare and
+# revision checks catch it: group_moved shifts one register-file spare group 40 um east,
+# group_removed deletes one FFT-port group, and pair_split moves one revision tie 5 sites off
+# its partner.
+if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) ne ""} {
+  set fault $::env(FLOORPLAN_FAULT)
+  set pattern [dict get {group_moved {^spare_regs_00_} group_removed {^spare_fft_port_00_} pair_split {gen_bit\\?\[3\\?\]\.u_tie_low$}} $fault]
+  set touched 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    incr touched
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$fault eq "group_removed"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + ($fault eq "group_moved" ? 40000 : 5 * round($site_width * 1000))}] $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch $keep
+  }
+  if {!$touched} {
+    error "fault $fault matches no cell"
+  }
+  puts "fault $fault applied to $touched cells of $database"
+}
 
 proc result {name ok detail} {
   puts [format "CHECK %-24s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
@@ -46,9 +82,11 @@ result settings_chains [expr {$scan_chain_count == 8 && [llength $scan_chain_clo
 set aspect [expr {max($core_width / $core_height, $core_height / $core_width)}]
 result aspect [expr {$aspect <= $aspect_limit}] [format "core %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect]
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -58,11 +96,17 @@ foreach inst [$block getInsts] {
   } elseif {[$master getName] ne $tap_cell} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      lappend spares $inst
+    }
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 result utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $core_utilization + 0.06}] \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), started at %.0f%%" [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}]]
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), %.1f%% without the %d spares (%.1f um2), started at %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * ($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}] \
+    [llength $spares] $spare_area [expr {100 * $core_utilization}]]
 
 # MACROS
 set bank_height 42.0
@@ -365,6 +409,292 @@ dict for {name unused} $scan_flops {
 result scan_enable [expr {!$open}] "$open scan flops without scan_en on SE; [dict size $scan_enable_loads] SE pins reached"
 result test_ports [expr {[$block findBTerm test_mode] ne "NULL" && [$block findBTerm scan_en] ne "NULL" && [$block findBTerm scan_clk] ne "NULL"}] \
   "scan_en, test_mode, scan_clk, scan_in and scan_out present"
+
+# SPARE CELLS
+# Every group holds each kind below, told by its master, and the input strip's groups hold no
+# flops. A unit's group count may lie one group off its share of the cell area, and each group
+# must stand in its unit's region, where the unit holds at least a quarter of the cell area
+# within ten microns each way.
+set spare_kinds {
+  inverter {^INVx}
+  nand2    {^NAND2x}
+  nor2     {^NOR2x}
+  aoi      {^AOI\d+x}
+  oai      {^OAI\d+x}
+  xor      {^X(N)?OR2x}
+  buffer   {^BUFx}
+  flop     {^SDFHx}
+  tie      {^TIE(LO|HI)x}
+}
+set spare_tolerance 1
+set spare_region_share 0.25
+set spare_span 10000                 ;# largest width and height of one group
+
+set strip_right [expr {[$core xMin] + round($input_strip * 1000)}]
+set groups {}
+set problems {}
+foreach inst $spares {
+  if {![regexp {^spare_(.+)_(\d+)_[a-z0-9]+_\d+$} [$inst getName] -> short number] || "u_$short" ni $unit_names} {
+    lappend problems "[$inst getName] names no unit and group"
+    continue
+  }
+  dict lappend groups [list u_$short $number] $inst
+}
+
+# Row segments by bottom edge, and every cell on each row, to find overlaps.
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_cells {}
+foreach inst $cells {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+foreach bottom [dict keys $row_cells] {
+  dict set row_cells $bottom [lsort -integer -index 0 [dict get $row_cells $bottom]]
+}
+
+proc legal_problem {inst} {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    return "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  set on_row 0
+  if {[dict exists $::row_segments [$box yMin]]} {
+    foreach segment [dict get $::row_segments [$box yMin]] {
+      lassign $segment low high orient step
+      if {[$box xMin] >= $low && [$box xMax] <= $high && ([$box xMin] - $low) % $step == 0 && [$inst getOrient] eq $orient} {
+        set on_row 1
+      }
+    }
+  }
+  if {!$on_row} {
+    return "[$inst getName] is off the rows' sites"
+  }
+  foreach entry [dict get $::row_cells [$box yMin]] {
+    lassign $entry left right other
+    if {$left >= [$box xMax]} break
+    if {$other ne $inst && $right > [$box xMin]} {
+      return "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  return ""
+}
+
+set units [cell_units]
+lassign [bin_areas $units] bin_totals unit_bins
+set unit_area {}
+foreach unit $unit_names {
+  dict set unit_area $unit 0.0
+}
+dict for {inst unit} $units {
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + [cell_area $inst]}]
+}
+set logic_area [tcl::mathop::+ {*}[dict values $unit_area]]
+set core_flops {}
+foreach inst [domain_flops clk_core] {
+  dict set core_flops $inst 1
+}
+
+set kind_problems {}
+set tie_problems {}
+set place_problems {}
+set unit_groups {}
+dict for {key insts} $groups {
+  lassign $key unit number
+  dict incr unit_groups $unit
+  set label "$unit group $number"
+
+  set masters [lmap inst $insts {[$inst getMaster] getName}]
+  foreach {kind pattern} $spare_kinds {
+    set present [llength [lsearch -all -regexp $masters $pattern]]
+    if {$kind eq "flop" && $unit eq "u_input"} {
+      if {$present} {
+        lappend kind_problems "$label holds flops in the clk_adc strip"
+      }
+    } elseif {!$present} {
+      lappend kind_problems "$label has no $kind"
+    }
+  }
+
+  set ties {}
+  foreach inst $insts {
+    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set ties [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    set flop [regexp {^SDFH} [[$inst getMaster] getName]]
+    if {$flop == [$inst isDoNotTouch]} {
+      lappend tie_problems "$name [expr {$flop ? {is a dont_touch flop} : {is not dont_touch}}]"
+    }
+    if {$flop && ![dict exists $core_flops $inst]} {
+      lappend tie_problems "$name is not clocked by clk_core"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$flop && $pin in {CLK SE SI}} continue
+        if {$net eq "NULL" || ![dict exists $ties [$net getName]]} {
+          lappend tie_problems "$name/$pin is not tied by its group"
+        }
+      } elseif {$net ne "NULL"} {
+        foreach load [buffer_loads $net] {
+          if {[string match *dbBTerm* $load]} {
+            if {!$flop || ![string match scan_out* [$load getName]]} {
+              lappend tie_problems "$name/$pin drives the port [$load getName]"
+            }
+          } elseif {!$flop && ![dict exists $ties [$net getName]] || $flop && [[$load getMTerm] getName] ne "SI"} {
+            lappend tie_problems "$name/$pin drives [[$load getInst] getName]"
+          }
+        }
+      }
+    }
+  }
+  foreach tie [dict keys $ties] {
+    foreach iterm [[$block findNet $tie] getITerms] {
+      if {[lsearch -exact $insts [$iterm getInst]] < 0} {
+        lappend tie_problems "tie net $tie reaches [[$iterm getInst] getName]"
+      }
+    }
+  }
+
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set problem [legal_problem $inst]
+    if {$problem ne ""} {
+      lappend place_problems $problem
+    }
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    if {($unit eq "u_input") != ([$box xMax] <= $strip_right)} {
+      lappend place_problems "[$inst getName] is on the wrong side of the input strip's edge"
+    }
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  if {$right - $left > $spare_span || $top - $bottom > $spare_span} {
+    lappend place_problems [format "%s spreads over %.1f by %.1f um" $label [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]]]
+  }
+  set share [unit_share $unit [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] $bin_totals $unit_bins]
+  set least_share [expr {[info exists least_share] ? min($least_share, $share) : $share}]
+  if {$share < $spare_region_share} {
+    lappend place_problems [format "%s at (%.1f, %.1f) is outside its region, %.0f%% of the cells around it" $label \
+      [microns [expr {($left + $right) / 2}]] [microns [expr {($bottom + $top) / 2}]] [expr {100 * $share}]]
+  }
+}
+
+set group_total [dict size $groups]
+set counts {}
+set count_problems {}
+foreach unit $unit_names {
+  set count [expr {[dict exists $unit_groups $unit] ? [dict get $unit_groups $unit] : 0}]
+  for {set number 0} {$number < $count} {incr number} {
+    if {![dict exists $groups [list $unit [format %02d $number]]]} {
+      lappend count_problems "$unit lacks group [format %02d $number] of $count"
+    }
+  }
+  set share [expr {$group_total * [dict get $unit_area $unit] / $logic_area}]
+  lappend counts [format "%s %d (%.1f)" [string range $unit 2 end] $count $share]
+  if {!$count || abs($count - $share) > $spare_tolerance} {
+    lappend count_problems [format "%s has %d groups for a share of %.1f" $unit $count $share]
+  }
+}
+set spare_percent [expr {100 * $spare_area / $logic_area}]
+if {$spare_percent < 1 || $spare_percent > 2} {
+  lappend count_problems [format "spares are %.2f%% of the cell area" $spare_percent]
+}
+result spare_groups [expr {![llength $count_problems] && ![llength $problems]}] \
+  [expr {[llength $count_problems] || [llength $problems] ? [join [lrange [concat $problems $count_problems] 0 4] "; "] :
+    [format "%d groups, %d cells, %.1f um2, %.2f%% of %.0f um2; groups (share) %s" $group_total [llength $spares] $spare_area $spare_percent $logic_area [join $counts {, }]]}]
+result spare_kinds [expr {$group_total && ![llength $kind_problems]}] \
+  [expr {[llength $kind_problems] ? [join [lrange $kind_problems 0 4] "; "] : "every group holds [join [dict keys $spare_kinds] {, }], the input strip's no flops"}]
+result spare_ties [expr {$group_total && ![llength $tie_problems]}] \
+  [expr {[llength $tie_problems] ? [join [lrange $tie_problems 0 4] "; "] : "inputs tied within each group, outputs free, dont_touch on all but the flops, flops on clk_core"}]
+result spare_places [expr {$group_total && ![llength $place_problems]}] \
+  [expr {[llength $place_problems] ? "[llength $place_problems] problems: [join [lrange $place_problems 0 4] {; }]" :
+    [format "fixed on free sites, each group within %.0f um in its unit's region, least share %.0f%%" [microns $spare_span] [expr {100 * $least_share}]]}]
+
+# REVISION FIELD
+# Both tie cells of each of the eight bits stay, abut in one row, and lie near the cells that
+# read the one that is used.
+set revision_reach 20000
+set pairs {}
+set problems {}
+set revision_count 0
+foreach inst $cells {
+  if {![string match *u_revision* [$inst getName]]} continue
+  incr revision_count
+  if {![regexp {u_revision\.gen_bit\\?\[(\d)\\?\]\.u_tie_(high|low)$} [$inst getName] -> bit level]} {
+    lappend problems "[$inst getName] is not a revision tie"
+    continue
+  }
+  set want [expr {$level eq "high" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  if {[[$inst getMaster] getName] ne $want} {
+    lappend problems "[$inst getName] is [[$inst getMaster] getName]"
+  }
+  dict set pairs $bit $level $inst
+}
+if {$revision_count != 16} {
+  lappend problems "$revision_count revision cells, 16 expected"
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} {
+    lappend problems "bit $bit lacks a tie"
+    continue
+  }
+  set high [dict get $pairs $bit high]
+  set low [dict get $pairs $bit low]
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    lappend problems "bit $bit pair does not abut"
+  }
+  set readers {}
+  foreach inst [list $high $low] {
+    if {![$inst isDoNotTouch]} {
+      lappend problems "[$inst getName] is not dont_touch"
+    }
+    set problem [legal_problem $inst]
+    if {$problem ne ""} {
+      lappend problems $problem
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend readers {*}[lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+      }
+    }
+  }
+  if {[llength $readers] != 1} {
+    lappend problems "bit $bit pair drives [llength $readers] cells"
+  }
+  lassign [middle_of_cell $high] x y
+  foreach reader $readers {
+    lassign [middle_of_cell $reader] reader_x reader_y
+    set reach [expr {abs($reader_x - $x) + abs($reader_y - $y)}]
+    set farthest [expr {[info exists farthest] ? max($farthest, $reach) : $reach}]
+    if {$reach > $revision_reach} {
+      lappend problems [format "bit %d pair is %.1f um from %s" $bit [microns $reach] [$reader getName]]
+    }
+  }
+}
+result revision_pairs [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "16 tie cells, 8 abutting fixed dont_touch pairs, readers at most %.1f um away, limit %.0f um" [microns $farthest] [microns $revision_reach]]}]
 
 if {$failures} {
   error "$failures floorplan or scan checks failed on $database"

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/6_global_place.odb
+read_db $results/6_spares.odb
 read_sdc $::env(FUNC_SDC)
 source [file join [file dirname [info script]] scan.tcl]
 
