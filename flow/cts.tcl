@@ -339,8 +339,10 @@ foreach inst [macro_insts] {
 
 # EAST PORT BRANCH
 # The fft_ and bin_ port registers leave their leaves for a balanced branch of their own from the
-# root: three trunk buffers, then one leaf buffer for each of equal runs of at most 16 registers in
-# place order. The sizes put the branch on the mean late arrival of the other flops.
+# root: a trunk buffer, two feed buffers at a third and two thirds of the way, a middle buffer, then
+# one leaf buffer for each of equal runs of at most 16 registers in place order. The sizes put the
+# branch on the mean late arrival of the other flops. The second feed stands in for the delay that a
+# BUFx2 middle buffer once gave, whose slow edge reached 128 ps at the leaves at SS.
 set east_places {}
 foreach name [east_port_registers] {
   set inst [$block findInst $name]
@@ -367,8 +369,14 @@ set east_middle [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
   -load_pins [lmap buffer $leaf_buffers {get_pins $buffer/A}] \
   -location [middle $leaf_points] -buffer_name east_port_middle_buffer -net_name east_port_middle]
 set east_middle [get_full_name $east_middle]
-set east_feed [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_middle/A] \
-  -location [middle [list $root_point [middle $leaf_points]]] -buffer_name east_port_feed_buffer -net_name east_port_feed]
+proc along {from to share} {
+  lmap start $from end $to {expr {$start + $share * ($end - $start)}}
+}
+set east_second [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_middle/A] \
+  -location [along $root_point [middle $leaf_points] 0.67] -buffer_name east_port_second_feed_buffer -net_name east_port_second_feed]
+set east_second [get_full_name $east_second]
+set east_feed [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_second/A] \
+  -location [along $root_point [middle $leaf_points] 0.33] -buffer_name east_port_feed_buffer -net_name east_port_feed]
 set east_feed [get_full_name $east_feed]
 set east_trunk [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $east_feed/A] \
   -location $root_point -buffer_name east_port_trunk_buffer -net_name east_port_trunk]
@@ -390,11 +398,13 @@ proc same_aim {pins target} {
 }
 
 set all_east_pins [lmap place $east_places {lindex $place 0}]
-set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Leaves stay at BUFx4 or more, since a BUFx3 leaf left 77 ps of slew at its registers at SS.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 foreach round {1 2} {
   set target [flop_late_mean]
   trim $east_trunk $trunk_sizes [same_aim $all_east_pins $target]
   trim $east_feed $group_sizes [same_aim $all_east_pins $target]
+  trim $east_second $group_sizes [same_aim $all_east_pins $target]
   trim $east_middle $group_sizes [same_aim $all_east_pins $target]
   foreach buffer $leaf_buffers {
     set pins [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"]
@@ -419,19 +429,31 @@ puts [format "east port branch: %.1f ps late on average" $target]
 
 # SCAN CLOCK
 # The functional constraints hold scan_clk at 0, so the tree builder leaves its net alone. It runs
-# from the south edge to all three clock muxes: a buffer at the port and one at each mux keep its
-# edges within the slew limit in shift mode.
+# from the south edge to all three clock muxes: a buffer at the port, one at each mux, and repeaters
+# at most 40 um apart between them. Without the repeaters the wire to the clk_adc and clk_reg muxes
+# had 170 ps edges at SS, and the flow's extraction read the clk_reg branch 12 ps earlier than
+# sign-off did, which the hold margin does not cover.
 set scan_net [[$block findBTerm scan_clk] getNet]
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / 1000.0}]
+set port_y [expr {[$port_box yMax] / 1000.0 + 1.0}]
 foreach iterm [$scan_net getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+  set x [expr {$x / 1000.0}]
+  set y [expr {$y / 1000.0}]
+  set head [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
     -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name scan_clock_buffer -net_name scan_clock
+    -location [list $x $y] -buffer_name scan_clock_buffer -net_name scan_clock]
+  set steps [expr {int(ceil((abs($x - $port_x) + abs($y - $port_y)) / 40.0))}]
+  for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+    set share [expr {double($step) / $steps}]
+    set head [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [get_full_name $head]/A] \
+      -location [list [expr {$port_x + $share * ($x - $port_x)}] [expr {$port_y + $share * ($y - $port_y)}]] \
+      -buffer_name scan_clock_repeater -net_name scan_clock_repeat]
+  }
 }
-set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_clk \
-  -location [list [expr {[$port_box xMin] / 1000.0}] [expr {[$port_box yMax] / 1000.0 + 1.0}]] \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_clk -location [list $port_x $port_y] \
   -buffer_name scan_clock_port_buffer -net_name scan_clock_port
 
 # LEGALIZE

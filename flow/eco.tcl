@@ -11,7 +11,7 @@ define_scene shift_fast -mode shift -liberty $fast_libs
 read_sdc $::env(SHIFT_SDC)
 set_mode func
 source [file join [file dirname [info script]] rc.tcl]
-set_thread_count 8
+set_thread_count 4
 set reports $backend/reports
 set block [ord::get_db_block]
 set hold_margin 5.0
@@ -238,10 +238,13 @@ proc trim_tails {limit} {
 proc retap_late_gates {limit} {
   set block [ord::get_db_block]
   set flop_pins [lmap name [clock_flops clk_core] {expr {[dict exists $::east_names $name] ? [continue] : [clock_pin_of $name]}}]
-  set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
   foreach gate [clock_gates clk_core] {
     set pins [gated_clock_pins $gate]
     if {![llength $pins]} continue
+    # Each new tap loads a net above it and delays every sink below that net, so the mean is
+    # read again for each gate. Against the first reading, one netlist saw each tap make the
+    # next gates look later, until 40 of 46 gates were moved and the flops were 57 ps late.
+    set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
     set start [branch_error $pins $flop_mean]
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
     if {$mean <= $flop_mean + $limit} continue
@@ -288,6 +291,16 @@ proc retap_late_gates {limit} {
     $tap_input disconnect
     $tap_input connect $net
     replace_cell $tap $size
+
+    # A tap that delays the other sinks by more than a picosecond costs more than it gains.
+    set new_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
+    if {$new_mean > $flop_mean + 1.0} {
+      puts [format "eco: gate %s stays, a tap on %s would move the flop mean from %.1f to %.1f ps" $gate [$net getName] $flop_mean $new_mean]
+      remove_buffers $tap
+      $iterm disconnect
+      $iterm connect $home
+      continue
+    }
     dict set ::resized $tap 1
     mark_nets [$block findInst [driver_of $gate/CLK]]
     foreach old [$home getITerms] {
@@ -397,43 +410,188 @@ dict for {group_buffer names} $macro_groups {
   set worst [size_macro_group $group_buffer $names]
   puts [format "eco: SRAM group %s, worst lead error %.1f ps" $group_buffer $worst]
 }
-# The tree step left the east branch about 12 ps before the flop mean, with its feed and middle
-# buffers at the smallest size it offers. Here they may go down to BUFx2 and are sized together
-# toward the flop mean, the middle of the 280 to 320 ps window, before the leaves are evened out.
+# The east branch's two feed buffers and its middle buffer are sized together toward the flop mean,
+# the middle of the 280 to 320 ps window, before the leaves are evened out. The middle buffer starts
+# at BUFx4 and each feed, which drives one pin, at BUFx3. A choice whose edges pass the slew limit
+# anywhere in the branch pays for the excess, because a BUFx2 middle buffer met the mean only with a
+# 128 ps edge at the leaves at SS.
 set east_pins [lmap name [east_port_registers] {get_pins $name/CLK}]
 set flop_late_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
 set east_feed [get_full_name [get_cells east_port_feed_buffer*]]
+set east_second [get_full_name [get_cells east_port_second_feed_buffer*]]
 set east_middle [get_full_name [get_cells east_port_middle_buffer*]]
-set east_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set east_start [list [get_property [get_cells $east_feed] ref_name] [get_property [get_cells $east_middle] ref_name]]
+set east_inputs [concat [get_pins $east_second/A] [get_pins $east_middle/A] \
+  [get_pins -of_objects [get_nets -of_objects [get_pins $east_middle/Y]] -filter "direction == input"] $east_pins]
+set east_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set east_slew_limit 55.0
+
+proc east_score {} {
+  set slew [tcl::mathfunc::max {*}[lmap pin $::east_inputs {get_property $pin slew_max}]]
+  expr {[branch_error $::east_pins $::flop_late_mean] + [llength $::east_pins] * 10.0 * max(0.0, $slew - $::east_slew_limit)}
+}
+
+set east_start [lmap buffer [list $east_feed $east_second $east_middle] {get_property [get_cells $buffer] ref_name}]
 set east_best $east_start
-set east_error [branch_error $east_pins $flop_late_mean]
-foreach feed_size $east_sizes {
+set east_error [east_score]
+foreach feed_size [concat BUFx3_ASAP7_75t_L $east_sizes] {
   replace_cell $east_feed $feed_size
-  foreach middle_size $east_sizes {
-    replace_cell $east_middle $middle_size
-    set error [branch_error $east_pins $flop_late_mean]
-    if {$error < $east_error - 0.5 * [llength $east_pins]} {
-      set east_error $error
-      set east_best [list $feed_size $middle_size]
+  foreach second_size [concat BUFx3_ASAP7_75t_L $east_sizes] {
+    replace_cell $east_second $second_size
+    foreach middle_size $east_sizes {
+      replace_cell $east_middle $middle_size
+      set error [east_score]
+      if {$error < $east_error - 0.5 * [llength $east_pins]} {
+        set east_error $error
+        set east_best [list $feed_size $second_size $middle_size]
+      }
     }
   }
 }
-replace_cell $east_feed [lindex $east_best 0]
-replace_cell $east_middle [lindex $east_best 1]
+foreach buffer [list $east_feed $east_second $east_middle] size $east_best {
+  replace_cell $buffer $size
+}
+
+# A finer pass tries every drive and its RVT twin on each of the three buffers in turn, whose
+# steps are a few picoseconds.
+set east_fine {}
+foreach size {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  lappend east_fine ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+}
+foreach round {1 2} {
+  foreach index {0 1 2} buffer [list $east_feed $east_second $east_middle] {
+    foreach size $east_fine {
+      if {$index == 2 && [string match BUFx3_* $size]} continue
+      replace_cell $buffer $size
+      set error [east_score]
+      if {$error < $east_error - 0.2 * [llength $east_pins]} {
+        set east_error $error
+        lset east_best $index $size
+      }
+    }
+    replace_cell $buffer [lindex $east_best $index]
+  }
+}
 if {$east_best ne $east_start} {
-  dict set resized $east_feed 1
-  dict set resized $east_middle 1
+  foreach buffer [list $east_feed $east_second $east_middle] {
+    dict set resized $buffer 1
+  }
 }
 set east_mean [expr {[tcl::mathop::+ {*}[lmap pin $east_pins {late_arrival $pin}]] / [llength $east_pins]}]
-puts [format "eco: east branch %s, mean %.1f ps against a flop mean of %.1f ps" $east_best $east_mean $flop_late_mean]
+puts [format "eco: east branch %s, mean %.1f ps against a flop mean of %.1f ps, worst slew %.1f ps" $east_best $east_mean $flop_late_mean \
+  [tcl::mathfunc::max {*}[lmap pin $east_inputs {get_property $pin slew_max}]]]
 set leaves {}
 foreach pin $east_pins {
   dict lappend leaves [driver_of [get_full_name $pin]] $pin
 }
 dict for {leaf pins} $leaves {
-  retrim $leaf [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $sizes] $pins $east_mean
+  retrim $leaf [lrange $east_fine 2 end] $pins $east_mean
 }
+
+# SHIFT CLOCK BALANCE
+# In shift mode scan_clk reaches each domain through its clock mux, and the paths between domains
+# are timed for hold. The scan_clk wire to the clk_adc and clk_reg muxes is long, so placement
+# estimates misjudged it by some 30 ps, and the chain is set here on extracted wires. Each domain's
+# chain of BUFx2 cells ahead of its mux's scan_clk input takes the length that gives its crossings
+# with clk_core, both ways and at both corners, the most hold slack. The functional clocks do not
+# pass through these buffers.
+proc crossing_cells {clock} {
+  set into {}
+  set out {}
+  set domain {}
+  foreach cell [all_registers -clock clk_core -cells] {
+    dict set domain [get_full_name $cell] 1
+  }
+  foreach name [clock_flops $clock] {
+    foreach pin [get_pins -quiet "$name/Q $name/QN"] {
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[get_property $end is_port]} continue
+        set other [get_full_name [get_property $end instance]]
+        if {[dict exists $domain $other]} {
+          dict set into launch $name 1
+          dict set into capture $other 1
+        }
+      }
+    }
+    foreach pin [get_pins -quiet $name/D] {
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set other [get_full_name [get_property $start instance]]
+        if {[dict exists $domain $other]} {
+          dict set out launch $other 1
+          dict set out capture $name 1
+        }
+      }
+    }
+  }
+  list [list [dict keys [dict get $into launch]] [dict keys [dict get $into capture]]] \
+    [list [dict keys [dict get $out launch]] [dict keys [dict get $out capture]]]
+}
+
+proc crossing_slack {paths} {
+  set worst ""
+  foreach scene {shift_slow shift_fast} {
+    foreach pair $paths {
+      lassign $pair launch capture
+      foreach end [find_timing_paths -path_delay min -from [get_cells $launch] -to [get_cells $capture] -scene $scene] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc mark_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::marked [$net getName] $net
+  }
+}
+
+set shift_chains {}
+foreach clock {clk_adc clk_reg} {
+  set_mode func
+  set paths [crossing_cells $clock]
+  set net [[$block findBTerm $clock] getNet]
+  while 1 {
+    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set mux [$load getInst]
+    if {[string match AO22* [[$mux getMaster] getName]]} break
+    set net [[$mux findITerm Y] getNet]
+  }
+  set mux [$mux getName]
+  set_mode shift
+  set chain {}
+  while {[string match shift_delay_buffer* [set driver [driver_of $mux/B1]]]} {
+    remove_buffers $driver
+  }
+  lassign [[$block findInst $mux] getLocation] x y
+  set chain_slacks [list [crossing_slack $paths]]
+  set best 0
+  while {[llength $chain] < 12} {
+    lappend chain [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $mux/B1] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 0.27}]] -buffer_name shift_delay_buffer -net_name shift_delay]]
+    lappend chain_slacks [crossing_slack $paths]
+    if {[lindex $chain_slacks end] > [lindex $chain_slacks $best] + 0.5} {
+      set best [llength $chain]
+    } elseif {[llength $chain] > $best + 1} {
+      break
+    }
+  }
+  foreach buffer [lrange $chain $best end] {
+    remove_buffers $buffer
+  }
+  set chain [lrange $chain 0 [expr {$best - 1}]]
+  foreach buffer $chain {
+    dict set resized $buffer 1
+  }
+  mark_net [[[$block findInst $mux] findITerm B1] getNet]
+  dict set shift_chains $clock [llength $chain]
+  puts [format "eco: shift clock balance, %s behind %d delay buffers, worst crossing hold %s ps (by length: %s)" $clock [llength $chain] \
+    [format %.1f [lindex $chain_slacks $best]] [join [lmap slack $chain_slacks {format %.1f $slack}] " "]]
+}
+set_mode func
 puts "eco: [dict size $resized] clock buffers resized or added"
 
 # SETUP MISSES
@@ -471,8 +629,8 @@ if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
 # SRAM LEADS AND TREE TAILS ON THE ROUTED WIRES
 # Rerouting moves the leads by a picosecond or so. A group with an SRAM less than 2 ps inside the
 # window is sized again, and leaves more than 6 ps off the flop mean once more, and the design is
-# rerouted.
-foreach round {1 2 3} {
+# rerouted. A large first round can move the leads by 10 ps, so up to five rounds run.
+foreach round {1 2 3 4 5} {
   set_mode func
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set leads [macro_leads]

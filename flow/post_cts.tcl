@@ -16,56 +16,6 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 read_sdc $::env(SHIFT_SDC)
 
-# SHIFT CLOCK BALANCE
-# In shift mode scan_clk reaches every domain through its clock mux, and the clk_adc and clk_reg
-# trees are far shorter than the clk_core tree. Each gets a chain of delay buffers on its scan_clk
-# input that brings its flops' mean arrival to that of the clk_core flops, so that the paths between
-# domains, which only shift mode times for hold, need no padding. The functional clocks do not pass
-# through these buffers.
-proc mean_late {clock} {
-  set pins [dict get $::domain_pins $clock]
-  expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}
-}
-
-# Domains are read in the functional mode, where each flop has its own clock.
-set_mode func
-set domain_pins {}
-foreach clock {clk_core clk_adc clk_reg} {
-  dict set domain_pins $clock [lmap name [clock_flops $clock] {clock_pin_of $name}]
-}
-set muxes {}
-foreach clock {clk_adc clk_reg} {
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  while 1 {
-    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set inst [$load getInst]
-    if {[string match AO22* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm Y] getNet]
-  }
-  dict set muxes $clock [$inst getName]
-}
-set_mode shift
-estimate_parasitics -placement
-set core_mean [mean_late clk_core]
-dict for {clock mux} $muxes {
-  lassign [[[ord::get_db_block] findInst $mux] getLocation] x y
-  # The chain stops short of the clk_core mean: a domain a little early against its neighbours only
-  # eases the hold of the links into it, and the launching flop's clock-to-output covers the other way.
-  set added 0
-  while {$core_mean > [mean_late $clock] && $added < 20} {
-    set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $mux/B1] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 0.27}]] -buffer_name shift_delay_buffer -net_name shift_delay]]
-    estimate_parasitics -placement
-    if {[mean_late $clock] > $core_mean} {
-      remove_buffers $buffer
-      estimate_parasitics -placement
-      break
-    }
-    incr added
-  }
-  puts [format "shift clock balance: %s behind %d delay buffers, mean %.1f ps against clk_core's %.1f ps" $clock $added [mean_late $clock] $core_mean]
-}
-detailed_placement
 set_mode func
 estimate_parasitics -placement
 

@@ -53,8 +53,37 @@ set gates {}
 foreach name [clock_gates clk_core] {
   dict set gates $name [lmap pin [gated_clock_pins $name] {get_full_name [get_property $pin instance]}]
 }
+# The clk_adc and clk_reg sinks join the schedule with bounds of their own, since the insertion
+# window and the unscheduled skew belong to clk_core alone.
+set other_sinks {}
+foreach name [clock_flops clk_adc] {
+  set plain [string map {\\ ""} $name]
+  if {[string match u_input.capture_* $plain]} {
+    dict set other_sinks $name adc_capture
+  } elseif {[string match *gen_entry* $plain]} {
+    dict set other_sinks $name adc_entry
+  } else {
+    dict set other_sinks $name adc_write_side
+  }
+}
+foreach name [clock_gates clk_adc] {
+  dict set other_sinks $name adc_gate
+  dict set gates $name [lmap pin [gated_clock_pins $name] {get_full_name [get_property $pin instance]}]
+}
+foreach name [clock_flops clk_reg] {
+  dict set other_sinks $name reg_flop
+}
+foreach name [clock_gates clk_reg] {
+  dict set other_sinks $name reg_gate
+  dict set gates $name [lmap pin [gated_clock_pins $name] {get_full_name [get_property $pin instance]}]
+}
 set late {}
 set early {}
+dict for {name kind} $other_sinks {
+  set pin [clock_pin_of $name]
+  dict set late $name [late_arrival $pin]
+  dict set early $name [early_arrival $pin]
+}
 dict for {name kind} $sinks {
   set pin [clock_pin_of $name]
   dict set late $name [late_arrival $pin]
@@ -74,7 +103,7 @@ set_timing_derate -late 1.0
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram*]
 set nominal {}
-dict for {name kind} $sinks {
+dict for {name kind} [dict merge $sinks $other_sinks] {
   dict set nominal $name [late_arrival [clock_pin_of $name]]
 }
 foreach name [dict keys $gates] {
@@ -153,6 +182,7 @@ dict for {name kind} $sinks {
   dict set rows $name [list $kind $offset $window $ok]
 }
 dict for {name driven} $gates {
+  if {[dict exists $other_sinks $name]} continue
   set offset [expr {[dict get $nominal $name] - $flop_mean}]
   set outside 0
   foreach sink $driven {
@@ -169,20 +199,74 @@ dict for {name driven} $gates {
     [dict get $late $name] [dict get $early $name] $offset $window [expr {$ok ? "pass" : "FAIL"}]]
   dict set rows $name [list clock_gate $offset $window $ok]
 }
+
+# CLK_ADC AND CLK_REG SCHEDULE
+# The capture registers are timed from the clk_adc pin, so their nominal arrival is bounded. The
+# other clk_adc sinks are placed against the capture registers' mean, the clk_reg sinks against
+# their own flop mean, and a gate is held to the bounds of the flops that it drives.
+set adc_capture_latest 160.0
+set adc_side_offset 35.0
+set adc_entry_lag {35.0 105.0}
+set reg_offset 40.0
+proc kind_mean {kind} {
+  set names [dict keys [dict filter $::other_sinks value $kind]]
+  expr {[tcl::mathop::+ {*}[lmap name $names {dict get $::nominal $name}]] / [llength $names]}
+}
+set references [list adc [kind_mean adc_capture] reg [kind_mean reg_flop]]
+proc other_bound {name} {
+  set kind [dict get $::other_sinks $name]
+  set offset [expr {[dict get $::nominal $name] - [dict get $::references [string range $kind 0 2]]}]
+  switch $kind {
+    adc_capture {
+      list [expr {[dict get $::nominal $name] <= $::adc_capture_latest}] [format "nominal at most %.0f" $::adc_capture_latest]
+    }
+    adc_write_side {
+      list [expr {abs($offset) <= $::adc_side_offset}] [format "capture mean %+.0f to %+.0f" -$::adc_side_offset $::adc_side_offset]
+    }
+    adc_entry {
+      lassign $::adc_entry_lag low high
+      list [expr {$offset >= $low && $offset <= $high}] [format "capture mean %+.0f to %+.0f" $low $high]
+    }
+    reg_flop {
+      list [expr {abs($offset) <= $::reg_offset}] [format "flop mean %+.0f to %+.0f" -$::reg_offset $::reg_offset]
+    }
+    default {
+      set outside 0
+      foreach sink [dict get $::gates $name] {
+        if {![dict exists $::other_sinks $sink] || ![lindex [other_bound $sink] 0]} {
+          incr outside
+        }
+      }
+      list [expr {[llength [dict get $::gates $name]] && !$outside}] \
+        [format "%d flops behind it, %d outside their bounds" [llength [dict get $::gates $name]] $outside]
+    }
+  }
+}
+dict for {name kind} $other_sinks {
+  set offset [expr {[dict get $nominal $name] - [dict get $references [string range $kind 0 2]]}]
+  lassign [other_bound $name] ok window
+  if {!$ok} {
+    incr misses
+  }
+  puts $schedule [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%s\t%s" $name $kind [dict get $nominal $name] \
+    [dict get $late $name] [dict get $early $name] $offset $window [expr {$ok ? "pass" : "FAIL"}]]
+  dict set rows $name [list $kind $offset $window $ok]
+}
 close $schedule
 
 # SCHEDULE SUMMARY
 set summary [open $out_dir/skew_schedule_summary.txt w]
-puts $summary [format "clk_core skew schedule of %s at SS, flop mean %.1f ps nominal" $database $flop_mean]
+puts $summary [format "skew schedule of %s at SS, nominal means: clk_core flops %.1f ps, clk_adc capture registers %.1f ps, clk_reg flops %.1f ps" \
+  $database $flop_mean [dict get $references adc] [dict get $references reg]]
 puts $summary ""
-puts $summary [format "%-11s %6s  %-16s  %-16s  %8s  %8s  %s" kind count nominal_ps offset_ps early_ps late_ps misses]
-foreach kind {flop east_port macro clock_gate} {
+puts $summary [format "%-14s %6s  %-16s  %-16s  %8s  %8s  %s" kind count nominal_ps offset_ps early_ps late_ps misses]
+foreach kind {flop east_port macro clock_gate adc_capture adc_write_side adc_entry adc_gate reg_flop reg_gate} {
   set names [dict keys [dict filter $rows script {name row} {expr {[lindex $row 0] eq $kind}}]]
   if {![llength $names]} continue
   set nominals [lmap name $names {dict get $nominal $name}]
   set offsets [lmap name $names {lindex [dict get $rows $name] 1}]
   set kind_misses [llength [lsearch -all -exact [lmap name $names {lindex [dict get $rows $name] 3}] 0]]
-  puts $summary [format "%-11s %6d  %6.1f to %-6.1f  %+6.1f to %+-6.1f  %8.1f  %8.1f  %d" $kind [llength $names] \
+  puts $summary [format "%-14s %6d  %6.1f to %-6.1f  %+6.1f to %+-6.1f  %8.1f  %8.1f  %d" $kind [llength $names] \
     [tcl::mathfunc::min {*}$nominals] [tcl::mathfunc::max {*}$nominals] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
     [tcl::mathfunc::min {*}[lmap name $names {dict get $early $name}]] \
@@ -190,7 +274,11 @@ foreach kind {flop east_port macro clock_gate} {
 }
 puts $summary ""
 puts $summary "windows: flop 200 to 350 (early and late with derates), east_port 280 to 320 nominal,"
-puts $summary "macro 200 to 350 and a lead of 30 to 40 on its flops, clock_gate the window of the flops it drives"
+puts $summary "macro 200 to 350 and a lead of 30 to 40 on its flops, clock_gate the window of the flops it drives;"
+puts $summary "offsets of clk_core sinks from its flop mean, of clk_adc sinks from its capture mean, of clk_reg sinks from its flop mean;"
+puts $summary [format "adc_capture nominal at most %.0f, adc_write_side within %.0f of the capture mean, adc_entry %.0f to %.0f after it," \
+  $adc_capture_latest $adc_side_offset {*}$adc_entry_lag]
+puts $summary [format "reg_flop within %.0f of the clk_reg flop mean, adc_gate and reg_gate the bounds of the flops they drive" $reg_offset]
 puts $summary ""
 puts $summary [format "misses: %d of %d sinks" $misses [dict size $rows]]
 dict for {name row} $rows {
