@@ -39,11 +39,55 @@ foreach iterm [$adc_root getITerms] {
   $iterm disconnect
 }
 
+# SPARE FLOPS
+# The spare flops stand in small groups all over the die. Left on the root, they drew the tree
+# builder out to 86 far places and made the whole tree about 15 ps later, so they are taken off
+# here and each is hung on the leaf of the nearest clk_core flop once the tree stands.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 # CLOCK TREES
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -max_skew 40 -max_slew 60 -apply_ndr half -no_tree_balance -no_gate_clones
 set_propagated_clock [all_clocks]
+
+# A leaf is the net of a flop that a tree buffer drives, so no spare lands behind a clock gate.
+set leaf_flops {}
+foreach name [clock_flops clk_core] {
+  set inst [$block findInst [string map {\\ ""} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "no flop $name in the database"
+  }
+  if {[string match spare_* $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend leaf_flops [list $x $y $net]
+}
+foreach spare $spare_flops {
+  lassign [$spare getLocation] spare_x spare_y
+  set best ""
+  foreach flop $leaf_flops {
+    lassign $flop x y net
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$spare findITerm CLK] connect $best
+}
+puts "spare flops: [llength $spare_flops] hung on the leaves of their nearest flops"
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.rpt
 
