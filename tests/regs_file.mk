@@ -12,7 +12,8 @@ regs-file-unit:
 	@$(REGS_FILE_SIMULATE) $(CHECK_RTL) > $(REGS_FILE_DIR)/unit/run.log 2>&1; \
 	$(call check_verdict,$(REGS_FILE_DIR)/unit,regs-file-unit on $(REGS_FILE_SOURCE))
 
-# Each variant lets the event win over the clear in a copy of the register file: event_first tests
+# patch refuses to write through a symbolic link, and build/ may be one, so the copy's folder is
+# given as its real path. Each variant lets the event win over the clear in a copy of the register file: event_first tests
 # the event before the clear, and event_restarts clears to 1 when an event comes with the clear. The
 # test must fail on every copy with its own same-cycle message, because a copy that does not build
 # fails too.
@@ -22,7 +23,7 @@ regs-file-unit-bad:
 	@failed=0; \
 	for variant in $(REGS_FILE_VARIANTS); do \
 	  dir=$(REGS_FILE_DIR)/bad/$$variant; mkdir -p $$dir; \
-	  if ! patch -s -o $$dir/afc_regs_file.sv $(REGS_FILE_SOURCE) < tests/regs_file/$$variant.patch > $$dir/patch.log 2>&1; then \
+	  if ! patch -s -o $$(realpath $$dir)/afc_regs_file.sv $(REGS_FILE_SOURCE) < tests/regs_file/$$variant.patch > $$dir/patch.log 2>&1; then \
 	    echo "FAIL regs-file-unit-bad: tests/regs_file/$$variant.patch does not apply, see $$dir/patch.log"; failed=1; continue; \
 	  fi; \
 	  $(REGS_FILE_SIMULATE) $(filter-out $(REGS_FILE_SOURCE),$(CHECK_RTL)) $$dir/afc_regs_file.sv > $$dir/run.log 2>&1; \
