@@ -211,18 +211,19 @@ reviewed once more, against the requirements and the plan alone, in the same way
        side, which launches the Gray pointers into ``clk_core``, lies about 49 ps ahead of that
        mean, so those crossings still need padding.
      - minor
-     - None in this release. The plan states the residue, and lining each domain up by its
-       crossing registers is left open.
-     - hold-buffer breakdown in run 17 (crossings)
+     - Release 1.1: none, the plan states the residue. Release 2.0: the delay of each domain is
+       chosen by the worst hold of its crossing paths in both directions (row V12).
+     - hold-buffer breakdown in run 17 and run 21 (crossings)
    * - H4
      - The ``clk_adc`` tree holds a deliberate offset of about 97 ps nominal at SS between the
        capture registers and the FIFO entries, and the skew schedule lists only ``clk_core``
        sinks.
      - minor
      - None in this release. The insertion window, the 80 ps of unscheduled skew and the schedule
-       are those of ``clk_core``, whose insertion the requirements tie to the FFT block. Listing
-       the ``clk_adc`` and ``clk_reg`` sinks in the schedule is left open.
-     - not covered
+       are those of ``clk_core``, whose insertion the requirements tie to the FFT block. Release
+       2.0 lists every ``clk_adc`` and ``clk_reg`` sink with its offset and bound (row V13). The
+       offset is about 67 ps nominal, not 97.
+     - own clock check, run 21
    * - H5
      - The plan's example of over-repair added up wrongly (ten buffers at 17 ps leave 94 ps, not
        62 ps), and it said that SS sets the ``adc_`` padding, where FF needs slightly more
@@ -302,10 +303,11 @@ the interface notes alone, with no code or results.
    * - E8
      - An ERRORS write that meets a reset has no stated outcome.
      - moderate
-     - The interface notes now state it: a write still in progress when ``rst_core_n`` is
-       asserted can be performed after the reset and then clears the counts taken since. Taken
-       from the bridge's RTL.
-     - not covered: no bench run writes ERRORS across a reset
+     - The interface notes state it: the write is performed exactly once, either before the
+       synchronized reset acts (``reg_ack`` can then rise in the first 24 ``clk_core`` cycles of
+       the reset) or after the reset ends.
+     - release 2.0: bench run ``reset_phases``, 16 writes met by ``rst_core_n`` in mid-transfer.
+       It cannot see the clear itself, since the write lands before any event after the reset
    * - E9
      - The same-cycle outcome cannot be placed from the ports, and "returns the cleared value"
        ignores events after the clear.
@@ -313,13 +315,15 @@ the interface notes alone, with no code or results.
      - The bench places each write's landing through ``rate_strobe`` and sweeps clears across
        events, 0.16 ns a trial, until every kind of clear has met each kind of event. The
        interface notes read "0 plus the events counted since". The sweep cannot tell "clear
-       wins" from "event wins and the count restarts at 1", which look alike from outside.
-     - bench run ``registers``; model tests of the ERRORS register
+       wins" from "event wins and the count restarts at 1", which look alike from outside, so
+       release 2.0 adds a unit test of the register file that puts both in one cycle.
+     - bench run ``registers``; model tests of the ERRORS register; ``regs-file-unit``, which
+       fails on the event-first and restart-at-1 copies (``regs-file-unit-bad``)
    * - E10
      - ID stays 0x0AFC0001, so firmware cannot tell release 1.2 from 1.1.
      - moderate
-     - None: the change keeps every other register as in release 1.1, ID included.
-     - not covered
+     - Release 1.2: none. Release 2.0: ID reads 0x0AFC0002, its low byte from the revision field.
+     - bench run ``registers``
    * - E11
      - The comparison of the ECO's timing with sign-off's comes close to a copy of a sign-off
        check, and its 2 ps bound lies under the 2.1 ps once accepted.
@@ -337,9 +341,9 @@ the interface notes alone, with no code or results.
        0xFF in every byte.
      - moderate
      - The bench clears each field alone with the four counts distinct, all four together, a
-       write of 0, and writes to SYMBOLS 0, 0x114, 0x190 and 0x910. Walking-one writes over all
-       32 bits were not added.
-     - bench run ``errors``
+       write of 0, and writes to SYMBOLS 0, 0x114, 0x190 and 0x910. Release 2.0 adds walking-one
+       writes over all 32 bits of ERRORS c for every carrier.
+     - bench runs ``errors`` and ``registers``
    * - E14
      - Misaligned addresses are undefined, and the query could find registers that synthesis
        removed.
@@ -530,3 +534,129 @@ and it does not pass (UNKNOWN, sby exit 4, script exit 1).
 With the two checks the mutant scores are 27 of 30 and 18 of 20 (16 of 20 before), from
 ``signoff run signoff/quesnel_afc.toml --only mutants -j 4`` at commit bfdaab1 (489 s). Sign-off
 still lists 5, 20, 23, 92 and 107 as survivors, because its own proofs stop after about a minute.
+
+Release 2.0
+-----------
+
+The plan's changes for release 2.0 (revision field, spare cells, timing as sign-off reads it and
+the clock trees) were reviewed against the requirements, the plan, the interface notes and the
+flow scripts as drafted, before the work. Rows that stay open are listed as such in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - dont_touch keeps the 16 tie cells but not their nets, so synthesis could fold each bit into
+       the ID read logic as a constant, and no metal change could then flip it. Equivalence
+       compares constants and would pass either way.
+     - critical
+     - The synthesized netlist was read: each selected cell drives the read logic (bit 1's TIEHI
+       drives an AO332 input), and the other drives nothing. The layout holds the used net
+       dont_touch.
+     - ``revision-flip`` in make signoff: bit 0 flipped on the final database proves equal to
+       the RTL at 0x03 and is refuted at ``reg_rdata[0]`` against 0x02
+   * - V2
+     - The layers that a flip touches are not controlled. A pair far from its reader gives a long
+       new route, and other nets can take the tracks over the unused pin.
+     - serious
+     - Pairs abut in one row next to their reader (at most 20 um, 6.4 um in the trial). No
+       routing blockage is put over the pairs, so the new route may still climb to M6.
+     - floorplan check (distance, abutment); ``revision-flip`` lists the layers of the new wire
+       and fails if any cell or other net differs
+   * - V3
+     - Not every spare flop pin is stated. SE tied low breaks the chains, and CLK left open leaves
+       the flop out of the tree and unconstrained.
+     - serious
+     - CLK joins the ``clk_core`` mux output and SE ``scan_en`` when the spare is created, D is
+       tied, SI and QN are stitched. Spare flops have no reset.
+     - ``scan-shift`` with the chain lengths of the stitch; floorplan check (ties, clock);
+       equivalence and ``four-state`` with no new exemption
+   * - V4
+     - 156 spare flops enter the ``clk_core`` flop mean and the reference register pick. A spare
+       chosen as a reference pin would move every port budget when a later change loads its
+       leaf.
+     - moderate
+     - The spares count in the means and lie in the skew schedule with every ``clk_core`` flop.
+       Whether a spare is a reference pin is not checked.
+     - own clock check (window, schedule); open for the reference pin
+   * - V5
+     - The count and the masters are left open (two AOI sizes, XOR or mux), so no check can
+       compare them.
+     - moderate
+     - One master per kind and 86 groups in a table by unit (plan, section Spare cells).
+     - floorplan check: groups per unit within one of the share, every kind present
+   * - V6
+     - Places drawn after global placement must be reproducible, and fixed spares in the densest
+       areas push critical cells aside.
+     - moderate
+     - The places are computed without random numbers from the placed cells, on free sites clear
+       of taps, fixed cells and macro halos, then fixed. Channels are not kept clear.
+     - the spare places of the trial and of run 21 compared (run 21 record)
+   * - V7
+     - Repair and trim in the ECO stage still read the layout tool's extraction, so the hold-fix
+       stage must put back what they miss, one buffer an end a round.
+     - serious
+     - Not changed: the ECO stage keeps its own reading, and the hold-fix stage on sign-off's
+       reading mends the ends it leaves. The number of ends and rounds is recorded.
+     - run 21 record (hold-fix rounds and ends); open
+   * - V8
+     - The hold fix names only data pins. An output port end stops it, and its incremental route
+       holds no neighbour.
+     - moderate
+     - Any instance input pin takes the buffer. An output port end is reported and left, and the
+       stage fails if it stays short. Neighbours may move, and the final timing reads them again.
+     - flow's final timing in make signoff
+   * - V9
+     - The 2 ps comparison sets sign-off against a copy of its own method, so it cannot show the
+       gap of the layout tool's own reading.
+     - moderate
+     - make signoff prints the layout tool's last reading of the ECO stage beside the flow's and
+       sign-off's, for information. It does not fail on it.
+     - make signoff's timing table
+   * - V10
+     - The BUFx2 middle buffer is what put the east branch on the flop mean. Without it the branch
+       may sit early, at a cost to the ``fft_`` output hold.
+     - serious
+     - A second feed buffer gives the delay, the middle buffer starts at BUFx4, and the feeds and
+       middle are sized together toward the flop mean.
+     - own clock check (east window and spread); sign-off port hold
+   * - V11
+     - The slew target only reports. Sign-off bounds 60 ps at TT at register clock pins only, and
+       the SDC sets no clock slew limit.
+     - moderate
+     - The worst clock pin slew is read per mode and corner (plan, section Clock pin slew). No SDC
+       limit is added, since SS reads about 81 ps at the flops and macros.
+     - open
+   * - V12
+     - A mean over all ``clk_adc`` flops is dominated by the 1,600 entry registers, and one delay
+       moves the two directions of a crossing against each other.
+     - moderate
+     - The chain length is the one that gives the crossing paths the best worst hold in both
+       directions at both shift corners.
+     - crossing hold buffers by direction (plan, section Shift mode clocks)
+   * - V13
+     - The plan bounds few ``clk_adc`` and ``clk_reg`` sinks, so their schedule cannot fail.
+     - moderate
+     - Numeric bounds for every kind (plan, section Skew schedule of ``clk_adc`` and
+       ``clk_reg``).
+     - own clock check, seen to fail with the capture bound tightened (run 21 record)
+   * - V14
+     - The notes gave ID as a reset value and no revision numbering, and the plan gave no reason
+       for cells that serve no function.
+     - moderate
+     - ID is a constant with its revision byte and numbering (interface notes, section Register
+       port). The plan gives the reason, count and area of the spares, and the figures give them
+       apart.
+     - ``registers`` bench run; cell check
+   * - V15
+     - ASAP7's LEF states no antenna rules, so a long reconnection to a spare goes unchecked, and
+       the input strip groups can make no hold padding of their own beyond one buffer.
+     - minor
+     - Stated. The strip groups keep their combinational spares.
+     - open

@@ -409,23 +409,29 @@ minus 977 ppm, and no tighter limit of the synthesizer is specified.
 Clocks
 ------
 
+``clk_core`` enters at the south edge" down to the paragraph that
+begins "The east port window is read on nominal arrivals". That paragraph and the next two stay.)
+
 ``clk_core`` enters at the south edge and drives one tree through its clock mux. Its insertion
 delay must lie between 200 and 350 ps at every flop and macro and between 280 and 320 ps at the
 east port registers, to match the FFT block, with 80 ps of unscheduled skew. We read the window at
 SS with OCV, so the latest late arrival is at most 350 ps and the earliest early arrival at least
 200 ps. The tree aims at 50 ps of unscheduled skew around a flop mean near 290 ps. The schedule
 clocks the 20 macros 30 to 40 ps before their flops, which shortens B1 and eases their 58 ps of
-input hold at FF, and gives the east port registers a balanced branch at 300 ps
-with at most 10 ps of spread. ``clk_adc`` has a small tree over the input stage, kept short
-because its budget counts from the pin, and ``clk_reg`` a small tree over the bridge.
+input hold at FF, and gives the east port registers a balanced branch at 300 ps with at most 10 ps
+of spread. ``clk_adc`` has a small tree over the input stage, kept short because its budget counts
+from the pin, and ``clk_reg`` a small tree over the bridge. The window and the unscheduled skew
+belong to ``clk_core`` alone, and the other two trees are held to the bounds of section Skew
+schedule of ``clk_adc`` and ``clk_reg``.
 
 The clock gates are not held to the 200 to 350 ps window, because the requirement names flops
 and macros and a gate's clock pin lies inside the tree, ahead of its flops. Each of the 45 gates of
 ``clk_core`` is held instead to the window of the flops that it drives. In run 11, 8 gates would
 miss 200 to 350 ps themselves (the earliest at 140.5 ps early), while every flop behind them lies
-inside. The own clock check lists every ``clk_core`` sink (flop, clock gate, macro and east port
-register) with its nominal, early and late arrival at SS, its offset from the flop mean, its
-window and the result, and sums them up by kind.
+inside. The own clock check lists every sink of the three clocks (flop, clock gate, macro and east
+port register of ``clk_core``, and the kinds below for ``clk_adc`` and ``clk_reg``) with its
+nominal, early and late arrival at SS, its offset, its window or bound and the result, and sums
+them up by kind.
 
 The east port window is read on nominal arrivals at SS, with the derates set to one. The FFT block
 sits on the same die, so at a corner both trees move together, and the 5% derates stand for local
@@ -467,13 +473,136 @@ In run 11 the east branch sat 11.4 to 14.2 ps below the flop mean of 303.7 ps, a
 
 A branch 1 ps later at SS gives the outputs about 0.5 ps more hold at FF and the inputs about 0.6
 ps less, and the reverse in setup at SS. Centred on the flop mean, every port path keeps at least
-30 ps of hold at FF and 175 ps of setup at SS. The offset came from the tree stages. The
-clock-tree stage left the branch 8.5 ps below the flop mean on placement estimates (337.5 against
-346.0 ps late), with its feed and middle buffers at BUFx4, the smallest size in their list, and
-the ECO evened out the leaves around the branch's own mean, where the gap grew to 13.6 ps on
-extracted wires. The ECO now sizes the feed and middle buffers together toward the flop mean on
-extracted wires, with BUFx2 and BUFx3 among their sizes, before it evens out the leaves. In run
-14 the branch lies at 301.3 to 306.4 ps nominal, within 4 ps of the flop mean of 305.0 ps.
+30 ps of hold at FF and 175 ps of setup at SS.
+
+Release 2.0 rebuilt the branch and the shift-mode clocks. The figures marked run 20 (trial) come
+from a trial of those changes on the release 1.1 placement, read by the own checks and by
+sign-off's slack and electrical checks, and the release 2.0 figures are in runs/ and the README.
+
+The branch runs from a trunk buffer at the root through two feed buffers, placed a third and two
+thirds of the way to the east registers, to a middle buffer and seven leaf buffers of 14 registers
+each. With a single feed buffer, as in run 17, the branch reached the flop mean only when the ECO
+shrank the middle buffer to BUFx2. Its edge then reached 128 ps at the leaf inputs at SS (86 ps at
+TT), and the slow stage set the port registers' clock late against the short ``bin_`` input paths,
+which held the worst hold of the block at 3.3 ps at SS. The second feed buffer now gives that delay
+with sharp edges. The ECO sizes both feeds and the middle buffer together toward the flop mean on
+extracted wires, the middle buffer from BUFx4 and each feed, which drives one pin, from BUFx3, and
+then tries each drive and its RVT twin on each of the three in turn. A choice with an edge over 55
+ps anywhere in the branch at SS pays for the excess. The leaves stay at BUFx4 or more, because a
+BUFx3 leaf left 77 ps at its registers at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - East port branch
+     - Run 17
+     - Run 20 (trial)
+   * - middle and feed buffers
+     - BUFx2, BUFx12
+     - BUFx8, BUFx6f (RVT), BUFx4 (RVT)
+   * - registers, nominal at SS
+     - 306.5 to 311.7 ps
+     - 309.4 to 317.3 ps
+   * - spread
+     - 5.2 ps
+     - 8.0 ps
+   * - worst edge in the branch at SS, TT, FF (sign-off's extraction)
+     - 127.9, 86.0, 64.0 ps (leaf inputs)
+     - 52.2, 39.1, 33.2 ps
+   * - worst edge at the port registers at SS
+     - 76.6 ps
+     - 41.9 ps
+   * - worst hold of the functional mode at SS (sign-off)
+     - 3.3 ps (a ``bin_`` input)
+     - 24.3 ps
+
+The spread grew because the leaves lost the BUFx2 and BUFx3 sizes that evened them out. It stays
+within the 10 ps bound.
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+The SDC sets no slew limit, so Liberty's 320 ps applies to every pin, and sign-off holds the clock
+pins of the flops and macros to 60 ps at TT. We read the worst clock pin slew in every mode and
+corner on sign-off's extraction, at the clock pins of flops and macros and at the inputs of the
+tree's buffers and gates.
+
+The two readings are the same in both modes but for the ``scan_clk`` wire in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst clock pin slew
+     - SS
+     - TT
+     - FF
+   * - flops and macros, run 17
+     - 81.9 ps
+     - 57.9 ps
+     - 47.6 ps
+   * - flops and macros, run 20 (trial)
+     - 81.3 ps
+     - 56.0 ps
+     - 46.9 ps
+   * - clock gates on the root net, run 17 and run 20 (trial)
+     - 86.8 and 87.0 ps
+     - 74.5 and 74.9 ps
+     - 69.9 and 70.4 ps
+   * - tree buffers, run 17
+     - 141.0 ps (shift: 176.7 ps)
+     - 132.9 ps
+     - 131.0 ps
+   * - tree buffers, run 20 (trial)
+     - 137.4 ps
+     - 129.3 ps
+     - 126.8 ps
+
+At SS the flops and macros read about 81 ps, behind the gate of the pilot drift sums and behind
+the SRAM buffers, and at every corner the worst pins of the tree are the inputs of the SRAM group
+buffers, which the SRAM trunk buffer drives across the die. Neither is part of this change. Only
+TT is held to 60 ps.
+
+Skew schedule of ``clk_adc`` and ``clk_reg``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two trees have no insertion window of their own. Each ``clk_adc`` sink is placed against the
+mean nominal arrival of the capture registers at SS, since their budget counts from the pin, and
+each ``clk_reg`` sink against the mean of the ``clk_reg`` flops, from which its port budgets count.
+The bounds follow from how each branch is built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Sinks
+     - Bound (nominal at SS)
+     - Reason
+   * - ``adc_capture``
+     - 200 capture registers
+     - at most 160 ps
+     - the capture branch's target of two buffer levels below the mux
+   * - ``adc_write_side``
+     - 75 write pointers, Gray pointers, synchronizers and reset synchronizers
+     - capture mean -35 to +35 ps
+     - they hang on the row buffers of the second root buffer, at the capture registers' depth,
+       so they lie within one buffer level (about 35 ps at SS)
+   * - ``adc_entry``
+     - 1,600 FIFO entry registers
+     - capture mean +35 to +105 ps
+     - one entry gate and one leaf deeper than the capture registers, one to three buffer levels
+   * - ``adc_gate``
+     - 32 FIFO entry gates
+     - the bounds of the entries that it drives
+     - as for the gates of ``clk_core``
+   * - ``reg_flop``
+     - 83 bridge and reset registers
+     - ``clk_reg`` flop mean -40 to +40 ps
+     - the tree builder holds the tree to 40 ps of skew, so no sink lies further from the mean
+
+``clk_reg`` has no clock gate. In run 20 (trial) the capture registers lie at 144.4 to 153.7 ps,
+the write side 3.9 to 14.6 ps after the capture mean, the entries 61.3 to 73.3 ps after it and
+the ``clk_reg`` flops within 0.9 ps of their mean, so the lag of the entries is about 67 ps
+nominal at SS.
 
 The ``clk_adc`` capture branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,12 +634,15 @@ We therefore build the shortest tree that keeps the clock edges within the slew 
   builder runs and hung on this tree afterwards, and every cell of it is sized, leaves first, for
   the earliest clock within 55 ps of slew at SS.
 
-The target is therefore two buffer levels below the mux, at most 160 ps at SS and 80 ps at FF on
-the capture registers, against 285 ps and 166 ps in run 14. With a buffer level at about 35 ps at
-SS, a single level for 200 registers over 150 um would miss the slew limit, and a third level
-would add its delay to every input. Setup at SS keeps about 2 ns: the data arrives 1,900 ps after
-the pin edge plus the input path and its padding (about 200 ps), and is captured at 4,160 ps plus
-the early insertion, less 100 ps of uncertainty and the setup time.
+The target is therefore two buffer levels below the mux".)
+
+The target is therefore two buffer levels below the mux, at most 160 ps nominal at SS and 80 ps at
+FF on the capture registers, against 285 ps and 166 ps in run 14. The own clock check holds every
+capture register to the 160 ps at SS (144.4 to 153.7 ps in run 20, trial). With a buffer level at
+about 35 ps at SS, a single level for 200 registers over 150 um would miss the slew limit, and a
+third level would add its delay to every input. Setup at SS keeps about 2 ns: the data arrives
+1,900 ps after the pin edge plus the input path and its padding (about 200 ps), and is captured at
+4,160 ps plus the early insertion, less 100 ps of uncertainty and the setup time.
 
 The entry registers sit one gate and one leaf deeper than the capture registers, about 57 ps
 later at FF. The capture register's clock-to-output and the inverter on its output (about 60 ps
@@ -524,20 +656,68 @@ Shift mode clocks
 
 In shift mode ``scan_clk`` reaches all three domains through their clock muxes, and every path
 between domains, which the functional mode leaves to its maximum-delay bound, is timed for hold.
-The ``clk_adc`` and ``clk_reg`` trees are much shorter than ``clk_core``'s, so without care every
-crossing into ``clk_core`` would need its full difference as padding (491 buffers into
-``clk_core`` from ``clk_adc`` and 257 from ``clk_reg`` in run 14). After the tree, BUFx2 cells
-are added one at a time ahead of the ``scan_clk`` input of each of these muxes until the mean
-arrival of the domain's flops would pass the mean of the ``clk_core`` flops in shift mode. The
-chain stops just short of it: a domain a little early only eases the hold of the links into it,
-and the launching flop's clock-to-output covers the links out of it. ``clk_adc`` needs no buffer,
-because its mux stands on the west edge at the far end of the ``scan_clk`` wire from the south
-edge. ``clk_reg`` takes four. The functional clocks do not pass through these cells.
+The ``scan_clk`` port and the ``clk_core`` mux stand on the south edge, the ``clk_adc`` mux midway
+up the west edge and the ``clk_reg`` mux on the north edge. The clock-tree stage puts a buffer at
+the port, one at each mux and a BUFx8 repeater at least every 40 um between them (11 in all). With
+the port buffer alone driving the whole wire, as in release 1.1, the edges at the ``clk_adc`` and
+``clk_reg`` mux buffers were about 170 ps at SS, and the flow's extraction read the ``clk_reg``
+branch 12 ps earlier than sign-off did, more than the hold margin covers.
 
-The rule lines a domain up by the mean of all its flops. In ``clk_adc`` the write-side registers,
-which launch the Gray pointers, lie about 49 ps ahead of that mean, because the 1,600 entry
-registers sit deeper, so the pointer paths into ``clk_core`` keep some padding (48 buffers on
-crossings in run 17). Lining each domain up by its crossing registers instead would remove them.
+Each of ``clk_adc`` and ``clk_reg`` is lined up with ``clk_core`` by its crossing registers. The
+ECO, once every ``clk_core`` clock buffer has its size and before hold is repaired, tries chains
+of 0, 1, 2 and more BUFx2 cells ahead of the ``scan_clk`` input of the domain's mux and keeps the
+length that gives the paths between that domain and ``clk_core``, both ways and at both shift
+corners, the largest worst hold slack on extracted wires. A mean over all of a domain's flops
+would mislead for ``clk_adc``, whose 1,600 entry registers sit about 65 ps behind the write side
+that launches the Gray pointers and captures the read pointers. The functional clocks do not pass
+through these cells.
+
+Release 1.1 set the chain in the post-CTS stage on placement estimates, which misread the
+``scan_clk`` wire by some 30 ps. ``clk_reg`` took four buffers and its crossing registers lay 70 ps
+after their ``clk_core`` partners at SS and 20 ps at FF, while the ``clk_adc`` write side lay 18 to
+20 ps before its partners at FF. The crossings held 40 hold buffers (33 on the read data and the
+acknowledge into ``clk_reg``), and the reset inputs 8 more. With the repeaters and the chain set in
+the ECO, ``clk_adc`` takes two buffers and ``clk_reg`` two, and the crossings hold 6 buffers and
+the reset inputs 10. One BUFx2 moves a domain by about 25 ps at SS and 10 ps at FF, so the best
+length still leaves the worst crossing a few picoseconds short of the repair margin (6.6 ps for
+``clk_adc`` and 8.3 ps for ``clk_reg`` before repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late arrival in shift mode (sign-off)
+     - Run 17, SS
+     - Run 17, FF
+     - Run 20 (trial), SS
+     - Run 20 (trial), FF
+   * - ``clk_core`` flop mean
+     - 361.8 ps
+     - 213.2 ps
+     - 417.8 ps
+     - 245.7 ps
+   * - ``clk_adc`` Gray write pointers, against their synchronizers
+     - 365.6, 362.2 ps
+     - 196.1, 214.2 ps
+     - 410.0, 418.0 ps
+     - 231.8, 246.3 ps
+   * - ``clk_adc`` read pointer synchronizers, against the Gray read pointers
+     - 364.3, 362.4 ps
+     - 194.7, 214.4 ps
+     - 408.7, 418.2 ps
+     - 230.3, 246.5 ps
+   * - ``clk_reg`` read data holders, against the register file's read data
+     - 431.1, 359.4 ps
+     - 232.4, 212.8 ps
+     - 415.2, 415.1 ps
+     - 239.3, 245.0 ps
+   * - ``clk_reg`` request fields, against the core's access fields
+     - 431.0, 362.6 ps
+     - 232.3, 216.1 ps
+     - 415.3, 418.8 ps
+     - 239.2, 248.9 ps
+
+The repeaters put the whole of shift mode about 56 ps later at SS, which the 10 ns scan period
+absorbs.
 
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
@@ -707,7 +887,8 @@ each, are below.
    * - crossings and resets (shift mode)
      - 825
      - 68.7
-     - ``scan_clk`` delayed into the shorter domains (section Shift mode clocks)
+     - ``scan_clk`` repeated to every mux and delayed into ``clk_adc`` and ``clk_reg`` by their
+       crossing registers (section Shift mode clocks)
    * - other register paths and ports
      - 539
      - 42.5
@@ -846,12 +1027,11 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 lets firmware clear a carrier's error counts by a write to ERRORS c (interface notes,
-section Register port). The change came after the layout of release 1.1 was signed off, so it is
-made as an ECO on that database. The committed RTL, bench, model, constraints and flow scripts
-stay those of release 1.1, so make still rebuilds the release 1.1 database from them. The RTL,
-bench and model changes are patches (``eco/*.patch``) that make applies to copies in
-``build/eco/src``, and the patched RTL is synthesized again to give the netlist that sign-off
-proves the ECO against.
+section Register port). The change came after the layout of release 1.1 was signed off, so it was
+made as an ECO on that database, with the RTL, bench and model changes kept as patches applied to
+copies and the release 1.1 sources left as they were. Its patches, patch stage, sign-off
+configuration and make include are at commit 0f08044, from which release 1.2 is rebuilt. Release
+2.0 takes the change into the source (section Release 2.0).
 
 Release 1.1 holds no spare cells, so the patch places new cells in free sites next to the
 register file and the base layers change with it. It is not a metal-only change.
@@ -993,3 +1173,272 @@ sign-off's (section Hold buffers). Run 17 showed 11 ps at SS for the reasons abo
 sign-off kept only 3.3 ps. The frozen flow keeps the margin. The ECO stage's repair of its own logic
 runs in the layout tool, but the patch's ends keep at least 54 ps of hold there, far more than
 these differences.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the block in the same outline. Its RTL takes release 1.2's
+ERRORS clear as base behaviour and gives ID a revision field, and its layout holds spare cells, so
+that later changes can be made in metal alone. The flow's last hold repair and its final timing
+read the layout as sign-off does, and the clock trees close three findings of release 1.1. Every
+RTL change after the freeze needs a reason: here they are the release 1.2 change and design review
+row E10.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID reads 0x0AFC0002. Its low byte is the revision, taken from eight bits in the register file
+(``u_regs.u_file.u_revision``), and each bit is driven by one cell of a pair, a TIEHIx1 and a
+TIELOx1, whose other cell drives nothing. Synthesis and the layout hold all 16 cells as
+dont_touch, so neither removes the unloaded cell, and equivalence proves the eight bits as the
+constants of the RTL, which instantiates the same cells.
+
+The spare step after the first global placement puts each pair abutting in one row, at the free
+sites nearest the cell that reads the bit, fixed and dont_touch, with the net of the used cell
+dont_touch as well, so no repair buffers it or moves the cells apart. A later revision moves a
+bit's net from one cell's output pin to its partner's. Both pins are on M1, so such a change
+rewrites M1, V1 and the bit's wiring on M2 and above, and no base layer. The floorplan check asks
+for exactly 16 such cells at the right masters, each pair abutting, fixed and dont_touch, with its
+reader no more than 20 um away.
+
+make signoff rehearses such a change on the final database (``revision-flip``): bit 0 is moved to
+the other cell of its pair and only its net is routed again. The flipped DEF must match the final
+one in every component and every other net, and its netlist must prove equal to the RTL with
+revision 0x03 and be refuted against 0x02 at ``reg_rdata[0]``.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 must take a fix in metal alone, so the layout carries groups of spare cells spread
+over every unit in proportion to its logic. Each group is a small cluster that a metal-only change
+can build a few gates and a register from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - AOI
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - OAI
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - XOR
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The kit has no two-input mux in the cells that we use, so the XOR stands in for it. XOR2x2 is
+smaller than XOR2x1 in this kit (0.594 against 0.648 um wide). A group is 13 cells and 1.735 um2.
+The groups in the input strip hold no flops, so they are 11 cells and 1.006 um2 (see below).
+
+Every cell is named ``spare_<unit>_<group>_<kind>_<n>``, with the unit without its ``u_`` and
+the group numbered from 00 within its unit (``spare_pilot_03_nand2_1``), so
+``get_cells spare_*`` finds them all and ``spare_pilot_03_*`` one group.
+
+Count
+^^^^^
+
+We aim at 1.5% of the standard-cell area, the middle of the usual 1 to 2%. At global placement
+the cells cover 9,960 um2, so 0.015 x 9,960 / 1.735 gives 86 groups. Each unit gets its share of
+the 86 by cell area, with the largest remainders rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area (um2)
+     - Share
+     - Groups
+   * - ``u_prefix``
+     - 3,241.7
+     - 32.5%
+     - 28
+   * - ``u_pilot``
+     - 1,364.0
+     - 13.7%
+     - 12
+   * - ``u_estimator``
+     - 1,307.0
+     - 13.1%
+     - 11
+   * - ``u_derotator``
+     - 1,296.0
+     - 13.0%
+     - 11
+   * - ``u_input``
+     - 951.9
+     - 9.6%
+     - 8
+   * - ``u_buffer``
+     - 771.9
+     - 7.7%
+     - 7
+   * - ``u_fft_port``
+     - 535.2
+     - 5.4%
+     - 5
+   * - ``u_regs``
+     - 492.4
+     - 4.9%
+     - 4
+
+That makes 1,102 cells (156 of them flops) and 143.4 um2, which is 1.44% of the cells at global
+placement and 1.41% of those at placement. Synthesis keeps the unit in the names of registers,
+clock gates, macros and kept cells only, so every other cell is given to the unit whose named
+cells it feeds, found by a search backwards from them, and a cell that feeds none joins the unit
+that drives it. The two clock muxes and the reset synchronizers fall to a neighbour this way,
+which moves no share by more than a few cells.
+
+Places
+^^^^^^
+
+The spares are placed after global placement, so that each unit's cells already show where the
+unit lies. Its region is where it holds at least half of the cell area within 10 um each way.
+Its area there is cut into as many parts as it has groups, and each group stands at the centre of
+the unit's cells in the 10 um square nearest the middle of its part, one group to a square. The
+cells of a group take the free sites nearest that point, none on a tap, a fixed cell or a macro
+halo. They are then fixed (FIRM in the database, FIXED in the DEF), so the placement that follows
+works around them and no later repair or legalization moves them. Spares of other units never
+enter the input strip, and those of ``u_input`` stay inside it.
+
+Placement is repeated from scratch after the scan stitch, so the units settle a little
+differently around the fixed groups. At placement the least share of a group's unit around it
+was 40%. The floorplan check asks for 25%.
+
+Ties, dont_touch and flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each group's TIELO drives every input of the group, the flops' D pins included, and nothing
+else. Its net is dont_touch, because repair would otherwise split it for its fanout of 23 pins
+(RSZ-9918 reports the 86 tie outputs that it left so). The outputs drive nothing. All
+combinational spares and the tie cells are dont_touch.
+
+The spare flops are not dont_touch, so that the clock-tree stage can take them off and hang them
+on leaves, and they are clocked and scanned like every other ``clk_core`` flop:
+
+- When they are created their CLK pin joins the ``clk_core`` root at the output of the clock mux.
+  The clock-tree stage takes them off while the tree builder runs and then hangs each on the leaf
+  of the nearest ungated ``clk_core`` flop. Left on the root, the 86 far-flung pairs drew the tree
+  out and made every flop about 17 ps later (run 21), past the 350 ps window. The own clock check
+  reads them with every other ``clk_core`` sink.
+- SE joins ``scan_en``. The stitch after global placement puts them in the ``clk_core`` chains,
+  and the restitch after the tree takes them leaf by leaf (section Scan order). The five
+  ``clk_core`` chains hold 12,288 flops, 156 more than before.
+
+A metal-only change that uses a spare flop moves its D pin from the tie net to the new logic and
+takes QN to its new loads. QN keeps driving the next flop's SI, and CLK and SE stay as they are, so
+the chains, their lengths and the clock tree are unchanged. QN is the inverted state, as on every
+scan flop of the kit.
+
+The input strip is clocked by ``clk_adc`` through the hand-built two-level tree (section The
+``clk_adc`` capture branch). A spare flop there would either need a leaf of that tree, which the
+tree step does not build for it, or hang a ``clk_core`` leaf among the capture registers. The
+strip's eight groups therefore hold only combinational spares. A register needed in the input
+stage can use a flop of a ``u_buffer`` group next to the strip.
+
+Figures and checks
+^^^^^^^^^^^^^^^^^^
+
+Utilization and cell counts include the spares and give them apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Spares
+     - Utilization
+     - Without spares
+   * - placed
+     - 64,352 (10,289 um2)
+     - 1,102 (143.4 um2, 1.41%)
+     - 54.8%
+     - 54.5%
+   * - final (run 23)
+     - 67,386 (10,693 um2)
+     - 1,102 (143.4 um2, 1.36%)
+     - 55.8%
+     - 55.5%
+
+The own cell check on the final database gives these figures, and passes when every group is
+whole, at its masters and fixed, and the spares lie within 1 to 2% of the other cells. No spare or
+revision cell moves, changes master or loses dont_touch from placement to the final database.
+
+The floorplan check counts the groups of each unit and checks, on the placed database:
+
+- each unit's count is within one group of its share of the cell area, the groups are numbered
+  without gaps, and the spares are 1 to 2% of the other cells;
+- every group has an inverter, NAND2, NOR2, AOI, OAI, XOR or XNOR, buffer and tie, and a scan
+  flop outside the input strip and none inside it;
+- every input other than a flop's CLK, SE and SI is on its group's tie net, the outputs drive
+  nothing but a flop's next SI or ``scan_out``, all but the flops are dont_touch, and the flops
+  are clocked by ``clk_core``;
+- every spare is fixed on a row site with the row's orientation and overlaps no cell, each group
+  fits in 10 by 10 um on the right side of the strip's edge, and its unit holds at least 25% of
+  the cell area within 10 um each way of its centre.
+
+To show that the check catches a bad database, ``FLOORPLAN_FAULT`` spoils the placed database in
+memory before the checks run, and the check must then fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FLOORPLAN_FAULT=``
+     - Change
+     - Result
+   * - ``group_moved``
+     - ``spare_regs_00_*`` 40 um east
+     - ``spare_places`` FAIL, 23 problems (overlaps, region)
+   * - ``group_removed``
+     - ``spare_fft_port_00_*`` deleted
+     - ``spare_groups`` FAIL (group 00 missing), ``scan_chains`` FAIL
+   * - ``pair_split``
+     - ``gen_bit[3].u_tie_low`` 5 sites east
+     - ``revision_pairs`` FAIL (bit 3 does not abut)
+
+For example ``FLOORPLAN_FAULT=pair_split make floorplan_check``. The database on disk is never
+changed.
+
+Timing as sign-off reads it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the flow's ECO stage repaired hold with a 5 ps margin on its own reading, and
+sign-off then read 3.3 ps at SS (section Timing of the ECO). The four causes lie in the layout
+tool's extraction and timer, so the release 1.2 ECO timed its database in OpenROAD instead, one
+scene a session, and that reading equalled sign-off's in all twelve figures.
+
+Release 2.0 adds a hold-fix stage after the ECO stage. It writes the routed database as DEF,
+extracts it in OpenROAD with the platform's via resistances, and times each of the six scenes in
+a session of its own, with the parasitics read before the SDC and the clock gates' views without
+their when conditions. Every end whose hold is under 5.5 ps in any scene takes a BUFx2 on its
+data pin, unless its setup slack is under 40 ps, and only the new buffers are legalized and their
+nets routed. The stage then times the layout again, for at most three rounds, and fails if an end
+is still short. The half picosecond above the 5 ps margin covers the 0.1 ps between this reading
+and sign-off's and the change that fill makes. On the release 1.1 routed database the stage
+buffered four ``bin_`` inputs of the pilot port in one round and raised func SS hold from 3.3 to
+6.2 ps. On the release 2.0 database (run 23) the ECO stage's own repair already left every end at
+5.5 ps or more on this reading, so the stage added nothing.
+
+The flow's final figures are the same timing of the final DEF, which fails on negative setup or on
+hold under 5 ps in any scene. make signoff prints them beside sign-off's and fails if any of the
+twelve differs by more than 2 ps.

@@ -18,3 +18,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 17,53bd3c9,sign-off (make signoff from an empty build),4,66269,47.3,0.0,3.3,0,0,23210,release 1.1: SIGNOFF PASS in func and shift at SS TT FF and every own check passed; 1862 hold buffers 1.69%; skew 72.2 ps
 18,1fe2c2f,ECO trials (scratch folders; sign-off on the ECO configuration),4,66436,47.3,0.0,3.3,0,0,23224,first ECO stage: 167 cells; the router moved 5 neighbouring nets (one a clock leaf) so nets_rerouted read 346; hold repair of the patch tried at 60 ps (36 buffers) and 1000 ps (stage failed as it should); trial sign-off 29 passed and record failed (no row yet) while its inputs were rebuilt mid-run
 19,c29daf0,sign-off (make signoff from an empty build),4,66436,47.3,0.0,3.3,0,0,23224,release 1.2: SIGNOFF PASS for quesnel_afc (28) and quesnel_afc_eco (29) and every own check on both databases; ECO 167 cells added and 0 removed moved or resized; 341 nets rerouted; ECO stage timing equal to sign-off in all 12 figures
+20,ce1a5fd,release 2.0 trials (scratch folders; hold fix on run 19's routed database; clock trials A to E on run 19's placement; spares; revision flip),4,,47.3,0.0,6.2,0,0,,hold fix: 4 bin_ ends buffered in one round and func SS hold 3.3 to 6.2 ps; gate retap cascade on the new netlist made the flops 57 ps late until the mean was read again per gate; clock trial E: east edge 127.9 to 52.2 ps at SS and crossing hold buffers 48 to 16
+21,b475653,make signoff from an empty build,4,67320,33.4,0.0,6.6,0,0,,own clock check failed: spare flops on the root made the tree 17 ps later (late 357.7 ps and 1194 sinks past 350; east 330.0 to 340.7 ps); the sign-off run did not start because a dry run of make signoff had left files in its folder
+22,5a00898,make signoff from an empty build (stopped),4,67386,40.8,0.0,5.5,0,0,,spare flops hung on leaves after the tree: every clock and cell target met; stopped when regs-file-unit-bad failed on the linked build folder (patch refuses a symbolic link)
