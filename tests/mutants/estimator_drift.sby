@@ -7,7 +7,7 @@ timeout 1800
 smtbmc z3
 
 [script]
-read_slang --top estimator_drift -j 1 afc_estimator.sv afc_estimator_cordic.sv afc_regs_file.sv estimator_drift.sv
+read_slang --top estimator_drift -j 1 afc_estimator.sv afc_estimator_cordic.sv afc_regs_file.sv afc_revision.sv tie_cells.sv estimator_drift.sv
 prep -top estimator_drift
 flatten
 memory_map
@@ -18,4 +18,6 @@ opt_clean
 src/afc_estimator.sv
 src/afc_estimator_cordic.sv
 src/afc_regs_file.sv
+src/afc_revision.sv
+tie_cells.sv
 estimator_drift.sv

@@ -20,7 +20,7 @@ done
 python3 "$here/derive_sources.py" enabled "$rtl/afc_estimator_cordic.sv" "$work/src/afc_estimator_cordic.sv" || exit 1
 python3 "$here/derive_sources.py" shared "$rtl/afc_prefix_search.sv" "$work/src/afc_prefix_search_shared.sv" || exit 1
 python3 "$here/derive_sources.py" caught "$rtl/afc_prefix_accumulator.sv" "$work/src/afc_prefix_accumulator_caught.sv" || exit 1
-for name in afc_prefix_lane afc_prefix_search afc_pilot_queue afc_sram_128x64; do
+for name in afc_prefix_lane afc_prefix_search afc_pilot_queue afc_sram_128x64 afc_revision; do
   cp "$rtl/$name.sv" "$work/src/"
 done
 
