@@ -213,7 +213,7 @@ reviewed once more, against the requirements and the plan alone, in the same way
      - minor
      - Release 1.1: none, the plan states the residue. Release 2.0: the delay of each domain is
        chosen by the worst hold of its crossing paths in both directions (row V12).
-     - hold-buffer breakdown in run 17 and run 21 (crossings)
+     - hold-buffer breakdown in run 17 and run 24 (crossings)
    * - H4
      - The ``clk_adc`` tree holds a deliberate offset of about 97 ps nominal at SS between the
        capture registers and the FIFO entries, and the skew schedule lists only ``clk_core``
@@ -223,7 +223,7 @@ reviewed once more, against the requirements and the plan alone, in the same way
        are those of ``clk_core``, whose insertion the requirements tie to the FFT block. Release
        2.0 lists every ``clk_adc`` and ``clk_reg`` sink with its offset and bound (row V13). The
        offset is about 67 ps nominal, not 97.
-     - own clock check, run 21
+     - own clock check, run 24
    * - H5
      - The plan's example of over-repair added up wrongly (ten buffers at 17 ps leave 94 ps, not
        62 ps), and it said that SS sets the ``adc_`` padding, where FF needs slightly more
@@ -597,14 +597,14 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
      - moderate
      - The places are computed without random numbers from the placed cells, on free sites clear
        of taps, fixed cells and macro halos, then fixed. Channels are not kept clear.
-     - the spare places of the trial and of run 21 compared (run 21 record)
+     - the spare places of the trial and of run 24 compared (run 24 record)
    * - V7
      - Repair and trim in the ECO stage still read the layout tool's extraction, so the hold-fix
        stage must put back what they miss, one buffer an end a round.
      - serious
      - Not changed: the ECO stage keeps its own reading, and the hold-fix stage on sign-off's
        reading mends the ends it leaves. The number of ends and rounds is recorded.
-     - run 21 record (hold-fix rounds and ends); open
+     - run 24 record (hold-fix rounds and ends); open
    * - V8
      - The hold fix names only data pins. An output port end stops it, and its incremental route
        holds no neighbour.
@@ -645,7 +645,7 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
      - moderate
      - Numeric bounds for every kind (plan, section Skew schedule of ``clk_adc`` and
        ``clk_reg``).
-     - own clock check, seen to fail with the capture bound tightened (run 21 record)
+     - own clock check, seen to fail with the capture bound tightened (run 24 record)
    * - V14
      - The notes gave ID as a reset value and no revision numbering, and the plan gave no reason
        for cells that serve no function.

@@ -1374,7 +1374,7 @@ Utilization and cell counts include the spares and give them apart:
      - 1,102 (143.4 um2, 1.41%)
      - 54.8%
      - 54.5%
-   * - final (run 23)
+   * - final (run 24)
      - 67,386 (10,693 um2)
      - 1,102 (143.4 um2, 1.36%)
      - 55.8%
@@ -1436,7 +1436,7 @@ nets routed. The stage then times the layout again, for at most three rounds, an
 is still short. The half picosecond above the 5 ps margin covers the 0.1 ps between this reading
 and sign-off's and the change that fill makes. On the release 1.1 routed database the stage
 buffered four ``bin_`` inputs of the pilot port in one round and raised func SS hold from 3.3 to
-6.2 ps. On the release 2.0 database (run 23) the ECO stage's own repair already left every end at
+6.2 ps. On the release 2.0 database (run 24) the ECO stage's own repair already left every end at
 5.5 ps or more on this reading, so the stage added nothing.
 
 The flow's final figures are the same timing of the final DEF, which fails on negative setup or on

@@ -21,3 +21,5 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 20,ce1a5fd,release 2.0 trials (scratch folders; hold fix on run 19's routed database; clock trials A to E on run 19's placement; spares; revision flip),4,,47.3,0.0,6.2,0,0,,hold fix: 4 bin_ ends buffered in one round and func SS hold 3.3 to 6.2 ps; gate retap cascade on the new netlist made the flops 57 ps late until the mean was read again per gate; clock trial E: east edge 127.9 to 52.2 ps at SS and crossing hold buffers 48 to 16
 21,b475653,make signoff from an empty build,4,67320,33.4,0.0,6.6,0,0,,own clock check failed: spare flops on the root made the tree 17 ps later (late 357.7 ps and 1194 sinks past 350; east 330.0 to 340.7 ps); the sign-off run did not start because a dry run of make signoff had left files in its folder
 22,5a00898,make signoff from an empty build (stopped),4,67386,40.8,0.0,5.5,0,0,,spare flops hung on leaves after the tree: every clock and cell target met; stopped when regs-file-unit-bad failed on the linked build folder (patch refuses a symbolic link)
+23,5382426,make signoff from an empty build (stopped),4,67386,40.8,0.0,5.5,0,0,,every clock cell view bench scan and four-state check passed; mutant-proofs failed: the estimator drift proof could not elaborate the register file without the revision field module; stopped for run 24
+24,08de456,sign-off (make signoff from an empty build in a clean clone),4,67386,40.8,0.0,5.5,0,0,23373,release 2.0 attempt: SIGNOFF FAIL on clocks only (slew at TT 77.1 ps at 45 clk_adc pins over 60); every own check passed; flow timing equal to sign-off in all 12 figures; hold fix 0 rounds; skew 65.7 ps; 1102 spares
