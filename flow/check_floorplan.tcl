@@ -696,6 +696,49 @@ for {set bit 0} {$bit < 8} {incr bit} {
 result revision_pairs [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "16 tie cells, 8 abutting fixed dont_touch pairs, readers at most %.1f um away, limit %.0f um" [microns $farthest] [microns $revision_reach]]}]
 
+# SYNCHRONIZERS
+# Each of the design's eight two-stage synchronizers (five reset synchronizers, the read-active
+# flag into clk_adc, the register bridge's request and acknowledge) keeps its first stage beside
+# its second, so that the wire between them takes no resolution time. The clk_core pairs are
+# listed with their distance but not held to the limit: the placement step leaves them where
+# global placement puts them (plan, section Synchronizer placement).
+set synchronizer_reach 5000
+set synchronizer_count 8
+set core_registers {}
+foreach cell [all_registers -clock clk_core -cells] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set problems {}
+set unheld {}
+set farthest_pair 0
+set found 0
+foreach inst $cells {
+  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
+  incr found
+  set second [$block findInst "$base.stage2\$_DFF_P_"]
+  if {$second eq "NULL"} {
+    lappend problems "$base has no second stage"
+    continue
+  }
+  lassign [middle_of_cell $inst] x1 y1
+  lassign [middle_of_cell $second] x2 y2
+  set reach [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  if {[dict exists $core_registers [$inst getName]]} {
+    lappend unheld [format "%s %.1f um" $base [microns $reach]]
+    continue
+  }
+  set farthest_pair [expr {max($farthest_pair, $reach)}]
+  if {$reach > $synchronizer_reach} {
+    lappend problems [format "%s stages %.1f um apart" $base [microns $reach]]
+  }
+}
+if {$found != $synchronizer_count} {
+  lappend problems "$found synchronizers, $synchronizer_count expected"
+}
+result synchronizers [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%d pairs outside clk_core, stages at most %.1f um apart, limit %.0f um; clk_core pairs not held: %s" \
+    [expr {$found - [llength $unheld]}] [microns $farthest_pair] [microns $synchronizer_reach] [join $unheld {, }]]}]
+
 if {$failures} {
   error "$failures floorplan or scan checks failed on $database"
 }

@@ -53,14 +53,25 @@ proc branch_error {pins target} {
   return $total
 }
 
+# A size is taken only if the clock pins below keep their slew within the limit, or within their
+# slew before, where that was over it. Run 24 sized a clock gate with 36 flops from ICGx8DC down
+# to ICGx3 for arrival alone, and sign-off read 67.6 ps of clock pin slew at TT there. Slews are
+# read in the slow scenes: 75 ps there was 50 to 70 ps at TT on run 24's tree.
+set clock_slew_limit_slow 75.0
+
+proc worst_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+}
+
 proc retrim {buffer sizes pins target} {
   set start [get_property [get_cells $buffer] ref_name]
   set best_size $start
   set best_error [branch_error $pins $target]
+  set slew_bound [expr {max($::clock_slew_limit_slow, [worst_slew $pins])}]
   foreach size $sizes {
     replace_cell $buffer $size
     set error [branch_error $pins $target]
-    if {$error < $best_error - 0.5} {
+    if {$error < $best_error - 0.5 && [worst_slew $pins] <= $slew_bound} {
       set best_error $error
       set best_size $size
     }
@@ -708,5 +719,12 @@ set_mode func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set leads [dict values [macro_leads]]
 puts [format "eco: SRAM leads %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+set sink_pins {}
+foreach clock {clk_core clk_adc clk_reg} {
+  lappend sink_pins {*}[lmap name [clock_flops $clock] {clock_pin_of $name}]
+}
+set worst_sink [lindex [lsort -real -decreasing -index 1 [lmap pin $sink_pins {list [get_full_name $pin] [get_property $pin slew_max]}]] 0]
+puts [format "eco: worst register clock pin slew %.1f ps in the slow scenes, at %s (limit for sizing %.0f ps)" \
+  [lindex $worst_sink 1] [lindex $worst_sink 0] $clock_slew_limit_slow]
 
 write_db $backend/4_eco.odb

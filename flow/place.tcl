@@ -11,6 +11,38 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SYNCHRONIZERS
+# Global placement pulls a synchronizer's first stage toward the input it samples: in run 24
+# u_core_reset_adc_sync's was 193 um from its second stage, which lengthens the wire that eats into
+# the resolution time and drew the clk_adc write-side leaf of carrier 0 across the die (77 ps of
+# clock pin slew at TT, over sign-off's 60). Each first stage outside clk_core is set on its second
+# stage, and a second legalization puts it on the nearest free site without moving the others.
+# The clk_core pairs stay where they are placed: moving two of the tree builder's 12,132 sinks gave
+# a different tree, 17 ps later, that missed the insertion and east port windows (plan, section
+# Synchronizer placement).
+set block [ord::get_db_block]
+set core_registers {}
+foreach cell [all_registers -clock clk_core -cells] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set moved {}
+set kept {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
+  set second [$block findInst "$base.stage2\$_DFF_P_"]
+  if {$second eq "NULL"} {
+    error "synchronizer $base has no second stage"
+  }
+  if {[dict exists $core_registers [$inst getName]]} {
+    lappend kept $base
+    continue
+  }
+  $inst setLocation {*}[$second getLocation]
+  lappend moved $base
+}
+puts "synchronizers: first stages set on their second stages: [join $moved {, }]; clk_core pairs kept: [join $kept {, }]"
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
