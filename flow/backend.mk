@@ -8,7 +8,7 @@ BACKEND_COMMON := flow/corners.tcl flow/clock_sinks.tcl flow/config.tcl flow/rc.
 FINAL_DIR := $(BACKEND_DIR)/final
 export BACKEND_DIR ROUTED_DB
 
-.PHONY: cts route eco hold-fix finish flow-timing signoff-run own-checks
+.PHONY: cts route eco hold-fix finish flow-timing clock-slew signoff-run own-checks
 
 # stage log name, script
 define backend_stage
@@ -119,6 +119,24 @@ $(FLOW_TIMING)/scenes.txt: $(FLOW_TIMING)/timing.sum
 	@cp $(FLOW_TIMING)/run/scenes.txt $@
 
 flow-timing: $(FLOW_TIMING)/scenes.txt
+
+# CLOCK SLEW REPORT
+# Worst clock slew at register, macro and gate clock pins and at tree buffer inputs, in every
+# scene, on the final DEF and the flow's extraction. A report for tracing, not a check.
+CLOCK_SLEW_DIR := $(BACKEND_DIR)/clock_slew
+clock-slew: $(FLOW_TIMING)/scenes.txt
+	@mkdir -p $(CLOCK_SLEW_DIR); \
+	for scene in $(TIMING_SCENES); do \
+	  mode=$${scene%_*}; corner=$${scene#*_}; sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  SLEW_CORNER=$$corner SLEW_DEF=$(FINAL_DIR)/$(DESIGN).def SLEW_SPEF=$(FLOW_TIMING)/run/$(DESIGN).spef SLEW_SDC=$$sdc \
+	    $(TIMER) flow/clock_slew_report.tcl > $(CLOCK_SLEW_DIR)/$$scene.log 2>&1 & \
+	done; \
+	wait; \
+	for scene in $(TIMING_SCENES); do \
+	  grep -h "^clock slew\|^worst\|^over" $(CLOCK_SLEW_DIR)/$$scene.log | grep -q "^worst register" \
+	    || { tail -5 $(CLOCK_SLEW_DIR)/$$scene.log; echo "FAIL clock-slew: no report for $$scene"; exit 1; }; \
+	  grep -h "^clock slew\|^worst\|^over" $(CLOCK_SLEW_DIR)/$$scene.log; \
+	done
 
 cts: $(BACKEND_DIR)/2_post_cts.odb
 route: $(BACKEND_DIR)/3_route.odb
