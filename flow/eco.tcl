@@ -55,8 +55,9 @@ proc branch_error {pins target} {
 
 # A size is taken only if the clock pins below keep their slew within the limit, or within their
 # slew before, where that was over it. Run 24 sized a clock gate with 36 flops from ICGx8DC down
-# to ICGx3 for arrival alone, and sign-off read 67.6 ps of clock pin slew at TT there. Slews are
-# read in the slow scenes: 75 ps there was 50 to 70 ps at TT on run 24's tree.
+# to ICGx3 for arrival alone, and its flops read up to 69.4 ps of clock pin slew at TT. Slews are
+# read in the slow scenes, where run 24 read 100.1 ps behind that gate: 75 ps there keeps a group
+# that its driver bounds near 50 ps at TT, but not one that a long wire bounds.
 set clock_slew_limit_slow 75.0
 
 proc worst_slew {pins} {
