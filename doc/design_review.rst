@@ -660,3 +660,23 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
      - minor
      - Stated. The strip groups keep their combinational spares.
      - open
+   * - V16
+     - Found by run 24's sign-off, not by the review: a synchronizer's first stage can be placed
+       far from its second (193 um for ``u_core_reset_adc_sync``), and the ``clk_adc`` tree stage
+       hangs a register of no carrier on its nearest row's buffer, so one leaf crossed the die
+       and its pins read 77.1 ps of clock slew at TT against sign-off's 60.
+     - serious
+     - The placement step sets each first stage outside ``clk_core`` on its second stage (plan,
+       section Synchronizer placement). The two ``clk_core`` pairs stay 38 and 88 um apart, since
+       moving them changed the tree builder's tree (run 25, trial A).
+     - floorplan check ``synchronizers``, seen to fail on run 24's placement; sign-off clock
+       slew in run 26. The ``clk_core`` pairs: open
+   * - V17
+     - Found by run 24's sign-off: the ECO stage's tail trim sizes clock gates and leaf buffers
+       for arrival alone, and took the pilot drift multiplier's second gate from ICGx8DC to ICGx3
+       over 36 flops (69.4 ps at TT).
+     - serious
+     - A size is taken only if the pins below keep their slew within 75 ps at SS, or within
+       their slew before (plan, section Clock pin slew).
+     - worst register clock pin slew printed by the ECO stage; ``make clock-slew``; sign-off
+       clock slew in run 26

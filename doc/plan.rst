@@ -562,6 +562,60 @@ the SRAM buffers, and at every corner the worst pins of the tree are the inputs 
 buffers, which the SRAM trunk buffer drives across the die. Neither is part of this change. Only
 TT is held to 60 ps.
 
+The first release 2.0 build (run 24) failed sign-off's limit: 45 register clock pins read over
+60 ps at TT, the worst 77.1 ps. The clock slew report (``make clock-slew``, a report for tracing
+and not a check) put them on two nets:
+
+- the write-side leaf of carrier 0 in ``clk_adc`` (9 pins over 60 ps, up to 77.1 ps), because the
+  first stage of ``u_core_reset_adc_sync`` sat 193 um from its second stage, at the bottom edge
+  near ``rst_core_n``, and the tree stage hangs a register of no carrier on the nearest row's
+  buffer, whose wire then crossed the die (section Synchronizer placement);
+- the 36 flops behind the pilot drift multiplier's second gate (up to 69.4 ps), which the ECO
+  stage's tail trim had sized from ICGx8DC down to ICGx3 to delay them toward the flop mean,
+  judging arrival alone.
+
+The ECO stage now takes a size only if the clock pins below it keep their slew within 75 ps in
+the slow scenes, or within their slew before where that was already over it. On run 24's
+database the ECO stage's slow scenes read 82.3 ps on the long ``clk_adc`` wire and 100.1 ps behind
+the ICGx3, against 77.1 and 67.6 ps at TT. So 75 ps there keeps a group that its driver bounds
+near 50 ps at TT, but not one that a long wire bounds; such a wire is for the placement to avoid
+(section Synchronizer placement). A group that stays early gets a delay buffer of its own, as
+before. The ECO log ends with the worst register clock pin slew in the slow scenes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst clock slew, func mode (clock slew report on the final DEF with sign-off's parasitics of each corner)
+     - SS
+     - TT
+     - FF
+   * - register clock pins, run 24
+     - 99.1 ps
+     - 77.1 ps (45 pins over 60)
+     - 74.3 ps
+   * - register clock pins, run 26
+     - 67.6 ps
+     - 47.4 ps
+     - 40.5 ps
+   * - macro clock pins, run 24 and run 26
+     - 64.6 and 76.3 ps
+     - 43.3 and 48.4 ps
+     - 32.0 and 33.9 ps
+   * - clock gate clock pins, run 24 and run 26 (not held by sign-off)
+     - 85.4 and 88.6 ps
+     - 69.4 and 72.5 ps
+     - 63.0 and 66.1 ps
+   * - tree buffer inputs, run 24 and run 26
+     - 150.2 and 163.9 ps
+     - 142.5 and 156.6 ps
+     - 140.3 and 155.0 ps
+
+Shift mode reads the same at every class in run 26. The report's register figure at TT equals
+sign-off's in both runs (77.091 and 47.397 ps), and its 45 pins over 60 ps in run 24 are sign-off's
+45. The worst tree buffer input is still the pilot stack group buffer's, which the SRAM trunk
+drives across the die; it rose by 14 ps from run 24, and the worst macro pin at SS by 12 ps,
+neither traced. Neither is held by sign-off, and both stay open with row V11.
+
 Skew schedule of ``clk_adc`` and ``clk_reg``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -761,6 +815,29 @@ every clock behind it, and, for ``rst_reg_n`` and ``rst_core_n``, outlast one ro
 handshake levels through both pairs of synchronizers (four ``clk_reg`` and four ``clk_core``
 edges, about 21 ns). With margin for the clock muxes and for a reset that starts just after an
 edge, 128 ns covers every case.
+
+Synchronizer placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement pulls a synchronizer's first stage toward the input it samples. In run 24
+``u_core_reset_adc_sync``'s first stage sat 193 um from its second, ``u_core_reset_sync``'s 88 um
+and ``u_adc_reset_core_sync``'s 38 um. The wire between the stages takes resolution time, and the
+first of them also drew a ``clk_adc`` leaf across the die (section Clock pin slew).
+
+The placement step therefore sets every first stage outside ``clk_core`` on its second stage
+after legalization and legalizes once more, which puts it on the nearest free site and moves only
+a few cells around it. The ``clk_core`` pairs stay where global placement puts them: a trial that
+moved them too (run 25, trial A) gave the tree builder two of its 12,132 sinks in other places, and it
+built a different tree, 342 buffers instead of 383, about 17 ps later, which missed the insertion
+window (1,314 sinks past 350 ps) and the east port window (325.1 to 329.6 ps). At SS the path
+between their stages leaves 716.1 ps (88 um apart, with a buffer and an inverter on the way) and
+764.9 ps of resolution time, against 782.1 ps for the bridge's request pair, whose stages abut
+(read with OpenROAD on the final database of run 25, trial B). The loss of up to 66 ps is accepted for this
+release and listed as open.
+
+The floorplan check reads all eight pairs: each pair outside ``clk_core`` must lie within 5 um,
+and the ``clk_core`` pairs are listed with their distance. It failed on run 24's placement
+(``synchronizers FAIL u_core_reset_adc_sync stages 193.2 um apart``).
 
 Modes and scan
 --------------
@@ -1379,6 +1456,11 @@ Utilization and cell counts include the spares and give them apart:
      - 1,102 (143.4 um2, 1.36%)
      - 55.8%
      - 55.5%
+   * - final (run 26)
+     - 67,412 (10,694 um2)
+     - 1,102 (143.4 um2, 1.36%)
+     - 55.8%
+     - 55.5%
 
 The own cell check on the final database gives these figures, and passes when every group is
 whole, at its masters and fixed, and the spares lie within 1 to 2% of the other cells. No spare or
@@ -1437,7 +1519,9 @@ is still short. The half picosecond above the 5 ps margin covers the 0.1 ps betw
 and sign-off's and the change that fill makes. On the release 1.1 routed database the stage
 buffered four ``bin_`` inputs of the pilot port in one round and raised func SS hold from 3.3 to
 6.2 ps. On the release 2.0 database (run 24) the ECO stage's own repair already left every end at
-5.5 ps or more on this reading, so the stage added nothing.
+5.5 ps or more on this reading, so the stage added nothing. In run 26 it found six SRAM data
+inputs of the pilot stores at 4.4 ps at FF; routing their buffers spoiled two ends (-1.2 ps), which
+the second round mended, and the third reading found none under the margin (6.0 ps).
 
 The flow's final figures are the same timing of the final DEF, which fails on negative setup or on
 hold under 5 ps in any scene. make signoff prints them beside sign-off's and fails if any of the

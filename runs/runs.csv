@@ -23,3 +23,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 22,5a00898,make signoff from an empty build (stopped),4,67386,40.8,0.0,5.5,0,0,,spare flops hung on leaves after the tree: every clock and cell target met; stopped when regs-file-unit-bad failed on the linked build folder (patch refuses a symbolic link)
 23,5382426,make signoff from an empty build (stopped),4,67386,40.8,0.0,5.5,0,0,,every clock cell view bench scan and four-state check passed; mutant-proofs failed: the estimator drift proof could not elaborate the register file without the revision field module; stopped for run 24
 24,08de456,sign-off (make signoff from an empty build in a clean clone),4,67386,40.8,0.0,5.5,0,0,23373,release 2.0 attempt: SIGNOFF FAIL on clocks only (slew at TT 77.1 ps at 45 clk_adc pins over 60); every own check passed; flow timing equal to sign-off in all 12 figures; hold fix 0 rounds; skew 65.7 ps; 1102 spares
+25a,working tree before 6841006,back end from placement (trial A: every synchronizer first stage moved),4,67126,37.4,0.0,7.2,0,,,own clock check failed: moving two clk_core synchronizer stages gave the tree builder a different tree (342 buffers against 383) about 17 ps later (late 360.5 ps and 1314 sinks past 350; east 325.1 to 329.6 ps); worst register clock pin slew at TT 49.1 ps
+25b,6841006,back end from placement (trial B: first stages outside clk_core moved; ECO clock sizing within a slew bound),4,67412,40.3,0.0,6.0,0,,,every own clock and cell target met; same tree as run 24; worst register clock pin slew at TT 47.4 ps; hold fix 2 rounds (6 SRAM inputs at FF)
+26,6841006,sign-off (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0: SIGNOFF PASS quesnel_afc (27 passed); every own check passed; flow timing equal to sign-off in all 12 figures; clock pin slew 47.4 ps at TT; skew 66.0 ps; 1102 spares

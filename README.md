@@ -9,7 +9,7 @@ sampling-rate loop for the clock synthesizer. It is one flat block, `quesnel_afc
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 2.0 database of run 24, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
+The picture is the routed release 2.0 database of run 26, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
 ## Release 2.0
 
@@ -20,44 +20,51 @@ cells stand in every unit's region (Quesnel-AFC plan, section Release 2.0). The 
 repair and its final timing read the layout as sign-off does, and the clock trees were rebuilt
 where runs 17 and 19 left findings open.
 
-**Release 2.0 is not signed off yet.** Run 24 (`make signoff SIGNOFF_ARGS=--record` in a clean
-clone of commit 08de456, empty build folder, 96 minutes) ended **SIGNOFF FAIL quesnel_afc: 26
-passed; failed: clocks**. Sign-off's clock check found 45 of 14,246 clock pins over its 60 ps slew
-limit at TT in both modes, the worst 77.1 ps at `u_core_reset_adc_sync.stage1/CLK`, a `clk_adc`
-register; every other sign-off check passed. Every own check of `make signoff` passed (clock and
-cell targets, four-state, scan shift, views, random-start resets, pilot loop, register file unit
-test and its bad copies, mutant proofs, revision flip), and the flow's twelve timing figures equal
-sign-off's to 0.1 ps. The figures below are run 24's; the earlier trials are runs 20 to 23 in
-`runs/`. Releases 1.2, 1.1 and 1.0 stand as they were signed off.
+**Release 2.0 is signed off.** Run 26 (`make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 6841006, empty build folder, 92 minutes) ended **SIGNOFF PASS quesnel_afc: 27 passed**
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check of
+`make signoff` passed ("make signoff: sign-off and own checks passed"). The flow's twelve final
+timing figures equal sign-off's to 0.1 ps. Release 2.0 is commit 6841006 for the layout and its
+checks; later commits add the clock slew report (`make clock-slew`), correct a comment in the ECO
+stage, and bring the documents, run records, picture and `runs/signoff.csv` (which run 26 wrote).
+The figures below are run 26's unless a column says otherwise; `runs/` holds its record (Run 26:
+release 2.0 sign-off) and the trace and trials that led to it (Run 25: clock pin slew, traced and
+tried). The
+first attempt, run 24 on commit 08de456, failed sign-off's clock pin slew at TT (77.1 ps at 45
+pins); its causes and fixes are in the plan, sections Clock pin slew and Synchronizer placement.
+Releases 1.2, 1.1 and 1.0 stand as they were signed off.
 
-| Target | Required | Run 19 (release 1.2, its base database) | Run 24 (release 2.0) | State |
+| Target | Required | Run 19 (release 1.2, its base database) | Run 26 (release 2.0) | State |
 |---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +47.3 ps at SS, +234.0 at TT, +286.2 at FF | setup +40.8 ps at SS, +239.4 at TT, +307.2 at FF | met |
-| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +3.3, +5.1, +7.7 ps | +26.3, +17.1, +5.5 ps | met, margin held |
-| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +8.0, +7.7, +7.7 ps | +21.6, +14.7, +5.5 ps | met, margin held |
-| flow's final timing against sign-off, 12 figures | within 2 ps | layout tool read SS hold 14.6 ps, sign-off 3.3 | equal to 0.1 ps in all 12 (layout tool's own reading beside it: SS hold 29.0) | met |
-| clk_core insertion at every flop and macro | 200 to 350 ps | 245.7 to 338.4 ps | 252.5 to 336.0 ps | met |
-| insertion at east port registers | 280 to 320 ps | 306.5 to 311.7 ps nominal, spread 5.2 | 308.1 to 312.3 ps nominal, spread 4.2 | met (nominal) |
-| unscheduled skew | 80 ps (aim 70) | 72.2 ps with derates (18.3 nominal) | 65.7 ps with derates (14.8 nominal) | met, aim met |
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +47.3 ps at SS, +234.0 at TT, +286.2 at FF | setup +40.3 ps at SS, +237.3 at TT, +310.6 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +3.3, +5.1, +7.7 ps | +19.5, +13.7, +6.0 ps | met, margin held |
+| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +8.0, +7.7, +7.7 ps | +15.6, +10.2, +6.0 ps | met, margin held |
+| flow's final timing against sign-off, 12 figures | within 2 ps | layout tool read SS hold 14.6 ps, sign-off 3.3 | equal to 0.1 ps in all 12 (layout tool's own reading beside it: SS hold 23.1) | met |
+| clk_core insertion at every flop and macro | 200 to 350 ps | 245.7 to 338.4 ps | 250.7 to 336.1 ps | met |
+| insertion at east port registers | 280 to 320 ps | 306.5 to 311.7 ps nominal, spread 5.2 | 308.6 to 313.2 ps nominal, spread 4.7 | met (nominal) |
+| unscheduled skew | 80 ps (aim 70) | 72.2 ps with derates (18.3 nominal) | 66.0 ps with derates (14.3 nominal) | met, aim met |
 | clk_adc and clk_reg sinks in the schedule | each within its bound | not listed | 1,958 sinks, 0 outside | met |
-| macros clocked early (plan) | 30 to 40 ps | 32.9 to 37.8 ps | 32.7 to 37.2 ps | met |
-| worst clock pin slew of flops and macros, SS, TT, FF | 60 ps at TT (sign-off) | 81.9, 57.9, 47.6 ps | 77.1 ps at TT at 45 `clk_adc` pins (sign-off) | **missed** at TT |
-| hold buffers | under 10% of cell area, spares included (aim 4%) | 1,862, 177.9 um2, 1.69% | 2,038, 191.6 um2, 1.79% | met, aim met |
-| crossing and reset-input hold buffers (shift) | as few as the clocks allow | 48 | 12 | |
+| macros clocked early (plan) | 30 to 40 ps | 32.9 to 37.8 ps | 33.6 to 38.8 ps | met |
+| worst clock pin slew of registers and macros, SS, TT, FF | 60 ps at TT (sign-off) | 81.9, 57.9, 47.6 ps | 76.3, 47.4, 40.5 ps (registers 67.6 at SS; run 24: 77.1 at TT) | met at TT |
+| synchronizer stages apart (plan) | beside each other | not read | 5 pairs within 0.8 um; 2 `clk_core` pairs 37.9 and 88.2 um | open for the 2 |
+| hold buffers | under 10% of cell area, spares included (aim 4%) | 1,862, 177.9 um2, 1.69% | 2,060, 192.7 um2, 1.80% | met, aim met |
+| crossing and reset-input hold buffers (shift) | as few as the clocks allow | 48 | 16 | |
 | SLVT cells | at most 28% | 0% | 0% | met |
-| static IR drop per rail | 2% | 0.78% (5.46 mV) | 0.62% (4.36 mV) | met (estimate) |
-| power in the workload run | | 99.93 mW | 100.15 mW, of which clock network 3.7 mW | estimate |
+| static IR drop per rail | 2% | 0.78% (5.46 mV) | 0.59% (4.10 mV) | met (estimate) |
+| power in the workload run | | 99.93 mW | 100.18 mW, of which clock network 3.8 mW | estimate |
 | outline | die at most 43,700 um2 | 208.44 x 209.52 um (43,672 um2) | unchanged | met |
 | cells at synthesis | | 61,028 | 61,125 (14,090 registers; 61,105 as sign-off counts) | |
-| cells placed, spares apart | | 66,269 final | 64,352 placed with 1,102 spares; 67,386 final, 10,692.5 um2 | |
+| cells placed, spares apart | | 66,269 final | 64,352 placed with 1,102 spares; 67,412 final, 10,693.9 um2 | |
 | spare cells | 1 to 2% of cell area, every unit | none | 86 groups, 1,102 cells, 143.4 um2, 1.36% | met |
 | utilization with and without spares | | 55.4% | 55.8% and 55.5% | |
 | throughput | burst 576, frame 2,373 cycles | 576, 2,310 | 576, 2,310 | met |
 | pilot loop latency | 30 cycles | 27 | 27 | met |
 | testbench, coverage, mutants | bench passes, 90%, 26/30 and 14/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | met |
 | equivalence, crossings, DRC, LVS | pass | pass | pass (DRC 0 beyond a stock block's, router 0) | met |
-| revision changed in metal alone | metal only, proved | no field | bit 0 flipped: only its M2 and M3 change, proved at 0x03, refuted at 0x02 | met |
+| revision changed in metal alone | metal only, proved | no field | bit 0 flipped: only its M2 changes (1.620 to 1.458 um), proved at 0x03, refuted at 0x02 | met |
 
+The slew row reads the clock slew report on the final DEF with sign-off's parasitics; its TT
+register figure equals sign-off's `clock_slew_ps` (47.397 ps), and sign-off holds only TT.
 
 Closed in this release:
 
@@ -69,39 +76,38 @@ Closed in this release:
   release 1.1, so no new survivor.
 - ID 0x0AFC0002 from a revision field of eight abutted TIEHI/TIELO pairs next to their reader
   (E10). make signoff rehearses a metal-only change of bit 0 on the final database: only that
-  net's M2 and M3 change, no cell or other net moves, and the flipped netlist proves equal to the
+  net's wire changes, no cell or other net moves, and the flipped netlist proves equal to the
   RTL at 0x03 and is refuted against 0x02.
 - 86 spare groups (inverters, NAND2, NOR2, AOI22, OAI22, XOR2, BUFx2, scan flops, each tied by
   its TIELO) through every unit's region in proportion to its logic; the floorplan check counts
   them and fails on a moved or removed group and on a split revision pair.
 - The flow's last hold repair and final timing read the layout as sign-off does, and make signoff
   sets the flow's twelve figures beside sign-off's, failing beyond 2 ps (plan, section Timing as
-  sign-off reads it).
-- The east port branch has two feed buffers and no BUFx2 (worst edge in the branch 127.9 to about
-  52 ps at SS), the shift-mode delays of `clk_adc` and `clk_reg` follow their crossing registers
-  (crossing and reset-input hold buffers 48 to 12, H3), and the skew schedule lists every
-  `clk_adc` and `clk_reg` sink with its bound (H4).
-- The skew aim of 70 ps, open since release 1.0, is met at 65.7 ps.
-- The ECO stage's gate retaps no longer cascade, and spare flops hang on leaves after the tree,
-  which kept the tree 17 ps earlier than the first attempt (runs 20 and 21).
-- Review rows V1 to V15 of the design review cover the plan's changes.
+  sign-off reads it). The worst hold is at least 5 ps in every scene (6.0 ps at FF).
+- The east port branch has two feed buffers and no BUFx2, the shift-mode delays of `clk_adc` and
+  `clk_reg` follow their crossing registers (crossing and reset-input hold buffers 48 to 16, H3),
+  and the skew schedule lists every `clk_adc` and `clk_reg` sink with its bound (H4).
+- Clock pin slew at TT: run 24's 77.1 ps at 45 pins was traced to a `clk_adc` synchronizer's
+  first stage placed 193 um from its second and to a clock gate that the ECO stage had sized down
+  for arrival alone. The placement step now sets first stages outside `clk_core` beside their
+  second stages, the ECO stage sizes clock cells within a slew bound, and the floorplan check
+  holds those pairs within 5 um (it failed on run 24's placement). Run 26: 47.4 ps. The worst
+  clock pin slew is reported for every scene by `make clock-slew` (review rows V16, V17).
+- The skew aim of 70 ps, open since release 1.0, is met at 66.0 ps.
+- Review rows V1 to V17 of the design review cover the plan's changes and run 24's findings.
 
 Open:
 
-- **Sign-off clocks check, slew at TT:** 45 `clk_adc` clock pins read over 60 ps at TT, the worst
-  77.1 ps at the reset synchronizer `u_core_reset_adc_sync.stage1`. The clock trials of run 20 ran
-  only sign-off's slack and electrical checks, and the own clock check does not read slew, so this
-  was first seen in run 24. The cause is not yet traced; the `clk_adc` tree, whose write-side
-  registers and synchronizers hang on the row buffers, and the spare groups placed in the input
-  strip are the first suspects.
-- Clock pin slew: the SDC sets no slew limit on clock paths, so Liberty's limit applies at every
-  corner and sign-off holds the flops' and macros' clock pins to 60 ps at TT (missed in run 24: 77.1 ps at 45 `clk_adc` pins). At SS
-  those pins read about 81 ps (trial E) and the SRAM group buffers' inputs about 137 ps. A 60 ps limit at SS
-  would need a new SRAM trunk and smaller leaf clusters (review row V11).
+- The two `clk_core` reset synchronizers, `u_core_reset_sync` and `u_adc_reset_core_sync`, keep
+  88.2 and 37.9 um between their stages: moving them gave the tree builder a different tree that
+  missed the insertion and east port windows (run 25, trial A). At SS they leave 716.1 and
+  764.9 ps of resolution time against 782.1 ps for an abutting pair (review row V16).
+- Clock slew that sign-off does not hold: the SDC sets no slew limit on clock paths. At SS the
+  register and macro clock pins read 67.6 and 76.3 ps, the clock gate pins 88.6 ps, and the SRAM
+  group buffers' inputs up to 163.9 ps, 14 ps more than in run 24, not traced (V11).
 - The ECO stage's own repair still reads the layout tool's extraction (V7). The hold-fix stage
-  checks every end on sign-off's reading and found none to mend in run 24; the layout tool's
-  reading is printed beside for comparison.
-- Setup at SS fell from 47.3 to 40.8 ps, and the SRAM inputs took 448 hold buffers against 247.
+  checks every end on sign-off's reading; in run 26 it mended six SRAM inputs at FF in two rounds.
+- Setup at SS fell from 47.3 to 40.3 ps, and the SRAM inputs took 509 hold buffers against 247.
 - No check looks at whether a spare flop becomes a port budget's reference register (V4), and no
   routing blockage keeps the tracks over the revision pairs (V2).
 - The `reset_phases` writes across a reset land before any event, so that run cannot see the
@@ -110,8 +116,9 @@ Open:
 - Mutant survivors 5, 20, 23, 92 and 107, the Liberty views' missing CRPR credit and the SRAM
   estimates stay open as in release 1.1. ASAP7's LEF has no antenna rules (V15).
 
-Release 1.2 stays buildable from its commit: `git checkout 0f08044 && make signoff` rebuilds the
-release 1.1 database, the ECO on it and both sign-off runs (its `eco/` files and
+Release 2.0 rebuilds from its commit: `git checkout 6841006 && make signoff`. Release 1.2 stays
+buildable from its commit: `git checkout 0f08044 && make signoff` rebuilds the release 1.1
+database, the ECO on it and both sign-off runs (its `eco/` files and
 `signoff/quesnel_afc_eco.toml` are there). Release 1.1 is rebuilt the same way from 4cc547f and
 release 1.0 from fbe897a.
 
@@ -273,10 +280,11 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: sign-off's lock, design, bench, coverage and mutant checks, the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan, spare-cell, revision-pair and scan check |
+| `make ci` | the test command of every landing: sign-off's lock, design, bench, coverage and mutant checks, the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan, spare-cell, revision-pair, synchronizer and scan check |
 | `make place` | synthesis and the layout through placement, spare cells included |
 | `make finish` | the back end to the final database and GDS, with the hold fix on sign-off's reading |
 | `make flow-timing` | the final DEF extracted and timed as sign-off reads it, one scene a session; fails on negative setup or hold under 5 ps |
+| `make clock-slew` | a report, not a check: the worst clock slew at register, macro and gate clock pins and at tree buffer inputs in every scene, on the final DEF, with the nets whose register pins read over a threshold |
 | `make views`, `make views-check` | the hand-off views, and their readback against flat timing |
 | `make revision-flip` | a metal-only change of revision bit 0 rehearsed on the final database, with its comparison and equivalence |
 | `make signoff` | the whole flow from a clean checkout to GDS, the sign-off run beside every own check (clock and cell targets with the skew schedule, spares and hold-buffer breakdown, four-state reset, scan shift, views, random-start resets, pilot loop probe, register file unit test, mutant proofs, revision flip), then the flow's final timing against sign-off's in every scene, failing beyond 2 ps |
