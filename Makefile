@@ -92,14 +92,37 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := rtl_checks bench_probes model place equivalence early floorplan_check
+# Two lanes side by side: sign-off's RTL checks (about 18 minutes at -j 4, most of it the bench
+# and the mutants), and the rest in order. Each step's output is kept and printed in step order
+# once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
+# empties its folder.
+CI_LANE_RTL := rtl_checks
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check
+CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
+CI_LOGS := build/ci
+CI_SIGNOFF_OUT := build/ci_signoff
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
+	run_lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci_$$step SIGNOFF_OUT=$(CI_SIGNOFF_OUT) > $(CI_LOGS)/$$step.log 2>&1; \
+	    then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.status; \
+	  done; \
+	}; \
+	run_lane $(CI_LANE_RTL) & lane=$$!; \
+	run_lane $(CI_LANE_LAYOUT); \
+	wait $$lane; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "no output"; \
+	  result=FAIL; seconds=unknown; \
+	  if [ -f $(CI_LOGS)/$$step.status ]; then read result seconds < $(CI_LOGS)/$$step.status; fi; \
+	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "$$result $$step ($$seconds s)"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
