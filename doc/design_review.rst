@@ -674,7 +674,7 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
    * - V17
      - Found by run 24's sign-off: the ECO stage's tail trim sizes clock gates and leaf buffers
        for arrival alone, and took the pilot drift multiplier's second gate from ICGx8DC to ICGx3
-       over 36 flops (69.4 ps at TT).
+       over 36 flops (up to 69.2 ps at TT).
      - serious
      - A size is taken only if the pins below keep their slew within 75 ps at SS, or within
        their slew before (plan, section Clock pin slew).

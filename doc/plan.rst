@@ -570,7 +570,7 @@ and not a check) put them on two nets:
   first stage of ``u_core_reset_adc_sync`` sat 193 um from its second stage, at the bottom edge
   near ``rst_core_n``, and the tree stage hangs a register of no carrier on the nearest row's
   buffer, whose wire then crossed the die (section Synchronizer placement);
-- the 36 flops behind the pilot drift multiplier's second gate (up to 69.4 ps), which the ECO
+- the 36 flops behind the pilot drift multiplier's second gate (up to 69.2 ps), which the ECO
   stage's tail trim had sized from ICGx8DC down to ICGx3 to delay them toward the flop mean,
   judging arrival alone.
 
@@ -590,31 +590,32 @@ before. The ECO log ends with the worst register clock pin slew in the slow scen
      - TT
      - FF
    * - register clock pins, run 24
-     - 99.1 ps
-     - 77.1 ps (45 pins over 60)
-     - 74.3 ps
+     - 99.0 ps
+     - 77.2 ps (45 pins over 60)
+     - 74.4 ps
    * - register clock pins, run 26
      - 67.6 ps
-     - 47.4 ps
+     - 47.3 ps
      - 40.5 ps
    * - macro clock pins, run 24 and run 26
-     - 64.6 and 76.3 ps
-     - 43.3 and 48.4 ps
-     - 32.0 and 33.9 ps
-   * - clock gate clock pins, run 24 and run 26 (not held by sign-off)
-     - 85.4 and 88.6 ps
+     - 63.5 and 76.0 ps
+     - 42.2 and 47.9 ps
+     - 30.8 and 33.3 ps
+   * - clock gate clock pins, run 24 and run 26
+     - 85.5 and 88.8 ps
      - 69.4 and 72.5 ps
      - 63.0 and 66.1 ps
    * - tree buffer inputs, run 24 and run 26
      - 150.2 and 163.9 ps
      - 142.5 and 156.6 ps
-     - 140.3 and 155.0 ps
+     - 140.3 and 155.1 ps
 
-Shift mode reads the same at every class in run 26. The report's register figure at TT equals
-sign-off's in both runs (77.091 and 47.397 ps), and its 45 pins over 60 ps in run 24 are sign-off's
-45. The worst tree buffer input is still the pilot stack group buffer's, which the SRAM trunk
-drives across the die; it rose by 14 ps from run 24, and the worst macro pin at SS by 12 ps,
-neither traced. Neither is held by sign-off, and both stay open with row V11.
+Shift mode reads the same at every class in both runs. Sign-off's clock slew item counts 14,246
+clock pins, as many as the scan flops; it read 77.091 ps (45 pins over 60) and 47.397 ps, and the
+report reads 77.2 ps with 45 register pins over 60, and 47.3 ps. The worst tree buffer input is still the
+pilot stack group buffer's, which the SRAM trunk drives across the die; it rose by 14 ps from run
+24, and the worst macro pin at SS by 12 ps, neither traced. Sign-off holds neither the macros'
+nor the gates' clock pins nor the tree's buffers, and they stay open with row V11.
 
 Skew schedule of ``clk_adc`` and ``clk_reg``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

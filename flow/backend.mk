@@ -122,14 +122,15 @@ flow-timing: $(FLOW_TIMING)/scenes.txt
 
 # CLOCK SLEW REPORT
 # Worst clock slew at register, macro and gate clock pins and at tree buffer inputs, in every
-# scene, on the final DEF and the flow's extraction. A report for tracing, not a check.
+# scene, on the final DEF and the flow's extraction, read by the layout tool one scene a session.
+# A report for tracing, not a check.
 CLOCK_SLEW_DIR := $(BACKEND_DIR)/clock_slew
 clock-slew: $(FLOW_TIMING)/scenes.txt
 	@mkdir -p $(CLOCK_SLEW_DIR); \
 	for scene in $(TIMING_SCENES); do \
 	  mode=$${scene%_*}; corner=$${scene#*_}; sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	  SLEW_CORNER=$$corner SLEW_DEF=$(FINAL_DIR)/$(DESIGN).def SLEW_SPEF=$(FLOW_TIMING)/run/$(DESIGN).spef SLEW_SDC=$$sdc \
-	    $(TIMER) flow/clock_slew_report.tcl > $(CLOCK_SLEW_DIR)/$$scene.log 2>&1 & \
+	    $(LAYOUT) flow/clock_slew_report.tcl > $(CLOCK_SLEW_DIR)/$$scene.log 2>&1 & \
 	done; \
 	wait; \
 	for scene in $(TIMING_SCENES); do \

@@ -10,19 +10,19 @@ Trace
 -----
 
 The clock slew report (``flow/clock_slew_report.tcl``, later ``make clock-slew``) on run 24's
-final DEF with sign-off's TT parasitics, func mode::
+final DEF with sign-off's TT parasitics, func mode, as the layout tool reads it::
 
     clock slew func.sdc corner TT, 14853 clock pins read
-    worst register       77.1 ps at u_core_reset_adc_sync.stage1$_DFF_P_/CLK
-    worst macro          43.3 ps at u_buffer.u_banks.u_bank_c0_b2.u_macro/clk
+    worst register       77.2 ps at u_core_reset_adc_sync.stage1$_DFF_P_/CLK
+    worst macro          42.2 ps at u_buffer.u_banks.u_bank_c1_b2.u_macro/clk
     worst gate           69.4 ps at u_buffer.u_banks.u_read_gate.u_icg/CLK
     worst tree_buffer   142.5 ps at pilot_stack_clock_buffer2784/A
-    over 60 ps: 9 register pins up to 77.1 ps on adc_gate0_clock2687, driven by adc_gate0_clock_buffer2687/Y (BUFx24_ASAP7_75t_L)
-    over 60 ps: 36 register pins up to 69.4 ps on _015433_, driven by u_pilot.u_drift_multiply.u_second_gate.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+    over 60 ps: 9 register pins up to 77.2 ps on adc_gate0_clock2687, driven by adc_gate0_clock_buffer2687/Y (BUFx24_ASAP7_75t_L)
+    over 60 ps: 36 register pins up to 69.2 ps on _015433_, driven by u_pilot.u_drift_multiply.u_second_gate.u_icg/GCLK (ICGx3_ASAP7_75t_L)
 
-The report's worst register pin equals sign-off's 77.091 ps, and its 9 and 36 pins over 60 ps are
-sign-off's 45. Clock gate pins are not held by
-sign-off: run 19, which passed at 57.9 ps, read 74.5 ps at the estimator's gate.
+Its 9 and 36 pins over 60 ps are sign-off's 45, and its worst register pin is 0.1 ps over
+sign-off's 77.091 ps; the same script run in OpenROAD read 77.091 ps. Clock gate pins are not held
+by sign-off: run 19, which passed at 57.9 ps, read 74.5 ps at the estimator's gate.
 
 1. ``adc_gate0_clock``, carrier 0's write-side ``clk_adc`` leaf, spans x 4.8 to 113.9 um. Its far
    pin is ``u_core_reset_adc_sync.stage1`` at (113.9, 2.2) um, near ``rst_core_n`` on the bottom
@@ -50,7 +50,7 @@ where run 24's retapped 6. The clocks came out about 17 ps later and the own clo
     CHECK unscheduled_skew  pass  76.2 ps with derates (24.9 nominal) over 12190 flops, limit 80
     CHECK skew_schedule     FAIL  1431 of 14343 sinks outside their window, flop mean 328.8 ps nominal
 
-Its worst register clock pin slew at TT was 49.1 ps.
+Its worst register clock pin slew at TT was 49.1 ps (read in OpenROAD).
 
 Trial B: first stages outside clk_core moved (commit 6841006)
 -------------------------------------------------------------
@@ -86,11 +86,11 @@ Own checks::
     CHECK synchronizers     pass  5 pairs outside clk_core, stages at most 0.8 um apart, limit 5 um; clk_core pairs not held: u_adc_reset_core_sync 37.9 um, u_core_reset_sync 88.2 um, u_regs.u_bridge.u_request_sync 0.9 um
 
 The clock slew report on the final DEF with the flow's extraction (``make clock-slew``), func
-mode; shift mode reads the same at the registers and macros::
+mode; shift mode reads the same::
 
-    clock slew func.sdc corner TT
-    worst register       47.4 ps at u_derotator.stage_flags[5][9]$_DFF_P_/CLK
-    worst macro          48.4 ps at u_buffer.u_banks.u_bank_c2_b3.u_macro/clk
+    clock slew func.sdc corner TT, 14854 clock pins read
+    worst register       47.3 ps at u_derotator.stage_flags[5][9]$_DFF_P_/CLK
+    worst macro          47.9 ps at u_buffer.u_banks.u_bank_c2_b2.u_macro/clk
     worst gate           72.5 ps at u_buffer.u_banks.u_read_gate.u_icg/CLK
     worst tree_buffer   156.6 ps at pilot_stack_clock_buffer2784/A
 

@@ -57,12 +57,13 @@ limit 60), ``clock_skew_ns`` 0.0713, ``port_skew_ns`` 0.0569. The clock slew rep
 DEF with sign-off's parasitics of each corner, func mode (shift reads the same)::
 
     corner  register  macro  clock gate  tree buffer input
-    SS        67.6     76.3      88.6          163.9
-    TT        47.4     48.4      72.5          156.6
-    FF        40.5     33.9      66.1          155.0
+    SS        67.6     76.0      88.8          163.9
+    TT        47.3     47.9      72.5          156.6
+    FF        40.5     33.3      66.1          155.1
 
-Run 24 read 99.1, 77.1 and 74.3 ps at the register pins. The clock gate pins and the tree buffer
-inputs are not held by sign-off; the worst tree buffer input is the pilot stack group buffer's.
+Run 24 read 99.0, 77.2 and 74.4 ps at the register pins. Sign-off holds the register clock pins
+at TT only; the macro and clock gate pins and the tree buffer inputs are held by no check, and the
+worst tree buffer input is the pilot stack group buffer's.
 
 Hold buffers and cells
 ----------------------
@@ -96,8 +97,8 @@ What was not checked
 
 - The two ``clk_core`` reset synchronizers keep 37.9 and 88.2 um between their stages (plan,
   section Synchronizer placement); the floorplan check lists them without a limit.
-- The clock gate pins (88.6 ps at SS) and the tree buffer inputs (163.9 ps at SS) are held by
-  no check; the SDC sets no clock slew limit.
+- The macro and clock gate pins (76.0 and 88.8 ps at SS) and the tree buffer inputs (163.9 ps at
+  SS) are held by no check; the SDC sets no clock slew limit.
 - No spare flop is checked against the port budgets' reference register pick.
 - CI's equivalence check runs on the placed netlist; the final netlist is proved by sign-off's own
   equivalence check and, for the flipped copy, by the revision flip.

@@ -45,7 +45,7 @@ Releases 1.2, 1.1 and 1.0 stand as they were signed off.
 | unscheduled skew | 80 ps (aim 70) | 72.2 ps with derates (18.3 nominal) | 66.0 ps with derates (14.3 nominal) | met, aim met |
 | clk_adc and clk_reg sinks in the schedule | each within its bound | not listed | 1,958 sinks, 0 outside | met |
 | macros clocked early (plan) | 30 to 40 ps | 32.9 to 37.8 ps | 33.6 to 38.8 ps | met |
-| worst clock pin slew of registers and macros, SS, TT, FF | 60 ps at TT (sign-off) | 81.9, 57.9, 47.6 ps | 76.3, 47.4, 40.5 ps (registers 67.6 at SS; run 24: 77.1 at TT) | met at TT |
+| worst clock pin slew, SS, TT, FF | 60 ps at TT at the registers (sign-off) | registers and macros 81.9, 57.9, 47.6 ps | registers 67.6, 47.4 (sign-off), 40.5 ps; macros 76.0, 47.9, 33.3 ps (run 24: 77.1 at TT) | met at TT |
 | synchronizer stages apart (plan) | beside each other | not read | 5 pairs within 0.8 um; 2 `clk_core` pairs 37.9 and 88.2 um | open for the 2 |
 | hold buffers | under 10% of cell area, spares included (aim 4%) | 1,862, 177.9 um2, 1.69% | 2,060, 192.7 um2, 1.80% | met, aim met |
 | crossing and reset-input hold buffers (shift) | as few as the clocks allow | 48 | 16 | |
@@ -63,8 +63,9 @@ Releases 1.2, 1.1 and 1.0 stand as they were signed off.
 | equivalence, crossings, DRC, LVS | pass | pass | pass (DRC 0 beyond a stock block's, router 0) | met |
 | revision changed in metal alone | metal only, proved | no field | bit 0 flipped: only its M2 changes (1.620 to 1.458 um), proved at 0x03, refuted at 0x02 | met |
 
-The slew row reads the clock slew report on the final DEF with sign-off's parasitics; its TT
-register figure equals sign-off's `clock_slew_ps` (47.397 ps), and sign-off holds only TT.
+The slew row reads the clock slew report (`make clock-slew`) on the final DEF with sign-off's
+parasitics, but for sign-off's own TT register figure, `clock_slew_ps` 47.397 ps, which the report
+reads as 47.3. Sign-off holds only the register clock pins, and only at TT.
 
 Closed in this release:
 
@@ -103,7 +104,7 @@ Open:
   missed the insertion and east port windows (run 25, trial A). At SS they leave 716.1 and
   764.9 ps of resolution time against 782.1 ps for an abutting pair (review row V16).
 - Clock slew that sign-off does not hold: the SDC sets no slew limit on clock paths. At SS the
-  register and macro clock pins read 67.6 and 76.3 ps, the clock gate pins 88.6 ps, and the SRAM
+  register and macro clock pins read 67.6 and 76.0 ps, the clock gate pins 88.8 ps, and the SRAM
   group buffers' inputs up to 163.9 ps, 14 ps more than in run 24, not traced (V11).
 - The ECO stage's own repair still reads the layout tool's extraction (V7). The hold-fix stage
   checks every end on sign-off's reading; in run 26 it mended six SRAM inputs at FF in two rounds.
