@@ -92,8 +92,9 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: sign-off's RTL checks (about 18 minutes at -j 4, most of it the bench
-# and the mutants), and the rest in order. Each step's output is kept and printed in step order
+# Two lanes side by side: sign-off's RTL checks (1,148 s at -j 4 in a rehearsal, most of it the
+# bench and the mutants), at -j 8 since the other lane is done within five minutes, and the rest in
+# order at -j 4. Each step's output is kept and printed in step order
 # once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
 # empties its folder.
 CI_LANE_RTL := rtl_checks
@@ -101,19 +102,21 @@ CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check
 CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
+CI_RTL_CORES ?= 8
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
 	run_lane() { \
+	  cores=$$1; shift; \
 	  for step in "$$@"; do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci_$$step SIGNOFF_OUT=$(CI_SIGNOFF_OUT) > $(CI_LOGS)/$$step.log 2>&1; \
+	    if $(MAKE) --no-print-directory ci_$$step SIGNOFF_OUT=$(CI_SIGNOFF_OUT) SIGNOFF_CORES=$$cores > $(CI_LOGS)/$$step.log 2>&1; \
 	    then result=PASS; else result=FAIL; fi; \
 	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.status; \
 	  done; \
 	}; \
-	run_lane $(CI_LANE_RTL) & lane=$$!; \
-	run_lane $(CI_LANE_LAYOUT); \
+	run_lane $(CI_RTL_CORES) $(CI_LANE_RTL) & lane=$$!; \
+	run_lane $(SIGNOFF_CORES) $(CI_LANE_LAYOUT); \
 	wait $$lane; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

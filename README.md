@@ -281,7 +281,7 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: sign-off's lock, design, bench, coverage and mutant checks, the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan, spare-cell, revision-pair, synchronizer and scan check |
+| `make ci` | the test command of every landing (`.ci/run` installs what it needs and calls it), in two lanes side by side: sign-off's lock, design, bench, coverage and mutant checks in one; in the other the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan, spare-cell, revision-pair, synchronizer and scan check |
 | `make place` | synthesis and the layout through placement, spare cells included |
 | `make finish` | the back end to the final database and GDS, with the hold fix on sign-off's reading |
 | `make flow-timing` | the final DEF extracted and timed as sign-off reads it, one scene a session; fails on negative setup or hold under 5 ps |
