@@ -24,14 +24,14 @@ where runs 17 and 19 left findings open.
 commit 6841006, empty build folder, 92 minutes) ended **SIGNOFF PASS quesnel_afc: 27 passed**
 (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check of
 `make signoff` passed ("make signoff: sign-off and own checks passed"). The flow's twelve final
-timing figures equal sign-off's to 0.1 ps. Release 2.0 is commit 6841006 for the layout and its
-checks; later commits add the clock slew report (`make clock-slew`), correct a comment in the ECO
-stage, and bring the documents, run records, picture and `runs/signoff.csv` (which run 26 wrote).
-The figures below are run 26's unless a column says otherwise; `runs/` holds its record (Run 26:
-release 2.0 sign-off) and the trace and trials that led to it (Run 25: clock pin slew, traced and
-tried). The
-first attempt, run 24 on commit 08de456, failed sign-off's clock pin slew at TT (77.1 ps at 45
-pins); its causes and fixes are in the plan, sections Clock pin slew and Synchronizer placement.
+timing figures equal sign-off's to 0.1 ps. Release 2.0 is commit 6841006, which run 26 built.
+Later commits change no result: they add the clock slew report (`make clock-slew`), run CI in two
+lanes, correct a comment in the ECO stage, and bring the documents, run records, picture and
+`runs/signoff.csv` (which run 26 wrote). The figures below are run 26's unless a column says
+otherwise; `runs/` holds its record (Run 26: release 2.0 sign-off) and the trace and trials that
+led to it (Run 25: clock pin slew, traced and tried). The first attempt, run 24 on commit
+08de456, failed sign-off's clock pin slew at TT (77.1 ps at 45 pins); its causes and fixes are in
+the plan, sections Clock pin slew and Synchronizer placement.
 Releases 1.2, 1.1 and 1.0 stand as they were signed off.
 
 | Target | Required | Run 19 (release 1.2, its base database) | Run 26 (release 2.0) | State |
