@@ -56,6 +56,6 @@ failed own check, so they were run by hand with the same targets; ``make signoff
 going past a failed check).
 
 Two readings need care. The east port window is read on nominal arrivals, because with the 5%
-derates one pin's late arrival sits about 10% above its early one, more than the window leaves
+derates one pin's late arrival sits about 15% above its early one, more than the window leaves
 room for. The unscheduled skew of 76.6 ps counts those derates on both sides, and is 24.4 ps
 nominal.

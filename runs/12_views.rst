@@ -439,6 +439,6 @@ Notes and open items
   The views keep the cell name alone.
 - ``write_timing_model`` warns that it leaves out exceptions with ``-to`` (the clock crossings), so
   the model may be too tight. The port comparison showed no effect.
-- The resets and the reference arrivals above, and the shift mode, which has no model.
+- The resets, the reference arrivals above and the shift mode, which has no model, are left to the top.
 - The GDS check reads the top cell and outline only. Sign-off was not run on the views, and they were
   not made from the back end that was running meanwhile.

@@ -3,7 +3,7 @@ Run 20: release 2.0 trials
 
 Run 20 groups the trials in scratch folders that decided the release 2.0 changes. Each used the
 committed scripts of its day plus the change under trial, with 4 threads a run. None of them is a
-release figure: those come from run 24.
+release figure: those come from run 26.
 
 Hold fix on sign-off's reading
 ------------------------------

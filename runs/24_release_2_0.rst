@@ -17,7 +17,7 @@ Runs 21 to 23
 -------------
 
 Run 21 (commit b475653) failed the own clock check. The spare flops hung on the ``clk_core``
-root while the tree was built, in 86 pairs all over the die, and the tree came out about 17 ps
+root while the tree was built, in 78 pairs all over the die, and the tree came out about 17 ps
 later than on the release 1.1 placement::
 
     CHECK insertion_window  FAIL  12308 sinks, early 263.1 ps, late 357.7 ps (u_fft_port.fft_data[31]), 1194 outside 200 to 350
@@ -189,7 +189,7 @@ What was not checked
 --------------------
 
 - The SDC sets no slew limit on clock paths, so no own check fails on clock slew. Sign-off holds
-  the flops' and macros' clock pins to 60 ps at TT.
+  only the flops' clock pins to 60 ps at TT.
 - No spare flop is checked against the port budgets' reference register pick.
 - The equivalence check of CI runs on the placed netlist. The final netlist, whose ``scan_out``
   is driven by port buffers, is proved by sign-off's own equivalence check and, for the flipped

@@ -52,7 +52,7 @@ Own clock check on the final database (nominal at SS unless stated)::
     CHECK macro_lead        pass  macros clocked 33.6 to 38.8 ps before their flops
     CHECK skew_schedule     pass  0 of 14343 sinks outside their window, flop mean 312.8 ps nominal
 
-Sign-off's clock figures: ``clock_slew_ps`` 47.397 (worst register or macro clock pin at TT,
+Sign-off's clock figures: ``clock_slew_ps`` 47.397 (worst register clock pin at TT,
 limit 60), ``clock_skew_ns`` 0.0713, ``port_skew_ns`` 0.0569. The clock slew report on the final
 DEF with sign-off's parasitics of each corner, func mode (shift reads the same)::
 

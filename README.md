@@ -114,7 +114,7 @@ Open:
 - The `reset_phases` writes across a reset land before any event, so that run cannot see the
   clear itself. While a held symbol leaves the buffer full, the RTL counts every mark as a drop
   and no early mark, excess run or gap, which the interface notes' framing table does not state.
-- Mutant survivors 5, 20, 23, 92 and 107, the Liberty views' missing CRPR credit and the SRAM
+- Mutant survivors 20, 23 and 92 (5 and 107 are proved equal), the Liberty views' missing CRPR credit and the SRAM
   estimates stay open as in release 1.1. ASAP7's LEF has no antenna rules (V15).
 
 Release 2.0 rebuilds from its commit: `git checkout 6841006 && make signoff`. Release 1.2 stays
