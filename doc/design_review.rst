@@ -3,7 +3,7 @@ Quesnel-AFC design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second reading of the plan and the requirements later added the cases S1 to S4,
-and the bounds on the rate word's swing added R1.
+and the bounds on the rate word's swing added R1. The release 2.1 ECO added X1 to X9.
 Every finding below was fixed in the plan, and the specification (Quesnel-AFC plan) carries the
 fix. The last column names the test or run that covers it. Bench runs are those of the top-level
 testbench, named by their ``+test`` value, and model tests are those under ``model/``.
@@ -231,7 +231,7 @@ reviewed once more, against the requirements and the plan alone, in the same way
      - minor
      - Example and text corrected: seven BUFx4 and three BUFx2, 138 ps at FF, and FF sets the
        padding.
-     - plan, section The ``clk_adc`` capture branch
+     - plan, sections The ``clk_adc`` capture branch and Repair and margin
 
 Release 1.2 ECO
 ---------------
@@ -307,7 +307,7 @@ the interface notes alone, with no code or results.
        synchronized reset acts (``reg_ack`` can then rise in the first 24 ``clk_core`` cycles of
        the reset) or after the reset ends.
      - release 2.0: bench run ``reset_phases``, 16 writes met by ``rst_core_n`` in mid-transfer.
-       It cannot see the clear itself, since the write lands before any event after the reset
+       It cannot see the clear itself, since the write lands before any event after the reset.
    * - E9
      - The same-cycle outcome cannot be placed from the ports, and "returns the cleared value"
        ignores events after the clear.
@@ -680,3 +680,81 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
        their slew before (plan, section Clock pin slew).
      - worst register clock pin slew printed by the ECO stage; ``make clock-slew``; sign-off
        clock slew in run 26
+
+Release 2.1 ECO
+---------------
+
+The plan of the release 2.1 ECO (plan, section Release 2.1 ECO) was read against the requirements
+and the plan by a reviewer who had no part in it, with the interface notes, the register file's
+RTL and the RTL patch as the only other sources. The next-state function in every combination of
+reset, write and ``test_mode``, the register file's clock gate in reset, resets of the other
+domains, the net count and the revision bits were worked through and found sound. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A CONTROL write of 0x7 still in flight when ``rst_core_n`` is asserted is performed after
+       the reset, so the loops come on with the reset gains although firmware wrote nothing after
+       the reset.
+     - moderate
+     - Stated in the plan and the interface notes: firmware rewrites GAINS and RATE ahead of
+       CONTROL after a core reset and leaves no CONTROL write in flight across it. The bridge is
+       not changed in a metal-only release.
+     - ``reset_phases`` (a write met by ``rst_core_n`` at each offset is performed exactly once)
+   * - X2
+     - The interface notes still gave CONTROL's reset as 0x7 and ID's revision as 0x02, so a
+       bench written from them would fail release 2.1.
+     - moderate
+     - The register and reset tables give both values with the release that has them.
+     - release 2.1 bench (``registers``, ``reset_traffic``)
+   * - X3
+     - With the loops off after reset, bench runs that exercise the loops would pass without a
+       loop acting, and coverage and mutant kills in the estimator would drop unseen.
+     - moderate
+     - The release 2.1 bench enables the loops by a CONTROL write after each reset wherever they
+       are exercised, and checks that they stay off until then.
+     - release 2.1 sign-off coverage and mutants against release 2.0's
+   * - X4
+     - make signoff rebuilds release 2.0, and a rebuild that drifted from the signed-off
+       database would take the ECO unseen, since the frozen check starts from the rebuild.
+     - moderate
+     - The ECO stage compares the rebuilt final DEF with run 26's by MD5 and fails on a
+       difference. The stage finds every object by query, not by generated names.
+     - ECO stage in make signoff, seen to fail on a changed fingerprint
+   * - X5
+     - A repair with a spare buffer adds a net, so the goal of 13 rerouted nets would fail it.
+     - minor
+     - Stated: the goal rises by one a buffer and one a further tie net, with its reason.
+     - none needed while no repair is made (run 27)
+   * - X6
+     - The tie nets lose nine inputs, not eight.
+     - minor
+     - Corrected (six and three).
+     - ECO stage log
+   * - X7
+     - Hold can shrink on the reset's path, which now reaches D through the NOR2 alone, and the
+       reset net's other loads lose setup slack to its longer wire; the plan gave neither.
+     - minor
+     - The ECO stage reports the three D inputs and every path through the reset net in all six
+       scenes and fails below 0 ps setup or 5 ps hold.
+     - ECO stage timing in make signoff
+   * - X8
+     - Only nets within 5 um of a touched pin were held, while the reset net is routed again
+       along its whole length, so the router could push aside a net beside its old wire.
+     - minor
+     - Nets within 5 um of each touched net's old wire are held as well. The stage fails if any
+       other net's wire changed.
+     - ECO stage; sign-off's ``nets_rerouted``
+   * - X9
+     - Nothing handles an antenna violation in metal alone, and the spares hold no diode.
+     - minor
+     - Stated. ASAP7's LEF gives no antenna rules (V15), and a change that needed a diode could
+       not be made from the spares.
+     - open, as V15

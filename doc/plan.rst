@@ -409,9 +409,6 @@ minus 977 ppm, and no tighter limit of the synthesizer is specified.
 Clocks
 ------
 
-``clk_core`` enters at the south edge" down to the paragraph that
-begins "The east port window is read on nominal arrivals". That paragraph and the next two stay.)
-
 ``clk_core`` enters at the south edge and drives one tree through its clock mux. Its insertion
 delay must lie between 200 and 350 ps at every flop and macro and between 280 and 320 ps at the
 east port registers, to match the FFT block, with 80 ps of unscheduled skew. We read the window at
@@ -523,7 +520,7 @@ Clock pin slew
 ~~~~~~~~~~~~~~
 
 The SDC sets no slew limit, so Liberty's 320 ps applies to every pin, and sign-off holds the clock
-pins of the flops and macros to 60 ps at TT. We read the worst clock pin slew in every mode and
+pins of the flops to 60 ps at TT. We read the worst clock pin slew in every mode and
 corner on sign-off's extraction, at the clock pins of flops and macros and at the inputs of the
 tree's buffers and gates.
 
@@ -577,7 +574,7 @@ and not a check) put them on two nets:
 The ECO stage now takes a size only if the clock pins below it keep their slew within 75 ps in
 the slow scenes, or within their slew before where that was already over it. On run 24's
 database the ECO stage's slow scenes read 82.3 ps on the long ``clk_adc`` wire and 100.1 ps behind
-the ICGx3, against 77.1 and 67.6 ps at TT. So 75 ps there keeps a group that its driver bounds
+the ICGx3, against 77.1 and 69.2 ps at TT. So 75 ps there keeps a group that its driver bounds
 near 50 ps at TT, but not one that a long wire bounds; such a wire is for the placement to avoid
 (section Synchronizer placement). A group that stays early gets a delay buffer of its own, as
 before. The ECO log ends with the worst register clock pin slew in the slow scenes.
@@ -688,8 +685,6 @@ We therefore build the shortest tree that keeps the clock edges within the slew 
 - The tree builder does not touch ``clk_adc``. Its sinks are taken off the mux before the tree
   builder runs and hung on this tree afterwards, and every cell of it is sized, leaves first, for
   the earliest clock within 55 ps of slew at SS.
-
-The target is therefore two buffer levels below the mux".)
 
 The target is therefore two buffer levels below the mux, at most 160 ps nominal at SS and 80 ps at
 FF on the capture registers, against 285 ps and 166 ps in run 14. The own clock check holds every
@@ -905,9 +900,9 @@ the size of its scan twin:
    * - macros (16 x 702.2 + 4 x 361.2)
      - 12,680 um2
    * - core
-     - 204.5 x 205.2 um (aspect 1.003:1)
+     - 204.12 x 205.2 um (aspect 1.005:1)
    * - die, with 2.16 um for the pins
-     - 208.8 x 209.5 um
+     - 208.44 x 209.52 um
 
 The core is nearly square because the 4 by 4 bank array (four rows of 42 um and four columns of
 16.7 um with two 14 um channels) and the input strip fix its south half, and the logic east of
@@ -1416,7 +1411,7 @@ on leaves, and they are clocked and scanned like every other ``clk_core`` flop:
 
 - When they are created their CLK pin joins the ``clk_core`` root at the output of the clock mux.
   The clock-tree stage takes them off while the tree builder runs and then hangs each on the leaf
-  of the nearest ungated ``clk_core`` flop. Left on the root, the 86 far-flung pairs drew the tree
+  of the nearest ungated ``clk_core`` flop. Left on the root, the 78 far-flung pairs drew the tree
   out and made every flop about 17 ps later (run 21), past the 350 ps window. The own clock check
   reads them with every other ``clk_core`` sink.
 - SE joins ``scan_en``. The stitch after global placement puts them in the ``clk_core`` chains,
@@ -1527,3 +1522,224 @@ the second round mended, and the third reading found none under the margin (6.0 
 The flow's final figures are the same timing of the final DEF, which fails on negative setup or on
 hold under 5 ps in any scene. make signoff prints them beside sign-off's and fails if any of the
 twelve differs by more than 2 ps.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 changes two register values on the signed-off release 2.0 layout. CONTROL resets to
+0x0 instead of 0x7, so that no loop acts on the reset gains before firmware has written GAINS and
+RATE, and a reset of ``rst_core_n`` alone leaves every loop off until firmware enables it again.
+ID reads 0x0AFC0003. Both are made in metal on the release 2.0 routed database, from its spare
+cells and a revision pair. No cell is added, removed, moved or resized, and the base layers stay
+as they are. The RTL, bench, model and unit-test changes are patches in ``eco/`` that make
+applies to copies, so the committed sources still rebuild release 2.0.
+
+The figures in this section come from the ECO stage's queries on the release 2.0 final database
+of run 26, and from trial 27a, which ran the stage on that database.
+
+The ECO is drawn for that database and no other. make signoff rebuilds release 2.0 from its
+commit, and the ECO stage first compares the rebuilt final DEF with run 26's by its MD5, kept in
+``eco/release_2_0_def.md5``, and fails on any difference. Two builds of the release 2.0 commit
+(trial B of run 25 and run 26) wrote the same DEF to the byte. The stage finds the registers,
+gates, reset net and spares by query, so the net names in the tables below are only read, never
+used by a script.
+
+A CONTROL write that is raised before ``rst_core_n`` is asserted and not yet taken by the core is
+performed after the reset ends (interface notes, section Register port). The loops then come on
+with the reset gains unless firmware wrote GAINS and RATE first. Firmware that resets the core
+must therefore rewrite GAINS and RATE ahead of CONTROL, and must not leave a CONTROL write in
+flight across the reset. The bridge is not changed in this release.
+
+Next state in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``loop_enable`` bit is an SDFHx1 scan flop. Synthesis gave each D input an AO221x1, which
+computes A1 A2 + B1 B2 + C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - D net
+     - Gate
+     - A1
+     - A2
+     - B1
+     - B2
+     - C
+   * - ``loop_enable[0]``
+     - ``_043482_``
+     - ``_093051_``
+     - ``_043481_``
+     - ``_019116_``
+     - ``_017026_``
+     - ``_043480_``
+     - ``net3626``
+   * - ``loop_enable[1]``
+     - ``_043483_``
+     - ``_093052_``
+     - ``_043481_``
+     - ``_019117_``
+     - ``_017027_``
+     - ``_043480_``
+     - ``net3626``
+   * - ``loop_enable[2]``
+     - ``_043484_``
+     - ``_093053_``
+     - ``_043481_``
+     - ``_017540_``
+     - ``_017028_``
+     - ``_043480_``
+     - ``net3626``
+
+A1 is low on a CONTROL write or in reset, A2 is the register's own value, B1 the written bit, and
+B2 is high on a CONTROL write or in reset. C is the core reset, high in reset. ``net3626`` is the
+last net of a chain of inverters that starts at the two AND2 gates of ``u_core_reset_sync``'s
+second stage and the inverted ``test_mode``, and it drives 16 pins. With C high, D is 1, which is
+the reset value 0x7.
+
+New logic
+~~~~~~~~~
+
+The new reset value needs D AND NOT C at each register. We write it as NOR2(C, NOT D): an
+inverter on the old next state and a NOR2 of its output with ``net3626``, two cells a register
+and six in all. Out of reset the NOR2 gives the old next state, and in reset it gives 0. The
+AO221 gates are not touched. Rewiring their B2 and C pins would need only two shared cells, but
+it changes six pins of existing gates, and the two-cell form keeps the whole change in spares.
+
+Each register takes the nearest free inverter and NOR2 of any spare group, measured between cell
+centres, in bit order. A spare is free while every input is on its group's tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Inverter
+     - Distance (um)
+     - NOR2
+     - Distance (um)
+   * - ``loop_enable[0]``
+     - ``spare_regs_03_inv_1``
+     - 9.67
+     - ``spare_regs_03_nor2_1``
+     - 8.67
+   * - ``loop_enable[1]``
+     - ``spare_regs_03_inv_0``
+     - 11.39
+     - ``spare_regs_03_nor2_0``
+     - 11.47
+   * - ``loop_enable[2]``
+     - ``spare_estimator_04_inv_1``
+     - 14.90
+     - ``spare_estimator_04_nor2_0``
+     - 16.55
+
+Group ``spare_regs_03`` holds two inverters and two NOR2 and serves bits 0 and 1. The other register file
+groups lie 27 to 39 um away, so bit 2 takes the estimator's group ``spare_estimator_04``, which
+lies between. The list is kept in ``eco/control_reset_spares.txt``, and the ECO stage fails if
+its choice differs from it.
+
+ID's revision byte goes from 0x02 to 0x03, so only bit 0 changes. Its net ``_018259_`` moves from
+``gen_bit[0].u_tie_low`` to the abutting ``gen_bit[0].u_tie_high`` (section Revision field).
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change touches 13 nets, and only these are routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Change
+   * - ``_043482_``, ``_043483_``, ``_043484_``
+     - 3
+     - old next state, now to an inverter instead of the register
+   * - ``eco_loop_enable_<bit>_next_n``
+     - 3
+     - new, inverter to NOR2
+   * - ``eco_loop_enable_<bit>_next``
+     - 3
+     - new, NOR2 to the register's D
+   * - ``net3626``
+     - 1
+     - the reset, three NOR2 inputs more
+   * - ``spare_regs_03_low``, ``spare_estimator_04_low``
+     - 2
+     - tie nets, nine inputs fewer (six and three)
+   * - ``_018259_``
+     - 1
+     - revision bit 0, to the other cell of its pair
+
+The pins of every cell are on M1. ``net3626`` gains loads, so its whole wire is routed again, and
+its release 2.0 wire runs up to M6 (11.95 um on M6, six V5 cuts). The change may therefore use M1
+to M6 and V1 to V5. M7 to M9, V6 to V9 and every base layer stay as they are. In trial 27a the
+new wiring used M2 to M5, and ``net3626`` grew from 56.7 to 85.8 um.
+
+The router moves wires of other nets aside where a new one needs room, even when those nets are
+dont_touch (section Release 1.2 ECO). Every other net whose wire comes within 5 um of a touched
+pin or of a touched net's old wire is therefore held as a special net while the 13 are routed, and
+put back as it was afterwards. In trial 27a that held 3,813 nets.
+
+ASAP7's LEF gives no antenna rules, and sign-off's antenna check has nothing to judge (design
+review row V15). A change that needed a diode could not be made from the spares, which hold none. The stage then compares every cell's master, place and
+orientation and every other net's wire with the start, and fails on any difference.
+
+Timing
+~~~~~~
+
+The new cells lengthen every path into the three D inputs but one: the reset now reaches D
+through the NOR2 alone instead of through the AO221, so that path may get shorter. The reset net's
+extra load and wire also reach its other 14 pins. The ECO stage's timing reads the ECO's final DEF as sign-off does (section Timing as
+sign-off reads it): OpenROAD extracts it and times each scene in a session of its own. It fails on
+negative setup, or on hold under 5 ps, in any scene. This closes design review row V7 for this
+stage. It also reports, in every scene, the worst setup and hold at the three D inputs and on
+every path through the reset net, and fails on the same bounds. In trial 27a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - func SS setup (ps)
+     - func FF hold (ps)
+   * - D inputs, release 2.0 (run 26)
+     - 409.3 to 410.0
+     - 60.2 to 60.5
+   * - D inputs, trial 27a
+     - 322.8 to 339.1
+     - 84.0 to 93.1
+   * - through the reset net, release 2.0 (run 26)
+     - 234.6
+     - 115.7
+   * - through the reset net, trial 27a
+     - 211.9
+     - 126.5
+
+No repair is planned. Should an end fall short, a repair may use only spares (a BUFx2 of a
+nearby group), routed as above. Each such buffer splits a net, so the goal on rerouted nets would
+then rise by one a buffer, and by one for each further group whose tie net loses an input, with
+the reason written beside the goal.
+
+If the spares cannot carry the change, because a group near the register file lacks the cells or
+the router cannot reach them inside the held wiring, release 2.1 is not made by adding cells. The
+plan then states what the next base lacks, which here would be a second register file group
+within 10 um of the control registers, and the change waits for that base.
+
+Checks
+~~~~~~
+
+- The floorplan check runs on the ECO's final database with the list of used spares. Their
+  inputs and outputs are exempt from the tie and load rules, and every other rule still holds, so
+  a moved or removed group fails as on release 2.0.
+- Sign-off's configuration ``quesnel_afc_eco`` includes the same locked limits. Its ``[frozen]``
+  table starts at the release 2.0 final DEF and keeps ports, pins, pin order, outline, base layers
+  and the clock tree, with the layers above. Its goals are 0 cells added, removed, moved or
+  resized, and at most 13 nets rerouted.
+- Sign-off proves the ECO's netlist equal to the patched RTL and to the patched RTL's synthesis.
+  An own check proves it equal to the patched RTL by the equivalence checker, and shows it refuted
+  against the release 2.0 RTL at the ``loop_enable`` registers and ``reg_rdata[0]``.
+- make signoff builds both releases and runs sign-off and every own check on both databases. It
+  prints the ECO stage's timing beside the ECO sign-off's in every scene and fails beyond 2 ps.
+- The revision rehearsal runs on the ECO's database too, with bits 0 to 2 moved as revision 0x04
+  would need.

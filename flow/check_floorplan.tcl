@@ -44,6 +44,15 @@ if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) ne ""} {
   puts "fault $fault applied to $touched cells of $database"
 }
 
+# On a routed database, such as a metal-only change's, fill and repair cells fill the core and the
+# units' areas have grown, so utilization and routing layers are not judged, and each unit must keep
+# the groups that the spare step gave it, as its log reports them.
+set routed [expr {[info exists ::env(SPARE_LOG)] && $::env(SPARE_LOG) ne ""}]
+
+proc skipped {name detail} {
+  puts [format "CHECK %-24s %s  %s" $name skip $detail]
+}
+
 proc result {name ok detail} {
   puts [format "CHECK %-24s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
   if {!$ok} {
@@ -103,10 +112,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$routed} {
+  skipped utilization "not judged on a routed database"
+} else {
 result utilization [expr {$utilization >= $core_utilization - 0.005 && $utilization <= $core_utilization + 0.06}] \
   [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), %.1f%% without the %d spares (%.1f um2), started at %.0f%%" \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * ($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}] \
     [llength $spares] $spare_area [expr {100 * $core_utilization}]]
+}
 
 # MACROS
 set bank_height 42.0
@@ -301,8 +314,12 @@ foreach net [$block getNets] {
     lappend problems "[$net getName] is routed before its step"
   }
 }
+if {$routed} {
+  skipped routing_layers "not judged on a routed database"
+} else {
 result routing_layers [expr {![llength [lsort -unique $problems]]}] \
   [expr {[llength $problems] ? [join [lrange [lsort -unique $problems] 0 4] "; "] : "supply and pins within M1 to $max_signal_layer"}]
+}
 
 # SCAN
 # Chains are traced from each scan_in through buffers and inverters only.
@@ -500,6 +517,20 @@ foreach inst [domain_flops clk_core] {
   dict set core_flops $inst 1
 }
 
+# A metal-only change names the spares that it connects in a list, and only those may leave
+# their tie net and drive loads.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set list_file [open $::env(SPARES_USED)]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set spares_used $line 0
+    }
+  }
+  close $list_file
+}
+
 set kind_problems {}
 set tie_problems {}
 set place_problems {}
@@ -539,6 +570,15 @@ dict for {key insts} $groups {
     }
     if {$flop && ![dict exists $core_flops $inst]} {
       lappend tie_problems "$name is not clocked by clk_core"
+    }
+    if {[dict exists $spares_used $name]} {
+      dict set spares_used $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $ties [[$iterm getNet] getName]]} {
+          lappend tie_problems "$name is listed as used, but [[$iterm getMTerm] getName] is still tied"
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -599,6 +639,26 @@ dict for {key insts} $groups {
   }
 }
 
+dict for {name found} $spares_used {
+  if {!$found} {
+    lappend tie_problems "$name is listed as used, but no spare has that name"
+  }
+}
+
+set given_groups {}
+if {$routed} {
+  set log [open $::env(SPARE_LOG)]
+  foreach line [split [read $log] \n] {
+    if {[regexp {^spares (u_\w+)\s+(\d+) groups} $line -> unit count]} {
+      dict set given_groups $unit $count
+    }
+  }
+  close $log
+  if {![dict size $given_groups]} {
+    lappend tie_problems "no group counts in $::env(SPARE_LOG)"
+  }
+}
+
 set group_total [dict size $groups]
 set counts {}
 set count_problems {}
@@ -611,7 +671,11 @@ foreach unit $unit_names {
   }
   set share [expr {$group_total * [dict get $unit_area $unit] / $logic_area}]
   lappend counts [format "%s %d (%.1f)" [string range $unit 2 end] $count $share]
-  if {!$count || abs($count - $share) > $spare_tolerance} {
+  if {$routed} {
+    if {![dict exists $given_groups $unit] || $count != [dict get $given_groups $unit]} {
+      lappend count_problems "$unit has $count groups, the spare step gave it [expr {[dict exists $given_groups $unit] ? [dict get $given_groups $unit] : 0}]"
+    }
+  } elseif {!$count || abs($count - $share) > $spare_tolerance} {
     lappend count_problems [format "%s has %d groups for a share of %.1f" $unit $count $share]
   }
 }
@@ -625,7 +689,7 @@ result spare_groups [expr {![llength $count_problems] && ![llength $problems]}] 
 result spare_kinds [expr {$group_total && ![llength $kind_problems]}] \
   [expr {[llength $kind_problems] ? [join [lrange $kind_problems 0 4] "; "] : "every group holds [join [dict keys $spare_kinds] {, }], the input strip's no flops"}]
 result spare_ties [expr {$group_total && ![llength $tie_problems]}] \
-  [expr {[llength $tie_problems] ? [join [lrange $tie_problems 0 4] "; "] : "inputs tied within each group, outputs free, dont_touch on all but the flops, flops on clk_core"}]
+  [expr {[llength $tie_problems] ? [join [lrange $tie_problems 0 4] "; "] : "inputs tied within each group, outputs free, dont_touch on all but the flops, flops on clk_core[expr {[dict size $spares_used] ? ", [dict size $spares_used] listed spares in use" : ""}]"}]
 result spare_places [expr {$group_total && ![llength $place_problems]}] \
   [expr {[llength $place_problems] ? "[llength $place_problems] problems: [join [lrange $place_problems 0 4] {; }]" :
     [format "fixed on free sites, each group within %.0f um in its unit's region, least share %.0f%%" [microns $spare_span] [expr {100 * $least_share}]]}]

@@ -3,12 +3,13 @@
 # its last pilot at bin_ to the new increment and fails a set that takes more than 30 cycles.
 PILOT_LOOP_DIR   ?= $(CHECKS_DIR)/pilot_loop
 PILOT_LOOP_PROBE ?= tests/pilot_loop/pilot_loop_probe.sv
-PILOT_LOOP_RUNS   = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DESIGN     ?= design.json
+PILOT_LOOP_RUNS   = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-pilot-loop
 bench-pilot-loop:
 	@rm -rf $(PILOT_LOOP_DIR) && mkdir -p $(PILOT_LOOP_DIR)
-	@test -n "$(PILOT_LOOP_RUNS)" || { echo "FAIL pilot loop: no bench runs in design.json"; exit 1; }
+	@test -n "$(PILOT_LOOP_RUNS)" || { echo "FAIL pilot loop: no bench runs in $(BENCH_DESIGN)"; exit 1; }
 	@failed=0; \
 	for run in $(PILOT_LOOP_RUNS); do \
 	  log=$(PILOT_LOOP_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_.').log; \

@@ -6,7 +6,7 @@
 REVISION_FLIP_DIR  ?= $(BACKEND_DIR)/revision_flip
 REVISION_FLIP_DB   ?= $(FINAL_DIR)/$(DESIGN).odb
 REVISION_FLIP_BITS ?= 0
-REVISION_SOURCE    := rtl/afc_revision.sv
+REVISION_SOURCE    ?= rtl/afc_revision.sv
 EQUIVALENCE_DIFFERENCE := tools/equivalence_difference.sh
 REVISION_FLIP_RTL   = $(patsubst $(REVISION_SOURCE),$(REVISION_FLIP_DIR)/rtl/$(notdir $(REVISION_SOURCE)),$(RTL_FILES))
 
