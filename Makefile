@@ -156,6 +156,7 @@ include eco/eco.mk
 # both sets of own checks side by side, then each database's own timing against sign-off's in every
 # scene; the verdicts are last.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
 ECO_SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff_eco,$(DESIGN)_eco)/report.json
@@ -168,7 +169,7 @@ signoff: finish flow-timing eco-timing
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff_eco) $(SIGNOFF_ARGS) \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff_eco) $(ECO_SIGNOFF_ARGS) \
 	  > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log \
 	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \

@@ -1675,7 +1675,7 @@ The change touches 13 nets, and only these are routed again:
 The pins of every cell are on M1. ``net3626`` gains loads, so its whole wire is routed again, and
 its release 2.0 wire runs up to M6 (11.95 um on M6, six V5 cuts). The change may therefore use M1
 to M6 and V1 to V5. M7 to M9, V6 to V9 and every base layer stay as they are. In trial 27a the
-new wiring used M2 to M5, and ``net3626`` grew from 56.7 to 85.8 um.
+new wiring used M2 to M5, and ``net3626`` grew from 56.7 to 89.3 um.
 
 The router moves wires of other nets aside where a new one needs room, even when those nets are
 dont_touch (section Release 1.2 ECO). Every other net whose wire comes within 5 um of a touched
@@ -1707,14 +1707,14 @@ every path through the reset net, and fails on the same bounds. In trial 27a:
      - 409.3 to 410.0
      - 60.2 to 60.5
    * - D inputs, trial 27a
-     - 322.8 to 339.1
-     - 84.0 to 93.1
+     - 325.4 to 338.9
+     - 84.0 to 92.0
    * - through the reset net, release 2.0 (run 26)
      - 234.6
      - 115.7
    * - through the reset net, trial 27a
-     - 211.9
-     - 126.5
+     - 211.1
+     - 126.9
 
 No repair is planned. Should an end fall short, a repair may use only spares (a BUFx2 of a
 nearby group), routed as above. Each such buffer splits a net, so the goal on rerouted nets would
@@ -1734,7 +1734,7 @@ Checks
   a moved or removed group fails as on release 2.0.
 - Sign-off's configuration ``quesnel_afc_eco`` includes the same locked limits. Its ``[frozen]``
   table starts at the release 2.0 final DEF and keeps ports, pins, pin order, outline, base layers
-  and the clock tree, with the layers above. Its goals are 0 cells added, removed, moved or
+  and the clock tree, and M7 to M9 and V6 to V9 as its unchanged layers. Its goals are 0 cells added, removed, moved or
   resized, and at most 13 nets rerouted.
 - Sign-off proves the ECO's netlist equal to the patched RTL and to the patched RTL's synthesis.
   An own check proves it equal to the patched RTL by the equivalence checker, and shows it refuted

@@ -43,13 +43,18 @@ if {[llength $reset_net] != 1} {
   error "changed ends: the three registers read different reset nets: $reset_net"
 }
 # Shift mode holds test_mode high, which holds the reset net constant, so no path runs through it.
+# A search frees the paths of the one before, so each slack is read at once.
 set through [get_nets $reset_net]
 set pins [llength [get_pins -of_objects $through]]
-set setup_path [lindex [find_timing_paths -through $through -path_delay max] 0]
-set hold_path [lindex [find_timing_paths -through $through -path_delay min] 0]
-if {$setup_path eq "" || $hold_path eq ""} {
+set slacks {}
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -through $through -path_delay $delay] 0]
+  if {$path ne ""} {
+    lappend slacks [format %.1f [get_property $path slack]]
+  }
+}
+if {[llength $slacks] != 2} {
   puts [format "changed end %s %s through %s (%d pins) setup none hold none" $mode $corner $reset_net $pins]
 } else {
-  puts [format "changed end %s %s through %s (%d pins) setup %.1f hold %.1f" $mode $corner $reset_net $pins \
-    [get_property $setup_path slack] [get_property $hold_path slack]]
+  puts [format "changed end %s %s through %s (%d pins) setup %s hold %s" $mode $corner $reset_net $pins {*}$slacks]
 }

@@ -118,7 +118,7 @@ eco-own-checks:
 	  CHECK_RTL="$(ECO_CHECK_RTL)" CHECK_NETLIST=$(ECO_SYNTH) BENCH_FILES="$(ECO_SRC)/tb/quesnel_afc_tb.sv $(ECO_CHECK_RTL)" \
 	  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_CHAINS=$(ECO_BASE_DIR)/1_scan_order.log MUTANT_RTL=$(ECO_SRC)/rtl \
 	  BENCH_DESIGN=$(ECO_DESIGN) REGS_FILE_BENCH=$(ECO_SRC)/tests/regs_file/regs_file_tb.sv \
-	  REVISION_SOURCE=$(ECO_SRC)/rtl/afc_revision.sv REVISION_FLIP_BITS="0 1 2" RTL_FILES="$(ECO_RTL)"
+	  REVISION_SOURCE=$(ECO_SRC)/rtl/afc_revision.sv REVISION_FLIP_BITS="0 1 2" RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # The floorplan check on the ECO's final database, with the spares that the change uses.
 eco-floorplan-check:
@@ -131,7 +131,8 @@ eco-signoff-run: eco-timing
 	signoff run $(ECO_CONFIG) --out $(ECO_BACKEND)/signoff -j $(SIGNOFF_CORES)
 
 # EQUIVALENCE OF THE ECO
-# The ECO's final netlist must prove equal to the patched RTL. It must also be refuted against the
+# The ECO's final netlist must prove equal to the patched RTL, with the patched RTL's synthesis as
+# the checker's hints: with release 2.0's, the proof ran out of time. It must also be refuted against the
 # release 2.0 RTL, and against the release 2.0 RTL with only the revision raised to 0x03, which
 # shows that the CONTROL reset has changed as well as ID.
 ECO_EQUIVALENCE := $(ECO_DIR)/equivalence
@@ -156,7 +157,7 @@ eco-equivalence:
 	python3 tests/revision/scan_out_assigns.py $(ECO_FINAL)/$(DESIGN).v $$dir/netlist.v > $$dir/netlist.log 2>&1 \
 	  || { cat $$dir/netlist.log; echo "FAIL eco equivalence: no netlist for the equivalence check"; exit 1; }; \
 	start=$$(date +%s); \
-	RTL_FILES="$(ECO_RTL)" $(EQUIVALENCE_JOB) $$dir/netlist.v $$dir/patched > $$dir/patched.log 2>&1; status=$$?; \
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(EQUIVALENCE_JOB) $$dir/netlist.v $$dir/patched > $$dir/patched.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "PASS eco equal to the patched RTL: exit 0, $$(( $$(date +%s) - start )) s"; \
 	else echo "FAIL eco equal to the patched RTL: exit $$status, see $$dir/patched.log"; failed=1; fi; \
 	$(call eco_refuted,release_2_0,$(RTL_FILES),the release 2.0 RTL); \
