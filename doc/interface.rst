@@ -158,11 +158,16 @@ samples on ``adc_`` are discarded and bins on ``bin_`` are discarded.
    * - Reset alone
      - Effect seen at the ports
    * - ``rst_core_n``
-     - Clears the register file, every loop and the symbol buffers. Holds the input FIFOs' write
-       sides in reset, so samples arriving meanwhile are lost. ``fft_valid`` and ``rate_strobe``
-       stay low. In the first ``clk_core`` cycle after the reset ends, ``rate_strobe`` is high once
-       with ``rate_word`` = 0. Bins are discarded for 4,096 cycles after the reset ends. The first
-       symbol of every carrier after the reset is fill-only.
+     - Clears the register file, every loop and the symbol buffers. From release 2.1 CONTROL
+       clears to 0x0, so every loop stays off until firmware writes CONTROL, and firmware can set
+       GAINS and RATE first. A CONTROL write still in flight when the reset is asserted is
+       performed after it, as every write is (section Register port), so firmware must not leave
+       one in flight across a core reset. Before release 2.1 CONTROL clears to 0x7 and the loops act from the
+       first symbol on the reset gains. Holds the input FIFOs' write sides in reset, so samples
+       arriving meanwhile are lost. ``fft_valid`` and ``rate_strobe`` stay low. In the first
+       ``clk_core`` cycle after the reset ends, ``rate_strobe`` is high once with ``rate_word`` = 0.
+       Bins are discarded for 4,096 cycles after the reset ends. The first symbol of every carrier
+       after the reset is fill-only.
    * - ``rst_adc_n``
      - Clears the capture registers and the FIFOs. Partial symbols are dropped and counted as
        gaps, symbols already complete are still sent, and the next symbol of each carrier is
@@ -198,6 +203,12 @@ framing faults as follows, and each is counted in the carrier's ERRORS register.
      - Any partial symbol is dropped. A symbol that was already complete is still sent.
    * - An arriving word would overwrite a symbol that has not been sent
      - The arriving symbol is dropped whole, so the FFT never sees a torn symbol.
+   * - Marks while a symbol waiting for the FFT keeps the buffer full
+     - Every mark counts as a drop, since the symbol it starts cannot be stored, and the words up to
+       the next mark are discarded. From the first drop until a burst frees room, nothing else is
+       counted, so marks before word 576 count only as drops, and gaps and words after the 576th
+       are not counted. A mark that is itself the first word inside a symbol to find the buffer
+       full also counts as an early mark, or as a gap if a gap came before it.
 
 Any of these events makes the carrier's next complete symbol fill-only: it is sent to the FFT and
 its pilots are stored, but it gives no pilot measurement, because its phase no longer follows
@@ -278,9 +289,9 @@ clears the counts. Otherwise the write is performed after the reset ends, ``reg_
 change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 
-ID is a constant, 0x0AFC0002 from release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low
-byte is the revision, which goes up by one with each later release, including one made in metal
-alone.
+ID is a constant, 0x0AFC0003 from release 2.1, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in
+releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release,
+including one made in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +304,13 @@ alone.
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x0AFC00, [7:0] revision 0x02
+     - [31:8] 0x0AFC00, [7:0] revision 0x03 (0x02 in release 2.0)
      - constant
    * - 0x004
      - CONTROL
      - RW
      - [0] prefix loop enable, [1] pilot loop enable, [2] rate loop enable
-     - 0x7
+     - 0x0 from release 2.1, 0x7 before
    * - 0x008
      - GAINS
      - RW

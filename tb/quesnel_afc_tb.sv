@@ -2807,6 +2807,7 @@ module quesnel_afc_tb;
     end
     errors_clears();
     queue_overflow();
+    held_marks();
   endtask
 
   // The counts are now (early, excess, gaps) 2, 2, 0 on carrier 0, 255, 1, 0 on carrier 1, 0, 0, 2 on
@@ -2871,6 +2872,78 @@ module quesnel_afc_tb;
     if (lost_returns != 1) begin
       fail($sformatf("bench: %0d bursts were pushed into a full queue, expected one", lost_returns));
     end
+  endtask
+
+  // MARKS INTO A FULL BUFFER
+  localparam int HELD_MARKS [9] = '{0, 100, 101, 203, 301, 1000, 1001, 1002, 1100};
+  localparam int HELD_GAPS [4] = '{200, 201, 202, 300};
+  localparam int HELD_CHECK = 1150;      // words after the first mark into the full buffer
+  localparam int HELD_RELEASE = 1200;
+  localparam int HELD_NEXT = 1260;       // mark of the first symbol stored again
+
+  // Carrier 3 alone. fft_ready is held low late in symbol A, so that A's burst waits at the port, and
+  // symbol B after it meets the full buffer about 464 words in and is dropped. Marks then keep coming
+  // into the full buffer: aligned, early, after a gap, on consecutive words, and one followed by more
+  // than a symbol. Each must count one drop, and nothing else may be counted, although the framing
+  // reference sees early marks, gaps and an excess-word run among them.
+  task automatic held_marks();
+    logic [31:0] start;
+    logic [31:0] dropped;
+    logic [31:0] value;
+    int          held;
+    int          first;
+    int          next;
+    int          marks;
+    track_loops = 0;
+    register_read(carrier_address(3, ERRORS_OFFSET), start);
+    held = word_position[3] + 8;
+    first = held + 2 * SYMBOL_WORDS;
+    next = first + HELD_NEXT;
+    for (int w = word_position[3]; w < next + SYMBOL_WORDS + 8; w++) begin
+      mark_plan[3][w] = 0;
+      gap_plan[3][w] = 0;
+    end
+    mark_plan[3][held] = 1;
+    mark_plan[3][held + SYMBOL_WORDS] = 1;
+    foreach (HELD_MARKS[i]) begin
+      mark_plan[3][first + HELD_MARKS[i]] = 1;
+    end
+    foreach (HELD_GAPS[i]) begin
+      gap_plan[3][first + HELD_GAPS[i]] = 1;
+    end
+    mark_plan[3][next] = 1;
+    mark_plan[3][next + SYMBOL_WORDS] = 1;
+    stop_word[3] = next + SYMBOL_WORDS + 8;
+    wait_word(3, held + 400);
+    ready_hold = 1;
+
+    // symbol B has met the full buffer
+    wait_word(3, first - 56);
+    register_read(carrier_address(3, ERRORS_OFFSET), dropped);
+    if (dropped !== {start[31:24] + 8'd1, 8'(expect_gap[3]), 8'(expect_excess[3]), 8'(expect_early[3])}) begin
+      fail($sformatf("carrier 3 ERRORS %h once symbol B met the full buffer, expected %h", dropped,
+                     {start[31:24] + 8'd1, 8'(expect_gap[3]), 8'(expect_excess[3]), 8'(expect_early[3])}));
+    end
+
+    // every mark into the full buffer is one drop
+    wait_word(3, first + HELD_CHECK);
+    register_read(carrier_address(3, ERRORS_OFFSET), value);
+    marks = 0;
+    for (int w = first; w < first + HELD_CHECK; w++) begin
+      marks += mark_plan[3][w];
+    end
+    if (value !== dropped + 32'(marks << 24)) begin
+      fail($sformatf("carrier 3 ERRORS %h after %0d marks into the full buffer, expected %h", value, marks,
+                     dropped + 32'(marks << 24)));
+    end
+    wait_word(3, first + HELD_RELEASE);
+    ready_hold = 0;
+    wait_traffic_done(3000);
+    check_all_sent();
+    expect_register(carrier_address(3, ERRORS_OFFSET), value, "ERRORS after the full buffer");
+    clear_errors(3, 32'hFFFF_FFFF);
+    check_counters(0);
+    $display("held marks: %0d marks into the full buffer, ERRORS %h before and %h after them", marks, dropped, value);
   endtask
 
   // extends a carrier's stream by more aligned symbols after its last planned one

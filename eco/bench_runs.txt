@@ -1,1 +1,0 @@
-# Bench runs that the release 2.1 bench adds to those of design.json, one a line
