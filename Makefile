@@ -98,7 +98,7 @@ floorplan_check: place
 # once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
 # empties its folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check eco_bench
 CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
@@ -141,6 +141,8 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
+ci_eco_bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco)
 
 include flow/backend.mk
 include flow/views.mk

@@ -1,8 +1,7 @@
 import json
 import sys
 
-source, copy, runs = sys.argv[1:4]
-extra_runs = [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]
+source, copy = sys.argv[1], sys.argv[2]
 design = json.load(open(source))
 
 
@@ -13,7 +12,6 @@ def patched(path):
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [patched(path) for path in design["bench"]["data"]]
-design["bench"]["plusargs"] += [run for run in extra_runs if run not in design["bench"]["plusargs"]]
 design["model"] = patched(design["model"])
 json.dump(design, sys.stdout, indent=2)
 print()

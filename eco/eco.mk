@@ -5,7 +5,6 @@
 ECO_DIR      := build/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_RUNS     := eco/bench_runs.txt
 ECO_DESIGN   := $(ECO_DIR)/design.json
 ECO_RTL       = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -22,7 +21,7 @@ ECO_TIMING   := $(ECO_DIR)/timing
 
 # PATCHED SOURCES
 $(ECO_DIR)/src.sum: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py) $(shell find tests -type f 2>/dev/null) design.json \
-    $(ECO_PATCHES) $(ECO_RUNS) eco/design_json.py FORCE
+    $(ECO_PATCHES) eco/design_json.py FORCE
 	$(sums)
 
 $(ECO_DESIGN): $(ECO_DIR)/src.sum
@@ -31,7 +30,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sum
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $$(realpath $(ECO_SRC)) < $$patch || { echo "FAIL eco: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 eco/design_json.py design.json $(ECO_SRC) $(ECO_RUNS) > $@
+	@python3 eco/design_json.py design.json $(ECO_SRC) > $@
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 eco-src: $(ECO_DESIGN)

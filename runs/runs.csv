@@ -26,3 +26,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 25a,working tree before 6841006,back end from placement (trial A: every synchronizer first stage moved),4,67126,37.4,0.0,7.2,0,,,own clock check failed: moving two clk_core synchronizer stages gave the tree builder a different tree (342 buffers against 383) about 17 ps later (late 360.5 ps and 1314 sinks past 350; east 325.1 to 329.6 ps); worst register clock pin slew at TT 49.1 ps
 25b,6841006,back end from placement (trial B: first stages outside clk_core moved; ECO clock sizing within a slew bound),4,67412,40.3,0.0,6.0,0,,,every own clock and cell target met; same tree as run 24; worst register clock pin slew at TT 47.4 ps; hold fix 2 rounds (6 SRAM inputs at FF)
 26,6841006,sign-off (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0: SIGNOFF PASS quesnel_afc (27 passed); every own check passed; flow timing equal to sign-off in all 12 figures; clock pin slew 47.4 ps at TT; skew 66.0 ps; 1102 spares
+27a,f3d3192,ECO stage to sign-off timing on run 26's database (release 2.1 trials),4,67412,40.3,0.0,6.0,0,0,23374,metal-only ECO: 6 spares and a revision pair connected, 13 nets rerouted, 0 cells added/moved/resized; frozen and goals passed; bench not yet patched
