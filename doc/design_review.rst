@@ -713,7 +713,7 @@ domains, the net count and the revision bits were worked through and found sound
        bench written from them would fail release 2.1.
      - moderate
      - The register and reset tables give both values with the release that has them.
-     - release 2.1 bench (``registers``, ``reset_traffic``)
+     - release 2.1 bench (``registers``, ``reset_traffic``, ``reset_idle``)
    * - X3
      - With the loops off after reset, bench runs that exercise the loops would pass without a
        loop acting, and coverage and mutant kills in the estimator would drop unseen.

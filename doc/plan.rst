@@ -1726,6 +1726,27 @@ the router cannot reach them inside the held wiring, release 2.1 is not made by 
 plan then states what the next base lacks, which here would be a second register file group
 within 10 um of the control registers, and the change waits for that base.
 
+Function
+~~~~~~~~
+
+The RTL patch changes the reset value of ``loop_enable`` to 3'b000 and the revision to 0x03. The
+bench patch expects CONTROL 0 and ID 0x0AFC0003, and enables the loops by a CONTROL write after
+each reset in every run that exercises them. The write goes out as traffic starts, so the
+recorded rate figures stay those of release 2.0. New checks cover the change:
+
+- an access in the first cycle after ``rst_core_n`` ends reads CONTROL 0 (``reset_traffic``,
+  ``reset_idle``);
+- after a reset of ``rst_core_n`` alone in mid-traffic, CONTROL reads 0, and over 18 bursts a
+  carrier with 30 ppm of drift sees no INCREMENT and no ``rate_word`` change, until CONTROL is
+  written and the loops act as the model expects (``reset_traffic``, and ``reset_loops`` within
+  ``reset_idle``);
+- a reset of ``rst_adc_n`` or ``rst_reg_n`` alone leaves a nonzero CONTROL as firmware wrote it
+  (``reset_idle``).
+
+The model starts with the loops off and turns them on by a CONTROL write, and the register file
+unit test expects CONTROL 0 and ID 0x0AFC0003. The patched bench was seen to fail on the release
+2.0 RTL at each new check.
+
 Checks
 ~~~~~~
 
