@@ -604,7 +604,8 @@ flow scripts as drafted, before the work. Rows that stay open are listed as such
      - serious
      - Not changed: the ECO stage keeps its own reading, and the hold-fix stage on sign-off's
        reading mends the ends it leaves. The number of ends and rounds is recorded.
-     - run 24 record (hold-fix rounds and ends); open
+     - run 24 record (hold-fix rounds and ends); open for the release 2.0 flow. Closed for the
+       release 2.1 ECO stage, whose timing reads the layout as sign-off does (run 28)
    * - V8
      - The hold fix names only data pins. An output port end stops it, and its incremental route
        holds no neighbour.

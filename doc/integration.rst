@@ -5,15 +5,21 @@ Quesnel-AFC is delivered as a hardened block: GDS, an abstract LEF, Liberty timi
 TT and FF, the routed netlist with and without supply pins, SPEF at each corner, the constraints
 of both modes and the ``clk_core`` skew schedule. ``make views`` writes all of them from the final
 database into ``build/backend/views/``, and ``make signoff`` rebuilds them from a clean checkout.
-The figures below come from run 14 (``make signoff`` from an empty build folder, record in
-``runs/14_release.rst``), the release 1.0 build. Release 1.1 (run 17, ``runs/17_release_1_1.rst``)
-moves the ``clk_adc`` pin midway up the west edge, between the pins of carriers 1 and 2, and
-changes the clock tree and hold buffers inside the block. The views of run 17 passed the same
-readback (0.56 ps worst difference at the ports), but the other figures below were not taken
-again from it. Release 1.2 (run 19, ``runs/19_release_1_2.rst``) adds the ERRORS c clear as an
-ECO on the release 1.1 database, with 167 cells next to the register file and no change to pins,
-outline, clock tree or start cells. Its views come from the ECO database into
-``build/eco/backend/views/`` and passed the same readback (0.56 ps). The interface note
+The figures below come from run 14 (``make signoff`` from an empty build folder, record in Run
+14: release 1.0 sign-off from a clean build), the release 1.0 build. Release 1.1 (run 17, record
+in Run 17: release 1.1 sign-off from a clean build) moves the ``clk_adc`` pin midway up the west
+edge, between the pins of carriers 1 and 2, and changes the clock tree and hold buffers inside the
+block. The views of run 17 passed the same readback (0.56 ps worst difference at the ports), but
+the other figures below were not taken again from it. Release 1.2 (run 19, record in Run 19:
+release 1.2 sign-off, the ERRORS c clear as an ECO) adds the ERRORS c clear as an ECO on the
+release 1.1 database, with 167 cells next to the register file and no change to pins, outline,
+clock tree or start cells. Its views come from the ECO database into ``build/eco/backend/views/``
+and passed the same readback (0.56 ps). Release 2.0 (run 26) is a new base layout in the release
+1.1 outline, and its views are written into ``build/backend/views/``. Release 2.1 (run 28)
+changes CONTROL's reset value and ID in metal alone on the release 2.0 database, with no change to
+cells, pins, outline or clock tree, and its views come from the ECO database into
+``build/eco/backend/views/``. A top built on release 2.0 takes release 2.1's GDS, netlists, SPEF
+and timing models, and its LEF keeps the pins and outline of release 2.0. The interface note
 (Quesnel-AFC interface) gives the ports, registers and protocols, and the plan (Quesnel-AFC plan)
 the inside of the block.
 
@@ -179,7 +185,7 @@ Views
 
 The models were read back under a small top in the layout tool and in OpenSTA, and their port
 slacks compared with flat timing of the routed block at each corner (``make views-check``, record
-in ``runs/12_views.rst``). In run 14 they agreed within 0.48 ps, with two known differences that a top must
+Run 12: block views and their readback). In run 14 they agreed within 0.48 ps, with two known differences that a top must
 allow for:
 
 - The models cannot credit the clock path that an output's register shares with the reference

@@ -258,7 +258,7 @@ The rate loop adds each measured drift angle into ``rate_word``:
     rate_word += (rate_gain x 14,564 x drift_angle) >> 10
 
 which with four carriers equals the mean drift of the carriers scaled by the rate gain in each
-symbol period. The loop poles for the default gains are derived in ``model/loop_analysis.rst``
+symbol period. The loop poles for the default gains are derived in the model notes (Loop analysis)
 and listed here.
 
 .. list-table::
@@ -271,7 +271,7 @@ and listed here.
      - z^3 - z^2 + (g_p + 0.555 g_c) z + 0.445 g_c
      - 0.561 +/- 0.377j and -0.122 (largest magnitude 0.676, time constant 2.6 symbols)
    * - rate (rate gain 16/256, smoothing shift 3, four carriers, two symbols of delay)
-     - see ``model/loop_analysis.rst``
+     - see the model notes (Loop analysis)
      - 0.938 +/- 0.063j (magnitude 0.940, time constant 16 symbol periods, damping ratio 0.68)
 
 The CPE term splits between two symbols (0.445 and 0.555), because a pilot's phase is taken at the

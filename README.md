@@ -257,7 +257,7 @@ Open:
 
 Release 1.0 is commit fbe897a (the repository holds no tag for it). Its figures come from run 14,
 `make signoff` from an empty build folder on commit 8e04f7b, and are kept in
-`runs/14_release.rst` and the column above. It ended SIGNOFF PASS with every own check passing.
+the run record Run 14: release 1.0 sign-off from a clean build, and in the column above. It ended SIGNOFF PASS with every own check passing.
 
 ## Layout of the repository
 
