@@ -733,7 +733,7 @@ domains, the net count and the revision bits were worked through and found sound
      - A repair with a spare buffer adds a net, so the goal of 13 rerouted nets would fail it.
      - minor
      - Stated: the goal rises by one a buffer and one a further tie net, with its reason.
-     - none needed while no repair is made (run 27)
+     - none needed while no repair is made (runs 27 and 28)
    * - X6
      - The tie nets lose nine inputs, not eight.
      - minor

@@ -1535,7 +1535,8 @@ as they are. The RTL, bench, model and unit-test changes are patches in ``eco/``
 applies to copies, so the committed sources still rebuild release 2.0.
 
 The figures in this section come from the ECO stage's queries on the release 2.0 final database
-of run 26, and from trial 27a, which ran the stage on that database.
+of run 26, and from trial 27a, which ran the stage on that database. Run 28, which rebuilt release
+2.0 from a clean checkout and made the ECO on it, gave the same figures.
 
 The ECO is drawn for that database and no other. make signoff rebuilds release 2.0 from its
 commit, and the ECO stage first compares the rebuilt final DEF with run 26's by its MD5, kept in

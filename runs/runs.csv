@@ -27,3 +27,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 25b,6841006,back end from placement (trial B: first stages outside clk_core moved; ECO clock sizing within a slew bound),4,67412,40.3,0.0,6.0,0,,,every own clock and cell target met; same tree as run 24; worst register clock pin slew at TT 47.4 ps; hold fix 2 rounds (6 SRAM inputs at FF)
 26,6841006,sign-off (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0: SIGNOFF PASS quesnel_afc (27 passed); every own check passed; flow timing equal to sign-off in all 12 figures; clock pin slew 47.4 ps at TT; skew 66.0 ps; 1102 spares
 27a,f3d3192,ECO stage to sign-off timing on run 26's database (release 2.1 trials),4,67412,40.3,0.0,6.0,0,0,23374,metal-only ECO: 6 spares and a revision pair connected, 13 nets rerouted, 0 cells added/moved/resized; frozen and goals passed; bench not yet patched
+28,b9aa0e7,sign-off of both releases (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0 rebuilt to the byte (SIGNOFF PASS quesnel_afc: 29 passed) and release 2.1 ECO (SIGNOFF PASS quesnel_afc_eco: 29 passed; 0 cells added/removed/moved/resized; 13 nets rerouted); every own check of both passed; both timings equal to sign-off in all 12 figures

@@ -9,9 +9,101 @@ sampling-rate loop for the clock synthesizer. It is one flat block, `quesnel_afc
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 2.0 database of run 26, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
+The picture is the routed release 2.1 database of run 28, from `make picture PICTURE_DEF=build/eco/backend/final/quesnel_afc.def`.
+
+## Release 2.1
+
+Release 2.1 is a metal-only ECO on the release 2.0 layout. CONTROL resets to 0x0 instead of 0x7,
+so that no loop acts on the reset gains before firmware has written GAINS and RATE, and a reset of
+`rst_core_n` alone leaves every loop off until firmware enables it again. ID reads 0x0AFC0003. Each
+`loop_enable` register's old next state is ANDed with the core reset's inactive level by a spare
+inverter and a spare NOR2, and revision bit 0 moves to the other cell of its tie pair. No cell is
+added, removed, moved or resized, and the base layers, M7 to M9 and V6 to V9 stay as they are
+(Quesnel-AFC plan, section Release 2.1 ECO). The RTL, bench, model and unit-test changes are
+patches in `eco/` that make applies to copies, so `rtl/`, `constraints/` and `flow/` still
+rebuild release 2.0.
+
+**Releases 2.1 and 2.0 are signed off.** Run 28 (`make signoff ECO_SIGNOFF_ARGS=--record` in a
+clean clone of commit b9aa0e7, empty build folder, 100 minutes) rebuilt release 2.0, byte for byte
+the DEF of run 26, made the ECO on it, and ended **SIGNOFF PASS quesnel_afc: 29 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults) and **SIGNOFF PASS quesnel_afc_eco: 29
+passed** (not applicable: antenna, rebuilt, levels, faults, record), with every own check of both
+releases passing ("make signoff: sign-off and own checks passed on both releases"). The lock check
+compared the limits with the locked copy in both. Release 2.1 is commit b9aa0e7; later commits
+bring only the documents, the run records, the picture and `runs/signoff.csv`, which run 28
+wrote. The figures below are run 28's; `runs/` holds its record (Run 28: releases 2.0 and 2.1
+signed off in one run) and that of the trials before it (Run 27: release 2.1 ECO trials).
+
+| Target | Required | Run 26 (release 2.0) | Run 28 (release 2.1) | State |
+|---|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup +40.3 ps at SS, +237.3 at TT, +310.6 at FF | setup +40.3 ps at SS, +237.3 at TT, +310.6 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +19.5, +13.7, +6.0 ps | +18.5, +13.6, +6.0 ps | met, margin held |
+| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +15.6, +10.2, +6.0 ps | +15.6, +9.9, +6.0 ps | met, margin held |
+| own timing against sign-off, 12 figures | within 2 ps | flow's final timing equal to 0.1 ps | ECO stage's timing equal to 0.1 ps | met |
+| changed ends: three D inputs, paths through the reset net | setup >= 0, hold >= 5 ps in every scene | D inputs setup 409.3 at SS, hold 60.2 at FF; reset net 234.6 and 115.7 | D inputs setup 325.4 at SS, hold 84.0 at FF; reset net 211.1 and 126.9 | met |
+| CONTROL reset, ID | 0x0 and 0x0AFC0003 from release 2.1 | 0x7, 0x0AFC0002 | 0x0, 0x0AFC0003 (bench; netlist proved equal to the patched RTL, refuted against release 2.0's) | met |
+| cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 | met |
+| nets rerouted | at most 13 (plan) | | 13 | met |
+| frozen: ports, pins, pin order, outline, base layers, clock tree, M7 to M9, V6 to V9 | unchanged | | 13 of 13 items unchanged | met |
+| spares used | from the spares alone | | 6 cells in 2 groups: 2 INVx1 and 2 NOR2x1 of `spare_regs_03`, 1 of each of `spare_estimator_04` | |
+| spares left by unit | | 1,102 in 86 groups | 1,096: regs 48 of 52 (group 03 has no inverter or NOR2 left), estimator 141 of 143; prefix 364, pilot 156, derotator 143, buffer 91, input 88, FFT port 65 untouched | |
+| clk_core insertion at every flop and macro | 200 to 350 ps | 250.7 to 336.1 ps | 250.7 to 336.1 ps | met |
+| insertion at east port registers | 280 to 320 ps | 308.6 to 313.2 ps nominal, spread 4.7 | the same | met (nominal) |
+| unscheduled skew | 80 ps (aim 70) | 66.0 ps with derates (14.3 nominal) | 66.0 ps (14.3) | met, aim met |
+| clk_adc and clk_reg sinks in the schedule | each within its bound | 1,958 sinks, 0 outside | the same | met |
+| worst clock pin slew at the registers | 60 ps at TT (sign-off) | 47.4 ps | 47.4 ps | met at TT |
+| hold buffers | under 10% of cell area, spares included (aim 4%) | 2,060, 192.7 um2, 1.80% | the same | met, aim met |
+| SLVT cells | at most 28% | 0% | 0% | met |
+| static IR drop per rail | 2% | 0.59% (4.10 mV) | 0.59% (4.10 mV) | met (estimate) |
+| power in the workload run | | 100.18 mW | 100.18 mW | estimate |
+| outline | die at most 43,700 um2 | 208.44 x 209.52 um (43,672 um2) | unchanged | met |
+| cells | | 67,412 final, 10,693.9 um2 | 67,412, 10,693.9 um2 | |
+| throughput | burst 576, frame 2,373 cycles | 576, 2,310 | 576, 2,310 | met |
+| pilot loop latency | 30 cycles | 27 | 27 | met |
+| testbench, coverage, mutants | bench passes, 90%, 26/30 and 14/20 | 12 runs, 99.8% and 99.9%, 27/30 and 18/20 | 12 runs of the patched bench, 99.8% and 99.9%, 27/30 and 18/20, the same survivors | met |
+| equivalence, crossings, DRC, LVS | pass | pass | pass (DRC 0 beyond a stock block's) | met |
+| next revision in metal alone | metal only, proved | bit 0 moved: proved at 0x03, refuted at 0x02 | bits 0 to 2 moved for 0x04: only their nets changed, proved at 0x04, refuted at 0x03 | met |
+
+Closed in this release:
+
+- CONTROL resets to 0 and ID reads 0x0AFC0003, made from spares in metal alone on the signed-off
+  release 2.0 database. The ECO stage finds the registers, their next-state gates, the core reset
+  net, the spares (by distance) and the revision pair by query, holds every neighbouring wire
+  while it routes the 13 touched nets, and fails if any other cell or wire changed or if the
+  release 2.0 database is not run 26's (by MD5).
+- The ECO stage's own timing reads the layout as sign-off does and equals it in all twelve
+  figures, which closes review row V7 for this stage. It also reports the changed ends in every
+  scene.
+- The floorplan check reads the list of used spares from `eco/` and passes on the ECO's database;
+  it fails without the list and on a moved or removed group.
+- The bench, model and register file unit test expect CONTROL 0 and ID 0x0AFC0003, enable the
+  loops by a CONTROL write after each reset, and check that a core reset alone leaves the loops
+  off over 18 bursts until CONTROL is written. The patched bench failed on the release 2.0 RTL
+  at each new check. Coverage and mutants on the patched copy found no new survivor.
+- The interface notes give CONTROL's and ID's values by release, and their framing table says
+  that while a held symbol keeps the buffer full every mark counts as a drop and nothing else is
+  counted; the errors run checks nine such marks and failed on two RTL copies that count them
+  otherwise.
+- A fresh review of the plan added rows X1 to X9 to the design review.
+- CI runs the release 2.1 bench on the patched copy (8 steps in 10.9 minutes in a rehearsal).
+
+Open:
+
+- A CONTROL write still in flight when `rst_core_n` is asserted is performed after the reset, as
+  every write is, so the loops would then act on the reset gains. This is stated for firmware
+  (review row X1) and left to the next base; no bench run sends a CONTROL write across the reset.
+- Group `spare_regs_03` has no inverter or NOR2 left, and the register file's other groups lie 27
+  to 39 um from its control registers.
+- Everything open in release 2.0 below stays open, except the framing table and row V7 for the
+  ECO stage.
+
+Release 2.1 rebuilds from its commit: `git checkout b9aa0e7 && make signoff` builds release 2.0,
+the ECO on it and both sign-offs. Release 2.0 rebuilds from 6841006 as before, and also as the
+first part of release 2.1's `make signoff`.
 
 ## Release 2.0
+
+The section below is as release 2.0 left it; its picture was of run 26's database.
 
 Release 2.0 is a new base layout in the release 1.1 outline. The ERRORS c clear of release 1.2
 is now part of the RTL, testbench and model, ID reads 0x0AFC0002 with its low byte from a
@@ -270,6 +362,7 @@ the run record Run 14: release 1.0 sign-off from a clean build, and in the colum
 | `flow/` | floorplan, scan, spare cells, power grid, placement, clock tree, routing, ECO, hold fix, finishing, views, the timing as sign-off reads it and the revision flip, as OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the locked limits, the sign-off configuration and the own target checks |
+| `eco/` | the release 2.1 ECO: its stage, changed-end report, patches to RTL, bench, model and unit test, the list of used spares and the release 2.0 DEF's MD5 |
 | `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, register file unit test, revision flip, views readback, mutant proofs) |
 | `doc/` | the plan (specification), the interface note, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -281,14 +374,15 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing (`.ci/run` installs what it needs and calls it), in two lanes side by side: sign-off's lock, design, bench, coverage and mutant checks in one; in the other the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and the floorplan, spare-cell, revision-pair, synchronizer and scan check |
+| `make ci` | the test command of every landing (`.ci/run` installs what it needs and calls it), in two lanes side by side: sign-off's lock, design, bench, coverage and mutant checks in one; in the other the testbench from random start states, the pilot loop probe and the register file unit test with its bad copies, the reference model's tests, synthesis and the flow through placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan, spare-cell, revision-pair, synchronizer and scan check, and sign-off's bench on the release 2.1 patched copy |
 | `make place` | synthesis and the layout through placement, spare cells included |
 | `make finish` | the back end to the final database and GDS, with the hold fix on sign-off's reading |
 | `make flow-timing` | the final DEF extracted and timed as sign-off reads it, one scene a session; fails on negative setup or hold under 5 ps |
 | `make clock-slew` | a report, not a check: the worst clock slew at register, macro and gate clock pins and at tree buffer inputs in every scene, on the final DEF, with the nets whose register pins read over a threshold |
 | `make views`, `make views-check` | the hand-off views, and their readback against flat timing |
 | `make revision-flip` | a metal-only change of revision bit 0 rehearsed on the final database, with its comparison and equivalence |
-| `make signoff` | the whole flow from a clean checkout to GDS, the sign-off run beside every own check (clock and cell targets with the skew schedule, spares and hold-buffer breakdown, four-state reset, scan shift, views, random-start resets, pilot loop probe, register file unit test, mutant proofs, revision flip), then the flow's final timing against sign-off's in every scene, failing beyond 2 ps |
+| `make eco-timing`, `make eco-own-checks`, `make eco-floorplan-check`, `make eco-equivalence` | the release 2.1 ECO on the release 2.0 database with its finishing stage and timing, and its own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS for release 2.0 and the release 2.1 ECO on it, both sign-off runs beside every own check of both (clock and cell targets with the skew schedule, spares and hold-buffer breakdown, four-state reset, scan shift, views, random-start resets, pilot loop probe, register file unit test, mutant proofs, revision flip; for release 2.1 also the floorplan check and the ECO's equivalence), then each release's own final timing against sign-off's in every scene, failing beyond 2 ps |
 
 `build/` holds every result and is never committed; make rebuilds it from the committed files. A
 stage runs again only when the content of its inputs changes. The tool versions and which tool
