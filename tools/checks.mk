@@ -15,6 +15,7 @@ SCAN_NETLIST     ?= build/flow/quesnel_afc.v
 SCAN_CHAINS      ?= build/flow/7_scan_stitch.log
 
 POPPY_RUN = poppy sim --threads 1 --build-threads $(CHECK_THREADS)
+SIMULATE = $(POPPY_RUN)
 
 # The kit ships RVT models only, so LVT and SLVT cells are renamed to their RVT twins, whose logic
 # is the same, in a run-time copy of the netlist.
