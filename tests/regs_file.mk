@@ -4,7 +4,7 @@ REGS_FILE_DIR      ?= $(or $(CHECKS_DIR),build/checks)/regs_file
 REGS_FILE_SOURCE   ?= $(filter %/afc_regs_file.sv,$(CHECK_RTL))
 REGS_FILE_VARIANTS ?= event_first event_restarts
 REGS_FILE_BENCH    ?= tests/regs_file/regs_file_tb.sv
-REGS_FILE_SIMULATE  = $(POPPY_RUN) --top regs_file_tb $(REGS_FILE_BENCH)
+REGS_FILE_SIMULATE  = $(SIMULATE) --top regs_file_tb $(REGS_FILE_BENCH)
 
 .PHONY: regs-file-unit regs-file-unit-bad
 
