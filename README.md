@@ -30,8 +30,8 @@ applicable: frozen, antenna, rebuilt, levels, faults) and **SIGNOFF PASS quesnel
 passed** (not applicable: antenna, rebuilt, levels, faults, record), with every own check of both
 releases passing ("make signoff: sign-off and own checks passed on both releases"). The lock check
 compared the limits with the locked copy in both. Release 2.1 is commit b9aa0e7; later commits
-bring only the documents, the run records, the picture and `runs/signoff.csv`, which run 28
-wrote. The figures below are run 28's; `runs/` holds its record (Run 28: releases 2.0 and 2.1
+bring only the documents, the run records, the picture, `runs/signoff.csv`, which run 28 wrote,
+and a variable's name in a test makefile. The figures below are run 28's; `runs/` holds its record (Run 28: releases 2.0 and 2.1
 signed off in one run) and that of the trials before it (Run 27: release 2.1 ECO trials).
 
 | Target | Required | Run 26 (release 2.0) | Run 28 (release 2.1) | State |
