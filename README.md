@@ -49,7 +49,7 @@ signed off in one run) and that of the trials before it (Run 27: release 2.1 ECO
 | spares left by unit | | 1,102 in 86 groups | 1,096: regs 48 of 52 (group 03 has no inverter or NOR2 left), estimator 141 of 143; prefix 364, pilot 156, derotator 143, buffer 91, input 88, FFT port 65 untouched | |
 | clk_core insertion at every flop and macro | 200 to 350 ps | 250.7 to 336.1 ps | 250.7 to 336.1 ps | met |
 | insertion at east port registers | 280 to 320 ps | 308.6 to 313.2 ps nominal, spread 4.7 | the same | met (nominal) |
-| unscheduled skew | 80 ps (aim 70) | 66.0 ps with derates (14.3 nominal) | 66.0 ps (14.3) | met, aim met |
+| unscheduled skew | 80 ps (plan aims at 50) | 66.0 ps with derates (14.3 nominal) | 66.0 ps (14.3) | met; aim met nominally, missed with derates |
 | clk_adc and clk_reg sinks in the schedule | each within its bound | 1,958 sinks, 0 outside | the same | met |
 | worst clock pin slew at the registers | 60 ps at TT (sign-off) | 47.4 ps | 47.4 ps | met at TT |
 | hold buffers | under 10% of cell area, spares included (aim 4%) | 2,060, 192.7 um2, 1.80% | the same | met, aim met |
@@ -96,6 +96,9 @@ Open:
   to 39 um from its control registers.
 - Everything open in release 2.0 below stays open, except the framing table and row V7 for the
   ECO stage.
+- The sections of releases 1.0 to 2.0 gave the skew aim as 70 ps, which has no source: the plan
+  aims at 50 ps. The release 2.0 table and text now say so; the older sections are left as they
+  were written.
 
 Release 2.1 rebuilds from its commit: `git checkout b9aa0e7 && make signoff` builds release 2.0,
 the ECO on it and both sign-offs. Release 2.0 rebuilds from 6841006 as before, and also as the
@@ -134,7 +137,7 @@ Releases 1.2, 1.1 and 1.0 stand as they were signed off.
 | flow's final timing against sign-off, 12 figures | within 2 ps | layout tool read SS hold 14.6 ps, sign-off 3.3 | equal to 0.1 ps in all 12 (layout tool's own reading beside it: SS hold 23.1) | met |
 | clk_core insertion at every flop and macro | 200 to 350 ps | 245.7 to 338.4 ps | 250.7 to 336.1 ps | met |
 | insertion at east port registers | 280 to 320 ps | 306.5 to 311.7 ps nominal, spread 5.2 | 308.6 to 313.2 ps nominal, spread 4.7 | met (nominal) |
-| unscheduled skew | 80 ps (aim 70) | 72.2 ps with derates (18.3 nominal) | 66.0 ps with derates (14.3 nominal) | met, aim met |
+| unscheduled skew | 80 ps (plan aims at 50) | 72.2 ps with derates (18.3 nominal) | 66.0 ps with derates (14.3 nominal) | met; aim met nominally, missed with derates |
 | clk_adc and clk_reg sinks in the schedule | each within its bound | not listed | 1,958 sinks, 0 outside | met |
 | macros clocked early (plan) | 30 to 40 ps | 32.9 to 37.8 ps | 33.6 to 38.8 ps | met |
 | worst clock pin slew, SS, TT, FF | 60 ps at TT at the registers (sign-off) | registers and macros 81.9, 57.9, 47.6 ps | registers 67.6, 47.4 (sign-off), 40.5 ps; macros 76.0, 47.9, 33.3 ps (run 24: 77.1 at TT) | met at TT |
@@ -186,7 +189,7 @@ Closed in this release:
   second stages, the ECO stage sizes clock cells within a slew bound, and the floorplan check
   holds those pairs within 5 um (it failed on run 24's placement). Run 26: 47.4 ps. The worst
   clock pin slew is reported for every scene by `make clock-slew` (review rows V16, V17).
-- The skew aim of 70 ps, open since release 1.0, is met at 66.0 ps.
+- Unscheduled skew fell to 66.0 ps with derates (14.3 ps nominal). The plan aims at 50 ps (plan, section Clocks), which the nominal figure meets; with derates the early and late arrivals alone differ by about 55 ps at a 310 ps mean, so the aim is missed there.
 - Review rows V1 to V17 of the design review cover the plan's changes and run 24's findings.
 
 Open:
