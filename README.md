@@ -106,7 +106,7 @@ first part of release 2.1's `make signoff`.
 
 ## Release 2.0
 
-The section below is as release 2.0 left it; its picture was of run 26's database.
+The section below is as release 2.0 left it, but for the skew aim; its picture was of run 26's database.
 
 Release 2.0 is a new base layout in the release 1.1 outline. The ERRORS c clear of release 1.2
 is now part of the RTL, testbench and model, ID reads 0x0AFC0002 with its low byte from a
