@@ -87,7 +87,7 @@ module afc_regs_file (
   // CONTROL REGISTERS
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      loop_enable <= 3'b111;
+      loop_enable <= 3'b000;
       prefix_gain <= 8'd64;
       pilot_gain <= 8'd32;
       rate_gain <= 8'd16;
