@@ -27,6 +27,8 @@ DEFAULT_PREFIX_GAIN = 64
 DEFAULT_PILOT_GAIN = 32
 DEFAULT_RATE_GAIN = 16
 DEFAULT_SMOOTHING_SHIFT = 3
+CONTROL_RESET = 0b000                # every loop off until CONTROL is written
+LOOPS_ON = 0b111
 
 
 # INTEGER HELPERS
@@ -405,7 +407,7 @@ class CarrierLoop:
 
 class Estimator:
     def __init__(self, prefix_gain=DEFAULT_PREFIX_GAIN, pilot_gain=DEFAULT_PILOT_GAIN,
-                 rate_gain=DEFAULT_RATE_GAIN, loop_enable=0b111):
+                 rate_gain=DEFAULT_RATE_GAIN, loop_enable=CONTROL_RESET):
         self.prefix_gain = prefix_gain
         self.pilot_gain = pilot_gain
         self.rate_gain = rate_gain
@@ -413,6 +415,9 @@ class Estimator:
         self.loops = [CarrierLoop() for _ in range(CARRIERS)]
         self.rate_word = 0
         self.angles = []                        # (kind, carrier, angle)
+
+    def write_control(self, value):
+        self.loop_enable = value & LOOPS_ON
 
     def write_increment(self, carrier, value):
         self.loops[carrier].increment = value & 0xFFFFFFFF

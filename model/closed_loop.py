@@ -1,19 +1,23 @@
-from afc_model import CARRIERS, Derotator, Framer, Tracker, prefix_correlate, wrap
+from afc_model import CARRIERS, LOOPS_ON, Derotator, Framer, Tracker, prefix_correlate, wrap
 from ofdm_signal import OfdmSource, WordStream, pilot_bins
 
 SUBCARRIER_INCREMENT = 2.0 ** 32 / 1024         # increment of one subcarrier spacing
 
 
 def run(symbols, offsets=(0.0,) * CARRIERS, drift=0.0, snr_db=None, seed=1,
-        timing_offset=0, prefix_offsets=8, smoothing_shift=3, transform=pilot_bins, rate_delay=0, **gains):
+        timing_offset=0, prefix_offsets=8, smoothing_shift=3, transform=pilot_bins, rate_delay=0,
+        loop_enable=LOOPS_ON, **gains):
     """Runs the block on every carrier with the rate word fed back to the sources.
+
+    The loops are on from the first symbol, as after a write of CONTROL that
+    follows the reset.
 
     A symbol is generated with the rate word after the pilots of two symbols
     earlier, which is when a correction reaches the synthesizer. rate_delay
     adds whole symbol periods to that, as a long FFT round trip does.
     """
     tracker = Tracker(transform, prefix_offsets=prefix_offsets,
-                      smoothing_shift=smoothing_shift, **gains)
+                      smoothing_shift=smoothing_shift, loop_enable=loop_enable, **gains)
     streams = [WordStream(OfdmSource(seed + 17 * carrier, offsets[carrier], drift, snr_db),
                           timing_offset)
                for carrier in range(CARRIERS)]

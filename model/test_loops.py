@@ -5,7 +5,8 @@ import numpy as np
 
 import closed_loop
 import loop_poles
-from afc_model import (CARRIERS, Estimator, PilotResult, PrefixResult, Tracker, arctangent, wrap)
+from afc_model import (CARRIERS, LOOPS_ON, SETTLED_BURSTS, Estimator, PilotResult, PrefixResult, Tracker,
+                       arctangent, wrap)
 from ofdm_signal import PILOT_BINS, OfdmSource, WordStream, pilot_bins
 
 
@@ -91,7 +92,7 @@ class LoopPoleTest(unittest.TestCase):
     def test_hold_independent_of_pilot_latency(self):
         prefix = PrefixResult(True, 0, 1000, 300, [], [], [], [])
         pilot = PilotResult(True, 1000, 350, 1000, 1)
-        early, late = Estimator(), Estimator()
+        early, late = Estimator(loop_enable=LOOPS_ON), Estimator(loop_enable=LOOPS_ON)
         used_early, used_late = [], []
         for burst in range(6):
             used_early.append(early.increment_load(0))
@@ -106,10 +107,32 @@ class LoopPoleTest(unittest.TestCase):
         self.assertNotEqual(used_early[1], used_early[2])
 
 
+    def test_loops_off_until_control_written(self):
+        prefix = PrefixResult(True, 0, 1000, 300, [], [], [], [])
+        pilot = PilotResult(True, 1000, 350, 1000, 1)
+        estimator = Estimator()
+        used = []
+        for burst in range(SETTLED_BURSTS + 2):
+            used.append(estimator.increment_load(0))
+            estimator.prefix_result(0, burst, prefix)
+            estimator.pilot_result(0, burst, pilot)
+        self.assertEqual(set(used), {0})
+        self.assertEqual(estimator.rate_word, 0)
+        self.assertEqual(estimator.loops[0].settled, SETTLED_BURSTS)
+
+        estimator.write_control(LOOPS_ON)
+        for burst in range(SETTLED_BURSTS + 2, SETTLED_BURSTS + 5):
+            used.append(estimator.increment_load(0))
+            estimator.prefix_result(0, burst, prefix)
+            estimator.pilot_result(0, burst, pilot)
+        self.assertEqual(used[-2], 0)
+        self.assertNotEqual(used[-1], 0)
+        self.assertNotEqual(estimator.rate_word, 0)
+
     def test_terms_rounded_separately(self):
         prefix = PrefixResult(True, 0, 1000, -297, [], [], [], [])
         pilot = PilotResult(True, 1000, -350, 1000, 1)
-        estimator = Estimator(prefix_gain=3, pilot_gain=5)
+        estimator = Estimator(prefix_gain=3, pilot_gain=5, loop_enable=LOOPS_ON)
         for burst in range(3):
             estimator.increment_load(0)
             estimator.prefix_result(0, burst, prefix)
@@ -132,7 +155,7 @@ class LoopPoleTest(unittest.TestCase):
             count[0] += 1
             return None if count[0] == 4 else pilot_bins(real, imag)
 
-        tracker = Tracker(transform)
+        tracker = Tracker(transform, loop_enable=LOOPS_ON)
         stream = WordStream(OfdmSource(seed=4, offset=0.05))
         for _ in range(8):
             tracker.words(0, *stream.next_symbol())
