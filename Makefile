@@ -98,7 +98,7 @@ floorplan_check: place
 # once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
 # empties its folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check eco_bench
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check
 CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
@@ -141,8 +141,6 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
-ci_eco_bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco)
 
 include flow/backend.mk
 include flow/views.mk
@@ -151,47 +149,31 @@ include tests/pilot_loop.mk
 include tests/regs_file.mk
 include tests/revision.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
 
 # SIGN-OFF
-# The whole flow to GDS for release 2.0 and the release 2.1 ECO on its database, both sign-offs and
-# both sets of own checks side by side, then each database's own timing against sign-off's in every
-# scene; the verdicts are last.
+# The whole flow to GDS, sign-off beside the project's own checks, then the flow's final timing
+# against sign-off's in every scene; the verdict is last.
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
-ECO_SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff_eco,$(DESIGN)_eco)/report.json
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
   mutant-proofs mutant-proofs-bad revision-flip
-ECO_OWN_CHECKS := eco-own-checks eco-floorplan-check eco-equivalence
-signoff: finish flow-timing eco-timing
+signoff: finish flow-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff_eco) $(ECO_SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & run=$$!; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log \
-	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) -k --no-print-directory $(ECO_OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1 || status=1; \
-	wait $$own || status=1; \
-	echo "== own checks, release 2.0"; cat $(SIGNOFF_LOGS)/own_checks.log; \
-	echo "== own checks, release 2.1"; cat $(SIGNOFF_LOGS)/own_checks_eco.log; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	echo "== flow's final timing against sign-off, release 2.0"; \
+	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
+	echo "== own checks"; cat $(SIGNOFF_LOGS)/own_checks.log; \
+	wait $$run || status=1; \
+	echo "== flow's final timing against sign-off"; \
 	python3 flow/timing_correlation.py $(FLOW_TIMING)/scenes.txt $(SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) $(BACKEND_DIR)/4_eco.log \
 	  > $(SIGNOFF_LOGS)/timing.txt || status=1; \
 	cat $(SIGNOFF_LOGS)/timing.txt; \
-	echo "== ECO stage's timing against sign-off, release 2.1"; \
-	python3 flow/timing_correlation.py $(ECO_TIMING)/scenes.txt $(ECO_SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) \
-	  > $(SIGNOFF_LOGS)/timing_eco.txt || status=1; \
-	cat $(SIGNOFF_LOGS)/timing_eco.txt; \
-	echo "== sign-off, release 2.0"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
-	echo "== sign-off, release 2.1"; cat $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed on both releases"; else echo "make signoff: FAILED"; fi; \
+	echo "== sign-off"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
 clean:
