@@ -540,7 +540,8 @@ Release 2.0
 
 The plan's changes for release 2.0 (revision field, spare cells, timing as sign-off reads it and
 the clock trees) were reviewed against the requirements, the plan, the interface notes and the
-flow scripts as drafted, before the work. Rows that stay open are listed as such in the README.
+flow scripts as drafted, before the work. Rows that stay open are listed as such in the
+Quesnel-AFC release history, section Release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -202,4 +202,5 @@ view.
 Open items
 ----------
 
-The open items of the block stand in the README, with ``signoff/pending``.
+The open items of the block stand in the Quesnel-AFC release history, section Release 2.1, which
+keeps those of section Release 2.0 open, and in ``signoff/pending``.

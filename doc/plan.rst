@@ -474,7 +474,8 @@ ps less, and the reverse in setup at SS. Centred on the flop mean, every port pa
 
 Release 2.0 rebuilt the branch and the shift-mode clocks. The figures marked run 20 (trial) come
 from a trial of those changes on the release 1.1 placement, read by the own checks and by
-sign-off's slack and electrical checks, and the release 2.0 figures are in runs/ and the README.
+sign-off's slack and electrical checks, and the release 2.0 figures are in runs/ and in the
+Quesnel-AFC release history, section Release 2.0.
 
 The branch runs from a trunk buffer at the root through two feed buffers, placed a third and two
 thirds of the way to the east registers, to a middle buffer and seven leaf buffers of 14 registers

@@ -141,8 +141,9 @@ Open and unchecked
 ------------------
 
 - The unscheduled skew misses its aim of 70 ps at 72.2 ps. The three attempts and the limit are in
-  the README. One further attempt, moving gated branches up the tree in every ECO round, put gates
-  on the clock mux's own net and was dropped (154.6 ps in a trial).
+  the Quesnel-AFC release history, section Release 1.1. One further attempt, moving gated branches
+  up the tree in every ECO round, put gates on the clock mux's own net and was dropped (154.6 ps in
+  a trial).
 - The clock pin slew at TT reads 57.9 ps against 60 ps, the east port branch's middle buffer
   being the slowest.
 - Review findings H3 and H4 are not fixed.
