@@ -208,7 +208,8 @@ fill-only symbol writes its pilots with S = 0 and gives no measurement.
 A symbol is processed only from bin 0, and only for a carrier with a burst outstanding. A queue
 of sent bursts per carrier carries each symbol's fill-only flag, and the last pilot of a symbol
 (bin 1,016) pops its entry. A symbol whose bin 0 was not seen pops its entry at its bin 1,016
-without a measurement, and a bin 0 that arrives inside a symbol ends that symbol unmeasured. The
+without a measurement, and a bin 0 that arrives inside a symbol ends that symbol unmeasured and,
+if the carrier has another burst outstanding, starts the next symbol. The
 first symbol processed after ``rst_core_n``, and the one after a symbol whose bins were cut short,
 is handled as fill-only even if its burst was measured, so that a store that was never written
 or was written in part never enters a measurement. A burst pushed into a full queue is lost. After ``rst_core_n`` every bin is

@@ -137,9 +137,10 @@ module afc_pilot (
   assign port_pilot = port_index[2:0] == 3'd0;
   assign carrier_active = active[port_carrier];
   assign carrier_occupied = queue_occupied[port_carrier];
-  assign start_measured = !queue_fill[port_carrier] & store_valid[port_carrier];
+  assign start_measured = !queue_fill[port_carrier] & store_valid[port_carrier] & !carrier_active;
 
-  assign symbol_start = port_valid & port_zero & !carrier_active & port_settled & carrier_occupied;
+  assign symbol_start = port_valid & port_zero & port_settled
+                        & (carrier_active ? !queue_single[port_carrier] : carrier_occupied);
   assign symbol_abandon = port_valid & port_zero & carrier_active;
   assign symbol_end = port_valid & port_last & carrier_active;
   assign symbol_skip = port_valid & port_last & !carrier_active & !orphan[port_carrier] & carrier_occupied;
@@ -151,7 +152,9 @@ module afc_pilot (
   end
 
   // A symbol cut short by a new bin 0, or whose bin 0 was lost, pops its burst unmeasured
-  // and leaves the store torn, so the next symbol of the carrier is taken as fill-only.
+  // and leaves the store torn, so the next symbol of the carrier is taken as fill-only. The bin 0
+  // that cuts a symbol starts that next symbol itself when its burst is queued; otherwise its
+  // pilots would be dropped too and the cut would cost two measurements.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 4'd0;
@@ -172,7 +175,7 @@ module afc_pilot (
             symbol_measured[c] <= start_measured;
             symbol_primed[c] <= primed[c];
           end
-          if (symbol_abandon || symbol_end) begin
+          if ((symbol_abandon && !symbol_start) || symbol_end) begin
             active[c] <= 1'b0;
           end
           if (symbol_end) begin
