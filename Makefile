@@ -98,7 +98,7 @@ floorplan_check: place
 # once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
 # empties its folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check bench_core_0833
 CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
@@ -141,6 +141,7 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
+ci_bench_core_0833: bench-core-0833
 
 include flow/backend.mk
 include flow/views.mk
@@ -148,6 +149,7 @@ include tests/resets.mk
 include tests/pilot_loop.mk
 include tests/regs_file.mk
 include tests/revision.mk
+include tests/periods.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
@@ -158,7 +160,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
-  mutant-proofs mutant-proofs-bad revision-flip
+  mutant-proofs mutant-proofs-bad revision-flip bench-periods
 signoff: finish flow-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
