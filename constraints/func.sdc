@@ -1,7 +1,18 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_adc -period 4160 [get_ports clk_adc]
-create_clock -name clk_reg -period 4000 [get_ports clk_reg]
+# Periods in ps. A speed grade sets its own period before it sources this file, and every
+# crossing bound and scan budget below follows.
+if {![info exists clk_core_period]} {
+  set clk_core_period 1000
+}
+if {![info exists clk_adc_period]} {
+  set clk_adc_period 4160
+}
+if {![info exists clk_reg_period]} {
+  set clk_reg_period 4000
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+create_clock -name clk_adc -period $clk_adc_period [get_ports clk_adc]
+create_clock -name clk_reg -period $clk_reg_period [get_ports clk_reg]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 100 [get_clocks {clk_adc clk_reg}]
@@ -72,11 +83,12 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # Scan data ports are idle in this mode. Each chain keeps to one clock domain (chains 0 to 4 clk_core,
 # 5 and 6 clk_adc, 7 clk_reg), so each port is timed against its chain's clock with half a period outside.
 set adc_outside [at_mean_arrival clk_adc]
-foreach {chain outside period} [list 0 $core_outside 1000 1 $core_outside 1000 2 $core_outside 1000 \
-    3 $core_outside 1000 4 $core_outside 1000 5 $adc_outside 4160 6 $adc_outside 4160 7 $reg_outside 4000] {
-  set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_in[$chain]"]
+foreach {chain outside period} [list 0 $core_outside $clk_core_period 1 $core_outside $clk_core_period \
+    2 $core_outside $clk_core_period 3 $core_outside $clk_core_period 4 $core_outside $clk_core_period \
+    5 $adc_outside $clk_adc_period 6 $adc_outside $clk_adc_period 7 $reg_outside $clk_reg_period] {
+  set_input_delay {*}$outside -max [expr {$period / 2.0}] [get_ports "scan_in[$chain]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in[$chain]"]
-  set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$outside -max [expr {$period / 2.0}] [get_ports "scan_out[$chain]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out[$chain]"]
 }
 
@@ -86,32 +98,32 @@ set_input_delay -clock clk_adc 0 [get_ports rst_adc_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 
 # rst_core_n is asynchronous and enters through two-flop synchronizers in clk_core and clk_adc
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_adc_n is asynchronous and enters through two-flop synchronizers in clk_adc and clk_core
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_adc_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_adc_n]
 # rst_adc_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_adc_n]
 # rst_reg_n is asynchronous and enters through a two-flop synchronizer in clk_reg
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # rst_reg_n has no hold relation to clk_reg
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # CROSSINGS
 # FIFO words and Gray write pointers into clk_core, qualified by the synchronized pointer
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # asynchronous clocks, so hold does not apply
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # Gray read pointers and synchronized resets into clk_adc
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
 # asynchronous clocks, so hold does not apply
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 # bridge request level and the held address and write data it qualifies, into clk_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # asynchronous clocks, so hold does not apply
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # bridge acknowledge level and the held read data it qualifies, into clk_reg
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # asynchronous clocks, so hold does not apply
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+if {![info exists scan_clk_period]} {
+  set scan_clk_period 10000
+}
+create_clock -name scan_clk -period $scan_clk_period [get_ports scan_clk]
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
