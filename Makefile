@@ -144,6 +144,7 @@ ci_floorplan_check: floorplan_check
 ci_bench_core_0833: bench-core-0833
 
 include flow/backend.mk
+include flow/speed.mk
 include flow/views.mk
 include tests/resets.mk
 include tests/pilot_loop.mk
