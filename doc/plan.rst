@@ -1767,3 +1767,598 @@ Checks
   prints the ECO stage's timing beside the ECO sign-off's in every scene and fails beyond 2 ps.
 - The revision rehearsal runs on the ECO's database too, with bits 0 to 2 moved as revision 0x04
   would need.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz speed grade keeps the function, registers, ports, macros, outline and targets of
+release 2.2 and runs ``clk_core`` at 0.833 ns. Every crossing and asynchronous input is bounded at
+one ``clk_core`` period, 0.833 ns, as the speed grade's locked limits state. The port budgets of
+the interface notes stay as they are in picoseconds, so at the shorter period they leave less time
+inside the block. ``clk_adc``, ``clk_reg`` and ``scan_clk`` keep their periods.
+
+This section plans the speed grade from measured paths. Nothing in the RTL or the layout has been
+changed for it yet, and every timing figure below is an estimate, because it rests on placement
+or on the release 2.0 layout timed at the new period, and the SRAMs have typical views only.
+
+Two readings are used throughout:
+
+- the speed grade placement: the netlist of release 2.1's RTL, synthesized at 1.0 GHz, placed again with
+  ``clk_core`` at 833 ps by ``make speed-paths`` and timed at SS with ideal clocks, 5% derates,
+  10% on the SRAMs, 30 ps of uncertainty and the placement's wire estimates;
+- run 26 at 833 ps: the release 2.0 final DEF of run 26, with the flow's extraction and its built
+  tree (propagated clocks), timed at SS against the speed grade's constraints. Its logic was
+  repaired for 1.0 GHz, so it shows what the present tree and wiring cost at the new period.
+
+Constraints
+~~~~~~~~~~~
+
+The functional constraints take each clock's period from one variable set next to its
+``create_clock``, and derive every figure that depends on a period from it. The speed grade's
+constraints (``constraints/func_1g2.sdc``) set ``clk_core``'s period to 833 ps and read the
+functional ones, so the flow and sign-off can take the speed grade without an edit and without a
+new synthesis. At the default periods the constraints read exactly as before: ``write_sdc`` gives
+the same file, and the worst setup and hold figures are the same to the last digit, on the placed
+database and on run 26's final DEF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Speed grade
+     - Rule
+   * - ``clk_core`` period
+     - 1,000 ps
+     - 833 ps
+     - the speed grade
+   * - crossing and reset input bounds (set_max_delay)
+     - 1,000 ps
+     - 833 ps
+     - one ``clk_core`` period
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 4 in func
+     - 500 ps
+     - 416.5 ps
+     - half a ``clk_core`` period
+   * - scan ports of chains 5 to 7 in func
+     - 2,080 and 2,000 ps
+     - 2,080 and 2,000 ps
+     - half a ``clk_adc`` or ``clk_reg`` period
+   * - ``fft_`` outputs, ``fft_ready`` and ``bin_`` inputs, ``rate_`` outputs
+     - 450, 500, 500, 550 ps
+     - 450, 500, 500, 550 ps
+     - absolute, interface notes
+   * - ``reg_`` ports, ``adc_`` inputs
+     - 1,600 and 1,900 ps
+     - 1,600 and 1,900 ps
+     - absolute, interface notes
+   * - setup uncertainty, hold uncertainty, derates
+     - 30 and 100 ps, 8 ps, 5% and 10%
+     - unchanged
+     - locked limits
+
+From the mean clock arrival, the absolute budgets leave 353 ps for the ``fft_`` outputs, 253 ps
+for the ``rate_`` outputs and 303 ps less setup for the ``bin_`` inputs and ``fft_ready``. The scan
+ports of the ``clk_core`` chains get 416.5 ps, below the 0.5 ns that the sign-off configuration of
+release 2.0 asks of them in func. The speed grade's configuration must lower that entry to
+0.4165 ns, since the ports are idle in this mode and their budget is half a period by design.
+
+Paths at 0.833 ns
+~~~~~~~~~~~~~~~~~
+
+On the speed grade placement 603 ends fail at 833 ps (worst -114.5 ps, total -23.9 ns), and none
+fails at 1,000 ps on the same placement (worst +52.5 ps). On run 26 at 833 ps, 1,095 ends fail
+(worst -126.7 ps, total -55.7 ns), because repair for 1.0 GHz left many paths just above zero
+there. We sorted every failing end by its start and end. The depth counts the cells between the
+launching register or macro and the capturing one, and the split gives the worst path's launch
+(clock to output, or the SRAM access), its cell delay and its wire delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst end)
+     - Placement, 833 ps
+     - Failing ends
+     - Placement, 1,000 ps
+     - Run 26 at 833 ps (failing ends)
+     - Depth
+     - Launch, cells, wires (ps)
+   * - pilot multiplier partial products (pilot store read, carrier mux, 16 by 8 products)
+     - -114.5
+     - 133
+     - 52.5
+     - -126.7 (131)
+     - 17
+     - 239.8, 635.8, 12.9
+   * - derotator partial products (sine and cosine magnitudes to the split products)
+     - -83.2
+     - 64
+     - 83.8
+     - -122.3 (96)
+     - 22
+     - 73.6, 766.7, 3.6
+   * - sums of split products (second stages of the pilot, drift and derotator products)
+     - -81.7
+     - 25
+     - 85.3
+     - -98.0 (66)
+     - 14
+     - 111.2, 728.2, 3.1
+   * - drift multiplier partial products (operand select to the 16 by 8 products)
+     - -76.1
+     - 101
+     - 90.9
+     - -123.2 (122)
+     - 25
+     - 58.7, 787.4, 9.2
+   * - estimator CORDIC (every stage of two iterations)
+     - -72.5
+     - 103
+     - 94.5
+     - -101.3 (195)
+     - 25
+     - 67.2, 773.4, 3.3
+   * - estimator loops (gain product to delta, delta to ``rate_pulse``, increment apply)
+     - -65.1
+     - 19
+     - 101.9
+     - -112.8 (94)
+     - 24
+     - 72.7, 765.6, 5.5
+   * - prefix lag partial products and squares
+     - -64.1
+     - 70
+     - 102.9
+     - -119.7 (144)
+     - 21
+     - 73.6, 747.4, 3.7
+   * - prefix peak search
+     - -58.0
+     - 22
+     - 109.0
+     - -94.8 (126)
+     - 23
+     - 105.0, 710.9, 2.2
+   * - pilot smoothing, CPE and drift sums
+     - -49.7
+     - 35
+     - 117.3
+     - -89.7 (49)
+     - 25
+     - 62.2, 753.9, 3.6
+   * - prefix correlation accumulators
+     - -39.6
+     - 27
+     - 127.4
+     - -38.8 (13)
+     - 17
+     - 74.4, 721.3, 7.0
+   * - derotator phase accumulators
+     - -21.8
+     - 3
+     - 145.2
+     - -24.8 (5)
+     - 14
+     - 93.0, 683.3, 6.4
+   * - pilot write-back request (``write_pending``)
+     - -8.1
+     - 1
+     - 158.9
+     - -2.4 (1)
+     - 16
+     - 53.1, 699.4, 17.3
+   * - derotator sine tables
+     - 8.5
+     - 0
+     - 175.5
+     - -76.4 (24)
+     - 13
+     - 121.3, 609.9, 26.0
+   * - register file read data and counters
+     - 33.2
+     - 0
+     - 200.2
+     - -30.4 (22)
+     - 15
+     - 94.9, 630.1, 2.5
+   * - other ``u_prefix``, ``u_derotator`` and ``u_fft_port`` ends
+     - 4.3 to 52.4
+     - 0
+     - 171.3 to 219.4
+     - -41.9 to -12.2 (7)
+     - 12 to 16
+     -
+   * - B1, SRAM read through the read mux to the read register
+     - 47.5
+     - 0
+     - 214.5
+     - 88.1
+     - 7
+     - 71.8, 591.3, 26.6
+   * - ``rate_`` outputs (253 ps inside)
+     - 58.6
+     - 0
+     - 225.6
+     - 22.6
+     - 3
+     - 58.5, 132.8, 3.1
+   * - ``fft_`` outputs (353 ps inside)
+     - 101.1
+     - 0
+     - 268.1
+     - 66.8
+     - 2
+     - 91.9, 144.8, 15.3
+   * - ``bin_`` inputs and ``fft_ready`` (303 ps inside)
+     - 179.0
+     - 0
+     - 346.0
+     - 77.8
+     - 1
+     - 533.2 outside, 47.4, 1.8
+   * - crossings and reset inputs (833 ps bound)
+     - 492.7
+     - 0
+     - 659.7
+     - 506.8
+     - 3
+     -
+
+Nearly all of each failing path is cell delay. Wires take 2 to 17 ps on the placement, so neither
+moving cells nor buffering wires closes the gap. The classes that miss are the arithmetic cones
+between registers, 10 to 27 cells deep, which at SS take about 30 ps a cell and so fill 760 ps
+at 25 cells. B1 passes in both readings, and its worst path is the read mux select
+(``bank_select``), not the SRAM access. The port paths and crossings pass in both readings, the
+``rate_`` outputs closest at 22.6 ps in run 26 at 833 ps.
+
+The placement figures move with the placement itself. A second placement of the same netlist,
+made while the speed grade's constraints also held a clock-path transition limit, gave the same
+classes in nearly the same order, each within 38 ps of the figures above (B1 at 15.6 ps, the phase
+accumulators at +16.2 ps, the derotator sine tables at -1.2 ps). We read the placement to about
+40 ps a class and take the ranking from both readings.
+
+What each class needs
+~~~~~~~~~~~~~~~~~~~~~
+
+We tried SLVT on the failing cone in memory. Every LVT or RVT cell with a negative setup slack on
+an output took its SLVT twin (clock gates and the tree excepted), and the ends were timed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placement with SLVT
+     - Run 26 at 833 ps with SLVT
+     - Cells of its failing cone (placement)
+     - Plan
+   * - pilot multiplier partial products
+     - 10.6
+     - -4.5
+     - 2,558
+     - register split of the pilot store read data, SLVT on the rest
+   * - derotator partial products
+     - 31.0
+     - 36.5
+     - 851
+     - SLVT
+   * - sums of split products
+     - 12.2
+     - 43.2
+     - 540
+     - SLVT and sizing
+   * - drift multiplier partial products
+     - 79.2
+     - 37.1
+     - 2,375
+     - SLVT
+   * - estimator CORDIC
+     - 16.4
+     - 10.9
+     - 1,664
+     - SLVT and sizing, no split (see below)
+   * - estimator loops
+     - 13.6
+     - 12.0
+     - 499
+     - SLVT and sizing; a split of the gain product only if they stay short
+   * - prefix lag partial products and squares
+     - 35.9
+     - 57.0
+     - 1,543
+     - SLVT
+   * - prefix peak search
+     - 2.2
+     - 37.9
+     - 448
+     - SLVT, or a split in the search if sizing leaves it short
+   * - pilot smoothing, CPE and drift sums
+     - 20.9
+     - 72.7
+     - 578
+     - SLVT
+   * - prefix correlation accumulators
+     - 74.3
+     - 3.1
+     - 542
+     - SLVT and sizing
+   * - derotator phase accumulators
+     - 24.3
+     - 8.6
+     - 23
+     - SLVT and sizing
+   * - pilot write-back request
+     - 31.1
+     - 3.7
+     - 16
+     - SLVT and sizing
+   * - derotator sine tables
+     - 9.3
+     - 26.7
+     - (not failing)
+     - SLVT
+   * - register file and other ends
+     - 4.3 to 53.9
+     - 9.0 to 33.0
+     - (not failing)
+     - SLVT where repair picks it; the register file's read data may take a register
+
+SLVT cuts a cell's delay to 0.825 of LVT and 0.632 of RVT at SS, on the mean of eleven common
+cells in the Liberty (0.876 and 0.719 at FF). Repair for 1.0 GHz already put the worst paths on
+LVT (65 to 100% of their cell delay, 39% for the sums of split products), so LVT to SLVT is the
+step that counts, and a path of 25 cells at about 30 ps gains some 130 ps.
+
+The pilot multiplier is the only class that SLVT cannot close. Its path starts with the pilot
+store's access (239.8 ps at SS with the 10% derate), which no Vt changes, and then passes the 4:1
+carrier mux and the 16 by 8 products. We register the selected read data (``stored``, of which 32
+bits feed the products) and form the partial products in the next cycle, with the port's pilot
+operand and its valid delayed alongside. That moves every stage behind it by one cycle. The store's
+read-modify-write keeps its order, since pilots come at most every four cycles and a write-back
+still waits one cycle at most behind a read. No port sees the change.
+
+The CORDIC cannot take a split. Its seven stages of two iterations all fail (stages 1, 2 and 6 by 58
+to 72 ps), and one iteration a stage would add seven cycles to the pilot loop, more than the three
+cycles that the loop has to spare. It takes SLVT and sizing instead. The estimator's gain product,
+scaling and ``rate_pulse`` paths can take one register if sizing leaves them short: the gain product
+lies in the pilot loop (one cycle), and ``rate_pulse`` would move together with ``rate_word`` so
+that ``rate_strobe`` still presents the new word and the cycle after reset is kept. The prefix peak
+search can take a register too, since it ends far inside its deadline (section Pilot loop latency)
+and long before the next burst writes the sums. The register file's read data can take one if the
+acknowledge level rises a cycle later with it, which the four-phase handshake allows.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The pilot loop takes 27 cycles against its bound of 30 (section Pilot loop latency). The pilot
+store read register adds one, so the loop takes 28. A split of the gain product would make it 29.
+Nothing else on the loop is split, which keeps at least one cycle in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot loop step, last pilot at ``bin_`` to pending increment
+     - Release 2.0
+     - Speed grade
+   * - port register, pilot store read, read data register, complex multiply, CPE and drift sums
+     - 9
+     - 10
+   * - request queue and arctangent of the CPE
+     - 12
+     - 12
+   * - gain product, scaling and increment write
+     - 6
+     - 6 (7 with the optional split)
+   * - total, against the bound of 30
+     - 27
+     - 28 (29)
+
+The derotator is not split. Each stage added between B0 and ``fft_data`` would lengthen the 10
+cycles that, with the 30-cycle pilot bound, leave the FFT 3,000 cycles for its round trip out of
+3,043. Three stages would still fit that budget, though each would also keep one more of the FFT
+port's 16 credits in flight, which the bench's burst length of 576 cycles would have to confirm.
+SLVT closes the derotator with 31 ps or more in both readings, so we keep its latency.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT may make up at most 28% of the cells, and release 2.0 uses none. The share depends on how
+much margin the swap aims for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (SLVT on every LVT or RVT cell below the margin)
+     - Cells to SLVT
+     - Share
+     - Worst setup at 833 ps
+   * - speed grade placement, margin 0
+     - 12,277 of 65,429
+     - 18.8%
+     - 2.2 ps
+   * - speed grade placement, margin 30 ps
+     - 17,662 of 65,429
+     - 27.0%
+     - 10.6 ps
+   * - speed grade placement, margin 60 ps
+     - 22,303 of 65,429
+     - 34.1%
+     - 14.1 ps
+   * - run 26 at 833 ps, margin 0
+     - 17,538 of 67,412
+     - 26.0%
+     - -4.5 ps
+
+The worst figure stops rising above a margin of 30 ps because it is the pilot multiplier, which
+the register split removes along with most of its 2,558 cells of cone (about 4% of the cells). On
+run 26 at 833 ps the failing cone takes 26.0%, on logic that repair left just above zero at
+1.0 GHz. We therefore expect about 20% SLVT and plan for at most 24%. A swap by slack alone would
+reach the 28% cap on the routed design, so timing repair sizes first and takes SLVT only where a
+path misses by more than sizing recovers.
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+At SS, run 26's tree holds every clock pin under 163.9 ps (15,448 clock network pins read on the
+final DEF with the flow's extraction). The worst nine pins are the inputs of the SRAM group
+buffers (110.5 to 163.9 ps), which the SRAM trunk drives across the die, and every other pin of
+the tree lies under 101.7 ps. At the sinks the registers read up to 67.6 ps, the macros 76.3 ps
+and the clock gates 88.6 ps.
+
+We hold every clock pin to 170 ps at SS. The present tree meets that at every corner, since its
+worst pin reads 163.9, 156.6 and 155.1 ps at SS, TT and FF (run 26, clock slew report). The speed
+grade's SDC states the limit as ``set_max_transition -clock_path 170`` on the three functional
+clocks. OpenSTA applies a clock-path limit only while the clock is ideal, whose slew it takes as
+zero, so after the tree the line checks nothing, although on the placement it still moved cells
+(section Paths at 0.833 ns). The clock slew report, which reads every pin of the tree, therefore
+measures the limit on the final layout at every corner and fails ``make signoff`` above 170 ps. A limit of
+110 ps would hold the SRAM trunk to the edges of the rest of the tree, at the cost of one repeater
+on each of its nine group buffer wires.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The resolution time of a pair is the period less the first stage's clock to output, the path
+between the stages (its reset gate and any wire or buffer), the second stage's setup time and the
+skew between their clocks. The plan's earlier figures take off the 30 ps uncertainty as well
+(716.1 ps for ``u_core_reset_sync``). Only the ``clk_core`` pairs lose time at the speed grade,
+167 ps each. The figures come from run 26's final DEF at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Clock
+     - Distance (um)
+     - Clock to output, between, setup, skew (ps)
+     - Resolution at release 2.0 (ps)
+     - Resolution at 833 ps (ps)
+   * - ``u_core_reset_sync``
+     - ``clk_core``
+     - 91.7
+     - 110.4, 99.5, 23.9, 20.1
+     - 746.1
+     - 579.1
+   * - ``u_adc_reset_core_sync``
+     - ``clk_core``
+     - 36.9
+     - 130.1, 29.1, 30.8, 15.2
+     - 794.9
+     - 627.9
+   * - ``u_regs.u_bridge.u_request_sync``
+     - ``clk_core``
+     - 0.9
+     - 127.8, 28.9, 29.9, 1.4
+     - 812.1
+     - 645.1
+   * - ``u_fifo.u_write_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
+     - ``clk_core``
+     - 0.9 to 4.2
+     - 96.9 to 102.6, 22.3 to 23.9, 30.9 to 34.5, 0.6 to 19.3
+     - 822.7 to 845.0
+     - 655.7 to 678.0
+   * - ``u_fifo.u_read_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
+     - ``clk_adc``
+     - 0.7 to 5.4
+     - 109.6 to 119.2, 22.1 to 23.7, 27.7 to 32.1, -2.4 to 3.4
+     - 3,981.5 to 3,997.9
+     - unchanged
+   * - ``u_adc_reset_sync``, ``u_core_reset_adc_sync``, ``u_input.u_read_active_sync``
+     - ``clk_adc``
+     - 0.3 to 0.6
+     - 96.7 to 109.6, 15.4 to 21.8, 27.6 to 29.3, 1.5 to 1.6
+     - 3,999.5 to 4,016.9
+     - unchanged
+   * - ``u_reg_reset_sync``, ``u_regs.u_bridge.u_ack_sync``
+     - ``clk_reg``
+     - 0.5 and 0.8
+     - 87.5 and 92.7, 18.8 and 23.4, 36.8 and 36.9, 0.2 and 0.1
+     - 3,856.7 and 3,846.9
+     - unchanged
+
+The speed grade sets every first stage on its second, the ``clk_core`` pairs and the Gray pointer
+bits included, so that all 40 pairs abut. The two reset synchronizers of ``clk_core`` then gain what
+their wire and buffer take, up to 99 and 50 ps (579.1 and 627.9 ps today, against 645.1 to 678.0 ps
+for the abutting ``clk_core`` pairs). The tree builder then sees its sinks in other places, which in
+run 25 (trial A) gave a tree 17 ps later. The speed grade builds its own tree from scratch, so its
+windows are met on that tree and not on release 2.0's. The floorplan check reads the single bit
+pairs only, and must read the 32 Gray pointer pairs as well.
+
+Hold
+~~~~
+
+SLVT makes the swapped cells faster at FF as well, by 12% against LVT and 28% against RVT, and
+the hold paths through them lose that much of their delay. We timed run 26's final DEF at FF and
+SS with the 17,538 cells of its failing cone on SLVT (the trial of section SLVT share):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Func hold, run 26's final DEF
+     - Release 2.0
+     - With SLVT on the failing cone
+   * - worst at FF
+     - 5.97 ps
+     - 0.84 ps
+   * - ends under the 5 ps margin at FF
+     - 0
+     - 11 (22.6 ps short in all)
+   * - worst at SS
+     - 19.46 ps
+     - 6.25 ps
+
+Seven of the eleven short ends are write data inputs of the pilot stores, fed by the smoothed
+correlations, and four are scan inputs of flops in the prefix store, the derotator (two) and the
+pilot sums. Release 2.0 holds 2,060 hold buffers (192.7 um2, 1.80% of the cell area, own hold buffer
+check on run 26's database). The eleven short ends need about one BUFx2 each (15 ps at FF), so SLVT
+adds some ten buffers. The hold buffers stay near 1.8% of the cell area, within the 4% aim and far
+within the 10% limit. The SRAM inputs, the ``adc_`` inputs and the scan links, which hold most of
+the buffers, do not change with the period.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 signed off 100.18 mW in the workload run and 0.59% (4.10 mV) of static IR drop (run 26).
+The split by kind comes from run 24's sign-off power, which read 100.15 mW on the same netlist,
+within 0.03 mW of run 26. At 1.2 GHz every per-cycle term grows by 1.2. The samples arrive at the
+same rate, so the datapath switches as often per second as before and only its idle cycles grow. The
+cell leakage grows with the SLVT cells, which leak 10.1 times as much as LVT at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (run 24's split)
+     - 1.0 GHz (mW)
+     - Scaling
+     - 1.2 GHz (mW)
+   * - SRAM clock pin power (20 macros)
+     - 53.86
+     - 1.2
+     - 64.64
+   * - SRAM power given by the specification (1.5 and 1.0 mW a macro)
+     - 28.00
+     - 1.2
+     - 33.60
+   * - clock tree and clock gates
+     - 3.61
+     - 1.2
+     - 4.33
+   * - flops, internal power
+     - 7.86
+     - 1.2
+     - 9.43
+   * - data logic (combinational cells, flop outputs, SRAM data pins)
+     - 4.22
+     - 1.0 to 1.2
+     - 4.22 to 5.07
+   * - leakage (SRAMs 2.58, cells 0.02)
+     - 2.60
+     - cells 3.2 with 24% SLVT
+     - 2.66
+   * - total
+     - 100.15
+     -
+     - 118.9 to 119.7
+
+We estimate 119 to 120 mW for the speed grade, 1.19 to 1.20 times release 2.0. Static IR drop
+follows the current at the same supply, so it rises from 0.59% to about 0.71% (4.9 mV), within the
+2% limit. The SRAMs' power comes from their typical views and the specification's figures, so
+both remain estimates.
