@@ -159,7 +159,7 @@ Prefix correlator
 -----------------
 
 The correlator works on the derotated samples, so it measures the residual offset. Offset d, from
--N/2 to N/2-1, correlates the full window of samples n = d to d+127 with the samples 1,024 later:
+-N/2 to N/2-1, correlates the full window of samples n = d to d+127 with the samples 1,024 later::
 
     p[n] = x[n+1024] conj(x[n]),  e[n] = |x[n]|^2 + |x[n+1024]|^2
 
@@ -175,9 +175,9 @@ After the burst one shared, pipelined squarer steps through the offsets. With
 a = C_d.re >> 6, b = C_d.im >> 6 (arithmetic shifts) and h = E_d >> 8, offset d qualifies when it
 is valid and a^2 + b^2 >= h^2, which is a normalized correlation of at least one half. The peak
 is the qualifying offset with the largest a^2 + b^2 - 4 h^2, the lowest d on a tie. Since
-|C_d| <= E_d / 2, this score is (|C| - E/2)(|C| + E/2) in scaled units and is largest where the
-correlation is closest to its bound. A plain largest |C|^2 picks the neighbour of the true offset
-in about half of the bursts, because an unmatched sample of high energy raises |C| as much as a
+``|C_d| <= E_d / 2``, this score is ``(|C| - E/2)(|C| + E/2)`` in scaled units and is largest where the
+correlation is closest to its bound. A plain largest ``|C|^2`` picks the neighbour of the true offset
+in about half of the bursts, because an unmatched sample of high energy raises ``|C|`` as much as a
 matched one. With the score above the model finds the injected offset in every noise-free and
 every 30 dB trial at N = 8 and 16, and within one sample in 98% of the trials at 15 dB. The search
 takes 3N+9 cycles and the sums are next written by the following burst's word 512-N/4, so one set
