@@ -167,6 +167,7 @@ module quesnel_afc_tb;
     end
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("adc_period_ns=%f", adc_period));
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) begin
       random_state = 1;
@@ -200,6 +201,11 @@ module quesnel_afc_tb;
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
   end
+
+  // a clock's period as simulated, its half period rounded to the 1 ps step
+  function automatic longint clock_ps(real period);
+    return 2 * longint'(period * 500.0);
+  endfunction
 
   task automatic wait_core_cycle(longint target);
     while (core_cycle < target) begin
@@ -813,6 +819,7 @@ module quesnel_afc_tb;
   int  acks_seen = 0;
   int  requests_raised = 0;
   longint request_ps = 0;            // time at which reg_req last rose
+  longint request_core_ps = 0;       // clk_core edge at which that request can first enter the core
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  output logic [31:0] value, output bit done, input bit urgent = 0,
@@ -843,6 +850,9 @@ module quesnel_afc_tb;
     reg_req = 1;
     request_ps = now_ps();
     requests_raised++;
+    fork
+      note_request_core_edge();
+    join_none
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -876,6 +886,18 @@ module quesnel_afc_tb;
       fail($sformatf("reg_ack stayed high after an access to 0x%03h", address));
     end
     register_busy = 0;
+  endtask
+
+  // The bus side takes reg_req at the next clk_reg edge, and the core can see it from the first clk_core
+  // edge strictly after that. A core edge in the same step samples the old level, as the flops do.
+  task automatic note_request_core_edge();
+    longint taken;
+    @(posedge clk_reg);
+    taken = now_ps();
+    do begin
+      @(posedge clk_core);
+    end while (now_ps() <= taken);
+    request_core_ps = now_ps();
   endtask
 
   task automatic register_read(input logic [11:0] address, output logic [31:0] value);
@@ -913,6 +935,21 @@ module quesnel_afc_tb;
     return 12'(32'h100 + 32 * c + offset);
   endfunction
 
+  // The core clears its level at the third clk_core edge of a core reset, and the bus side may have
+  // sampled it just before. reg_ack then rises two clk_reg edges later and, with this driver, falls two
+  // more after that. One cycle more covers a reset that starts on a core edge.
+  function automatic int reset_ack_cycles();
+    return 4 + int'(4 * clock_ps(reg_period) / clock_ps(core_period));
+  endfunction
+
+  // Core resets are swept over 48 core cycles of a transfer, or over 12 clk_reg cycles where those are
+  // longer, so that the sweep passes the acknowledge at any ratio.
+  function automatic int transfer_cycles();
+    longint cycles;
+    cycles = (12 * clock_ps(reg_period) + clock_ps(core_period) - 1) / clock_ps(core_period);
+    return (cycles > 48) ? int'(cycles) : 48;
+  endfunction
+
   // handshake rules seen from the bus
   logic reg_ack_last = 0;
   logic [31:0] reg_rdata_held;
@@ -926,7 +963,7 @@ module quesnel_afc_tb;
     end else if (reg_core_reset_cycles < 1000) begin
       reg_core_reset_cycles++;
     end
-    if (rst_core_n !== 1'b1 && core_reset_cycles > 24 && reg_ack === 1'b1) begin
+    if (rst_core_n !== 1'b1 && core_reset_cycles > reset_ack_cycles() && reg_ack === 1'b1) begin
       fail("reg_ack high while rst_core_n is asserted");
     end
     if (rst_reg_n !== 1'b1) begin
@@ -2522,17 +2559,19 @@ module quesnel_afc_tb;
   endtask
 
   // CLEARS AGAINST FRAMING EVENTS
-  localparam int SWEEP_TRIALS = 96;
-  localparam int SWEEP_FIRST  = 16;      // word of the first train
-  localparam int SWEEP_PERIOD = 51;      // words from one train to the next, 0.16 ns of drift against clk_reg
-  localparam int SWEEP_WORDS  = 21;
-  localparam int SWEEP_EVENTS = 8;       // room for the events of one kind in a train
+  localparam int SWEEP_TRIALS  = 96;
+  localparam int SWEEP_WORDS   = 21;
+  localparam int SWEEP_EVENTS  = 8;      // room for the events of one kind in a train
+  localparam int SWEEP_LEAD    = 8;      // words from the end of a trial to the earliest next train
+  localparam int SWEEP_TAKEN   = 10;     // words from a train's first word to the earliest core edge of its clear
+  localparam int SWEEP_CHOICES = 48;     // clk_reg edges searched for the request of each train
+  localparam int SWEEP_HALVINGS = 12;    // trials of one kind that narrow its T before the meetings
 
   bit     sweep_on = 0;
   int     sweep_trial = 0;
   int     sweep_count [SWEEP_TRIALS][2];                 // early marks, gaps
   longint sweep_event_ps [SWEEP_TRIALS][2][SWEEP_EVENTS];
-  longint sweep_request_ps [SWEEP_TRIALS];
+  longint sweep_request_ps [SWEEP_TRIALS];               // the core edge that can first take the write
   int     sweep_left [SWEEP_TRIALS];                     // the cleared count after the train
 
   // Time in ps. $realtime goes through a real variable, because one of the simulators reads it as $time
@@ -2555,22 +2594,80 @@ module quesnel_afc_tb;
     sweep_count[sweep_trial][kind] = n + 1;
   endfunction
 
+  // clock edges ahead, from one seen edge and the period
+  function automatic longint edge_after(longint seen, longint period, longint after);
+    return seen + ((after - seen) / period + 1) * period;
+  endfunction
+
+  // events of one kind from trial t, lost before the clear and counted after it, narrow that kind's T
+  function automatic void sweep_bracket(int t, int kind, inout longint low, inout longint high);
+    int total;
+    int left;
+    longint offset;
+    total = sweep_count[t][kind];
+    left = sweep_left[t];
+    if (total > SWEEP_EVENTS || left > total) begin
+      return;
+    end
+    if (left < total) begin
+      offset = sweep_event_ps[t][kind][total - left - 1] - sweep_request_ps[t];
+      low = (offset > low) ? offset : low;
+    end
+    if (left > 0) begin
+      offset = sweep_event_ps[t][kind][total - left] - sweep_request_ps[t];
+      high = (offset < high) ? offset : high;
+    end
+  endfunction
+
   // Carrier 0 sends trains of "mark, mark, none" words, each group giving a gap and an early mark, and a
-  // write in each train clears the early-mark count (even trials) or the gap count (odd trials). Since
-  // clk_reg is locked to clk_core and each event has a fixed path from its clk_adc edge, an event is
-  // counted after the clear exactly when its word went out T or later after the request, with one T for
-  // each kind, and it meets the clear when it went out in [T - 1 ns, T). The request steps across the
-  // trains by 0.16 ns, so the counts left must agree on one T to within a fraction of a cycle, and some
-  // trials must have met each kind of event with each kind of clear.
+  // write in each train clears the early-mark count (even trials) or the gap count (odd trials). Times
+  // count from the first clk_core edge that can take the write's request, because the write lands a fixed
+  // number of core cycles after it at any ratio of clk_reg to clk_core. Each event has a fixed path from
+  // its clk_adc edge onto the same core edges, so it is counted after the clear exactly when its word went
+  // out T or later after that edge, with one T for each kind, and it meets the clear when it went out in
+  // [T - core_period, T). The counts left must agree on one T for each kind, and some trials must have
+  // met each kind of event with each kind of clear.
+  //
+  // The bench knows every edge ahead, so each train is placed against the clk_reg edge that will take its
+  // clear. The first trials of a kind halve the interval in which its T lies, down to a quarter of a core
+  // cycle or for SWEEP_HALVINGS trials, since clk_adc locked to clk_core fixes the events' phase in the
+  // core cycle. Later trials put an event of either kind in the middle of the interval where it surely
+  // meets the clear. This works at any ratio of the three clocks, where trains at a fixed spacing can fall
+  // into step with clk_reg and leave the clear's cycle unvisited.
   task automatic clear_sweep();
     logic [31:0] value;
     bit          done;
     longint      landing [2];
     int          start;
+    int          budget;
     int          kind;
     int          total;
     int          left;
     longint      offset;
+    longint      core_ps;
+    longint      reg_ps;
+    longint      adc_ps;
+    longint      core_seen;
+    longint      reg_seen;
+    int          word_seen;
+    longint      word_seen_ps;
+    longint      aim_low [2];
+    longint      aim_high [2];
+    bit          aimed;
+    int          aim_kind;
+    longint      aim;
+    int          meet_turn [2];
+    int          halvings [2];
+    bit          meeting [2];
+    longint      taken;
+    longint      request_edge;
+    longint      core_edge;
+    longint      error;
+    longint      best_error;
+    longint      best_edge;
+    longint      best_core;
+    int          best_start;
+    int          train;
     longint      low [2];
     longint      high [2];
     int          met [2][2];
@@ -2580,42 +2677,140 @@ module quesnel_afc_tb;
     kind_name = '{"early-mark", "gap"};
     errors_before = error_count;
 
-    // a write lands a fixed time after its request, as rate_strobe shows
+    // the edges ahead follow from one edge of each clock and its period
+    @(posedge clk_core);
+    core_seen = now_ps();
+    @(posedge clk_core);
+    core_ps = now_ps() - core_seen;
+    @(posedge clk_reg);
+    reg_seen = now_ps();
+    @(posedge clk_reg);
+    reg_ps = now_ps() - reg_seen;
+
+    // a write lands a fixed time after the core edge that takes its request, as rate_strobe shows
     for (int i = 0; i < 2; i++) begin
       fork
         register_write(ADDRESS_RATE, 32'h0000_0100 * (i + 1));
         begin
           @(posedge clk_core iff rate_strobe === 1'b1);
-          landing[i] = now_ps() - request_ps;
+          landing[i] = now_ps() - request_core_ps;
         end
       join
       wait_core_cycles(5);
     end
     if (landing[0] != landing[1]) begin
-      fail($sformatf("bench: RATE writes land %0d ps and %0d ps after their requests", landing[0], landing[1]));
+      fail($sformatf("bench: RATE writes land %0d ps and %0d ps after the core edges that take their requests",
+                     landing[0], landing[1]));
     end
 
-    // trains on carrier 0 only
+    // carrier 0 alone, idle between trains
     for (int c = 1; c < 4; c++) begin
       carrier_on[c] = 0;
     end
-    start = word_position[0] + SWEEP_FIRST;
-    for (int w = start; w < start + SWEEP_TRIALS * SWEEP_PERIOD; w++) begin
-      mark_plan[0][w] = ((w - start) % SWEEP_PERIOD < SWEEP_WORDS) && ((w - start) % 3 != 2);
-      gap_plan[0][w] = !mark_plan[0][w];
+    start = word_position[0] + 2;
+    budget = SWEEP_TRIALS * (SWEEP_LEAD + SWEEP_TAKEN + SWEEP_WORDS + 16
+                             + int'((SWEEP_CHOICES + 16) * clock_ps(reg_period) / clock_ps(adc_period)));
+    if (start + budget > STREAM_WORDS) begin
+      fail($sformatf("bench: the clear sweep needs %0d words of carrier 0 from word %0d", budget, start));
+      return;
     end
-    stop_word[0] = start + SWEEP_TRIALS * SWEEP_PERIOD;
+    for (int w = start; w < start + budget; w++) begin
+      mark_plan[0][w] = 0;
+      gap_plan[0][w] = 1;
+    end
+    stop_word[0] = start + budget;
     traffic_on = 1;
+    @(negedge clk_adc);
+    #(0.001);
+    word_seen = word_position[0] - 1;
+    word_seen_ps = now_ps() - 1;
+    @(negedge clk_adc);
+    adc_ps = now_ps() - word_seen_ps;
+
+    for (int k = 0; k < 2; k++) begin
+      aim_low[k] = -64'sd1_000_000;
+      aim_high[k] = 64'sd1_000_000;
+      meet_turn[k] = 0;
+      halvings[k] = 0;
+      meeting[k] = 0;
+    end
     for (int t = 0; t < SWEEP_TRIALS; t++) begin
       kind = t % 2;
-      wait_word(0, start + t * SWEEP_PERIOD - 4);
+
+      // the event to place: first halve this kind's interval, then meet the clear with either kind
+      aimed = 1;
+      aim_kind = kind;
+      if (aim_low[kind] == -64'sd1_000_000 && aim_high[kind] == 64'sd1_000_000) begin
+        aimed = 0;
+      end else if (aim_low[kind] == -64'sd1_000_000) begin
+        aim = aim_high[kind] - 3 * adc_ps / 2;
+      end else if (aim_high[kind] == 64'sd1_000_000) begin
+        aim = aim_low[kind] + 3 * adc_ps / 2;
+      end else if (aim_high[kind] - aim_low[kind] > core_ps / 4 && halvings[kind] < SWEEP_HALVINGS) begin
+        aim = (aim_low[kind] + aim_high[kind]) / 2;
+        halvings[kind]++;
+      end else begin
+        meeting[kind] = 1;
+        meet_turn[kind]++;
+        if (meet_turn[kind] % 2 == 1 && meeting[1 - kind]) begin
+          aim_kind = 1 - kind;
+        end
+        aim = (aim_high[aim_kind] - core_ps + aim_low[aim_kind]) / 2;
+      end
+
+      // Search the clk_reg edges ahead for the one whose core edge puts an event nearest the aim. The
+      // train starts SWEEP_TAKEN to SWEEP_TAKEN + 3 words before that core edge.
+      best_error = -1;
+      taken = word_seen_ps + (word_position[0] + SWEEP_LEAD + SWEEP_TAKEN - word_seen) * adc_ps;
+      taken = edge_after(reg_seen, reg_ps, taken);
+      for (int choice = 0; choice < SWEEP_CHOICES; choice++) begin
+        request_edge = taken + choice * reg_ps;
+        core_edge = edge_after(core_seen, core_ps, request_edge);
+        train = word_seen + int'((core_edge - word_seen_ps - SWEEP_TAKEN * adc_ps) / adc_ps);
+        for (int s = train - 2; s <= train; s++) begin
+          if (s < word_position[0] + SWEEP_LEAD) begin
+            continue;
+          end
+          for (int i = 0; i < 7; i++) begin
+            offset = word_seen_ps + (s + 3 * i + 1 - aim_kind - word_seen) * adc_ps - core_edge;
+            error = aimed ? ((offset > aim) ? offset - aim : aim - offset) : 0;
+            if (best_error < 0 || error < best_error) begin
+              best_error = error;
+              best_edge = request_edge;
+              best_core = core_edge;
+              best_start = s;
+            end
+          end
+        end
+        if (best_error >= 0 && best_error <= core_ps / 16) begin
+          break;
+        end
+      end
+      if (best_start + SWEEP_WORDS + 9 >= stop_word[0]) begin
+        fail("bench: the clear sweep ran past its planned words");
+        break;
+      end
+      for (int w = best_start; w < best_start + SWEEP_WORDS; w++) begin
+        mark_plan[0][w] = ((w - best_start) % 3 != 2);
+        gap_plan[0][w] = !mark_plan[0][w];
+      end
+
+      wait_word(0, best_start - 4);
       sweep_trial = t;
       sweep_count[t] = '{0, 0};
       sweep_on = 1;
-      wait_word(0, start + t * SWEEP_PERIOD + 9 + (t / 2) % 3);
+      if (best_edge - reg_ps / 2 - 1 < now_ps()) begin
+        fail($sformatf("bench: the clear of trial %0d was placed on a clk_reg edge already past", t));
+        break;
+      end
+      #(real'(best_edge - reg_ps / 2 - 1 - now_ps()) / 1000.0);
       register_access(1, carrier_address(0, ERRORS_OFFSET), (kind == 0) ? 32'h0000_00FF : 32'h00FF_0000, value, done);
-      sweep_request_ps[t] = request_ps;
-      wait_word(0, start + t * SWEEP_PERIOD + SWEEP_WORDS + 9);
+      sweep_request_ps[t] = request_core_ps;
+      if (request_core_ps != best_core) begin
+        fail($sformatf("bench: the clear of trial %0d was taken at %0d ps, not at %0d ps", t, request_core_ps,
+                       best_core));
+      end
+      wait_word(0, best_start + SWEEP_WORDS + 9);
       sweep_on = 0;
       register_read(carrier_address(0, ERRORS_OFFSET), value);
       total = sweep_count[t][kind];
@@ -2636,6 +2831,7 @@ module quesnel_afc_tb;
         fail($sformatf("carrier 0 ERRORS %h after a clear of the %s count in trial %0d, expected %h", value,
                        kind_name[kind], t, errors_expected(0)));
       end
+      sweep_bracket(t, kind, aim_low[kind], aim_high[kind]);
     end
     traffic_on = 0;
 
@@ -2646,22 +2842,10 @@ module quesnel_afc_tb;
     end
     for (int t = 0; t < SWEEP_TRIALS; t++) begin
       kind = t % 2;
-      total = sweep_count[t][kind];
-      left = sweep_left[t];
-      if (total > SWEEP_EVENTS || left > total) begin
-        continue;
-      end
-      if (left < total) begin
-        offset = sweep_event_ps[t][kind][total - left - 1] - sweep_request_ps[t];
-        low[kind] = (offset > low[kind]) ? offset : low[kind];
-      end
-      if (left > 0) begin
-        offset = sweep_event_ps[t][kind][total - left] - sweep_request_ps[t];
-        high[kind] = (offset < high[kind]) ? offset : high[kind];
-      end
+      sweep_bracket(t, kind, low[kind], high[kind]);
       if (low[kind] >= high[kind]) begin
         fail($sformatf("carrier 0 counts %0d of %0d %s events after the clear in trial %0d, which no single clear cycle explains together with the trials before",
-                       left, total, kind_name[kind], t));
+                       sweep_left[t], sweep_count[t][kind], kind_name[kind], t));
         low[kind] = -64'sd1_000_000;
         high[kind] = 64'sd1_000_000;
       end
@@ -2674,7 +2858,7 @@ module quesnel_afc_tb;
         hit = 0;
         for (int n = 0; n < sweep_count[t][k] && n < SWEEP_EVENTS; n++) begin
           offset = sweep_event_ps[t][k][n] - sweep_request_ps[t];
-          hit = hit || (offset >= high[k] - 1000 && offset <= low[k]);
+          hit = hit || (offset >= high[k] - core_ps && offset <= low[k]);
         end
         met[t % 2][k] += hit;
       end
@@ -2683,7 +2867,7 @@ module quesnel_afc_tb;
       $display("clear sweep: early marks lost up to %0d ps and counted from %0d ps, gaps lost up to %0d ps and counted from %0d ps",
                low[0], high[0], low[1], high[1]);
     end
-    $display("clear sweep: a write lands %0d ps after its request; a clear takes early marks sent before %0.3f ns and gaps before %0.3f ns from the request",
+    $display("clear sweep: a write lands %0d ps after the core edge that takes its request; a clear takes early marks sent before %0.3f ns and gaps before %0.3f ns from that edge",
              landing[0], real'(high[0]) / 1000.0, real'(high[1]) / 1000.0);
     $display("clear sweep: trials with an event in the clear's cycle: early-mark clear with an early mark %0d and a gap %0d, gap clear with a gap %0d and an early mark %0d",
              met[0][0], met[0][1], met[1][1], met[1][0]);
@@ -3206,43 +3390,44 @@ module quesnel_afc_tb;
     traffic_on = 0;
 
     // core reset at each core cycle of a read of ID
-    for (int offset = 0; offset < 48; offset++) begin
+    for (int offset = 0; offset < transfer_cycles(); offset++) begin
       acks = acks_seen;
       fork
         begin
           register_access(0, ADDRESS_ID, '0, value, done);
           if (!done || value !== ID_VALUE) begin
-            fail($sformatf("read of ID with rst_core_n %0d ns after the request: %h (done %0d)", offset, value, done));
+            fail($sformatf("read of ID with rst_core_n %0d core cycles after the request: %h (done %0d)", offset, value,
+                           done));
           end
         end
         begin
           wait (reg_req === 1'b1);
-          #(offset * 1.0);
+          #(offset * core_period);
           core_reset(128.0);
         end
       join
       wait (!register_busy);
       wait_core_cycles(40);
       if (acks_seen - acks != 1) begin
-        fail($sformatf("%0d acknowledges around a core reset %0d ns into an access", acks_seen - acks, offset));
+        fail($sformatf("%0d acknowledges around a core reset %0d core cycles into an access", acks_seen - acks, offset));
       end
     end
 
     // core reset at each core cycle of a write of GAINS: the write lands once or is cleared
-    for (int offset = 0; offset < 48; offset += 3) begin
+    for (int offset = 0; offset < transfer_cycles(); offset += 3) begin
       gains = 32'h0100_0000 * (offset % 15) + 32'h0011_2233 + offset;
       fork
         register_access(1, ADDRESS_GAINS, gains, value, done);
         begin
           wait (reg_req === 1'b1);
-          #(offset * 1.0);
+          #(offset * core_period);
           core_reset(128.0);
         end
       join
       wait (!register_busy);
       register_read(ADDRESS_GAINS, value);
       if (value !== GAINS_RESET && value !== (gains & 32'h0FFF_FFFF)) begin
-        fail($sformatf("GAINS %h after a write met rst_core_n %0d ns into it", value, offset));
+        fail($sformatf("GAINS %h after a write met rst_core_n %0d core cycles into it", value, offset));
       end
     end
     errors_write_resets();
@@ -3634,25 +3819,25 @@ module quesnel_afc_tb;
     traffic_on = 0;
 
     // core reset at each core cycle of a write of GAINS: the write lands once or is cleared
-    for (int offset = 0; offset < 48; offset++) begin
+    for (int offset = 0; offset < transfer_cycles(); offset++) begin
       acks = acks_seen;
       gains = 32'h0200_0000 + 32'h0001_0203 * (offset + 1);
       fork
         register_access(1, ADDRESS_GAINS, gains, value, done);
         begin
           wait (reg_req === 1'b1);
-          #(offset * 1.0);
+          #(offset * core_period);
           core_reset(128.0);
         end
       join
       wait (!register_busy);
       wait_core_cycles(40);
       if (acks_seen - acks != 1) begin
-        fail($sformatf("%0d acknowledges for a write met by rst_core_n %0d ns into it", acks_seen - acks, offset));
+        fail($sformatf("%0d acknowledges for a write met by rst_core_n %0d core cycles into it", acks_seen - acks, offset));
       end
       register_read(ADDRESS_GAINS, value);
       if (value !== GAINS_RESET && value !== gains) begin
-        fail($sformatf("GAINS %h after a write of %h met rst_core_n %0d ns into it", value, gains, offset));
+        fail($sformatf("GAINS %h after a write of %h met rst_core_n %0d core cycles into it", value, gains, offset));
       end
     end
 
