@@ -126,19 +126,23 @@ Clocks and modes
      - Period
      - Source
    * - ``clk_core``
-     - 1.0 ns
+     - 0.833 to 1.0 ns
      - SoC PLL
    * - ``clk_adc``
-     - 4.1667 ns nominal, 4.16 ns shortest
+     - 4.1667 ns nominal, steered by up to 977 ppm either way (4.1626 to 4.1707 ns)
      - forwarded by the front end with the samples, steered by ``rate_word``
    * - ``clk_reg``
-     - 4.0 ns
+     - 4.0 ns or longer
      - control interconnect
    * - ``scan_clk``
      - 10 ns
      - tester, shift only
 
-The three functional clocks are asynchronous to each other. In the functional mode
+The three functional clocks are asynchronous to each other, and the block behaves as this document
+says at any phase and any ratio of periods within these ranges. Timing at the ports is given in
+cycles of the clock that sets it. This release is laid out and signed off with ``clk_core`` at
+1.0 ns, and the 1.2 GHz grade (0.833 ns) needs a layout of its own. The constraints take
+``clk_adc`` at 4.16 ns, a little shorter than the steering range allows. In the functional mode
 ``test_mode`` and ``scan_en`` are 0. In shift both are 1, ``scan_clk`` clocks every register, and
 ``fft_valid``, ``rate_strobe`` and ``reg_ack`` are held low so that shifting never looks like a
 transfer.
@@ -148,7 +152,9 @@ Resets
 
 The three resets are active low and asynchronous at the pins. Each must be held for at least
 128 ns, which covers two-flop synchronizers in the slowest clock and one round trip of the
-register handshake (see the plan, section Resets). While a reset or the logic behind a port is in
+register handshake (see the plan, section Resets) for any ``clk_reg`` period up to 30 ns. With a
+slower ``clk_reg``, ``rst_reg_n`` and ``rst_core_n`` must be held for at least four ``clk_reg``
+cycles and 8 ns. While a reset or the logic behind a port is in
 reset, that port accepts no transfer: ``fft_valid``, ``rate_strobe`` and ``reg_ack`` stay low, the
 samples on ``adc_`` are discarded and bins on ``bin_`` are discarded.
 
@@ -224,7 +230,7 @@ raises ``fft_valid`` in a cycle only when ``fft_ready`` was high in the cycle be
 must take every word presented with ``fft_valid`` high. A word is therefore transferred in every
 cycle with ``fft_valid`` high, and the FFT can stop the stream by dropping ``fft_ready`` one cycle
 ahead. With ``fft_ready`` high throughout, a burst takes exactly 576 cycles and the gap between queued bursts
-is at most 23 cycles, so four queued bursts take at most 2,373 cycles from the first word of the
+is at most 23 cycles at any ``clk_core`` period (plan, section Throughput), so four queued bursts take at most 2,373 cycles from the first word of the
 first to the last word of the fourth. Bursts never interleave. Complete symbols are sent oldest
 first.
 
@@ -268,8 +274,10 @@ The port is a four-phase handshake in ``clk_reg``. The master raises ``reg_req``
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The block performs the access and raises
 ``reg_ack``, with ``reg_rdata`` valid on a read until ``reg_ack`` falls. The master then drops
 ``reg_req``, and the block drops ``reg_ack``. The master must hold the request signals stable
-while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low. An access
-takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
+while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low. The core
+performs an access five ``clk_core`` cycles after the first ``clk_core`` edge that follows the
+``clk_reg`` edge taking ``reg_req``, and ``reg_ack`` rises two to three ``clk_reg`` cycles after
+that, about four ``clk_reg`` cycles after ``reg_req`` at the nominal periods.
 
 Addresses are byte addresses of 32-bit registers, and only word-aligned addresses are mapped.
 Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
@@ -282,10 +290,11 @@ The clear takes effect in the ``clk_core`` cycle in which the write is performed
 first access after the write returns 0 plus the events counted since. Events counted between a
 read and a later clear are lost, because the clear takes the whole count. A write still in
 progress when ``rst_core_n`` is asserted is performed exactly once, as for every register. If the
-core took it before its synchronized reset acts, ``reg_ack`` can still rise in the first 24
-``clk_core`` cycles of the reset (about 11 ns after ``rst_core_n`` falls), and the reset then
-clears the counts. Otherwise the write is performed after the reset ends, ``reg_ack`` rises about
-15 ns later, and the write clears the counts taken since the reset. The clear came in release 1.2 as a
+core took it before its synchronized reset acts, ``reg_ack`` can still rise up to three
+``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls, and the reset then
+clears the counts. Otherwise the write is performed after the reset ends, ``reg_ack`` rises six
+``clk_core`` cycles plus two to three ``clk_reg`` cycles later, and the write clears the counts
+taken since the reset. The clear came in release 1.2 as a
 change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 
