@@ -75,9 +75,12 @@ Wrappers hold every kit cell that the RTL names: ``afc_sram_256x64``, ``afc_sram
 Throughput
 ----------
 
-The front end delivers 480 Msps per carrier, two samples in each ``clk_adc`` cycle, so a carrier
-completes a symbol every 576 ``clk_adc`` cycles. That is 2,400 ``clk_core`` cycles at the nominal
-4.1667 ns and 2,397.7 cycles at the shortest period of 4.1626 ns (the 977 ppm steering range). The
+The design serves ``clk_core`` from 0.833 to 1.0 ns, ``clk_adc`` at 4.1667 ns steered by up to
+977 ppm either way (4.1626 to 4.1707 ns) and ``clk_reg`` at 4.0 ns or longer, at any ratio. The
+front end delivers 480 Msps per carrier, two samples in each ``clk_adc`` cycle, so a carrier
+completes a symbol every 576 ``clk_adc`` cycles. At ``clk_core`` 1.0 ns that is 2,400 cycles at the nominal
+4.1667 ns and 2,397.7 cycles at the shortest period of 4.1626 ns (the 977 ppm steering range), and
+at 0.833 ns it is 2,878 cycles or more, so the slowest ``clk_core`` sets the bounds below. The
 derotator and the FFT port move two samples a cycle, so four bursts of 576 words fit one symbol
 period when each gap between them is at most
 
@@ -811,8 +814,10 @@ The minimum length of every reset is 128 ns. A reset must pass two synchronizer 
 slowest clock it reaches (2 x 4.16 ns), hold the synchronized level for at least one edge of
 every clock behind it, and, for ``rst_reg_n`` and ``rst_core_n``, outlast one round trip of the
 handshake levels through both pairs of synchronizers (four ``clk_reg`` and four ``clk_core``
-edges, about 21 ns). With margin for the clock muxes and for a reset that starts just after an
-edge, 128 ns covers every case.
+edges, 4 Tr + 4 Tc, about 21 ns at the nominal periods). With margin for the clock muxes and for a
+reset that starts just after an edge, 128 ns covers every case while ``clk_reg`` is no slower than
+30 ns (4 x 30 + 4 x 1.0 = 124 ns). A slower ``clk_reg`` needs at least four of its cycles and 8 ns,
+which the interface notes state.
 
 Synchronizer placement
 ~~~~~~~~~~~~~~~~~~~~~~
