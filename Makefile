@@ -18,7 +18,7 @@ export SYNTH_DIR FLOW_DIR FUNC_SDC SHIFT_SDC PREFIX_OFFSETS SYNTH_THREADS
 export RTL_FILES := $(RTL_FILES)
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-.PHONY: all synth floorplan place ci signoff equivalence early floorplan_check clean FORCE
+.PHONY: all synth floorplan place ci signoff equivalence early floorplan_check floorplan-check-final clean FORCE
 all: place
 
 # STAMPS
@@ -91,6 +91,13 @@ floorplan_check: place
 	$(LAYOUT) flow/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || { cat $(CHECK_DIR)/floorplan.log; exit 1; }
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
+# The same check on the final database, where the clk_core synchronizer pairs are held too.
+floorplan-check-final:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(FINAL_DIR)/$(DESIGN).odb SPARE_LOG=$(FLOW_DIR)/6_spares.log $(LAYOUT) flow/check_floorplan.tcl \
+	  > $(CHECK_DIR)/floorplan_final.log 2>&1 || { cat $(CHECK_DIR)/floorplan_final.log; exit 1; }
+	@grep -h "^CHECK" $(CHECK_DIR)/floorplan_final.log
+
 # CONTINUOUS INTEGRATION
 # Two lanes side by side: sign-off's RTL checks (1,148 s at -j 4 in a rehearsal, most of it the
 # bench and the mutants), at -j 8 since the other lane is done within five minutes, and the rest in
@@ -161,7 +168,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
-  mutant-proofs mutant-proofs-bad revision-flip bench-periods
+  mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final
 signoff: finish flow-timing
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \

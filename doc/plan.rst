@@ -829,18 +829,79 @@ first of them also drew a ``clk_adc`` leaf across the die (section Clock pin sle
 
 The placement step therefore sets every first stage outside ``clk_core`` on its second stage
 after legalization and legalizes once more, which puts it on the nearest free site and moves only
-a few cells around it. The ``clk_core`` pairs stay where global placement puts them: a trial that
-moved them too (run 25, trial A) gave the tree builder two of its 12,132 sinks in other places, and it
-built a different tree, 342 buffers instead of 383, about 17 ps later, which missed the insertion
-window (1,314 sinks past 350 ps) and the east port window (325.1 to 329.6 ps). At SS the path
-between their stages leaves 716.1 ps (88 um apart, with a buffer and an inverter on the way) and
-764.9 ps of resolution time, against 782.1 ps for the bridge's request pair, whose stages abut
-(read with OpenROAD on the final database of run 25, trial B). The loss of up to 66 ps is accepted for this
-release and listed as open.
+a few cells around it. The ``clk_core`` first stages are set on their second stages by the tree
+stage instead, once the tree stands, and each is hung on its second stage's leaf. The tree builder
+must see them where global placement put them, because its upper levels change with any move of
+its sinks.
 
-The floorplan check reads all eight pairs: each pair outside ``clk_core`` must lie within 5 um,
-and the ``clk_core`` pairs are listed with their distance. It failed on run 24's placement
-(``synchronizers FAIL u_core_reset_adc_sync stages 193.2 um apart``).
+We traced this on the resynthesized design, whose global placement left ``u_adc_reset_core_sync``
+22.5 um apart, ``u_core_reset_sync`` 6.2 um and ``u_regs.u_bridge.u_request_sync`` 2.3 um. Trial A
+set the three first stages on their second stages in the placement step, which moved those three
+sinks and four cells that are no clock sinks. The tree builder then built 460 buffers instead of
+490, in 6 to 7 levels instead of 7 to 9, with another top. Its port buffer stood 25 um from the
+pin, the clock mux stayed RVT, and the root buffer drove nine branches over 137 by 124 um instead
+of two. At SS the root buffer's output came 42.7 ps later and the shallower levels below won back
+28 ps, so every branch lay about 13 ps later and 10,652 sinks passed 350 ps. The moved stages
+themselves lay at or below the flop mean. Moving any one of the three pairs alone gave yet other trees, of 469 to
+479 buffers, whose latency at the tree stage ranged from 275 to 303 ps up to 327 to 361 ps,
+against 291 to 317 ps unmoved. No place for the first stages therefore keeps the tree, while
+leaving the tree builder's input alone does. With the move in the tree stage (trial B) the placed
+database is identical to the baseline's and the tree builder builds the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resynthesized design
+     - Baseline (no move)
+     - Trial A (moved before the tree)
+     - Trial B (moved in the tree stage)
+   * - tree builder's buffers, levels
+     - 490, 7 to 9
+     - 460, 6 to 7
+     - 490, 7 to 9
+   * - insertion at SS, earliest early and latest late
+     - 260.5 and 349.7 ps
+     - 272.1 and 370.4 ps (10,652 sinks past 350)
+     - 259.0 and 346.6 ps
+   * - flop mean, nominal at SS
+     - 323.2 ps
+     - 336.6 ps
+     - 322.6 ps
+   * - east port registers, nominal at SS
+     - 320.4 to 324.8 ps
+     - 336.1 to 346.5 ps
+     - 322.0 to 326.2 ps
+   * - unscheduled skew with derates
+     - 71.8 ps
+     - 83.2 ps
+     - 68.8 ps
+   * - worst setup at SS, worst hold at FF (func)
+     - 35.7 and 6.6 ps
+     - 40.5 and 7.2 ps
+     - 41.3 and 6.1 ps
+   * - ``clk_core`` pairs apart in the final layout
+     - 23.6, 6.5 and 2.3 um
+     - 1.4 um at most
+     - 0.8 um at most
+   * - resolution time at SS (``u_adc_reset_core_sync``, ``u_core_reset_sync``, ``u_request_sync``)
+     - 795.0, 806.2 and 814.1 ps
+     - 823.8, 825.2 and 795.4 ps
+     - 818.6, 821.1 and 815.1 ps
+
+The resolution time is the setup slack between the stages, read with OpenROAD on the final DEF
+and the flow's extraction. In trial B both stages of each pair hang on one leaf, so the whole
+clock path is common to them, and period less clock-to-output, setup and the path between the
+stages is 846 to 852 ps. The east port window is missed with and without the move, since the ECO
+aims the east branch at the flop mean, which lies above 320 ps in this tree. That is a matter of
+the tree's insertion and is not traced here. The figures come from the baseline and trials A and
+B, built from one clone in ``build``, ``build/abut`` and ``build/fix``.
+
+The floorplan check reads all eight pairs and holds each to 5 um. On a placed database the
+``clk_core`` second stages still hang on the clock mux, so those pairs are only listed with their
+distance, and on a database with the tree (``CHECK_DB``, with ``SPARE_LOG`` for a routed one) all
+eight are held. It failed on run 24's placement (``synchronizers FAIL u_core_reset_adc_sync stages
+193.2 um apart``) and on the baseline's final database (``synchronizers FAIL
+u_adc_reset_core_sync stages 23.6 um apart; u_core_reset_sync stages 6.5 um apart``).
 
 Modes and scan
 --------------

@@ -88,6 +88,28 @@ foreach spare $spare_flops {
   [$spare findITerm CLK] connect $best
 }
 puts "spare flops: [llength $spare_flops] hung on the leaves of their nearest flops"
+
+# CLK_CORE SYNCHRONIZERS
+# The placement step leaves the clk_core first stages where global placement put them, because any
+# move of the tree builder's sinks changes its upper levels: setting the three on their second
+# stages before the tree put every branch 13 ps later and 10,652 sinks past 350 ps. Each is set on
+# its second stage once the tree stands and hung on that stage's leaf, and the next legalization
+# puts it on the nearest free site.
+set synchronizers {}
+foreach cell [all_registers -clock clk_core -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
+  set second [$block findInst "$base.stage2\$_DFF_P_"]
+  if {$second eq "NULL"} {
+    error "synchronizer $base has no second stage"
+  }
+  set leaf [[$second findITerm CLK] getNet]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leaf
+  $inst setLocation {*}[$second getLocation]
+  lappend synchronizers "$base on [$leaf getName]"
+}
+puts "clk_core synchronizers: first stages set on their second stages: [join $synchronizers {, }]"
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.rpt
 
