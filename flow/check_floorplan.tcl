@@ -744,6 +744,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
       }
     }
   }
+  # synthesis may tie two inputs of one cell to the same bit
+  set readers [lsort -unique $readers]
   if {[llength $readers] != 1} {
     lappend problems "bit $bit pair drives [llength $readers] cells"
   }
@@ -763,9 +765,10 @@ result revision_pairs [expr {![llength $problems]}] \
 # SYNCHRONIZERS
 # Each of the design's eight two-stage synchronizers (five reset synchronizers, the read-active
 # flag into clk_adc, the register bridge's request and acknowledge) keeps its first stage beside
-# its second, so that the wire between them takes no resolution time. The clk_core pairs are
-# listed with their distance but not held to the limit: the placement step leaves them where
-# global placement puts them (plan, section Synchronizer placement).
+# its second, so that the wire between them takes no resolution time. The tree stage sets the
+# clk_core first stages on their second stages once the tree stands, so on a placed database,
+# where a clk_core second stage still hangs on the clock mux, those pairs are only listed with
+# their distance.
 set synchronizer_reach 5000
 set synchronizer_count 8
 set core_registers {}
@@ -787,7 +790,8 @@ foreach inst $cells {
   lassign [middle_of_cell $inst] x1 y1
   lassign [middle_of_cell $second] x2 y2
   set reach [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-  if {[dict exists $core_registers [$inst getName]]} {
+  set driver [[[[$second findITerm CLK] getNet] getFirstOutput] getInst]
+  if {[dict exists $core_registers [$inst getName]] && ![string match BUF* [[$driver getMaster] getName]]} {
     lappend unheld [format "%s %.1f um" $base [microns $reach]]
     continue
   }
@@ -800,8 +804,9 @@ if {$found != $synchronizer_count} {
   lappend problems "$found synchronizers, $synchronizer_count expected"
 }
 result synchronizers [expr {![llength $problems]}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%d pairs outside clk_core, stages at most %.1f um apart, limit %.0f um; clk_core pairs not held: %s" \
-    [expr {$found - [llength $unheld]}] [microns $farthest_pair] [microns $synchronizer_reach] [join $unheld {, }]]}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%d pairs held, stages at most %.1f um apart, limit %.0f um%s" \
+    [expr {$found - [llength $unheld]}] [microns $farthest_pair] [microns $synchronizer_reach] \
+    [expr {[llength $unheld] ? "; clk_core pairs before the tree, not held: [join $unheld {, }]" : ""}]]}]
 
 if {$failures} {
   error "$failures floorplan or scan checks failed on $database"
