@@ -12,16 +12,83 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# SPARE GROUPS IN WHITESPACE
+# The spare groups are placed among their unit's cells on the first global placement, and this
+# placement spreads the cells again around them. A group whose unit no longer holds half of the
+# cell area within ten microns is moved, cells kept in their arrangement, to the nearest place
+# where it does, at least ten microns from any other group, and the legalization below puts it on
+# free sites. Without this, one derotator group was left alone in the whitespace of the die's
+# middle, with none of its unit's cells around it.
+source [file join [file dirname [info script]] units.tcl]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [cell_units]
+lassign [bin_areas $units] bin_totals unit_bins
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_(\d+)_[a-z0-9]+_\d+$} [$inst getName] -> short number]} {
+    dict lappend spare_groups [list u_$short $number] $inst
+  }
+}
+proc group_middle {insts} {
+  set points [lmap inst $insts {middle_of_cell $inst}]
+  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+set group_middles {}
+dict for {key insts} $spare_groups {
+  dict set group_middles $key [group_middle $insts]
+}
+set spare_moves {}
+dict for {key insts} $spare_groups {
+  lassign $key unit number
+  lassign [dict get $group_middles $key] x y
+  if {[unit_share $unit $x $y $bin_totals $unit_bins] >= 0.5} continue
+  set best ""
+  dict for {bin sums} [dict get $unit_bins $unit] {
+    lassign $sums area sum_x sum_y
+    set place_x [expr {$sum_x / $area}]
+    set place_y [expr {$sum_y / $area}]
+    if {($unit eq "u_input") != ($place_x < [$core xMin] + $input_strip * 1000)} continue
+    if {[unit_share $unit $place_x $place_y $bin_totals $unit_bins] < 0.5} continue
+    set crowded 0
+    dict for {other middle} $group_middles {
+      if {$other ne $key && abs([lindex $middle 0] - $place_x) < 10000 && abs([lindex $middle 1] - $place_y) < 10000} {
+        set crowded 1
+        break
+      }
+    }
+    if {$crowded} continue
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $place_x $place_y]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no place for spare group $unit $number"
+  }
+  lassign $best place_x place_y
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($inst_x + $place_x - $x)}] [expr {round($inst_y + $place_y - $y)}]
+  }
+  dict set group_middles $key $best
+  lappend spare_moves [format "%s %s from (%.1f, %.1f) to (%.1f, %.1f)" $unit $number \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]]
+}
+puts "spare groups moved: [expr {[llength $spare_moves] ? [join $spare_moves {, }] : {none}}]"
+
 # SYNCHRONIZERS
 # Global placement pulls a synchronizer's first stage toward the input it samples: in run 24
 # u_core_reset_adc_sync's was 193 um from its second stage, which lengthens the wire that eats into
 # the resolution time and drew the clk_adc write-side leaf of carrier 0 across the die (77 ps of
 # clock pin slew at TT, over sign-off's 60). Each first stage outside clk_core is set on its second
 # stage, and a second legalization puts it on the nearest free site without moving the others.
-# The clk_core pairs stay where they are placed: moving two of the tree builder's 12,132 sinks gave
-# a different tree, 17 ps later, that missed the insertion and east port windows (plan, section
-# Synchronizer placement).
-set block [ord::get_db_block]
+# The clk_core pairs stay where they are placed until the tree stands, because moving any of the
+# tree builder's sinks gives it a different tree (plan, section Synchronizer placement). The tree
+# stage sets them on their second stages.
 set core_registers {}
 foreach cell [all_registers -clock clk_core -cells] {
   dict set core_registers [get_full_name $cell] 1
@@ -43,6 +110,11 @@ foreach inst [$block getInsts] {
 }
 puts "synchronizers: first stages set on their second stages: [join $moved {, }]; clk_core pairs kept: [join $kept {, }]"
 detailed_placement
+dict for {key insts} $spare_groups {
+  foreach inst $insts {
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
 check_placement -verbose
 
