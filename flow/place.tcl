@@ -16,9 +16,10 @@ detailed_placement
 # The spare groups are placed among their unit's cells on the first global placement, and this
 # placement spreads the cells again around them. A group whose unit no longer holds half of the
 # cell area within ten microns is moved, cells kept in their arrangement, to the nearest place
-# where it does, at least ten microns from any other group, and the legalization below puts it on
-# free sites. Without this, one derotator group was left alone in the whitespace of the die's
-# middle, with none of its unit's cells around it.
+# where it does, at least ten microns from any other group, each cell on the free site nearest its
+# place. No other cell moves, since a shift of a few clock sinks gave the tree builder another tree,
+# 40 ps later (run 29). Without the move, one derotator group was left alone in the whitespace of
+# the die's middle, with none of its unit's cells around it.
 source [file join [file dirname [info script]] units.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -40,6 +41,7 @@ dict for {key insts} $spare_groups {
   dict set group_middles $key [group_middle $insts]
 }
 set spare_moves {}
+set spare_targets {}
 dict for {key insts} $spare_groups {
   lassign $key unit number
   lassign [dict get $group_middles $key] x y
@@ -69,14 +71,25 @@ dict for {key insts} $spare_groups {
     error "no place for spare group $unit $number"
   }
   lassign $best place_x place_y
-  foreach inst $insts {
-    lassign [$inst getLocation] inst_x inst_y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($inst_x + $place_x - $x)}] [expr {round($inst_y + $place_y - $y)}]
-  }
+  dict set spare_targets $key [list [expr {$place_x - $x}] [expr {$place_y - $y}]]
   dict set group_middles $key $best
   lappend spare_moves [format "%s %s from (%.1f, %.1f) to (%.1f, %.1f)" $unit $number \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]]
+}
+set moving {}
+dict for {key shift} $spare_targets {
+  foreach inst [dict get $spare_groups $key] {
+    dict set moving $inst 1
+  }
+}
+free_sites {PLACED FIRM LOCKED COVER} $moving
+dict for {key shift} $spare_targets {
+  lassign $shift shift_x shift_y
+  foreach inst [dict get $spare_groups $key] {
+    lassign [middle_of_cell $inst] inst_x inst_y
+    $inst setPlacementStatus PLACED
+    put $inst [free_span [expr {$inst_x + $shift_x}] [expr {$inst_y + $shift_y}] [[$inst getMaster] getWidth] [expr {[lindex $key 0] eq "u_input"}]]
+  }
 }
 puts "spare groups moved: [expr {[llength $spare_moves] ? [join $spare_moves {, }] : {none}}]"
 
@@ -110,11 +123,6 @@ foreach inst [$block getInsts] {
 }
 puts "synchronizers: first stages set on their second stages: [join $moved {, }]; clk_core pairs kept: [join $kept {, }]"
 detailed_placement
-dict for {key insts} $spare_groups {
-  foreach inst $insts {
-    $inst setPlacementStatus FIRM
-  }
-}
 optimize_mirroring
 check_placement -verbose
 

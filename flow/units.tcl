@@ -107,3 +107,104 @@ proc unit_share {unit x y totals by_unit} {
   }
   expr {$all > 0 ? $own / $all : 0.0}
 }
+
+# FREE SITES
+# Rows by their bottom edge, and what already stands on them: the cells whose placement status is
+# one of the given ones, less those in skip. Macros stand outside the rows, which stop a halo short.
+proc free_sites {statuses {skip {}}} {
+  set block [ord::get_db_block]
+  set ::core [$block getCoreArea]
+  set ::site_step [expr {round($::site_width * 1000)}]
+  set ::strip_right [expr {[$::core xMin] + round($::input_strip * 1000)}]
+  set ::rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ::row_bottoms [lsort -integer [dict keys $::rows]]
+  set ::taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni $statuses || [dict exists $skip $inst]} continue
+    set box [$inst getBBox]
+    dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set halo [expr {round($::macro_halo * 1000)}]
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+
+proc is_free {bottom left right} {
+  if {[dict exists $::taken $bottom]} {
+    foreach span [dict get $::taken $bottom] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+        return 0
+      }
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $right && $x2 > $left && $y1 < $bottom + $::row_height && $y2 > $bottom} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free span of the given width nearest to (x, y), as bottom, left and orientation, kept to one
+# side of the input strip's edge.
+proc free_span {x y width west} {
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  set best ""
+  set best_cost Inf
+  foreach bottom $::row_bottoms {
+    set rise [expr {abs($bottom + $::row_height / 2 - $y)}]
+    if {$rise >= $best_cost} continue
+    foreach segment [dict get $::rows $bottom] {
+      lassign $segment low high orient
+      if {$west} {
+        set high [expr {min($high, $::strip_right)}]
+      } else {
+        set low [expr {max($low, $::strip_right)}]
+      }
+      set low [expr {$low + ($::site_step - ($low - [$::core xMin]) % $::site_step) % $::site_step}]
+      if {$high - $low < $width} continue
+      set start [expr {$low + (($x - $width / 2 - $low) / $::site_step) * $::site_step}]
+      set start [expr {min(max($start, $low), $high - $width)}]
+      for {set step 0} {$step < 400} {incr step} {
+        set found 0
+        foreach left [list [expr {$start + $step * $::site_step}] [expr {$start - $step * $::site_step}]] {
+          if {$left < $low || $left + $width > $high} continue
+          if {[is_free $bottom $left [expr {$left + $width}]]} {
+            set cost [expr {$rise + abs($left + $width / 2 - $x)}]
+            if {$cost < $best_cost} {
+              set best [list $bottom $left $orient]
+              set best_cost $cost
+            }
+            set found 1
+            break
+          }
+        }
+        if {$found || $rise + $step * $::site_step > $best_cost} break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free row span of $width near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+  return $best
+}
+
+proc put {inst span} {
+  lassign $span bottom left orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  dict lappend ::taken $bottom [list $left [expr {$left + [[$inst getMaster] getWidth]}]]
+}
