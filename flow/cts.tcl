@@ -57,6 +57,25 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -max_skew 40 -max_slew 60 -apply_ndr half -no_tree_balance -no_gate_clones
 set_propagated_clock [all_clocks]
 
+# PORT BUFFER
+# The tree builder moves the clock mux to the middle of its sinks and buffers the wire from the
+# pin. It left that buffer 27 um along the edge from the pin (run 29), which put about 30 ps on
+# every sink of clk_core. The buffer is set on the free site nearest the pin.
+source [file join [file dirname [info script]] units.tcl]
+free_sites {PLACED FIRM LOCKED COVER}
+set core_port [$block findBTerm clk_core]
+set port_box [[lindex [$core_port getBPins] 0] getBBox]
+foreach iterm [[$core_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] old_x old_y
+  $inst setPlacementStatus PLACED
+  put $inst [free_span [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + 1000}] [[$inst getMaster] getWidth] 0]
+  lassign [$inst getLocation] new_x new_y
+  puts [format "clk_core port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+    [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}]]
+}
+
 # A leaf is the net of a flop that a tree buffer drives, so no spare lands behind a clock gate.
 set leaf_flops {}
 foreach name [clock_flops clk_core] {
