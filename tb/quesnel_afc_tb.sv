@@ -1697,6 +1697,7 @@ module quesnel_afc_tb;
   longint      last_return_cycle = 0;
   int          return_cut [RETURN_DEPTH];     // pairs sent before the next symbol's bin 0, or 0 for all
   int          cut_mark [4];                  // mark word of the burst whose bins are cut short
+  int          cut_burst [4];                 // that burst, once sent, else -1
   bit          cut_follows [4];               // the carrier's next symbol is handled as fill-only
   bit          bins_held = 0;                 // the FFT holds back every bin
   bit          return_lost [RETURN_DEPTH];    // pushed into a full burst queue, so its bins are discarded
@@ -1750,6 +1751,9 @@ module quesnel_afc_tb;
     return_carrier[slot] = c;
     return_sequence[slot] = k;
     return_cut[slot] = (k < RECORD_DEPTH && record_mark[c][k] == cut_mark[c]) ? CUT_PAIRS : 0;
+    if (return_cut[slot] != 0) begin
+      cut_burst[c] = k;
+    end
     return_epoch[slot] = core_epoch;
     return_start[slot] = start;
     return_lost[slot] = bins_held && bursts_waiting(c) >= 4;
@@ -1791,6 +1795,13 @@ module quesnel_afc_tb;
       return;
     end
     if (bin_gaps && random_next() % 4 == 0) begin
+      return_last_end++;
+      return;
+    end
+
+    // Where the first bins fall against the end of the discard window depends on the clock ratio. A
+    // bin 0 within eight cycles of that end may be taken or not, so it waits until it surely counts.
+    if (return_pair == 0 && core_cycle + 1 > bins_open_cycle - 8 && core_cycle + 1 < bins_open_cycle + 8) begin
       return_last_end++;
       return;
     end
@@ -1958,6 +1969,7 @@ module quesnel_afc_tb;
       offset_switch_word[c] = 0;
       offset_after_switch[c] = 0;
       cut_mark[c] = -1;
+      cut_burst[c] = -1;
       cut_follows[c] = 0;
       framing_reset(c);
     end
@@ -2250,13 +2262,18 @@ module quesnel_afc_tb;
       end
     end
 
-    $display("FIGURE rate_step_acquisition_lsb %0d", step_acquisition);
-    $display("FIGURE rate_excursion_acquisition_lsb %0d", excursion_acquisition);
-    $display("FIGURE rate_step_tracking_lsb %0d", step_tracking);
-    $display("FIGURE rate_excursion_tracking_lsb %0d", excursion_tracking);
-    $display("rate_word in acquisition: step %0.2f ppm, excursion %0.2f ppm; in tracking: step %0.2f ppm, excursion %0.2f ppm",
-             real'(step_acquisition) / 8589.934592, real'(excursion_acquisition) / 8589.934592,
-             real'(step_tracking) / 8589.934592, real'(excursion_tracking) / 8589.934592);
+    // The figures measure how the word follows a sampling drift, and sign-off keeps each one from the
+    // first run that prints it, so only the drift runs print them. Every run checks the bounds.
+    if (drift != 0.0) begin
+      $display("FIGURE rate_step_acquisition_lsb %0d", step_acquisition);
+      $display("FIGURE rate_excursion_acquisition_lsb %0d", excursion_acquisition);
+      $display("FIGURE rate_step_tracking_lsb %0d", step_tracking);
+      $display("FIGURE rate_excursion_tracking_lsb %0d", excursion_tracking);
+    end
+    $display("rate_word in acquisition: step %0d LSB (%0.2f ppm), excursion %0d LSB (%0.2f ppm); in tracking: step %0d LSB (%0.2f ppm), excursion %0d LSB (%0.2f ppm)",
+             step_acquisition, real'(step_acquisition) / 8589.934592, excursion_acquisition,
+             real'(excursion_acquisition) / 8589.934592, step_tracking, real'(step_tracking) / 8589.934592,
+             excursion_tracking, real'(excursion_tracking) / 8589.934592);
     if (boundary == loop_end) begin
       fail($sformatf("bench: no burst %0d returned its pilots before the loop phase ended", TRACKING_BURST));
     end
@@ -2981,6 +2998,7 @@ module quesnel_afc_tb;
 
   // early, late and missing marks, gaps, an overflow and bins with gaps
   task automatic test_errors();
+    int overflow_word;
     symbols_per_carrier = 24;
     bin_gaps = 1;
     check_corrections = 1;
@@ -3039,10 +3057,20 @@ module quesnel_afc_tb;
     write_control(32'h0);
     $display("errors: framing part done, %0d bursts, %0d corrections checked", bursts_total, corrections_checked);
     wait_word(0, mark_word(0, 13));
+
+    // With gaps the bins fall behind the symbols by a ratio-dependent amount, so PILOT stays read until
+    // the first measurement after the cut symbol, which must come from the symbol after its fill-only one.
+    overflow_word = mark_word(0, 14) + 100;
+    while (!(cut_burst[1] >= 0 && record_pilot_valid[1][cut_burst[1] + 2]) && word_position[0] < overflow_word) begin
+      @(negedge clk_adc);
+    end
+    if (cut_burst[1] < 0 || !record_pilot_valid[1][cut_burst[1] + 2]) begin
+      fail("bench: PILOT of carrier 1 was not read for the second burst after the cut one before the overflow");
+    end
     track_loops = 0;
 
-    // overflow: fft_ready held low for five symbol periods
-    wait_word(0, mark_word(0, 14) + 100);
+    // overflow: fft_ready held low for 12,000 cycles, at least four symbol periods at either clk_core period
+    wait_word(0, overflow_word);
     drops_allowed = 1;
     ready_hold = 1;
     wait_core_cycles(12000);
@@ -3257,15 +3285,31 @@ module quesnel_afc_tb;
   endtask
 
   localparam int PAUSED_SYMBOL = 9;
+  localparam int RESET_BURST_WORD = 530;   // burst word at which the core reset starts
+  localparam int RESET_LATENCY = 27;       // cycles from a symbol's last word on adc_ to its first at the port
+  localparam int RESET_MARK_AHEAD = 10;    // words from the reset's start to carrier 0's next mark
+  localparam int ACCESS_CYCLES = 10;       // clk_reg cycles that bound one register access
 
   // each reset alone in mid-traffic, an access after each, and a core reset while bins return
   task automatic test_reset_traffic();
     logic [31:0] value;
     longint      release_cycle;
+    int          stagger;
+    int          hold_word;
+    int          last_word;
+    bit          placed;
     symbols_per_carrier = 12;
     check_corrections = 1;
+
+    // The marks are laid out so that a reset from word 530 of a burst of carrier 3 covers carrier 0's
+    // next mark. The words that pass during the burst's latency and its first 530 words depend on the
+    // clock ratio, so the stagger is derived from both periods. It is 144 words at 1.0 ns and 4.16 ns.
+    stagger = int'($floor((SYMBOL_WORDS - RESET_MARK_AHEAD - (RESET_BURST_WORD + RESET_LATENCY) * core_period / adc_period) / 3.0));
+
+    // the register port is held from one access before the reset, so that the access in flight has ended
+    hold_word = RESET_BURST_WORD - int'($ceil(ACCESS_CYCLES * reg_period / core_period));
     for (int c = 0; c < 4; c++) begin
-      first_mark[c] = 4 + 144 * c;
+      first_mark[c] = 4 + stagger * c;
       frequency_offset[c] = (c - 2) * 0.03 / FFT_SIZE;
     end
     plan_all();
@@ -3279,15 +3323,24 @@ module quesnel_afc_tb;
     traffic_on = 1;
 
     // core reset late in a burst, inside the prefix correlator's second window, with bins still to come back
-    forever begin
-      wait (burst_count[2] >= 2 && burst_active && burst_word >= 500);
-      register_hold = 1;
-      wait (burst_word >= 530 || !burst_active);
-      if (burst_active && burst_word < 540 && !register_busy && marks_clear_edges()) begin
+    placed = 0;
+    last_word = mark_word(0, 5);
+    while (!placed && word_position[0] < last_word) begin
+      wait (burst_count[2] >= 2 && burst_active && burst_word >= hold_word || word_position[0] >= last_word);
+      if (!burst_active) begin
         break;
       end
-      register_hold = 0;
-      wait (!burst_active);
+      register_hold = 1;
+      wait (burst_word >= RESET_BURST_WORD || !burst_active);
+      placed = burst_active && burst_word < RESET_BURST_WORD + 10 && !register_busy && marks_clear_edges();
+      if (!placed) begin
+        register_hold = 0;
+        wait (!burst_active);
+      end
+    end
+    if (!placed) begin
+      fail($sformatf("bench: no burst before carrier 0's mark 5 had its word %0d clear of marks at the reset's edges (stagger %0d words)",
+                     RESET_BURST_WORD, stagger));
     end
     release_access = 1;
     core_reset(128.0);
