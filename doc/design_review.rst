@@ -672,7 +672,9 @@ Quesnel-AFC release history, section Release 2.0.
        section Synchronizer placement). The two ``clk_core`` pairs stay 38 and 88 um apart, since
        moving them changed the tree builder's tree (run 25, trial A).
      - floorplan check ``synchronizers``, seen to fail on run 24's placement; sign-off clock
-       slew in run 26. The ``clk_core`` pairs: open
+       slew in run 26. From release 2.2 the tree stage sets the ``clk_core`` first stages on
+       their second stages once the tree stands, and ``make floorplan-check-final`` holds all
+       eight pairs on the final database (seen to fail on run 29's baseline at 23.6 um)
    * - V17
      - Found by run 24's sign-off: the ECO stage's tail trim sizes clock gates and leaf buffers
        for arrival alone, and took the pilot drift multiplier's second gate from ICGx8DC to ICGx3
@@ -682,6 +684,27 @@ Quesnel-AFC release history, section Release 2.0.
        their slew before (plan, section Clock pin slew).
      - worst register clock pin slew printed by the ECO stage; ``make clock-slew``; sign-off
        clock slew in run 26
+   * - V18
+     - Found by run 29 on the resynthesized release 2.2 netlist: the ECO stage aimed the east
+       port branch at the flop mean, which the new tree put at 323.2 ps nominal, so the branch
+       sat at 320.4 to 324.8 ps against the 280 to 320 ps window, and the latest flop read
+       349.7 ps against 350. The tree builder had left its buffer on the ``clk_core`` port net
+       27 um from the pin.
+     - serious
+     - The port buffer is set on the free site nearest the pin after the tree is built (about
+       29 ps off every sink), and the east branch aims at the flop mean held to 290 to 310 ps
+       nominal (plan, section Release 2.2).
+     - own clock check ``east_port_window`` and ``insertion_window`` on the final database
+   * - V19
+     - Found by run 29: the final placement left derotator spare group 10 in whitespace, with
+       none of its unit's cells within 10 um, and the floorplan check failed
+       (``spare_places``). Moving the group with a legalization shifted nearby clock sinks, and
+       the tree builder then built a tree 40 ps later.
+     - serious
+     - The placement step moves a spare group whose unit holds less than half the area around
+       it to the nearest place where it holds half, onto free sites, moving no other cell
+       (plan, section Release 2.2).
+     - floorplan check ``spare_places``, seen to fail on run 29's first placement
 
 Release 2.1 ECO
 ---------------
@@ -760,3 +783,54 @@ domains, the net count and the revision bits were worked through and found sound
      - Stated. ASAP7's LEF gives no antenna rules (V15), and a change that needed a diode could
        not be made from the spares.
      - open, as V15
+
+Clock ratios (release 2.2)
+--------------------------
+
+Until release 2.2 every bench run used one set of periods (``clk_core`` 1.0 ns, ``clk_adc``
+4.16 ns, ``clk_reg`` 4.0 ns), so no run could show a fault that needs another ratio. The bench now
+takes each period from a plusarg, and ``make bench-periods`` runs the twelve runs at ``clk_core``
+0.833 ns and with ``clk_adc`` at both ends of its steering range. Every failure was traced to its
+cause. Those that were bench assumptions are listed in the run record (run 29); the faults of the
+design and of the specification are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Run ``errors`` at ``clk_core`` 0.833 ns: carrier 1 burst 9 gave no measurement. A bin 0
+       that cuts a symbol short ended that symbol but did not start its own, because a symbol
+       started only on a carrier with none active, so the next symbol's pilots were dropped too
+       and one cut cost two measurements instead of one. The fault is the same at 1.0 ns, where
+       the bench stopped its PILOT reads before that burst's bins returned.
+     - serious
+     - The cutting bin 0 starts the carrier's next symbol, as fill-only, when its burst is
+       queued (plan, section Pilot correlator).
+     - bench run ``errors`` at 1.0 and 0.833 ns, with the PILOT reads kept until the cut
+       symbol's successor is read (fails on the RTL before the fix at both periods);
+       ``make bench-periods``; CI ``bench_core_0833``
+   * - K2
+     - The interface notes gave the register port's reset behaviour in nanoseconds (``reg_ack``
+       within 24 ``clk_core`` cycles, about 11 ns, and about 15 ns after the reset), which holds
+       only with ``clk_reg`` at four ``clk_core`` cycles. With ``clk_reg`` at 7.1 ns the bench saw
+       ``reg_ack`` 37 ``clk_core`` cycles into a core reset.
+     - minor
+     - Stated in cycles of both clocks: up to 3 ``clk_core`` plus 2 ``clk_reg`` cycles into the
+       reset, and 6 ``clk_core`` plus 2 to 3 ``clk_reg`` cycles after it (interface notes,
+       section Register port). The bench derives its bound, 4 + floor(4 Tr / Tc) cycles.
+     - bench run ``reset_phases`` at ``clk_reg`` 4.0 and 7.1 ns
+   * - K3
+     - The minimum reset of 128 ns covers one round trip of the bridge's handshake (4 Tr + 4 Tc)
+       only while ``clk_reg`` is no slower than 30 ns, and the specification set no slowest
+       ``clk_reg``.
+     - minor
+     - The plan (section Resets) and the interface notes state the bound and, for a slower
+       ``clk_reg``, a reset of at least four ``clk_reg`` cycles and 8 ns.
+     - stated; no bench run uses a ``clk_reg`` slower than 7.1 ns
+

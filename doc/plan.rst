@@ -380,10 +380,12 @@ reach 168 units and move ``rate_word`` by 8.9 ppm in one update. The loop then o
 15 bursts, where 13% of the interference is left, and halved the default rate gain to 16, which
 raises the damping ratio to 0.68 and cuts the overshoot to 8%. The tracking figures fell as well.
 
-The testbench prints the four figures (``FIGURE rate_step_acquisition_lsb``,
+The testbench measures the four figures (``FIGURE rate_step_acquisition_lsb``,
 ``rate_excursion_acquisition_lsb``, ``rate_step_tracking_lsb`` and ``rate_excursion_tracking_lsb``)
 over the first 80 symbols of the runs ``offset_pos``, ``offset_neg``, ``drift_pos`` and
-``drift_neg``, and fails above the bounds. The table lists the largest figures over the four
+``drift_neg``, and fails above the bounds. From release 2.2 only the two drift runs print them,
+because sign-off keeps the first run that prints a figure, and the offset runs inject no drift
+(their tracking figures read 0 at ``clk_core`` 0.833 ns). The table lists the largest figures over the four
 runs of ``signoff run signoff/quesnel_afc.toml --only design,bench``. The earlier design ran
 through the same testbench with its own gate length and GAINS reset value.
 
@@ -1833,6 +1835,104 @@ Checks
   prints the ECO stage's timing beside the ECO sign-off's in every scene and fails beyond 2 ps.
 - The revision rehearsal runs on the ECO's database too, with bits 0 to 2 moved as revision 0x04
   would need.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new base layout with release 2.1's function in the source: CONTROL resets to
+0x0 and ID reads 0x0AFC0003. It is laid out at ``clk_core`` 1.0 ns as release 2.0 was, with the
+spare cells and the revision field (revision 0x03). The release 2.1 ECO stage and its patches are
+no longer needed and stay at commit b9aa0e7. Nothing in this release is changed for speed.
+
+Clock ratios
+~~~~~~~~~~~~
+
+The bench takes the periods of all three functional clocks from plusargs (``+period_ns``,
+``+adc_period_ns``, ``+reg_period_ns``), with the specification's as defaults, and runs the twelve
+sign-off runs again at ``clk_core`` 0.833 ns and with ``clk_adc`` at both ends of its steering
+range (``make bench-periods``; CI runs the 0.833 ns setting). The first runs at 0.833 ns failed in
+``registers``, ``errors`` and ``reset_traffic``, and the rate tracking figures read 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cause
+     - Assumed one ratio
+   * - ``errors``
+     - A bin 0 that cut a symbol short did not start the next symbol, so a cut cost two
+       measurements (design review K1). At 1.0 ns the bench stopped reading PILOT before that
+       burst's bins returned.
+     - the design (the fault is the same at any ratio) and the bench's read window
+   * - ``registers``
+     - Write landing times and the clear sweep were timed from the request in ns, which is fixed
+       only with ``clk_reg`` locked to ``clk_core``. They are timed from the first ``clk_core``
+       edge that can take the request, and the sweep's trains are placed against chosen
+       ``clk_reg`` edges.
+     - the bench
+   * - ``reset_traffic``
+     - The carriers' marks were 144 words apart, which at 0.833 ns leaves no burst whose word 530
+       is clear of marks at the reset's edges, so the run drifted to its last burst.
+     - the bench
+   * - rate figures
+     - Sign-off keeps the first run that prints a figure, ``offset_pos``, which injects no drift.
+     - the bench
+   * - ``reset_phases`` (``clk_reg`` 7.1 ns)
+     - The bound of 24 ``clk_core`` cycles for ``reg_ack`` during a core reset assumed ``clk_reg``
+       at four ``clk_core`` cycles (design review K2).
+     - the bench and the interface notes
+   * - ``backpressure`` (0.833 ns, ``clk_adc`` 4.1626 ns, simulator only)
+     - The first bins fell within the bench's band of doubt at the end of the 4,096-cycle
+       discard window.
+     - the bench
+
+The tolerances and spacings that depend on a period are derived from the periods as simulated
+(Tc, Ta and Tr for ``clk_core``, ``clk_adc`` and ``clk_reg``):
+
+- A register write lands a fixed number of ``clk_core`` cycles (5) after the first ``clk_core``
+  edge following the ``clk_reg`` edge that samples ``reg_req``. The clear sweep times each event
+  from that edge, so an event is counted after the clear exactly when its offset reaches the
+  clear's threshold T, and the lost and counted events must leave an interval low < T <= high. An
+  event surely met the clear when its offset lies in [high - Tc, low].
+- ``reg_ack`` may be seen high during a core reset for at most 4 + floor(4 Tr / Tc) ``clk_core``
+  cycles: the core clears its level at the third core edge, the bus side may have sampled it just
+  before and raises ``reg_ack`` two ``clk_reg`` edges later, and it falls two ``clk_reg`` cycles
+  after the master drops ``reg_req``. Core resets are swept across a transfer in steps of Tc over
+  max(48, ceil(12 Tr / Tc)) cycles.
+- In ``reset_traffic`` the core reset starts at word W = 530 of a burst of carrier 3, which starts
+  L = 27 cycles after the symbol's last word, and carrier 0's mark must fall D = 10 words into the
+  reset. The marks are S = floor((576 - D - (W + L) Tc / Ta) / 3) words apart: 144 at 1.0 ns and
+  151 at 0.833 ns. Register accesses are held from word W - ceil(10 Tr / Tc).
+- A bin 0 returned within 8 cycles of the end of the 4,096-cycle discard window is in doubt. The
+  first bins return about (first mark + 576) Ta / Tc + 576 / r + 16 cycles after the release (r
+  the share of cycles with ``fft_ready`` high), so the FFT model holds such a bin until the band
+  has passed, at most 15 cycles.
+- In ``errors`` the returns take 512 / 0.75 cycles each, four a symbol, against a symbol period of
+  576 Ta / Tc cycles, so at 1.0 ns they fall about 335 cycles a symbol behind. PILOT is read until
+  the burst after the cut one has been read.
+
+The simulator rounds each half period to 1 ps, so 0.833 ns runs at 0.834 ns and 4.1707 ns at
+4.170 ns, where ``clk_adc`` is locked 5:1 to ``clk_core``. The reference model steps one symbol at a
+time and has no clock period.
+
+Layout
+~~~~~~
+
+The flow is release 2.0's, with these changes:
+
+- The ``clk_core`` synchronizers' first stages are set on their second stages once the tree
+  stands, on the same leaf (section Synchronizer placement), so all eight pairs abut.
+- A spare group that the final placement leaves without its unit's cells around it is moved to
+  the nearest place where its unit holds half the area, onto free sites. Derotator group 10 had
+  been left in whitespace with none of its unit within 10 um. A first version legalized the moved
+  groups, which shifted a few clock sinks, and the tree builder then built a tree 40 ps later.
+- The tree builder moves the clock mux to the middle of its sinks and buffers the wire from the
+  pin, and it left that buffer 27 um along the south edge. The buffer is now set on the free site
+  nearest the pin, which took 28.8 ps off the tree stage's late arrival at the east port branch
+  (378.6 to 349.8 ps).
+- The ECO stage aims the east port branch at the flop mean, held to 290 to 310 ps nominal. With
+  release 2.0's rule the resynthesized design's tree put the branch at 320.4 to 324.8 ps.
+- Every figure of the constraints that depends on a period comes from one variable per clock.
 
 Speed grade at 1.2 GHz
 ----------------------
