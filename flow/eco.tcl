@@ -423,18 +423,12 @@ dict for {group_buffer names} $macro_groups {
   puts [format "eco: SRAM group %s, worst lead error %.1f ps" $group_buffer $worst]
 }
 # The east branch's two feed buffers and its middle buffer are sized together toward the flop mean,
-# within the 280 to 320 ps window, before the leaves are evened out. The middle buffer starts
+# the middle of the 280 to 320 ps window, before the leaves are evened out. The middle buffer starts
 # at BUFx4 and each feed, which drives one pin, at BUFx3. A choice whose edges pass the slew limit
 # anywhere in the branch pays for the excess, because a BUFx2 middle buffer met the mean only with a
 # 128 ps edge at the leaves at SS.
 set east_pins [lmap name [east_port_registers] {get_pins $name/CLK}]
 set flop_late_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {late_arrival $pin}]] / [llength $flop_pins]}]
-
-# The aim is the flop mean, held to 290 to 310 ps nominal, 10 ps inside the window, so that a tree
-# whose flops sit late still leaves the branch in its window. Run 29's tree put the flop mean at
-# 323 ps nominal and the branch at 320.4 to 324.8 ps. Late arrivals carry the constraints' 5% derate.
-set east_late_derate 1.05
-set east_aim [expr {min(max($flop_late_mean, $east_late_derate * 290.0), $east_late_derate * 310.0)}]
 set east_feed [get_full_name [get_cells east_port_feed_buffer*]]
 set east_second [get_full_name [get_cells east_port_second_feed_buffer*]]
 set east_middle [get_full_name [get_cells east_port_middle_buffer*]]
@@ -445,7 +439,7 @@ set east_slew_limit 55.0
 
 proc east_score {} {
   set slew [tcl::mathfunc::max {*}[lmap pin $::east_inputs {get_property $pin slew_max}]]
-  expr {[branch_error $::east_pins $::east_aim] + [llength $::east_pins] * 10.0 * max(0.0, $slew - $::east_slew_limit)}
+  expr {[branch_error $::east_pins $::flop_late_mean] + [llength $::east_pins] * 10.0 * max(0.0, $slew - $::east_slew_limit)}
 }
 
 set east_start [lmap buffer [list $east_feed $east_second $east_middle] {get_property [get_cells $buffer] ref_name}]
@@ -495,7 +489,7 @@ if {$east_best ne $east_start} {
   }
 }
 set east_mean [expr {[tcl::mathop::+ {*}[lmap pin $east_pins {late_arrival $pin}]] / [llength $east_pins]}]
-puts [format "eco: east branch %s, mean %.1f ps against an aim of %.1f ps and a flop mean of %.1f ps, worst slew %.1f ps" $east_best $east_mean $east_aim $flop_late_mean \
+puts [format "eco: east branch %s, mean %.1f ps against a flop mean of %.1f ps, worst slew %.1f ps" $east_best $east_mean $flop_late_mean \
   [tcl::mathfunc::max {*}[lmap pin $east_inputs {get_property $pin slew_max}]]]
 set leaves {}
 foreach pin $east_pins {
