@@ -691,9 +691,9 @@ Quesnel-AFC release history, section Release 2.0.
        349.7 ps against 350. The tree builder had left its buffer on the ``clk_core`` port net
        27 um from the pin.
      - serious
-     - The port buffer is set on the free site nearest the pin after the tree is built (about
-       29 ps off every sink), and the east branch aims at the flop mean held to 290 to 310 ps
-       nominal (plan, section Release 2.2).
+     - The port buffer is set on the free site nearest the pin after the tree is built, which
+       put the flop mean at 308.0 ps nominal and the latest flop at 332.9 ps. The east branch
+       still aims at the flop mean (plan, section Release 2.2).
      - own clock check ``east_port_window`` and ``insertion_window`` on the final database
    * - V19
      - Found by run 29: the final placement left derotator spare group 10 in whitespace, with

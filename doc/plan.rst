@@ -1930,8 +1930,12 @@ The flow is release 2.0's, with these changes:
   pin, and it left that buffer 27 um along the south edge. The buffer is now set on the free site
   nearest the pin, which took 28.8 ps off the tree stage's late arrival at the east port branch
   (378.6 to 349.8 ps).
-- The ECO stage aims the east port branch at the flop mean, held to 290 to 310 ps nominal. With
-  release 2.0's rule the resynthesized design's tree put the branch at 320.4 to 324.8 ps.
+- The ECO stage still aims the east port branch at the flop mean. With the port buffer far from
+  the pin, the resynthesized design's tree put the flop mean at 323.2 ps nominal and the branch
+  at 320.4 to 324.8 ps, outside its window. A trial that held the aim to 290 to 310 ps read those
+  figures on the ECO stage's own extraction, whose late arrivals lie about 100 ps above the own
+  check's nominal ones and do not scale with them (408 ps against 323.2 and against 308.0 ps in
+  two trees), and it put the branch at 265.1 to 278.8 ps, so it was dropped.
 - Every figure of the constraints that depends on a period comes from one variable per clock.
 
 Speed grade at 1.2 GHz
