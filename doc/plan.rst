@@ -1942,34 +1942,76 @@ Speed grade at 1.2 GHz
 ----------------------
 
 The 1.2 GHz speed grade keeps the function, registers, ports, macros, outline and targets of
-release 2.2 and runs ``clk_core`` at 0.833 ns. Every crossing and asynchronous input is bounded at
-one ``clk_core`` period, 0.833 ns, as the speed grade's locked limits state. The port budgets of
-the interface notes stay as they are in picoseconds, so at the shorter period they leave less time
-inside the block. ``clk_adc``, ``clk_reg`` and ``scan_clk`` keep their periods.
+release 2.2 and runs ``clk_core`` at 0.833 ns. Its baseline is the RTL of commit 401dad4, which
+holds release 2.1's function and the pilot correlator fix of commit 8faaf61 (a bin 0 that cuts a
+symbol short also starts the carrier's next symbol). Every crossing and asynchronous input is
+bounded at one ``clk_core`` period, 0.833 ns, as the speed grade's locked limits state. The port
+budgets of the interface notes stay as they are in picoseconds, so at the shorter period they leave
+less time inside the block. ``clk_adc``, ``clk_reg`` and ``scan_clk`` keep their periods.
 
 This section plans the speed grade from measured paths. Nothing in the RTL or the layout has been
 changed for it yet, and every timing figure below is an estimate, because it rests on placement
 or on the release 2.0 layout timed at the new period, and the SRAMs have typical views only.
 
-Two readings are used throughout:
+Dependencies
+~~~~~~~~~~~~
 
-- the speed grade placement: the netlist of release 2.1's RTL, synthesized at 1.0 GHz, placed again with
-  ``clk_core`` at 833 ps by ``make speed-paths`` and timed at SS with ideal clocks, 5% derates,
-  10% on the SRAMs, 30 ps of uncertainty and the placement's wire estimates;
-- run 26 at 833 ps: the release 2.0 final DEF of run 26, with the flow's extraction and its built
-  tree (propagated clocks), timed at SS against the speed grade's constraints. Its logic was
+Two results of this release come before any RTL or layout change of the speed grade.
+
+- Function at 0.833 ns. One RTL serves both grades, and this release's bench at ``clk_core``
+  0.833 ns is the proof that the function holds at the new clock ratio. ``make bench-periods``
+  runs every bench run at ``clk_core`` 0.833 ns and with ``clk_adc`` at both steering ends, each
+  as a sign-off bench run, and CI runs the 0.833 ns setting on every submission
+  (``bench_core_0833``). An RTL fault at this ratio has been found once already (commit 8faaf61),
+  so the speed grade's RTL changes (the pilot store read register and any split below) go in only
+  with all of these runs passing on them, ``reset_traffic`` included.
+- Synchronizer placement. The speed grade abuts all 40 synchronizer pairs, the ``clk_core`` pairs
+  included, and gives its tree an insertion target that keeps the windows (section Synchronizers
+  below). This release lays out the ``clk_core`` reset synchronizers abutting if its tree stays
+  inside its windows, and the speed grade starts from that placement.
+
+Release 2.2 sets the ``clk_core`` first stages on their second stages once the tree stands
+(section Synchronizer placement), so all eight single-bit pairs abut while the tree builder still
+sees global placement's sinks. With the port buffer set beside the pin (section Release 2.2), its
+tree put the flop mean at 308.0 ps nominal at SS and the latest flop at 332.9 ps (run 30, trial
+E), inside the 200 to 350 ps window. The speed grade starts from that flow; the 32 Gray pointer
+pairs are not moved yet.
+
+Readings
+~~~~~~~~
+
+Two readings are used throughout, and ``make speed-paths`` rebuilds every table below from them.
+It times a database at SS at 833 ps, at 1,000 ps, and at 833 ps with SLVT swapped in memory on
+every LVT or RVT cell with an output below each margin of ``SPEED_SLVT_MARGINS``, and sorts every
+end within 700 ps of failing into a class by its start and end. ``SPEED_PATHS_DB`` names the
+database.
+
+- The speed grade placement: the netlist of commit 401dad4 synthesized at 1.0 GHz (``make
+  synth``), placed again with the speed grade's constraints (``make speed-place``) and timed with
+  ideal clocks, 5% derates, 10% on the SRAMs, 30 ps of uncertainty and the placement's wire
+  estimates, by ``make -j 2 speed-paths SPEED_SLVT_MARGINS="0 30 60"``.
+- Run 26 at 833 ps: the release 2.0 final DEF of run 26 (which run 28 rebuilt to the byte at
+  commit b9aa0e7), with the flow's extraction and its built tree (propagated clocks), timed against
+  the speed grade's constraints by ``make -j 2 speed-paths
+  SPEED_PATHS_DB=build/backend/final/quesnel_afc.def SPEED_SLVT_MARGINS="0 30"``.
+  ``SPEED_PATHS_TIMING`` names the folder of the flow's final timing on that DEF (``make
+  flow-timing``), which holds the extraction and the clock gates' views. On a final DEF the target
+  also reads the synchronizer pairs and the hold in both modes at SS and FF. Its logic was
   repaired for 1.0 GHz, so it shows what the present tree and wiring cost at the new period.
+
+Both readings are recorded as run 29.
 
 Constraints
 ~~~~~~~~~~~
 
 The functional constraints take each clock's period from one variable set next to its
 ``create_clock``, and derive every figure that depends on a period from it. The speed grade's
-constraints (``constraints/func_1g2.sdc``) set ``clk_core``'s period to 833 ps and read the
-functional ones, so the flow and sign-off can take the speed grade without an edit and without a
-new synthesis. At the default periods the constraints read exactly as before: ``write_sdc`` gives
-the same file, and the worst setup and hold figures are the same to the last digit, on the placed
-database and on run 26's final DEF in both modes.
+constraints (``constraints/func_1g2.sdc``) set ``clk_core``'s period to 833 ps, read the
+functional ones and add the clock-path slew limit, so the flow and sign-off can take the speed
+grade without an edit and without a new synthesis. When the periods became variables (commit
+d70ae01) we compared, once, the constraints before and after at the default periods: ``write_sdc``
+gave the same file, and the worst setup and hold were the same on the placed database and on run
+26's final DEF in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -2006,22 +2048,62 @@ database and on run 26's final DEF in both modes.
      - 30 and 100 ps, 8 ps, 5% and 10%
      - unchanged
      - locked limits
+   * - clock-path slew (``set_max_transition -clock_path`` on the three functional clocks)
+     - none
+     - 170 ps
+     - section Clock pin slew below
 
-From the mean clock arrival, the absolute budgets leave 353 ps for the ``fft_`` outputs, 253 ps
-for the ``rate_`` outputs and 303 ps less setup for the ``bin_`` inputs and ``fft_ready``. The scan
-ports of the ``clk_core`` chains get 416.5 ps, below the 0.5 ns that the sign-off configuration of
-release 2.0 asks of them in func. The speed grade's configuration must lower that entry to
-0.4165 ns, since the ports are idle in this mode and their budget is half a period by design.
+The scan ports of the ``clk_core`` chains get 416.5 ps, below the 0.5 ns that the sign-off
+configuration of release 2.0 asks of them in func. The speed grade's configuration must lower that
+entry to 0.4165 ns, since the ports are idle in this mode and their budget is half a period by
+design.
+
+With ideal clocks the absolute budgets leave 353 ps inside the block for the ``fft_`` outputs, 253
+ps for the ``rate_`` outputs and 303 ps less setup for the ``bin_`` inputs and ``fft_ready``,
+counted from the mean clock arrival. On the built tree each port check sets a late clock on one side
+against an early one on the other (section Clocks), so the derates take about 10% of the clock's
+arrival from those figures, and every picosecond that an output's launch register lies behind the
+reference pin costs 1.05 ps. We take the speed grade's flop mean at 295 ps and the east branch up to
+10 ps behind it (section Synchronizers below). Before common-path credit the inside times are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths
+     - Ideal clocks
+     - Built tree (SS, derates)
+     - Block register
+   * - ``fft_`` outputs
+     - 353 ps
+     - 313 ps (353 - (1.05 x 305 - 0.95 x 295))
+     - launch on the east branch, 305 ps
+   * - ``rate_`` outputs
+     - 253 ps
+     - 223.5 ps (253 - 0.10 x 295)
+     - launch at the flop mean, 295 ps
+   * - ``bin_`` inputs and ``fft_ready``
+     - 303 ps less setup
+     - 283 ps less setup (303 - (1.05 x 295 - 0.95 x 305))
+     - capture on the east branch, 305 ps
+
+The ``rate_`` outputs are the tightest. Their paths take 188.4 ps on the placement (64.6 ps of slack
+against 253 ps), which leaves about 35 ps on the built tree with the registers at the mean, and run
+26 at 833 ps reads 22.6 ps. A register 22 ps later than in run 26 would use up the rest. The
+``rate_word`` outputs come straight from the ``rate_current`` registers, whose own input paths keep
+only 22.2 ps on the placement, so scheduling those registers ahead of the reference would take the
+time from the paths that load them. Repair instead holds the ``rate_`` output paths to 30 ps of
+setup slack at SS (a path group margin of their own in the speed grade's repair), and the own clock
+check lists the ``rate_`` registers' offsets from the reference pin.
 
 Paths at 0.833 ns
 ~~~~~~~~~~~~~~~~~
 
-On the speed grade placement 603 ends fail at 833 ps (worst -114.5 ps, total -23.9 ns), and none
-fails at 1,000 ps on the same placement (worst +52.5 ps). On run 26 at 833 ps, 1,095 ends fail
+On the speed grade placement 434 ends fail at 833 ps (worst -116.0 ps, total -16.7 ns), and none
+fails at 1,000 ps on the same placement (worst +51.0 ps). On run 26 at 833 ps 1,095 ends fail
 (worst -126.7 ps, total -55.7 ns), because repair for 1.0 GHz left many paths just above zero
-there. We sorted every failing end by its start and end. The depth counts the cells between the
-launching register or macro and the capturing one, and the split gives the worst path's launch
-(clock to output, or the SRAM access), its cell delay and its wire delay.
+there. The depth counts the cells between the launching register or macro and the capturing one,
+and the split gives the worst path's launch (clock to output, or the SRAM access), its cell delay
+and its wire delay, on the placement.
 
 .. list-table::
    :header-rows: 1
@@ -2034,266 +2116,305 @@ launching register or macro and the capturing one, and the split gives the worst
      - Depth
      - Launch, cells, wires (ps)
    * - pilot multiplier partial products (pilot store read, carrier mux, 16 by 8 products)
-     - -114.5
-     - 133
-     - 52.5
+     - -116.0
+     - 131
+     - 51.0
      - -126.7 (131)
-     - 17
-     - 239.8, 635.8, 12.9
-   * - derotator partial products (sine and cosine magnitudes to the split products)
-     - -83.2
-     - 64
-     - 83.8
-     - -122.3 (96)
-     - 22
-     - 73.6, 766.7, 3.6
-   * - sums of split products (second stages of the pilot, drift and derotator products)
-     - -81.7
-     - 25
-     - 85.3
-     - -98.0 (66)
      - 14
-     - 111.2, 728.2, 3.1
+     - 239.8, 635.9, 14.0
    * - drift multiplier partial products (operand select to the 16 by 8 products)
-     - -76.1
-     - 101
-     - 90.9
+     - -77.7
+     - 92
+     - 89.3
      - -123.2 (122)
-     - 25
-     - 58.7, 787.4, 9.2
+     - 26
+     - 56.0, 777.1, 7.4
    * - estimator CORDIC (every stage of two iterations)
-     - -72.5
-     - 103
-     - 94.5
+     - -66.2
+     - 49
+     - 100.8
      - -101.3 (195)
-     - 25
-     - 67.2, 773.4, 3.3
-   * - estimator loops (gain product to delta, delta to ``rate_pulse``, increment apply)
-     - -65.1
-     - 19
-     - 101.9
-     - -112.8 (94)
-     - 24
-     - 72.7, 765.6, 5.5
-   * - prefix lag partial products and squares
-     - -64.1
-     - 70
-     - 102.9
-     - -119.7 (144)
-     - 21
-     - 73.6, 747.4, 3.7
-   * - prefix peak search
-     - -58.0
-     - 22
-     - 109.0
-     - -94.8 (126)
-     - 23
-     - 105.0, 710.9, 2.2
-   * - pilot smoothing, CPE and drift sums
-     - -49.7
-     - 35
-     - 117.3
-     - -89.7 (49)
-     - 25
-     - 62.2, 753.9, 3.6
-   * - prefix correlation accumulators
-     - -39.6
      - 27
-     - 127.4
+     - 71.3, 751.6, 4.0
+   * - estimator loops (gain product to delta, delta to ``rate_pulse``, increment apply)
+     - -63.5
+     - 6
+     - 103.5
+     - -112.8 (94)
+     - 27
+     - 67.1, 754.2, 3.0
+   * - derotator partial products (sine and cosine magnitudes to the split products)
+     - -60.3
+     - 37
+     - 106.7
+     - -122.3 (96)
+     - 23
+     - 72.3, 745.7, 2.9
+   * - sums of split products (second stages of the pilot, drift and derotator products)
+     - -54.5
+     - 14
+     - 112.5
+     - -98.0 (66)
+     - 22
+     - 68.2, 744.6, 2.5
+   * - prefix correlation accumulators
+     - -44.4
+     - 26
+     - 122.6
      - -38.8 (13)
-     - 17
-     - 74.4, 721.3, 7.0
+     - 18
+     - 58.8, 750.8, 8.0
+   * - prefix lag partial products and squares
+     - -35.3
+     - 49
+     - 131.7
+     - -119.7 (144)
+     - 22
+     - 87.3, 704.8, 6.1
+   * - pilot smoothing, CPE and drift sums
+     - -30.6
+     - 14
+     - 136.4
+     - -89.7 (49)
+     - 23
+     - 50.9, 740.3, 5.6
+   * - prefix peak search
+     - -8.7
+     - 15
+     - 158.3
+     - -94.8 (126)
+     - 22
+     - 58.1, 718.8, 2.1
+   * - B1, SRAM bank select through the read mux to the read register
+     - -2.7
+     - 1
+     - 164.3
+     - 88.1
+     - 7
+     - 71.4, 661.9, 31.0
+   * - derotator sine tables
+     - 23.7
+     - 0
+     - 190.7
+     - -76.4 (24)
+     - 12
+     - 121.6, 602.8, 17.6
+   * - pilot write-back request (``write_pending``) and pilot store inputs
+     - 53.7 and 63.4
+     - 0
+     - 220.7
+     - -2.4 (1)
+     - 12
+     - 120.5, 566.3, 18.7
    * - derotator phase accumulators
-     - -21.8
-     - 3
-     - 145.2
+     - 62.2
+     - 0
+     - 229.2
      - -24.8 (5)
      - 14
-     - 93.0, 683.3, 6.4
-   * - pilot write-back request (``write_pending``)
-     - -8.1
-     - 1
-     - 158.9
-     - -2.4 (1)
-     - 16
-     - 53.1, 699.4, 17.3
-   * - derotator sine tables
-     - 8.5
-     - 0
-     - 175.5
-     - -76.4 (24)
-     - 13
-     - 121.3, 609.9, 26.0
+     - 95.9, 597.8, 4.9
    * - register file read data and counters
-     - 33.2
+     - 74.7
      - 0
-     - 200.2
+     - 241.7
      - -30.4 (22)
-     - 15
-     - 94.9, 630.1, 2.5
+     - 10
+     - 90.1, 584.0, 11.7
    * - other ``u_prefix``, ``u_derotator`` and ``u_fft_port`` ends
-     - 4.3 to 52.4
+     - 51.9 to 100.5
      - 0
-     - 171.3 to 219.4
+     - 218.9 to 267.5
      - -41.9 to -12.2 (7)
      - 12 to 16
      -
-   * - B1, SRAM read through the read mux to the read register
-     - 47.5
+   * - ``rate_`` outputs (253 ps inside with ideal clocks)
+     - 64.6
      - 0
-     - 214.5
-     - 88.1
-     - 7
-     - 71.8, 591.3, 26.6
-   * - ``rate_`` outputs (253 ps inside)
-     - 58.6
-     - 0
-     - 225.6
+     - 231.6
      - 22.6
-     - 3
-     - 58.5, 132.8, 3.1
-   * - ``fft_`` outputs (353 ps inside)
-     - 101.1
+     - 4
+     - 53.7, 130.0, 4.7
+   * - ``fft_`` outputs (353 ps)
+     - 146.9
      - 0
-     - 268.1
+     - 313.9
      - 66.8
      - 2
-     - 91.9, 144.8, 15.3
-   * - ``bin_`` inputs and ``fft_ready`` (303 ps inside)
-     - 179.0
+     - 67.1, 127.9, 11.1
+   * - ``bin_`` inputs and ``fft_ready`` (303 ps)
+     - 143.6
      - 0
-     - 346.0
+     - 310.6
      - 77.8
      - 1
-     - 533.2 outside, 47.4, 1.8
+     - 548.4 outside, 60.9, 7.5
    * - crossings and reset inputs (833 ps bound)
-     - 492.7
+     - 471.1
      - 0
-     - 659.7
+     - 638.1
      - 506.8
      - 3
      -
 
-Nearly all of each failing path is cell delay. Wires take 2 to 17 ps on the placement, so neither
-moving cells nor buffering wires closes the gap. The classes that miss are the arithmetic cones
-between registers, 10 to 27 cells deep, which at SS take about 30 ps a cell and so fill 760 ps
-at 25 cells. B1 passes in both readings, and its worst path is the read mux select
-(``bank_select``), not the SRAM access. The port paths and crossings pass in both readings, the
-``rate_`` outputs closest at 22.6 ps in run 26 at 833 ps.
+Nearly all of each failing path is cell delay. Wires take 2 to 14 ps on the placement's failing
+paths (31 ps on B1's), so neither moving cells nor buffering wires closes the gap. The classes that
+miss are the arithmetic cones between registers, 14 to 27 cells deep, which at SS take about 30 ps a
+cell and so fill 760 ps at 25 cells. B1's worst path is the read mux select (``bank_select``), not
+the SRAM access, and it misses by 2.7 ps on this placement only. The port paths and crossings pass
+in both readings, the ``rate_`` outputs closest (section Constraints above).
 
-The placement figures move with the placement itself. A second placement of the same netlist,
-made while the speed grade's constraints also held a clock-path transition limit, gave the same
-classes in nearly the same order, each within 38 ps of the figures above (B1 at 15.6 ps, the phase
-accumulators at +16.2 ps, the derotator sine tables at -1.2 ps). We read the placement to about
-40 ps a class and take the ranking from both readings.
+The pilot correlator fix of commit 8faaf61 feeds ``symbol_start`` into ``pilot_accept``, the store
+read and write requests, ``write_pending`` and the pilot store address and enable. On the current
+RTL these ends read 53.7 ps (``write_pending``) and 63.4 ps (store address) on the placement, where
+release 2.1's netlist read -8.1 ps on an earlier placement. Run 26 at 833 ps is release 2.0's
+netlist and predates the fix.
+
+The placement figures move with the placement and with the netlist. The same netlist placed
+without the clock-path slew limit (a one-off trial of run 29) kept every failing class within 7 ps
+and moved the others by up to 26 ps (the derotator sine tables). Release 2.1's netlist, placed
+before the pilot correlator fix, read some classes far apart from this one, up to 87 ps (the phase
+accumulators at -21.8 against +65.6 ps without the limit), since a new synthesis rebuilds the
+arithmetic. We therefore read a placement to about 30 ps a class for its own netlist, read every new
+netlist again, and take the ranking from both readings.
 
 What each class needs
 ~~~~~~~~~~~~~~~~~~~~~
 
-We tried SLVT on the failing cone in memory. Every LVT or RVT cell with a negative setup slack on
-an output took its SLVT twin (clock gates and the tree excepted), and the ends were timed again.
+We tried SLVT on the failing cone in memory. Every LVT or RVT cell with an output below the margin
+took its SLVT twin (clock gates and the tree excepted), and the ends were timed again. The table
+gives each class's worst end at margin 0, and at 30 ps where it tells more.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Placement with SLVT
-     - Run 26 at 833 ps with SLVT
+     - Placement with SLVT, margin 0 and 30 ps
+     - Run 26 at 833 ps with SLVT, margin 0 and 30 ps
      - Cells of its failing cone (placement)
      - Plan
    * - pilot multiplier partial products
-     - 10.6
-     - -4.5
-     - 2,558
+     - 5.8 and 5.8
+     - -4.5 and -3.5
+     - 2,559
      - register split of the pilot store read data, SLVT on the rest
-   * - derotator partial products
-     - 31.0
-     - 36.5
-     - 851
-     - SLVT
-   * - sums of split products
-     - 12.2
-     - 43.2
-     - 540
-     - SLVT and sizing
    * - drift multiplier partial products
-     - 79.2
-     - 37.1
-     - 2,375
+     - 80.0 and 79.8
+     - 37.1 and 37.5
+     - 2,173
      - SLVT
    * - estimator CORDIC
-     - 16.4
-     - 10.9
-     - 1,664
+     - 0.2 and 70.4
+     - 10.9 and 64.7
+     - 988
      - SLVT and sizing, no split (see below)
    * - estimator loops
-     - 13.6
-     - 12.0
-     - 499
+     - 11.9 and 49.1
+     - 12.0 and 73.3
+     - 270
      - SLVT and sizing; a split of the gain product only if they stay short
+   * - derotator partial products
+     - 1.6 and 63.7
+     - 36.5 and 36.1
+     - 457
+     - SLVT
+   * - sums of split products
+     - 5.6 and 31.5
+     - 43.2 and 61.3
+     - 259
+     - SLVT and sizing
+   * - prefix correlation accumulators
+     - 80.2 and 99.3
+     - 3.1 and 105.8
+     - 440
+     - SLVT and sizing, margin target below
    * - prefix lag partial products and squares
-     - 35.9
-     - 57.0
-     - 1,543
+     - 0.6 and 53.0
+     - 57.0 and 57.1
+     - 704
+     - SLVT
+   * - pilot smoothing, CPE and drift sums
+     - 33.0 and 68.1
+     - 72.7 and 72.1
+     - 316
      - SLVT
    * - prefix peak search
-     - 2.2
-     - 37.9
-     - 448
+     - 14.5 and 32.6
+     - 37.9 and 37.9
+     - 67
      - SLVT, or a split in the search if sizing leaves it short
-   * - pilot smoothing, CPE and drift sums
-     - 20.9
-     - 72.7
-     - 578
-     - SLVT
-   * - prefix correlation accumulators
-     - 74.3
-     - 3.1
-     - 542
-     - SLVT and sizing
-   * - derotator phase accumulators
-     - 24.3
-     - 8.6
-     - 23
-     - SLVT and sizing
-   * - pilot write-back request
-     - 31.1
-     - 3.7
-     - 16
-     - SLVT and sizing
+   * - B1
+     - 75.0 and 75.0
+     - 88.0 and 88.0
+     - 7
+     - SLVT on the read mux select
    * - derotator sine tables
-     - 9.3
-     - 26.7
+     - 29.6 and 42.4
+     - 26.7 and 92.1
      - (not failing)
      - SLVT
+   * - derotator phase accumulators
+     - 62.2 and 62.2
+     - 8.6 and 116.1
+     - (not failing)
+     - SLVT and sizing, margin target below
+   * - pilot write-back request and store inputs
+     - 53.7 and 53.7
+     - 3.7 and 114.3
+     - (not failing)
+     - SLVT and sizing
    * - register file and other ends
-     - 4.3 to 53.9
-     - 9.0 to 33.0
+     - 51.9 to 100.5 and 51.9 to 100.5
+     - 9.0 to 33.0 and 34.1 to 94.2
      - (not failing)
      - SLVT where repair picks it; the register file's read data may take a register
 
+A swap at margin 0 touches only the cells of failing paths, so a class's worst end afterwards can
+be one that passed before and kept all its cells. That is why the two readings seemed to disagree
+on the correlation accumulators. Their worst failing end gains 151.8 ps on the placement (-44.4 to
++107.4 ps, ``gen_offset[0]``) and 139.6 ps on run 26 (-38.8 to +100.8 ps, ``gen_offset[3]``), so
+SLVT acts alike in both. Run 26's class figure of 3.1 ps is another end (``gen_offset[2]``,
+``sum_imag[29]``) that read +3.3 ps before the swap and lost 0.2 ps to a neighbour's larger
+input. At a margin of 30 ps that end is swapped too and the class reads 105.8 ps. The phase
+accumulators behave the same way (8.6 ps at margin 0, 116.1 ps at 30 ps). The plan column therefore
+rests on the margin 30 figures.
+
 SLVT cuts a cell's delay to 0.825 of LVT and 0.632 of RVT at SS, on the mean of eleven common
 cells in the Liberty (0.876 and 0.719 at FF). Repair for 1.0 GHz already put the worst paths on
-LVT (65 to 100% of their cell delay, 39% for the sums of split products), so LVT to SLVT is the
-step that counts, and a path of 25 cells at about 30 ps gains some 130 ps.
+LVT, so LVT to SLVT is the step that counts, and a path of 25 cells at about 30 ps gains some 130
+ps.
 
 The pilot multiplier is the only class that SLVT cannot close. Its path starts with the pilot
 store's access (239.8 ps at SS with the 10% derate), which no Vt changes, and then passes the 4:1
 carrier mux and the 16 by 8 products. We register the selected read data (``stored``, of which 32
 bits feed the products) and form the partial products in the next cycle, with the port's pilot
-operand and its valid delayed alongside. That moves every stage behind it by one cycle. The store's
-read-modify-write keeps its order, since pilots come at most every four cycles and a write-back
-still waits one cycle at most behind a read. No port sees the change.
+operand and its valid delayed alongside. That moves every stage behind the read data by one cycle.
+The end-of-symbol delay line (``ending_*``) branches off at the port stage, not behind the read
+data, so ``END_DELAY`` goes from 7 to 8 with the register. Otherwise the output registers load at
+the end of cycle 8 while the wrap term S_0 conj(S_127) reaches the drift sum in cycle 9, and
+``pilot_drift`` loses one of its 128 terms. With both changes ``pilot_valid`` comes in cycle 10.
+The store's read-modify-write keeps its order: the write-back of pilot q falls at read + 5, between
+the next reads at read + 4 and read + 8, so in regular traffic it never waits. No port sees the
+change.
 
-The CORDIC cannot take a split. Its seven stages of two iterations all fail (stages 1, 2 and 6 by 58
-to 72 ps), and one iteration a stage would add seven cycles to the pilot loop, more than the three
-cycles that the loop has to spare. It takes SLVT and sizing instead. The estimator's gain product,
-scaling and ``rate_pulse`` paths can take one register if sizing leaves them short: the gain product
-lies in the pilot loop (one cycle), and ``rate_pulse`` would move together with ``rate_word`` so
-that ``rate_strobe`` still presents the new word and the cycle after reset is kept. The prefix peak
-search can take a register too, since it ends far inside its deadline (section Pilot loop latency)
-and long before the next burst writes the sums. The register file's read data can take one if the
-acknowledge level rises a cycle later with it, which the four-phase handshake allows.
+The correlation accumulators and the phase accumulators must stay one-cycle accumulations. Each must
+reach at least 40 ps of setup slack at SS on the speed grade's placement reading, with SLVT, which
+covers the 26 ps by which a second placement of the same netlist moved a class. This placement meets
+it (99.3 and 62.2 ps at margin 30). Where a placement does not, the adder is restructured in the RTL
+as a carry-select adder, whose upper half is formed for both carries and chosen by the lower half's
+carry, which about halves the carry chain and still adds once a cycle. The input paths of the
+correlation accumulators (``take_*`` and ``addend_*`` to the sums) can also take skew within the
+window, each offset listed in the skew schedule. Skew cannot help the self-loop of a sum register,
+which launches and captures on the same clock, so the restructured adder is the remedy there.
+
+The CORDIC cannot take a split. Its seven stages of two iterations all fail, and one iteration a
+stage would add seven cycles to the pilot loop, more than the three cycles that the loop has to
+spare. It takes SLVT and sizing instead. The estimator's gain product, scaling and ``rate_pulse``
+paths can take one register if sizing leaves them short: the gain product lies in the pilot loop
+(one cycle), and ``rate_pulse`` would move together with ``rate_word`` so that ``rate_strobe``
+still presents the new word and the cycle after reset is kept. The prefix peak search can take a
+register too, since it ends far inside its deadline (section Pilot loop latency) and long before
+the next burst writes the sums. The register file's read data can take one if the acknowledge
+level rises a cycle later with it, which the four-phase handshake allows.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -2309,8 +2430,9 @@ Nothing else on the loop is split, which keeps at least one cycle in hand.
      - Release 2.0
      - Speed grade
    * - port register, pilot store read, read data register, complex multiply, CPE and drift sums
+       (``pilot_valid``)
      - 9
-     - 10
+     - 10 (``END_DELAY`` 8)
    * - request queue and arctangent of the CPE
      - 12
      - 12
@@ -2321,17 +2443,22 @@ Nothing else on the loop is split, which keeps at least one cycle in hand.
      - 27
      - 28 (29)
 
+The bench runs at 1.0 and 0.833 ns check the register bit-exact against the model, and ``make
+bench-pilot-loop`` at both periods must print ``FIGURE pilot_loop_cycles`` 28 (29 with the gain
+split).
+
 The derotator is not split. Each stage added between B0 and ``fft_data`` would lengthen the 10
 cycles that, with the 30-cycle pilot bound, leave the FFT 3,000 cycles for its round trip out of
 3,043. Three stages would still fit that budget, though each would also keep one more of the FFT
 port's 16 credits in flight, which the bench's burst length of 576 cycles would have to confirm.
-SLVT closes the derotator with 31 ps or more in both readings, so we keep its latency.
+SLVT closes the derotator with 31 ps or more in both readings at a margin of 30 ps, so we keep its
+latency.
 
 SLVT share
 ~~~~~~~~~~
 
 SLVT may make up at most 28% of the cells, and release 2.0 uses none. The share depends on how
-much margin the swap aims for:
+much margin the swap aims for (cells counted without fill, decap and taps):
 
 .. list-table::
    :header-rows: 1
@@ -2341,28 +2468,32 @@ much margin the swap aims for:
      - Share
      - Worst setup at 833 ps
    * - speed grade placement, margin 0
-     - 12,277 of 65,429
-     - 18.8%
-     - 2.2 ps
+     - 8,628 of 65,612
+     - 13.2%
+     - 0.2 ps
    * - speed grade placement, margin 30 ps
-     - 17,662 of 65,429
-     - 27.0%
-     - 10.6 ps
+     - 13,032 of 65,612
+     - 19.9%
+     - 5.8 ps
    * - speed grade placement, margin 60 ps
-     - 22,303 of 65,429
-     - 34.1%
-     - 14.1 ps
+     - 17,436 of 65,612
+     - 26.6%
+     - 5.8 ps
    * - run 26 at 833 ps, margin 0
      - 17,538 of 67,412
      - 26.0%
      - -4.5 ps
+   * - run 26 at 833 ps, margin 30 ps
+     - 21,918 of 67,412
+     - 32.5%
+     - -3.5 ps
 
 The worst figure stops rising above a margin of 30 ps because it is the pilot multiplier, which
-the register split removes along with most of its 2,558 cells of cone (about 4% of the cells). On
-run 26 at 833 ps the failing cone takes 26.0%, on logic that repair left just above zero at
-1.0 GHz. We therefore expect about 20% SLVT and plan for at most 24%. A swap by slack alone would
-reach the 28% cap on the routed design, so timing repair sizes first and takes SLVT only where a
-path misses by more than sizing recovers.
+the register split removes along with most of its 2,559 cells of cone (about 4% of the cells). On
+run 26 at 833 ps a swap by slack alone takes 26.0% at margin 0 and 32.5% at 30 ps, over the cap,
+on logic that repair left just above zero at 1.0 GHz. Timing repair therefore sizes first and
+takes SLVT only where a path misses by more than sizing recovers. We expect about 20% SLVT, as on
+the placement at a margin of 30 ps, and plan for at most 24%.
 
 Clock pin slew
 ~~~~~~~~~~~~~~
@@ -2371,26 +2502,40 @@ At SS, run 26's tree holds every clock pin under 163.9 ps (15,448 clock network 
 final DEF with the flow's extraction). The worst nine pins are the inputs of the SRAM group
 buffers (110.5 to 163.9 ps), which the SRAM trunk drives across the die, and every other pin of
 the tree lies under 101.7 ps. At the sinks the registers read up to 67.6 ps, the macros 76.3 ps
-and the clock gates 88.6 ps.
+and the clock gates 88.6 ps. The worst pin, the pilot stack's group buffer input, rose 13.7 ps
+from run 24 (150.2 ps) without a traced cause, so run 26 keeps only 6.1 ps of margin to 170 ps
+there.
 
-We hold every clock pin to 170 ps at SS. The present tree meets that at every corner, since its
-worst pin reads 163.9, 156.6 and 155.1 ps at SS, TT and FF (run 26, clock slew report). The speed
-grade's SDC states the limit as ``set_max_transition -clock_path 170`` on the three functional
-clocks. OpenSTA applies a clock-path limit only while the clock is ideal, whose slew it takes as
-zero, so after the tree the line checks nothing, although on the placement it still moved cells
-(section Paths at 0.833 ns). The clock slew report, which reads every pin of the tree, therefore
-measures the limit on the final layout at every corner and fails ``make signoff`` above 170 ps. A limit of
-110 ps would hold the SRAM trunk to the edges of the rest of the tree, at the cost of one repeater
-on each of its nine group buffer wires.
+The speed grade holds every clock pin to 170 ps at SS, TT and FF in both modes. Its constraints
+state the limit as ``set_max_transition -clock_path 170`` on ``clk_core``, ``clk_adc`` and
+``clk_reg``. OpenSTA applies a clock-path limit only while the clocks are ideal, whose slew it
+takes as zero, so the line acts on placement and checks nothing on the built tree.
+
+- The tree is built to the limit at SS. The clock-tree stage gives the tree builder a maximum slew
+  of 150 ps, and the SRAM trunk gets one repeater on each of its nine group buffer wires, which
+  brings those inputs to about 110 ps, the edges of the rest of the tree. The ECO stage takes a
+  clock size only if every tree pin below it stays within 170 ps at SS, as it already does for
+  the register pins within 75 ps (section Clock pin slew under Clocks).
+- The clock slew report becomes a check for the speed grade. ``make clock-slew``, a report for
+  tracing in this release, reads every pin of the tree (buffers, gates, muxes and clock pins, the
+  ``scan_clk`` repeaters and muxes included) in both modes at SS, TT and FF on the final DEF, and
+  fails ``make signoff`` where one is over 170 ps. Sign-off's electrical check would not see the
+  SDC's clock-path limit, so this check is where the limit is measured.
+
+``scan_clk`` gets no limit in ``constraints/shift.sdc``. The shift constraints are read only after
+the tree is built (by the post-tree repair and the ECO stage), where OpenSTA checks no clock-path
+limit, so the line would change nothing in the flow. The same file also serves this release, whose
+slew report is not a check. The shift-mode tree is held to 170 ps all the same, because the check
+above reads shift mode at every corner (run 17 read 176.7 ps on a shift-mode tree buffer at SS).
 
 Synchronizers
 ~~~~~~~~~~~~~
 
 The resolution time of a pair is the period less the first stage's clock to output, the path
 between the stages (its reset gate and any wire or buffer), the second stage's setup time and the
-skew between their clocks. The plan's earlier figures take off the 30 ps uncertainty as well
-(716.1 ps for ``u_core_reset_sync``). Only the ``clk_core`` pairs lose time at the speed grade,
-167 ps each. The figures come from run 26's final DEF at SS.
+skew between their clocks. It is the setup slack of the path between the stages plus the setup
+uncertainty (30 ps for ``clk_core``, 100 ps for ``clk_adc`` and ``clk_reg``). Only the ``clk_core``
+pairs lose time at the speed grade, 167 ps each. The figures come from run 26 at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -2398,90 +2543,114 @@ skew between their clocks. The plan's earlier figures take off the 30 ps uncerta
    * - Pair
      - Clock
      - Distance (um)
-     - Clock to output, between, setup, skew (ps)
+     - Path between the stages (ps)
      - Resolution at release 2.0 (ps)
      - Resolution at 833 ps (ps)
    * - ``u_core_reset_sync``
      - ``clk_core``
      - 91.7
-     - 110.4, 99.5, 23.9, 20.1
+     - 99.5
      - 746.1
      - 579.1
    * - ``u_adc_reset_core_sync``
      - ``clk_core``
      - 36.9
-     - 130.1, 29.1, 30.8, 15.2
+     - 29.1
      - 794.9
      - 627.9
    * - ``u_regs.u_bridge.u_request_sync``
      - ``clk_core``
      - 0.9
-     - 127.8, 28.9, 29.9, 1.4
+     - 28.9
      - 812.1
      - 645.1
    * - ``u_fifo.u_write_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
      - ``clk_core``
      - 0.9 to 4.2
-     - 96.9 to 102.6, 22.3 to 23.9, 30.9 to 34.5, 0.6 to 19.3
+     - 22.3 to 23.9
      - 822.7 to 845.0
      - 655.7 to 678.0
    * - ``u_fifo.u_read_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
      - ``clk_adc``
      - 0.7 to 5.4
-     - 109.6 to 119.2, 22.1 to 23.7, 27.7 to 32.1, -2.4 to 3.4
+     - 22.1 to 23.7
      - 3,981.5 to 3,997.9
      - unchanged
    * - ``u_adc_reset_sync``, ``u_core_reset_adc_sync``, ``u_input.u_read_active_sync``
      - ``clk_adc``
      - 0.3 to 0.6
-     - 96.7 to 109.6, 15.4 to 21.8, 27.6 to 29.3, 1.5 to 1.6
+     - 15.4 to 21.8
      - 3,999.5 to 4,016.9
      - unchanged
    * - ``u_reg_reset_sync``, ``u_regs.u_bridge.u_ack_sync``
      - ``clk_reg``
      - 0.5 and 0.8
-     - 87.5 and 92.7, 18.8 and 23.4, 36.8 and 36.9, 0.2 and 0.1
+     - 18.8 and 23.4
      - 3,856.7 and 3,846.9
      - unchanged
 
 The speed grade sets every first stage on its second, the ``clk_core`` pairs and the Gray pointer
-bits included, so that all 40 pairs abut. The two reset synchronizers of ``clk_core`` then gain what
-their wire and buffer take, up to 99 and 50 ps (579.1 and 627.9 ps today, against 645.1 to 678.0 ps
-for the abutting ``clk_core`` pairs). The tree builder then sees its sinks in other places, which in
-run 25 (trial A) gave a tree 17 ps later. The speed grade builds its own tree from scratch, so its
-windows are met on that tree and not on release 2.0's. The floorplan check reads the single bit
-pairs only, and must read the 32 Gray pointer pairs as well.
+bits included, so that all 40 pairs abut. The two reset synchronizers of ``clk_core`` then gain
+what their distance takes, up to about 66 and 17 ps (579.1 and 627.9 ps today, against 645.1 ps
+for the abutting request pair and up to 678.0 ps for the pointer pairs).
+
+Of the two ways to treat the ``clk_core`` pairs, leaving them where global placement puts them and
+justifying 579.1 ps by a failure rate would need the resolution constant and window of the ASAP7
+flop, which no view of the kit gives. We take the other way and move the pairs, which reverses for
+the speed grade the decision of section Synchronizer placement. That decision kept the pairs in
+place because moving two ``clk_core`` sinks gave run 25's trial A a tree 16 ps later (flop mean
+328.8 against 312.8 ps nominal), which missed the insertion window (latest late arrival 360.5 ps)
+and the east port window (325.1 to 329.6 ps). The tree builder had no insertion target then. The
+speed grade's tree has one: a flop mean of at most 295 ps nominal at SS, 17.8 ps below release 2.0's
+312.8 ps, held by the clock-tree stage and read by the own clock check. The ECO sizes the east
+branch toward the flop mean, so the branch then lies at 290 to 305 ps, inside 280 to 320 ps. The
+latest late arrival stays near 318 ps on run 26's tree shape (23.3 ps above the mean) and near 327
+ps on trial A's (31.7 ps), both under 350 ps. The floorplan check must hold all 40 pairs to 5 um,
+the ``clk_core`` pairs and the 32 Gray pointer pairs (``stage1[n]``) included, where it now holds
+the single-bit pairs outside ``clk_core`` only.
 
 Hold
 ~~~~
 
 SLVT makes the swapped cells faster at FF as well, by 12% against LVT and 28% against RVT, and
-the hold paths through them lose that much of their delay. We timed run 26's final DEF at FF and
-SS with the 17,538 cells of its failing cone on SLVT (the trial of section SLVT share):
+the hold paths through them lose that much of their delay. Run 26's final DEF was timed with the
+17,538 cells of its failing cone on SLVT (margin 0, section SLVT share) in both modes at FF and
+SS. The cells are chosen at SS in func and the same list is swapped in every scene.
 
 .. list-table::
    :header-rows: 1
 
-   * - Func hold, run 26's final DEF
+   * - Hold, run 26's final DEF
      - Release 2.0
      - With SLVT on the failing cone
-   * - worst at FF
-     - 5.97 ps
-     - 0.84 ps
-   * - ends under the 5 ps margin at FF
+   * - func, worst at FF
+     - 6.0 ps
+     - 0.8 ps
+   * - func, ends under the 5 ps margin at FF
      - 0
      - 11 (22.6 ps short in all)
-   * - worst at SS
-     - 19.46 ps
-     - 6.25 ps
+   * - func, worst at SS
+     - 19.5 ps
+     - 6.3 ps
+   * - shift, worst at FF
+     - 6.0 ps
+     - 0.8 ps
+   * - shift, ends under the 5 ps margin at FF
+     - 0
+     - 11 (22.6 ps short in all), the same ends as in func
+   * - shift, worst at SS
+     - 15.6 ps
+     - 6.3 ps
 
 Seven of the eleven short ends are write data inputs of the pilot stores, fed by the smoothed
 correlations, and four are scan inputs of flops in the prefix store, the derotator (two) and the
-pilot sums. Release 2.0 holds 2,060 hold buffers (192.7 um2, 1.80% of the cell area, own hold buffer
-check on run 26's database). The eleven short ends need about one BUFx2 each (15 ps at FF), so SLVT
-adds some ten buffers. The hold buffers stay near 1.8% of the cell area, within the 4% aim and far
-within the 10% limit. The SRAM inputs, the ``adc_`` inputs and the scan links, which hold most of
-the buffers, do not change with the period.
+pilot sums. Shift mode adds no short end of its own, and no end falls under the margin at SS in
+either mode. Release 2.0 holds 2,060 hold buffers (192.7 um2, 1.80% of the cell area, own hold
+buffer check on run 26's database). The eleven short ends need about one BUFx2 each (15 ps at FF),
+so SLVT adds some ten buffers, and the hold buffers stay near 1.8% of the cell area, within the 4%
+aim and far within the 10% limit. The SRAM inputs and the scan links change with SLVT, as these
+ends show, though not with the period, so the own hold buffer check on the speed grade's final
+database, over both modes, is what settles the count.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -2490,7 +2659,9 @@ Release 2.0 signed off 100.18 mW in the workload run and 0.59% (4.10 mV) of stat
 The split by kind comes from run 24's sign-off power, which read 100.15 mW on the same netlist,
 within 0.03 mW of run 26. At 1.2 GHz every per-cycle term grows by 1.2. The samples arrive at the
 same rate, so the datapath switches as often per second as before and only its idle cycles grow. The
-cell leakage grows with the SLVT cells, which leak 10.1 times as much as LVT at TT.
+cell leakage grows with the SLVT cells, which leak 10.1 times as much as LVT at TT. The SRAM power
+that the specification gives (1.5 and 1.0 mW a macro) is a fixed figure of the speed grade's locked
+limits, as of release 2.0's, so sign-off adds the same 28.00 mW.
 
 .. list-table::
    :header-rows: 1
@@ -2505,8 +2676,8 @@ cell leakage grows with the SLVT cells, which leak 10.1 times as much as LVT at 
      - 64.64
    * - SRAM power given by the specification (1.5 and 1.0 mW a macro)
      - 28.00
-     - 1.2
-     - 33.60
+     - fixed by the limits
+     - 28.00
    * - clock tree and clock gates
      - 3.61
      - 1.2
@@ -2522,13 +2693,16 @@ cell leakage grows with the SLVT cells, which leak 10.1 times as much as LVT at 
    * - leakage (SRAMs 2.58, cells 0.02)
      - 2.60
      - cells 3.2 with 24% SLVT
-     - 2.66
+     - 2.64
    * - total
      - 100.15
      -
-     - 118.9 to 119.7
+     - 113.3 to 114.1
 
-We estimate 119 to 120 mW for the speed grade, 1.19 to 1.20 times release 2.0. Static IR drop
-follows the current at the same supply, so it rises from 0.59% to about 0.71% (4.9 mV), within the
-2% limit. The SRAMs' power comes from their typical views and the specification's figures, so
-both remain estimates.
+Sign-off should read 113 to 114 mW for the speed grade, 1.13 to 1.14 times release 2.0. Static IR
+drop follows the current at the same supply, so it rises from 0.59% to about 0.67% (4.7 mV), within
+the 2% limit. The macros themselves draw more at 1.2 GHz. If their specification figure scales by
+1.2 like their clock pins, to 33.60 mW, the block draws 118.9 to 119.7 mW and the IR drop reaches
+about 0.71% (4.9 mV). That figure is an estimate of the silicon and not what sign-off measures.
+The SRAMs' power comes from their typical views and the specification's figures, so both remain
+estimates.

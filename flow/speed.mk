@@ -24,23 +24,54 @@ $(SPEED_DIR)/8_place.odb: $(SYNTH_NETLIST) $(SPEED_SCRIPTS) $(FLOW_COMMON) $(SPE
 speed-place: $(SPEED_DIR)/8_place.odb
 
 # PATHS BY CLASS
-# The placed speed grade timed at SS with ideal clocks, at 833 ps, at 833 ps with SLVT on every
-# failing cell, and at 1,000 ps, and every failing end sorted into a class by its start and end.
-SPEED_PATHS := $(SPEED_DIR)/paths
+# A database timed at SS at 833 ps, at 833 ps with SLVT on every cell below each margin of
+# SPEED_SLVT_MARGINS, and at 1,000 ps, and every failing end sorted into a class by its start and
+# end. SPEED_PATHS_DB is a placed database (ideal clocks, wire estimates) or a final DEF (built tree),
+# which is read with the extraction and clock gate views that the flow's final timing left in
+# SPEED_PATHS_TIMING. A final DEF also gets its synchronizer pairs at both periods and its hold in
+# both modes at SS and FF, before and after the swap of the first margin.
+SPEED_PATHS_DB ?= $(SPEED_DIR)/8_place.odb
+SPEED_PATHS_TIMING ?= $(FLOW_TIMING)/run
+SPEED_SLVT_MARGINS ?= 0
+SPEED_PATHS_FINAL := $(filter %.def,$(SPEED_PATHS_DB))
+SPEED_PATHS ?= $(SPEED_DIR)/paths_$(if $(SPEED_PATHS_FINAL),final,placed)
+SPEED_MARGIN := $(firstword $(SPEED_SLVT_MARGINS))
+SPEED_HOLD_SCENES := $(if $(SPEED_PATHS_FINAL),func_SS func_FF shift_SS shift_FF)
+SPEED_PATHS_INPUTS := $(SPEED_PATHS_DB) flow/speed_paths.tcl $(SPEED_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+SPEED_PATHS_RUN = $(if $(SPEED_PATHS_FINAL),PATHS_DEF=$(SPEED_PATHS_DB) PATHS_TIMING=$(SPEED_PATHS_TIMING) $(TIMER), \
+  FLOW_DIR=$(patsubst %/,%,$(dir $(SPEED_PATHS_DB))) $(LAYOUT)) flow/speed_paths.tcl > $@.run 2>&1 \
+  || { tail -20 $@.run; echo "FAIL speed paths: $(@F)"; exit 1; }; mv $@.run $@
 
-$(SPEED_PATHS)/classes.txt: $(SPEED_DIR)/8_place.odb flow/speed_paths.tcl flow/speed_classes.py $(SPEED_SDC) $(FUNC_SDC)
-	@mkdir -p $(SPEED_PATHS)
-	@rm -f $(SPEED_PATHS)/*.classes $(SPEED_PATHS)/*.cones
-	@FLOW_DIR=$(SPEED_DIR) FUNC_SDC=$(SPEED_SDC) PATHS_OUT=$(SPEED_PATHS)/833 PATHS_SLVT=0 \
-	  $(LAYOUT) flow/speed_paths.tcl > $(SPEED_PATHS)/833.log 2>&1 & \
-	FLOW_DIR=$(SPEED_DIR) PATHS_OUT=$(SPEED_PATHS)/1000 $(LAYOUT) flow/speed_paths.tcl > $(SPEED_PATHS)/1000.log 2>&1; \
-	wait; \
-	for result in 833.classes 833.slvt.classes 833.cones 1000.classes; do \
+$(SPEED_PATHS)/1000.log: $(SPEED_PATHS_INPUTS)
+	@mkdir -p $(@D)
+	@PATHS_OUT=$(SPEED_PATHS)/1000 $(SPEED_PATHS_RUN)
+
+$(SPEED_PATHS)/m%.log: $(SPEED_PATHS_INPUTS)
+	@mkdir -p $(@D)
+	@FUNC_SDC=$(SPEED_SDC) PATHS_SLVT=$* PATHS_OUT=$(SPEED_PATHS)/m$* $(SPEED_PATHS_RUN)
+
+# A scene's hold, with the cells that the first margin swapped at SS.
+$(SPEED_PATHS)/hold_%.log: $(SPEED_PATHS)/m$(SPEED_MARGIN).log
+	@FUNC_SDC=$(SPEED_SDC) PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SWAP=$(SPEED_PATHS)/m$(SPEED_MARGIN).swap PATHS_OUT=$(SPEED_PATHS)/$* $(SPEED_PATHS_RUN)
+
+$(SPEED_PATHS)/classes.txt: $(SPEED_PATHS)/1000.log $(foreach margin,$(SPEED_SLVT_MARGINS),$(SPEED_PATHS)/m$(margin).log) \
+    $(foreach scene,$(SPEED_HOLD_SCENES),$(SPEED_PATHS)/hold_$(scene).log) flow/speed_classes.py
+	@for result in m$(SPEED_MARGIN).classes m$(SPEED_MARGIN).slvt.classes m$(SPEED_MARGIN).cones 1000.classes \
+	    $(if $(SPEED_PATHS_FINAL),1000.synchronizers m$(SPEED_MARGIN).synchronizers); do \
 	  test -s $(SPEED_PATHS)/$$result || { echo "FAIL speed paths: no $$result"; exit 1; }; \
 	done
-	@grep -h "^speed paths:" $(SPEED_PATHS)/833.log > $@
-	@python3 flow/speed_classes.py $(SPEED_PATHS)/833.classes $(SPEED_PATHS)/1000.classes \
-	  $(SPEED_PATHS)/833.slvt.classes $(SPEED_PATHS)/833.cones >> $@
+	@echo "speed paths: $(SPEED_PATHS_DB)" > $@
+	@for margin in $(SPEED_SLVT_MARGINS); do grep -h "^speed paths:" $(SPEED_PATHS)/m$$margin.log; done >> $@
+	@python3 flow/speed_classes.py $(SPEED_PATHS)/m$(SPEED_MARGIN).classes $(SPEED_PATHS)/1000.classes \
+	  $(SPEED_PATHS)/m$(SPEED_MARGIN).slvt.classes $(SPEED_PATHS)/m$(SPEED_MARGIN).cones \
+	  $(foreach margin,$(wordlist 2,9,$(SPEED_SLVT_MARGINS)),$(SPEED_PATHS)/m$(margin).slvt.classes) >> $@
+	@for scene in $(SPEED_HOLD_SCENES); do grep -h "^speed hold" $(SPEED_PATHS)/hold_$$scene.log; done >> $@
+	@if [ -n "$(SPEED_PATHS_FINAL)" ]; then \
+	  echo; echo "Synchronizer pairs at SS: clock, distance (um), path between the stages, slack at 1,000 and 833 ps"; \
+	  paste $(SPEED_PATHS)/1000.synchronizers $(SPEED_PATHS)/m$(SPEED_MARGIN).synchronizers | cut -f 1-5,10 | sort; \
+	fi >> $@
 	@cat $@
 
+# make speed-paths -j 2 runs two sessions at a time.
 speed-paths: $(SPEED_PATHS)/classes.txt

@@ -2,8 +2,9 @@
 """Failing ends of the speed grade's placement by class, at 833 ps beside the same placement at 1,000 ps.
 
 Arguments: the ends at 833 ps, the ends at 1,000 ps, and optionally the ends at 833 ps with SLVT on
-the failing cone and the cones of the failing ends.
+the failing cone, the cones of the failing ends, and the ends with SLVT at further margins.
 """
+import os
 import re
 import sys
 
@@ -81,9 +82,12 @@ def main():
             fields = line.rstrip("\n").split("\t")
             ends[fields[3]] = classify(*fields[2:6])
     cone = cones(sys.argv[4], ends) if len(sys.argv) > 4 else {}
-    print(f"Worst path of each class at SS, ideal clocks, placement estimates; ends within 700 ps of failing")
+    further = [(os.path.basename(name).split(".")[0], read(name)[1]) for name in sys.argv[5:]]
+    print("Worst path of each class at SS, ends within 700 ps of failing. On a built tree the launch and the")
+    print("required time include the clock's arrival.")
     print(f"{'class':40} {period:>7.0f}ps {'fail':>5} {'tns':>9} {base_period:>6.0f}ps {'fail':>5} {'SLVT':>7} {'cone':>6}  "
-          f"{'depth':>5} {'range':>7} {'launch':>6} {'cells':>6} {'LVT':>4} {'wires':>6} {'outside':>7} {'required':>8}")
+          f"{'depth':>5} {'range':>7} {'launch':>6} {'cells':>6} {'LVT':>4} {'wires':>6} {'outside':>7} {'required':>8}"
+          + "".join(f" {'SLVT ' + label:>9}" for label, _ in further))
     for name, entry in sorted(fast.items(), key=lambda item: item[1]["worst"]):
         fields = entry["path"]
         other = base.get(name)
@@ -97,9 +101,10 @@ def main():
             detail = (f"{depth:5d} {min(depths):3d}-{max(depths):<3d} {launch:6.1f} {cells:6.1f} {100 * low_vt:3.0f}% {wires:6.1f} "
                       f"{outside:7.1f} {float(fields[1]):8.1f}")
         else:
-            detail = ""
+            detail = f"{'':56}"
+        more = "".join(f" {ends[name]['worst']:9.1f}" if name in ends else f" {'-':>9}" for _, ends in further)
         print(f"{name:40} {entry['worst']:9.1f} {entry['failing']:5d} {entry['tns']:9.1f} {base_worst} {base_failing} "
-              f"{swapped} {cells_in_cone}  {detail}")
+              f"{swapped} {cells_in_cone}  {detail}{more}")
     if cone:
         print(f"cells in all failing cones: {len(set().union(*cone.values()))}")
     print()
