@@ -834,3 +834,126 @@ design and of the specification are these:
        ``clk_reg``, a reset of at least four ``clk_reg`` cycles and 8 ns.
      - stated; no bench run uses a ``clk_reg`` slower than 7.1 ns
 
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan section Speed grade at 1.2 GHz was read against the requirements, both sets of locked
+limits, the rest of the plan, the interface notes, the constraints and the RTL by a reviewer who
+had no part in it. It worked the port budgets, the pilot loop count with the proposed register,
+the store's read-modify-write order, throughput and buffer fill at 0.833 ns, the synchronizer,
+SLVT and power arithmetic, and found those sound. The faults, and what the section now says:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The speed grade claimed to keep the function but named no bench run at 0.833 ns. At that
+       clock ratio ``reset_traffic`` failed ("the last burst did not finish") for seeds 1 and 2,
+       and one RTL fault had already been found there (commit 8faaf61).
+     - critical
+     - Section Dependencies names this release's bench at 0.833 ns as the function's proof
+       (``make bench-periods``, CI's ``bench_core_0833``). The speed grade's RTL changes go in
+       only with every one of those runs passing, ``reset_traffic`` included.
+     - ``make bench-periods`` (all five settings); CI's ``bench_core_0833``
+   * - G2
+     - The plan abutted the ``clk_core`` synchronizer pairs, which in run 25 (trial A) gave a tree
+       about 17 ps later that missed the insertion window (360.5 ps) and the east window (325.1 to
+       329.6 ps). Nothing pulled the tree back, and the plan's own decision was reversed without a
+       reason.
+     - serious
+     - Way (b): all 40 pairs abut, and the tree's flop mean is held to at most 295 ps nominal at SS,
+       17.8 ps below release 2.0's 312.8 ps, so the east branch lies at 290 to 305 ps. Way (a)
+       would need the ASAP7 flop's resolution constant, which no view gives. The floorplan check
+       holds all 40 pairs to 5 um. This release's abutment result is given beside it.
+     - own clock check (flop mean, insertion and east windows) on a speed grade trial with the pairs
+       moved; floorplan check on all 40 pairs
+   * - G3
+     - The clock-path limit of 170 ps stood in no constraint file, nothing built the tree to it,
+       and OpenSTA checks such a limit only on ideal clocks. Run 26 keeps 6.1 ps at the pilot
+       stack's group buffer, and run 17 read 176.7 ps on a shift-mode tree buffer at SS.
+     - serious
+     - ``constraints/func_1g2.sdc`` holds ``set_max_transition -clock_path 170`` on the three
+       functional clocks. The tree builder gets a 150 ps slew bound and the SRAM trunk one repeater
+       a group buffer wire, and the ECO stage keeps tree pins within 170 ps. The clock slew report
+       becomes a check that fails ``make signoff`` in both modes at SS, TT and FF. ``scan_clk``
+       gets no SDC line, since the shift constraints are read only on the built tree, and the
+       check reads shift mode.
+     - ``make clock-slew`` as a failing part of ``make signoff`` on the speed grade's final DEF,
+       both modes, three corners, at most 170 ps
+   * - G4
+     - The inside times of the port paths were ideal-clock figures. A built tree sets a late clock
+       against an early one, about 29 ps, and the ``rate_`` registers' offset costs 1.05 ps for
+       each ps, so a register 22 ps later than in run 26 makes the ``rate_`` slack negative.
+     - serious
+     - Inside times with derates: 313 ps for ``fft_``, 223.5 ps for ``rate_`` and 283 ps less setup
+       for ``bin_`` and ``fft_ready``, at a flop mean of 295 ps and the east branch 10 ps behind.
+       Repair holds the ``rate_`` outputs to 30 ps of setup slack at SS, since scheduling their
+       registers early would take time from the paths that load them (22.2 ps on the placement). The own clock check lists their
+       offsets.
+     - sign-off port budget and slack items under the speed grade's configuration; own clock check
+       listing the ``rate_`` registers' offsets
+   * - G5
+     - The correlation and phase accumulators must stay one-cycle, and run 26 read them at 3.1 and
+       8.6 ps after SLVT, with no remedy left. The two readings also seemed to disagree on what
+       SLVT gains (114 against 42 ps).
+     - serious
+     - A swap at margin 0 leaves passing ends untouched, and run 26's 3.1 ps is such an end. The
+       worst failing end gains 139.6 and 151.8 ps in the two readings, and at a margin of 30 ps run
+       26 reads 105.8 and 116.1 ps. Each class must reach 40 ps on the placement reading with SLVT,
+       and otherwise takes a carry-select adder in the RTL. Skew may serve the input paths, within
+       the window and listed, but never the self-loop.
+     - ``make speed-paths`` class table on the speed grade's placed and final databases,
+       accumulators at least 40 ps on the placement; sign-off slack; own clock check for any offset
+   * - G6
+     - Several tables (run 26 at 833 ps, SLVT margins 30 and 60, hold with SLVT, synchronizer
+       delays, the slew-limit placement, the ``write_sdc`` comparison) came from scripts outside
+       the project, and no run recorded the study.
+     - serious
+     - ``make speed-paths`` takes ``SPEED_PATHS_DB`` (placed database or final DEF),
+       ``SPEED_PATHS_TIMING`` and ``SPEED_SLVT_MARGINS``, and on a final DEF also reads the
+       synchronizer pairs and the hold in both modes at SS and FF. Every table of the section was
+       remade with it. The study is run 29, and the slew-limit trial and the ``write_sdc``
+       comparison are marked as one-off.
+     - run 29; a rerun of ``make speed-paths`` reproduces each table
+   * - G7
+     - The readings came from release 2.1's netlist and release 2.0's DEF, before the pilot
+       correlator fix (8faaf61), which lies on the ``write_pending`` and store-input paths that
+       read -8.1 and -2.4 ps.
+     - minor
+     - The baseline is commit 401dad4. The netlist was synthesized again and placed at 833 ps, and
+       those ends read 53.7 ps (``write_pending``) and 63.4 ps (store address) on the placement.
+     - ``make speed-paths`` on a netlist of the current RTL (run 29)
+   * - G8
+     - With the pilot store read register, the end-of-symbol delay line (``END_DELAY`` 7), which
+       branches off at the port stage, loads the output registers in cycle 8 while the wrap term
+       S_0 conj(S_127) arrives in cycle 9, so ``pilot_drift`` loses one of its 128 terms.
+     - minor
+     - ``END_DELAY`` goes from 7 to 8 with the register, which puts ``pilot_valid`` at cycle 10
+       and the loop at 28 cycles.
+     - bench runs at 1.0 and 0.833 ns, bit-exact against the model; ``make bench-pilot-loop`` at
+       both periods prints ``FIGURE pilot_loop_cycles`` 28 (29 with the gain split)
+   * - G9
+     - Hold with SLVT was read in func mode only, though sign-off times shift mode too, and four of
+       the eleven short ends were scan inputs.
+     - minor
+     - Run 26 read with the SLVT cone in both modes at FF and SS. Shift mode adds no short end
+       (the same 11 ends at FF, 22.6 ps short, and 6.3 ps at SS in both modes), so about ten
+       buffers are added.
+     - run 29's hold table; own hold buffer check on the speed grade's final database
+   * - G10
+     - The power estimate scaled the specification's SRAM figure of 28.00 mW by 1.2, while the
+       speed grade's locked limits keep ``macro_mw`` at 1.5 and 1.0 mW, so sign-off reads about
+       113 to 114 mW and not 119 to 120 mW. The leakage row read 2.66 for 2.64 mW.
+     - minor
+     - The specification's 28.00 mW stays as the limits fix it, giving 113.3 to 114.1 mW and 0.67%
+       of IR drop. The macros' physical 1.2 times (118.9 to 119.7 mW, 0.71%) is a separate
+       estimate, and leakage reads 2.64 mW.
+     - sign-off ``power`` and ``ir`` items under the speed grade's configuration, against the
+       estimate
