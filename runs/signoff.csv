@@ -18,22 +18,3 @@ quesnel_afc,setup_slack_ns,0.040321
 quesnel_afc,synth_cells,61105
 quesnel_afc,timed_endpoints,59411
 quesnel_afc,wire_length_um,365406
-quesnel_afc_eco,bench_burst_cycles,576
-quesnel_afc_eco,bench_frame_cycles,2310
-quesnel_afc_eco,bench_rate_excursion_acquisition_lsb,11140
-quesnel_afc_eco,bench_rate_excursion_tracking_lsb,9316
-quesnel_afc_eco,bench_rate_step_acquisition_lsb,2503
-quesnel_afc_eco,bench_rate_step_tracking_lsb,228
-quesnel_afc_eco,cell_area_um2,10693.9
-quesnel_afc_eco,core_area_um2,41885.4
-quesnel_afc_eco,die_area_um2,43672.3
-quesnel_afc_eco,excepted_endpoints,638
-quesnel_afc_eco,exceptions,20
-quesnel_afc_eco,hold_slack_ns,0.005969
-quesnel_afc_eco,max_delays_ns,1
-quesnel_afc_eco,period_ns,1
-quesnel_afc_eco,power_mw,100.176
-quesnel_afc_eco,setup_slack_ns,0.040321
-quesnel_afc_eco,synth_cells,60941
-quesnel_afc_eco,timed_endpoints,59411
-quesnel_afc_eco,wire_length_um,365512
