@@ -638,6 +638,33 @@ if {[dict size $marked] || [dict size $repairs] || [dict size $resized]} {
   scene_slacks after
 }
 
+# EAST PORT LEAVES ON THE ROUTED WIRES
+# The east leaves were evened out before the last reroutes, and a leaf that the tree stage gave a
+# delay buffer can drift most: in run 30 the port_index leaf ended 13.6 ps behind the port_bin
+# leaves. While the east registers spread over more than the limit, each leaf, and the delay
+# buffer ahead of it, is sized toward the branch's mean.
+set east_delay_sizes [concat BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R $east_fine]
+proc even_east_leaves {limit} {
+  set arrivals [lmap pin $::east_pins {late_arrival $pin}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {$spread <= $limit} {
+    return $spread
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set leaves {}
+  foreach pin $::east_pins {
+    dict lappend leaves [driver_of [get_full_name $pin]] $pin
+  }
+  dict for {leaf pins} $leaves {
+    set feed [driver_of $leaf/A]
+    if {[string match east_port_delay_buffer* $feed]} {
+      retrim $feed $::east_delay_sizes $pins $mean
+    }
+    retrim $leaf [lrange $::east_fine 2 end] $pins $mean
+  }
+  return $spread
+}
+
 # SRAM LEADS AND TREE TAILS ON THE ROUTED WIRES
 # Rerouting moves the leads by a picosecond or so. A group with an SRAM less than 2 ps inside the
 # window is sized again, and leaves more than 6 ps off the flop mean once more, and the design is
@@ -662,6 +689,7 @@ foreach round {1 2 3 4 5} {
     }
   }
   trim_tails 6
+  puts [format "eco east leaves, round %d: spread %.1f ps" $round [even_east_leaves 6.0]]
   if {![dict size $resized]} {
     break
   }
