@@ -3,7 +3,9 @@ Quesnel-AFC design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second reading of the plan and the requirements later added the cases S1 to S4,
-and the bounds on the rate word's swing added R1. The release 2.1 ECO added X1 to X9.
+and the bounds on the rate word's swing added R1. The release 2.1 ECO added X1 to X9, the clock
+ratios of release 2.2 K1 to K3, its layout runs V18 and V19, and the plan of the 1.2 GHz speed
+grade G1 to G10.
 Every finding below was fixed in the plan, and the specification (Quesnel-AFC plan) carries the
 fix. The last column names the test or run that covers it. Bench runs are those of the top-level
 testbench, named by their ``+test`` value, and model tests are those under ``model/``.

@@ -19,7 +19,11 @@ and passed the same readback (0.56 ps). Release 2.0 (run 26) is a new base layou
 changes CONTROL's reset value and ID in metal alone on the release 2.0 database, with no change to
 cells, pins, outline or clock tree, and its views come from the ECO database into
 ``build/eco/backend/views/``. A top built on release 2.0 takes release 2.1's GDS, netlists, SPEF
-and timing models, and its LEF keeps the pins and outline of release 2.0. The interface note
+and timing models, and its LEF keeps the pins and outline of release 2.0. Release 2.2 (run 31) is
+a new base layout of release 2.1's function in the same outline and pin order, with a new clock
+tree, placement and routing, and its views are written into ``build/backend/views/``. A top
+built on release 2.1 must take every view of release 2.2 again, its timing models included. The
+interface note
 (Quesnel-AFC interface) gives the ports, registers and protocols, and the plan (Quesnel-AFC plan)
 the inside of the block.
 
@@ -202,5 +206,5 @@ view.
 Open items
 ----------
 
-The open items of the block stand in the Quesnel-AFC release history, section Release 2.1, which
-keeps those of section Release 2.0 open, and in ``signoff/pending``.
+The open items of the block stand in the README's list of what is open, and in
+``signoff/pending``.

@@ -299,8 +299,10 @@ change to the release 1.1 layout and is part of the design from release 2.0. In 
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 
 ID is a constant, 0x0AFC0003 from release 2.1, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in
-releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release,
-including one made in metal alone.
+releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
+that changes what firmware sees, including one made in metal alone. Release 2.2 keeps 0x03: its
+registers are release 2.1's, and its one change of function, a pilot measurement no longer lost
+after a symbol cut short (plan, section Pilot correlator), needs nothing from firmware.
 
 .. list-table::
    :header-rows: 1
