@@ -28,3 +28,11 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 26,6841006,sign-off (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0: SIGNOFF PASS quesnel_afc (27 passed); every own check passed; flow timing equal to sign-off in all 12 figures; clock pin slew 47.4 ps at TT; skew 66.0 ps; 1102 spares
 27a,f3d3192,ECO stage to sign-off timing on run 26's database (release 2.1 trials),4,67412,40.3,0.0,6.0,0,0,23374,metal-only ECO: 6 spares and a revision pair connected, 13 nets rerouted, 0 cells added/moved/resized; frozen and goals passed; bench not yet patched
 28,b9aa0e7,sign-off of both releases (make signoff from an empty build in a clean clone),4,67412,40.3,0.0,6.0,0,0,23374,release 2.0 rebuilt to the byte (SIGNOFF PASS quesnel_afc: 29 passed) and release 2.1 ECO (SIGNOFF PASS quesnel_afc_eco: 29 passed; 0 cells added/removed/moved/resized; 13 nets rerouted); every own check of both passed; both timings equal to sign-off in all 12 figures
+29,401dad4,speed grade study (make speed-place and make speed-paths with clk_core at 833 ps; run 26's final DEF timed at 833 ps),4,65612,-116.3,-16305.5,,,,23274,placement with the clock-path slew limit: 434 ends fail in 11 classes (worst pilot multiplier) and none at 1000 ps (+51.0); in-memory SLVT 13.2% / 19.9% / 26.6% at margins 0 / 30 / 60 ps; run 26 at 833 ps: 1095 ends fail (-126.7 ps); hold with SLVT 0.8 ps at FF in func and shift
+30a,2856127,release 2.2 trial A: make signoff with release 2.0's flow (stopped results),4,67327,35.7,0.0,6.6,0,,23359,own clock check failed: east port registers 320.4 to 324.8 ps (flop mean 323.2) and latest flop 349.7 ps; sign-off rtl failed only because the RTL was changed during the run
+30b,9cba646,release 2.2 trial B: clk_core synchronizers moved before and after the tree,4,,41.3,0.0,6.1,0,,,moved before the tree: tree 13 ps later and 10652 sinks past 350 ps; moved once the tree stands: same tree and all pairs within 0.8 um
+30c,401dad4,release 2.2 trial C: tree builder sink clustering (stopped at the ECO stage),4,,,,,,,,clustering at 40 sinks: tree stage 345.8 ps at the east branch but flop mean 425 ps at the ECO stage (408 without); dropped
+30d,88439df,release 2.2 trial D: spare groups moved with a legalization (stopped at the ECO stage),4,,,,,,,,floorplan check passed but the tree builder built another tree (394 buffers) with a flop mean of 475.6 ps at the ECO stage; moved onto free sites instead
+30e,8eefba8,release 2.2 trial E: port buffer beside the pin and the east aim held to 290 to 310 ps,4,67361,22.2,0.0,4.8,0,,23369,flop mean 308.0 ps and latest flop 332.9 ps; east port registers 265.1 to 278.8 ps and spread 13.7 ps: the aim's scale was wrong and it was dropped
+30f,1d89374,release 2.2 trial F: east aim at the flop mean,4,67374,22.8,0.0,5.9,0,,23369,east port registers 304.0 to 317.6 ps but spread 13.6 ps (the port_index leaf behind its delay buffer)
+30g,f454aec,release 2.2 trial G: east leaves evened out on the routed wires,4,67371,22.7,0.0,6.0,0,,23369,every own clock and cell check passed: east 304.3 to 310.0 ps with 5.8 ps spread; latest flop 332.8 ps; 1993 hold buffers (1.76%); all eight synchronizer pairs within 1.1 um
