@@ -33,6 +33,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 30b,9cba646,release 2.2 trial B: clk_core synchronizers moved before and after the tree,4,,41.3,0.0,6.1,0,,,moved before the tree: tree 13 ps later and 10652 sinks past 350 ps; moved once the tree stands: same tree and all pairs within 0.8 um
 30c,401dad4,release 2.2 trial C: tree builder sink clustering (stopped at the ECO stage),4,,,,,,,,clustering at 40 sinks: tree stage 345.8 ps at the east branch but flop mean 425 ps at the ECO stage (408 without); dropped
 30d,88439df,release 2.2 trial D: spare groups moved with a legalization (stopped at the ECO stage),4,,,,,,,,floorplan check passed but the tree builder built another tree (394 buffers) with a flop mean of 475.6 ps at the ECO stage; moved onto free sites instead
-30e,8eefba8,release 2.2 trial E: port buffer beside the pin and the east aim held to 290 to 310 ps,4,67361,22.2,0.0,4.8,0,,23369,flop mean 308.0 ps and latest flop 332.9 ps; east port registers 265.1 to 278.8 ps and spread 13.7 ps: the aim's scale was wrong and it was dropped
+30e,8eefba8,release 2.2 trial E: port buffer beside the pin and the east aim held to 290 to 310 ps,4,67361,22.2,0.0,4.8,0,,23368,flop mean 308.0 ps and latest flop 332.9 ps; east port registers 265.1 to 278.8 ps and spread 13.7 ps: the aim's scale was wrong and it was dropped
 30f,1d89374,release 2.2 trial F: east aim at the flop mean,4,67374,22.8,0.0,5.9,0,,23369,east port registers 304.0 to 317.6 ps but spread 13.6 ps (the port_index leaf behind its delay buffer)
 30g,f454aec,release 2.2 trial G: east leaves evened out on the routed wires,4,67371,22.7,0.0,6.0,0,,23369,every own clock and cell check passed: east 304.3 to 310.0 ps with 5.8 ps spread; latest flop 332.8 ps; 1993 hold buffers (1.76%); all eight synchronizer pairs within 1.1 um
