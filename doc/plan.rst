@@ -836,7 +836,8 @@ stage instead, once the tree stands, and each is hung on its second stage's leaf
 must see them where global placement put them, because its upper levels change with any move of
 its sinks.
 
-We traced this on the resynthesized design, whose global placement left ``u_adc_reset_core_sync``
+We traced this in run 30 (trial B) on the resynthesized design before the pilot correlator fix,
+whose global placement left ``u_adc_reset_core_sync``
 22.5 um apart, ``u_core_reset_sync`` 6.2 um and ``u_regs.u_bridge.u_request_sync`` 2.3 um. Trial A
 set the three first stages on their second stages in the placement step, which moved those three
 sinks and four cells that are no clock sinks. The tree builder then built 460 buffers instead of
@@ -894,9 +895,9 @@ The resolution time is the setup slack between the stages, read with OpenROAD on
 and the flow's extraction. In trial B both stages of each pair hang on one leaf, so the whole
 clock path is common to them, and period less clock-to-output, setup and the path between the
 stages is 846 to 852 ps. The east port window is missed with and without the move, since the ECO
-aims the east branch at the flop mean, which lies above 320 ps in this tree. That is a matter of
-the tree's insertion and is not traced here. The figures come from the baseline and trials A and
-B, built from one clone in ``build``, ``build/abut`` and ``build/fix``.
+aims the east branch at the flop mean, which lies above 320 ps in this tree. That was traced to
+the tree's port buffer, which the tree builder had left 27 um from the pin (section Release 2.2).
+The figures come from the baseline and the two moves, built one after the other in one clone.
 
 The floorplan check reads all eight pairs and holds each to 5 um. On a placed database the
 ``clk_core`` second stages still hang on the clock mux, so those pairs are only listed with their
