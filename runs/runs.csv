@@ -36,3 +36,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 30e,8eefba8,release 2.2 trial E: port buffer beside the pin and the east aim held to 290 to 310 ps,4,67361,22.2,0.0,4.8,0,,23368,flop mean 308.0 ps and latest flop 332.9 ps; east port registers 265.1 to 278.8 ps and spread 13.7 ps: the aim's scale was wrong and it was dropped
 30f,1d89374,release 2.2 trial F: east aim at the flop mean,4,67374,22.8,0.0,5.9,0,,23369,east port registers 304.0 to 317.6 ps but spread 13.6 ps (the port_index leaf behind its delay buffer)
 30g,f454aec,release 2.2 trial G: east leaves evened out on the routed wires,4,67371,22.7,0.0,6.0,0,,23369,every own clock and cell check passed: east 304.3 to 310.0 ps with 5.8 ps spread; latest flop 332.8 ps; 1993 hold buffers (1.76%); all eight synchronizer pairs within 1.1 um
+31,f454aec,sign-off (make signoff from an empty build in a clean clone),4,67371,22.7,0.0,6.0,0,0,23369,release 2.2: SIGNOFF PASS quesnel_afc (28 passed); every own check passed; flow timing equal to sign-off in all 12 figures; bench passed at clk_core 0.833 and 1.0 ns and at both clk_adc steering ends; east port 304.3 to 310.0 ps; all eight synchronizer pairs abut
