@@ -1597,6 +1597,9 @@ twelve differs by more than 2 ps.
 Release 2.1 ECO
 ---------------
 
+This section describes release 2.1 as built at commit b9aa0e7, where its ECO stage, patches and
+sign-off configuration are. From release 2.2 its function is in the source.
+
 Release 2.1 changes two register values on the signed-off release 2.0 layout. CONTROL resets to
 0x0 instead of 0x7, so that no loop acts on the reset gains before firmware has written GAINS and
 RATE, and a reset of ``rst_core_n`` alone leaves every loop off until firmware enables it again.
