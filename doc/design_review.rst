@@ -694,7 +694,7 @@ Quesnel-AFC release history, section Release 2.0.
        27 um from the pin.
      - serious
      - The port buffer is set on the free site nearest the pin after the tree is built, which
-       put the flop mean at 308.0 ps nominal and the latest flop at 332.9 ps. The east branch
+       put the flop mean at 308.0 ps nominal and the latest flop at 332.8 ps (run 31). The east branch
        still aims at the flop mean (plan, section Release 2.2).
      - own clock check ``east_port_window`` and ``insertion_window`` on the final database
    * - V19
