@@ -9,7 +9,7 @@ sampling-rate loop for the clock synthesizer. It is one flat block, `quesnel_afc
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 2.2 database of run 31 (`make picture`).
+The picture is the routed release 2.2 database of run 31, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
 ## Release 2.2
 
