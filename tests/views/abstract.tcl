@@ -1,5 +1,6 @@
 source flow/config.tcl
 set corner $::env(VIEWS_CORNER)
+set grade $::env(VIEWS_GRADE)
 set views $::env(VIEWS_DIR)
 set check $::env(VIEWS_CHECK_DIR)
 set reader $::env(VIEWS_READER)
@@ -19,21 +20,21 @@ read_verilog tests/views/top.v
 link_design views_top
 
 # CONSTRAINTS AT THE TOP
-# The block's func constraints, on the top's ports of the same names. Each budget that counts from
-# a reference register inside the block counts from the clock edge here, moved by that register's
-# arrival at this corner in flat timing. Budgets count from the late arrival for launch and the
-# early one for capture, as flat timing does. The derates stay, since the model's delay arcs are
-# nominal.
+# The block's func constraints of one speed grade, on the top's ports of the same names, with the
+# same model at both grades. Each budget that counts from a reference register inside the block
+# counts from the clock edge here, moved by that register's arrival at this corner in flat timing.
+# Budgets count from the late arrival for launch and the early one for capture, as flat timing does.
+# The derates stay, since the model's delay arcs are nominal.
 set anchors {}
-set in [open $check/anchors_$corner.tsv]
+set in [open $check/anchors_${grade}_$corner.tsv]
 foreach line [split [string trim [read $in]] \n] {
   lassign [split $line \t] clock pin late early
   dict set anchors $clock [dict create max $late min $early]
 }
 close $in
 
-set in [open $views/${design}_func.sdc]
-set out [open $check/top_$corner.sdc w]
+set in [open $views/${design}_$grade.sdc]
+set out [open $check/top_${grade}_$corner.sdc w]
 set pattern {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$}
 foreach line [split [read $in] \n] {
   if {[string match current_design* $line]} continue
@@ -49,8 +50,8 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
-read_sdc $check/top_$corner.sdc
+read_sdc $check/top_${grade}_$corner.sdc
 
 # PORT SLACKS
 source tests/views/ports.tcl
-write_port_slacks $check/abstract_${reader}_$corner.tsv
+write_port_slacks $check/abstract_${reader}_${grade}_$corner.tsv

@@ -1,5 +1,6 @@
 source flow/config.tcl
 set corner $::env(VIEWS_CORNER)
+set grade $::env(VIEWS_GRADE)
 set views $::env(VIEWS_DIR)
 set check $::env(VIEWS_CHECK_DIR)
 
@@ -16,7 +17,7 @@ read_verilog $views/$design.v
 link_design $design
 set_thread_count 4
 set block [ord::get_db_block]
-puts "CHECK netlist_$corner pass [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
+puts "CHECK netlist_${grade}_$corner pass [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
 # PARASITICS
 # Each scene is given the file by name, since a scene defined after read_spef has none. Every net
@@ -43,19 +44,19 @@ foreach line [split $text \n] {
   }
 }
 if {[llength $missing]} {
-  puts "CHECK spef_$corner FAIL [llength $missing] driven nets without parasitics, first [lindex $missing 0]"
+  puts "CHECK spef_${grade}_$corner FAIL [llength $missing] driven nets without parasitics, first [lindex $missing 0]"
 } else {
-  puts "CHECK spef_$corner pass every driven net annotated ($open_outputs open outputs)"
+  puts "CHECK spef_${grade}_$corner pass every driven net annotated ($open_outputs open outputs)"
 }
 
 # PORT SLACKS
-# With the committed constraints, as flat timing of the database reads them.
-read_sdc $::env(FUNC_SDC)
+# With the committed constraints of the grade, as flat timing of the database reads them.
+read_sdc $::env(VIEWS_GRADE_SDC)
 source tests/views/ports.tcl
-write_port_slacks $check/netlist_$corner.tsv
+write_port_slacks $check/netlist_${grade}_$corner.tsv
 
 # CONSTRAINTS OF EACH MODE
-foreach mode {func shift} {
+foreach mode [list $grade shift] {
   set scene views_${mode}_$corner
   set_mode views_$mode
   define_scene $scene -mode views_$mode -liberty $corner_libs -spef extracted
