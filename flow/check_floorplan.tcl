@@ -763,50 +763,94 @@ result revision_pairs [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "16 tie cells, 8 abutting fixed dont_touch pairs, readers at most %.1f um away, limit %.0f um" [microns $farthest] [microns $revision_reach]]}]
 
 # SYNCHRONIZERS
-# Each of the design's eight two-stage synchronizers (five reset synchronizers, the read-active
-# flag into clk_adc, the register bridge's request and acknowledge) keeps its first stage beside
-# its second, so that the wire between them takes no resolution time. The tree stage sets the
-# clk_core first stages on their second stages once the tree stands, so on a placed database,
-# where a clk_core second stage still hangs on the clock mux, those pairs are only listed with
-# their distance.
+# The design has 40 two-stage synchronizers: eight single-bit ones and the 32 Gray pointer bits of
+# the four FIFOs. A pair is found in the netlist as a first stage whose data comes from another
+# clock or an asynchronous port and whose only load, past its reset gate, is the data pin of its
+# second stage. Scan inputs are left out, because the chains run through both stages. Each pair
+# must also carry synthesis's names (stage1 and stage2, with the same bit index if any).
+# The stages are held to 5 um, centre to centre along x plus y, so that the wire between them takes
+# no resolution time. The tree stage sets the clk_core first stages on their second stages once the
+# tree stands, so on a placed database a clk_core pair whose second stage still hangs on the clock
+# mux is only listed with its distance.
 set synchronizer_reach 5000
-set synchronizer_count 8
-set core_registers {}
-foreach cell [all_registers -clock clk_core -cells] {
-  dict set core_registers [get_full_name $cell] 1
+set synchronizer_count 40
+set register_clocks {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set register_clocks [get_full_name $cell] $clock
+  }
 }
+set pairs {}
+foreach cell [all_registers -cells] {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $lib_cell is_clock_gate] || [get_property $lib_cell is_memory]} continue
+  set name [get_full_name $cell]
+  if {![dict exists $register_clocks $name]} continue
+  set loads {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $output -endpoints_only -flat] {
+      if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "SI"} {
+        lappend loads $end
+      }
+    }
+  }
+  if {[llength $loads] != 1 || [get_property [lindex $loads 0] is_port]} continue
+  set clock [dict get $register_clocks $name]
+  if {![first_stage $name $clock]} continue
+  dict set pairs $name [list [get_full_name [get_property [lindex $loads 0] instance]] $clock]
+}
+
 set problems {}
+dict for {first pair} $pairs {
+  lassign $pair second clock
+  if {![regexp {^(.*)\.stage1(\[\d+\])?\$_DFF_P_$} $first -> base bit] || $second ne "$base.stage2$bit\$_DFF_P_"} {
+    lappend problems "$first and $second form a pair but are not named as one"
+  }
+}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[regexp {^.*\.stage1(\[\d+\])?\$_DFF_P_$} $name] && ![dict exists $pairs $name]} {
+    lappend problems "$name is named a first stage but is not one"
+  }
+}
+
 set unheld {}
 set farthest_pair 0
-set found 0
-foreach inst $cells {
-  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
-  incr found
-  set second [$block findInst "$base.stage2\$_DFF_P_"]
-  if {$second eq "NULL"} {
-    lappend problems "$base has no second stage"
-    continue
-  }
-  lassign [middle_of_cell $inst] x1 y1
-  lassign [middle_of_cell $second] x2 y2
+set held 0
+dict for {first pair} $pairs {
+  lassign $pair second clock
+  set first_inst [sta::sta_to_db_inst [get_cells $first]]
+  set second_inst [sta::sta_to_db_inst [get_cells $second]]
+  lassign [middle_of_cell $first_inst] x1 y1
+  lassign [middle_of_cell $second_inst] x2 y2
   set reach [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-  set driver [[[[$second findITerm CLK] getNet] getFirstOutput] getInst]
-  if {[dict exists $core_registers [$inst getName]] && ![string match BUF* [[$driver getMaster] getName]]} {
-    lappend unheld [format "%s %.1f um" $base [microns $reach]]
+  set clock_driver [[[$second_inst findITerm CLK] getNet] getFirstOutput]
+  set on_tree [expr {$clock_driver ne "NULL" && [string match BUF* [[[$clock_driver getInst] getMaster] getName]]}]
+  if {$clock eq "clk_core" && !$on_tree} {
+    lappend unheld [list $first [microns $reach]]
+    puts [format "synchronizer %s %s %.2f um, before the tree, not held" $first $clock [microns $reach]]
     continue
   }
+  puts [format "synchronizer %s %s %.2f um" $first $clock [microns $reach]]
+  incr held
   set farthest_pair [expr {max($farthest_pair, $reach)}]
   if {$reach > $synchronizer_reach} {
-    lappend problems [format "%s stages %.1f um apart" $base [microns $reach]]
+    lappend problems [format "%s stages %.1f um apart" $first [microns $reach]]
   }
 }
-if {$found != $synchronizer_count} {
-  lappend problems "$found synchronizers, $synchronizer_count expected"
+if {[dict size $pairs] != $synchronizer_count} {
+  lappend problems "[dict size $pairs] pairs found, $synchronizer_count expected"
+}
+set unheld_note ""
+if {[llength $unheld]} {
+  set farthest_unheld [lindex [lsort -real -decreasing -index 1 $unheld] 0]
+  set unheld_note [format "; %d clk_core pairs before the tree not held, up to %.1f um (%s)" [llength $unheld] \
+    [lindex $farthest_unheld 1] [lindex $farthest_unheld 0]]
 }
 result synchronizers [expr {![llength $problems]}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%d pairs held, stages at most %.1f um apart, limit %.0f um%s" \
-    [expr {$found - [llength $unheld]}] [microns $farthest_pair] [microns $synchronizer_reach] \
-    [expr {[llength $unheld] ? "; clk_core pairs before the tree, not held: [join $unheld {, }]" : ""}]]}]
+  [expr {[llength $problems] ? "[dict size $pairs] pairs found: [join [lrange $problems 0 4] {; }]$unheld_note" :
+    [format "%d pairs found, %d held, stages at most %.1f um apart, limit %.0f um%s" [dict size $pairs] $held \
+      [microns $farthest_pair] [microns $synchronizer_reach] $unheld_note]}]
 
 if {$failures} {
   error "$failures floorplan or scan checks failed on $database"

@@ -98,6 +98,30 @@ set macro_means {}
 foreach inst [macro_insts] {
   dict set macro_means [$inst getName] [macro_neighbour_mean $inst]
 }
+
+# RATE OUTPUT REGISTERS
+# The registers that launch the rate_ outputs, and the reference pin of their port budget, chosen
+# again here on the extracted layout as the SDC chooses it.
+set reference [at_mean_arrival clk_core]
+set at [lsearch -exact $reference -reference_pin]
+if {$at < 0} {
+  error "clk_core has no reference pin on $database"
+}
+set reference_pin [lindex $reference $at+1]
+set rate_registers {}
+foreach port [get_ports rate_*] {
+  if {[get_property $port direction] ne "output"} continue
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {![get_property $start is_port]} {
+      dict lappend rate_registers [get_full_name [get_property $start instance]] [get_full_name $port]
+    }
+  }
+}
+if {![dict size $rate_registers]} {
+  error "no register drives a rate_ output on $database"
+}
+set reference_late [late_arrival $reference_pin]
+
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
@@ -109,6 +133,7 @@ dict for {name kind} [dict merge $sinks $other_sinks] {
 foreach name [dict keys $gates] {
   dict set nominal $name [late_arrival [get_pins $name/CLK]]
 }
+set reference_nominal [late_arrival $reference_pin]
 
 # INSERTION DELAY
 # Every flop and macro: the earliest early arrival at least 200 ps, the latest late one at most 350.
@@ -153,6 +178,9 @@ result unscheduled_skew [expr {$skew <= 80}] [format "%.1f ps with derates (%.1f
 # SKEW SCHEDULE
 # Each sink's offset from the flop mean; each macro's lead on its own flops, 30 to 40 ps.
 set flop_mean [expr {[tcl::mathop::+ {*}[lmap name $flops {dict get $nominal $name}]] / [llength $flops]}]
+set flop_mean_limit 295.0
+result flop_mean [expr {$flop_mean <= $flop_mean_limit}] \
+  [format "clk_core flop mean %.1f ps nominal at SS over %d flops, limit %.0f" $flop_mean [llength $flops] $flop_mean_limit]
 set schedule [open $out_dir/skew_schedule.tsv w]
 puts $schedule "sink\tkind\tnominal_ps\tlate_ps\tearly_ps\toffset_ps\twindow\tresult"
 set misses 0
@@ -287,6 +315,18 @@ dict for {name row} $rows {
     puts $summary [format "  %s  %s  nominal %.1f  late %.1f  early %.1f  offset %+.1f  %s" $name $kind \
       [dict get $nominal $name] [dict get $late $name] [dict get $early $name] $offset $window]
   }
+}
+puts $summary ""
+puts $summary [format "rate_ output registers: %d, offsets from the reference pin %s (nominal %.1f ps, late %.1f ps)" \
+  [dict size $rate_registers] [get_full_name $reference_pin] $reference_nominal $reference_late]
+puts $summary [format "  %-56s %-20s %10s %8s %9s %12s" register ports nominal_ps late_ps offset_ps from_mean_ps]
+foreach name [lsort -dictionary [dict keys $rate_registers]] {
+  if {![dict exists $sinks $name]} {
+    error "$name drives a rate_ output but is no clk_core sink"
+  }
+  set arrival [dict get $nominal $name]
+  puts $summary [format "  %-56s %-20s %10.1f %8.1f %+9.1f %+12.1f" $name [join [lsort -dictionary -unique [dict get $rate_registers $name]] ,] \
+    $arrival [dict get $late $name] [expr {$arrival - $reference_nominal}] [expr {$arrival - $flop_mean}]]
 }
 close $summary
 set leads [lmap inst [macro_insts] {expr {[dict get $macro_means [$inst getName]] - [dict get $late [$inst getName]]}}]
