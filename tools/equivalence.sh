@@ -9,7 +9,7 @@ mkdir -p "$work/in"
 cd "$work"
 
 libs=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
   for group in INVBUF SIMPLE AO OA SEQ; do
     for lib in "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do
       case "$lib" in
