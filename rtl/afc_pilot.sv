@@ -35,7 +35,7 @@ module afc_pilot (
 
   localparam logic [9:0] LAST_PILOT = 10'd1016;
   localparam logic [6:0] SPLIT_ROW = 7'd64;        // pilot 64 is not adjacent to pilot 63
-  localparam int         END_DELAY = 7;            // stage 1 to the output registers
+  localparam int         END_DELAY = 8;            // stage 1 to the output registers
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
@@ -268,21 +268,36 @@ module afc_pilot (
   logic [63:0] store_write_data;
   logic [63:0] store_read_data [4];
   logic        write_pending;
+  logic        write_request;
+  logic [1:0]  write_carrier;
+  logic [6:0]  write_row;
   logic [1:0]  smoothed_carrier;
   logic [6:0]  smoothed_row;
   logic [31:0] smoothed_pilot;
   logic signed [15:0] smoothed_real;
   logic signed [15:0] smoothed_imag;
+  logic        held_valid;
+  logic [1:0]  held_carrier;
+  logic [6:0]  held_row;
+  logic [63:0] held_data;
+  logic        smoothed_written;
 
-  // reads go first and a write-back waits one cycle at most
+  // Reads go first, and a blocked write-back waits in the smoothed stage or, once the next
+  // pilot needs that stage, in the held register, which is written first.
+  assign write_request = held_valid | write_pending;
+  assign write_carrier = held_valid ? held_carrier : smoothed_carrier;
+  assign write_row = held_valid ? held_row : smoothed_row;
+
   for (genvar c = 0; c < 4; c++) begin : gen_store_access
     assign store_read[c] = pilot_accept & (port_carrier == c);
-    assign store_write[c] = write_pending & (smoothed_carrier == c) & !store_read[c];
+    assign store_write[c] = write_request & (write_carrier == c) & !store_read[c];
     assign store_enable[c] = store_read[c] | store_write[c];
-    assign store_address[c] = store_read[c] ? port_index[9:3] : smoothed_row;
+    assign store_address[c] = store_read[c] ? port_index[9:3] : write_row;
   end
 
-  assign store_write_data = {smoothed_imag, smoothed_real, smoothed_pilot};
+  assign smoothed_written = write_pending & !held_valid & (|store_write);
+
+  assign store_write_data = held_valid ? held_data : {smoothed_imag, smoothed_real, smoothed_pilot};
 
   afc_sram_128x64 u_pilot_store_c0 (
     .clock      (clk),
@@ -324,26 +339,65 @@ module afc_pilot (
     .read_data  (store_read_data[3])
   );
 
-  // PILOT PRODUCT
-  // Read data is unknown after a cycle without a read, so the product stage is clocked
-  // only in the cycle after a read was issued.
+  // READ DATA STAGE
+  // Read data is unknown after a cycle without a read, so this stage is clocked only in
+  // the cycle after a read was issued. The products start from this register because the
+  // store's access and the carrier mux fill a whole cycle at 0.833 ns.
   logic [63:0] stored;
+  logic        read_valid;
+  logic [1:0]  read_carrier;
+  logic [6:0]  read_row;
+  logic [31:0] read_pilot;
+  logic [63:0] read_data;
+  logic        read_measured;
+  logic        read_primed;
+  logic        read_first;
+  logic        read_last;
+  logic        read_clock;
+
+  assign stored = store_read_data[lookup_carrier];
+
+  afc_clock_gate u_read_gate (
+    .clock       (clk),
+    .enable      (lookup_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_carrier <= lookup_carrier;
+    read_row <= lookup_row;
+    read_pilot <= lookup_pilot;
+    read_data <= stored;
+    read_measured <= lookup_measured;
+    read_primed <= lookup_primed;
+    read_first <= lookup_first;
+    read_last <= lookup_last;
+  end
+
+  // PILOT PRODUCT
   logic signed [17:0] correlation_real;
   logic signed [17:0] correlation_imag;
   logic product_valid;
-
-  assign stored = store_read_data[lookup_carrier];
 
   afc_pilot_multiply u_pilot_multiply (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .first_enable  (lookup_valid),
+    .first_enable  (read_valid),
     .second_enable (product_valid),
-    .a_real        (lookup_pilot[15:0]),
-    .a_imag        (lookup_pilot[31:16]),
-    .b_real        (stored[15:0]),
-    .b_imag        (stored[31:16]),
+    .a_real        (read_pilot[15:0]),
+    .a_imag        (read_pilot[31:16]),
+    .b_real        (read_data[15:0]),
+    .b_imag        (read_data[31:16]),
     .product_real  (correlation_real),
     .product_imag  (correlation_imag)
   );
@@ -361,7 +415,7 @@ module afc_pilot (
 
   afc_clock_gate u_product_gate (
     .clock       (clk),
-    .enable      (lookup_valid | !rst_n),
+    .enable      (read_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clock (product_clock)
   );
@@ -370,19 +424,19 @@ module afc_pilot (
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= lookup_valid;
+      product_valid <= read_valid;
     end
   end
 
   always_ff @(posedge product_clock) begin
-    product_carrier <= lookup_carrier;
-    product_row <= lookup_row;
-    product_pilot <= lookup_pilot;
-    product_smoothed <= stored[63:32];
-    product_measured <= lookup_measured;
-    product_primed <= lookup_primed;
-    product_first <= lookup_first;
-    product_last <= lookup_last;
+    product_carrier <= read_carrier;
+    product_row <= read_row;
+    product_pilot <= read_pilot;
+    product_smoothed <= read_data[63:32];
+    product_measured <= read_measured;
+    product_primed <= read_primed;
+    product_first <= read_first;
+    product_last <= read_last;
   end
 
   // CORRELATION STAGE
@@ -481,7 +535,7 @@ module afc_pilot (
       write_pending <= 1'b0;
     end else begin
       smoothed_valid <= correlation_valid;
-      write_pending <= correlation_valid | (write_pending & !(|store_write));
+      write_pending <= correlation_valid | (write_pending & !smoothed_written);
     end
   end
 
@@ -493,6 +547,35 @@ module afc_pilot (
     smoothed_imag <= smoothed_imag_next;
     smoothed_first <= correlation_first;
     smoothed_last <= correlation_last;
+  end
+
+  // HELD WRITE-BACK
+  // Pilots read in consecutive cycles, as when a bin 0 follows a symbol's last pilot at once,
+  // can block a write-back until the next pilot reaches the smoothed stage.
+  logic held_load;
+  logic held_clock;
+
+  assign held_load = write_pending & !smoothed_written & correlation_valid;
+
+  afc_clock_gate u_held_gate (
+    .clock       (clk),
+    .enable      (held_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load | (held_valid & !(|store_write));
+    end
+  end
+
+  always_ff @(posedge held_clock) begin
+    held_carrier <= smoothed_carrier;
+    held_row <= smoothed_row;
+    held_data <= {smoothed_imag, smoothed_real, smoothed_pilot};
   end
 
   // COMMON PHASE ERROR

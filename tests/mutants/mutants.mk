@@ -1,5 +1,5 @@
 # PROOFS FOR SURVIVING MUTANTS
-# Survivors 5 (prefix_sums, prefix_search) and 107 (pilot_drift, estimator_drift) are equal at the
+# Survivors 5 (prefix_sums, prefix_search) and 106 (pilot_drift, estimator_drift) are equal at the
 # ports, and the second staging entry that survivor 92 changes is never filled at the specified
 # clocks (staging).
 MUTANT_RTL       ?= rtl

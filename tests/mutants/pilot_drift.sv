@@ -57,18 +57,19 @@ module pilot_drift (
   // While the sums differ, the earliest pilot in flight is the first pilot of a symbol, which clears
   // both sums at least two cycles before its symbol's measured result is loaded.
   logic       sums_differ;
-  logic [6:1] first_at;                  // lookup, product, correlation, smoothed, drift, term
-  logic [6:1] first_ahead;
+  logic [7:1] first_at;                  // lookup, read, product, correlation, smoothed, drift, term
+  logic [7:1] first_ahead;
 
   assign sums_differ = {drift_real, drift_imag} != {gold.drift_real, gold.drift_imag};
   assign first_at = {gold.term_valid & gold.term_first, gold.drift_valid & gold.drift_first,
                      gold.smoothed_valid & gold.smoothed_first, gold.correlation_valid & gold.correlation_first,
-                     gold.product_valid & gold.product_first, gold.lookup_valid & gold.lookup_first};
+                     gold.product_valid & gold.product_first, gold.read_valid & gold.read_first,
+                     gold.lookup_valid & gold.lookup_first};
 
   always_comb begin
-    for (int k = 1; k <= 6; k++) begin
+    for (int k = 1; k <= 7; k++) begin
       first_ahead[k] = 1'b0;
-      for (int j = k; j <= 6; j++) begin
+      for (int j = k; j <= 7; j++) begin
         first_ahead[k] = first_ahead[k] | first_at[j];
       end
     end
@@ -76,10 +77,11 @@ module pilot_drift (
 
   always_comb begin
     assert (!(gold.lookup_first && gold.lookup_last));
+    assert (!(gold.read_first && gold.read_last));
     assert (!(gold.product_first && gold.product_last));
     assert (!(gold.correlation_first && gold.correlation_last));
     assert (!(gold.smoothed_first && gold.smoothed_last));
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       assert (!gold.ending_measured[i] || gold.ending_valid[i]);
     end
   end
@@ -88,16 +90,17 @@ module pilot_drift (
     assert ({pilot_drift_real, pilot_drift_imag} == {gold.pilot_drift_real, gold.pilot_drift_imag} || !gold.pilot_measured);
     if (sums_differ) begin
       assert (!gold.term_valid || (gold.term_first && !gold.term_wrap));
-      assert (!gold.drift_valid || first_ahead[5]);
-      assert (!gold.wrap_valid || first_ahead[5]);
-      assert (!(gold.drift_valid && gold.drift_wrap) || first_ahead[6]);
-      assert (!gold.smoothed_valid || first_ahead[4]);
-      assert (!gold.correlation_valid || first_ahead[3]);
-      assert (!gold.product_valid || first_ahead[2]);
+      assert (!gold.drift_valid || first_ahead[6]);
+      assert (!gold.wrap_valid || first_ahead[6]);
+      assert (!(gold.drift_valid && gold.drift_wrap) || first_ahead[7]);
+      assert (!gold.smoothed_valid || first_ahead[5]);
+      assert (!gold.correlation_valid || first_ahead[4]);
+      assert (!gold.product_valid || first_ahead[3]);
+      assert (!gold.read_valid || first_ahead[2]);
       assert (!gold.lookup_valid || first_ahead[1]);
       assert (gold.active == 4'd0 || first_ahead[1]);
-      for (int i = 0; i < 7; i++) begin
-        assert (!(gold.ending_valid[i] && gold.ending_measured[i]) || (i + 2 <= 6 && first_ahead[(i + 2 <= 6) ? i + 2 : 6]));
+      for (int i = 0; i < 8; i++) begin
+        assert (!(gold.ending_valid[i] && gold.ending_measured[i]) || (i + 2 <= 7 && first_ahead[(i + 2 <= 7) ? i + 2 : 7]));
       end
     end
   end
