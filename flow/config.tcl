@@ -4,16 +4,21 @@ set results $::env(FLOW_DIR)
 
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_128x64.lef]
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_128x64.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+# SLVT is for setup repair alone, after sizing in LVT and RVT has had its turn (plan, section SLVT
+# share). The stages that repair setup lift it themselves.
+set slvt_cells {*_ASAP7_75t_SL}
 
 # FLOORPLAN
 set core_utilization 0.54

@@ -52,8 +52,12 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+# The tree builder's buffers are SLVT. With LVT, release 2.2's clk_core flops sat at 308.0 ps
+# nominal at SS on average, and the speed grade keeps that mean at 295 ps or less, so that the
+# latest flop and the east port branch stay inside their windows (plan, section Synchronizers).
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+unset_dont_use $tree_buffers
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
   -max_skew 40 -max_slew 60 -apply_ndr half -no_tree_balance -no_gate_clones
 set_propagated_clock [all_clocks]
 
@@ -117,8 +121,8 @@ puts "spare flops: [llength $spare_flops] hung on the leaves of their nearest fl
 set synchronizers {}
 foreach cell [all_registers -clock clk_core -cells] {
   set inst [$block findInst [get_full_name $cell]]
-  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
-  set second [$block findInst "$base.stage2\$_DFF_P_"]
+  if {![regexp {^(.*)\.stage1(\\?\[\d+\\?\])?\$_DFF_P_$} [$inst getName] -> base bit]} continue
+  set second [$block findInst "$base.stage2$bit\$_DFF_P_"]
   if {$second eq "NULL"} {
     error "synchronizer $base has no second stage"
   }
@@ -126,7 +130,7 @@ foreach cell [all_registers -clock clk_core -cells] {
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $leaf
   $inst setLocation {*}[$second getLocation]
-  lappend synchronizers "$base on [$leaf getName]"
+  lappend synchronizers "$base$bit on [$leaf getName]"
 }
 puts "clk_core synchronizers: first stages set on their second stages: [join $synchronizers {, }]"
 estimate_parasitics -placement
@@ -358,16 +362,16 @@ dict for {group insts} $macro_groups {
   }
   set point [middle $points]
   lappend group_points $point
-  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location $point \
+  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -location $point \
     -buffer_name ${group}_clock_buffer -net_name ${group}_clock]
   dict set group_buffers $group [get_full_name $buffer]
   foreach inst $insts {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/clk] \
       -location [beside_pin $inst] -buffer_name macro_clock_buffer -net_name macro_clock]
     dict set macro_buffers [$inst getName] [get_full_name $buffer]
   }
 }
-set trunk [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+set trunk [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL \
   -load_pins [lmap buffer [dict values $group_buffers] {get_pins $buffer/A}] \
   -location $root_point -buffer_name macro_trunk_buffer -net_name macro_trunk]
 set trunk [get_full_name $trunk]
@@ -401,9 +405,9 @@ proc macro_aims {insts} {
 
 # The branch loads the tree a little, so the aims are taken again before each round. The SRAM
 # buffers stay at x4 or more to keep the edge at their clock pins sharp.
-set trunk_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set group_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set macro_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_sizes {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set group_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set macro_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_targets {}
 foreach round {1 2 3} {
   foreach inst [macro_insts] {
@@ -540,6 +544,30 @@ foreach iterm [$scan_net getITerms] {
 }
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net scan_clk -location [list $port_x $port_y] \
   -buffer_name scan_clock_port_buffer -net_name scan_clock_port
+
+# CLOCK_CORE MUX
+# The tree builder resizes the clock muxes, and its choice for the clk_core mux moved every clk_core
+# sink by 21 ps at SS between two trials (runs, Run 32). The mux is chosen here among four cells
+# for a flop mean of about 289 ps nominal at SS on the final database: the speed grade holds the
+# mean to 295 ps, and the east port branch, which follows the mean, must stay above 280 ps. Here
+# the tree is read on placement estimates, 20 ps later than the final extraction reads it (317.1
+# against 296.9 ps with the same mux, run 32), so the aim is 309 ps. Late arrivals at SS carry the
+# 5% derate on every cell and wire of the tree.
+set mux_target 309.0
+set core_mux [get_full_name [get_cells u_core_clock_mux.u_mux]]
+set best_mux ""
+foreach size {AO22x2_ASAP7_75t_R AO22x1_ASAP7_75t_SL AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_SL} {
+  replace_cell $core_mux $size
+  estimate_parasitics -placement
+  set mean [expr {[flop_late_mean] / 1.05}]
+  puts [format "clk_core mux %s: flop mean %.1f ps nominal" $size $mean]
+  if {$best_mux eq "" || abs($mean - $mux_target) < $best_error} {
+    set best_mux $size
+    set best_error [expr {abs($mean - $mux_target)}]
+  }
+}
+replace_cell $core_mux $best_mux
+puts "clk_core mux: $best_mux"
 
 # LEGALIZE
 detailed_placement

@@ -5,6 +5,7 @@ read_db $backend/3_route.odb
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(FUNC_SDC)
+source [file join [file dirname [info script]] repair_margins.tcl]
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
@@ -107,15 +108,18 @@ proc reroute {repairs} {
   }
   detailed_placement
   # Routed wires can be longer than their estimates: slew and load limits are repaired first.
-  # The scan enable tree is held constant in both modes, which hides its slews from repair, so
-  # its case analysis is lifted meanwhile.
-  unset_case_analysis [get_ports scan_en]
+  # The scan enable and test mode trees are held constant in both modes, which hides their slews
+  # from repair, so their case analysis is lifted meanwhile. Sign-off read 379 ps at SS on a
+  # test_mode net that the flow's timer gave no slew at all (run 32).
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   dict for {mode kinds} $repairs {
     set_mode $mode
     if {"-setup" in $kinds} {
+      unset_dont_use $::slvt_cells
       repair_timing -setup -setup_margin 5 -skip_last_gasp
+      set_dont_use $::slvt_cells
     }
     if {"-hold" in $kinds} {
       repair_timing -hold -hold_margin $::repair_margin
@@ -343,13 +347,14 @@ set marked {}
 # Each SRAM hangs on its own buffer below a group buffer. One size step of the SRAM buffer moves its
 # clock by up to 20 ps, so group and SRAM buffers are sized together, aiming at a lead of 35 ps, the
 # middle of the schedule's 30 to 40.
-set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# The SRAM buffers also take the in-between drives and RVT twins, whose steps are a few
+# The SRAM branch is SLVT, since the registers' tree is SLVT too.
+set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The SRAM buffers also take the in-between drives and LVT twins, whose steps are a few
 # picoseconds, so that the lead can be set to about a picosecond.
-set group_sizes [concat $sizes BUFx24_ASAP7_75t_L]
+set group_sizes [concat $sizes BUFx24_ASAP7_75t_SL]
 set macro_sizes {}
 foreach size {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
-  lappend macro_sizes ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+  lappend macro_sizes ${size}_ASAP7_75t_SL ${size}_ASAP7_75t_L
 }
 set macro_lead 35.0
 set macro_groups {}

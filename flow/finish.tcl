@@ -13,7 +13,8 @@ set reports $backend/reports
 
 # FILL
 # Every row gap is filled, one-site gaps included, so that the wells run unbroken.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
@@ -46,7 +47,7 @@ write_sink_arrivals $reports/final_sinks.tsv
 
 # GDS
 # Cells keep their own layouts as instances; the SRAMs have none and stay empty.
-set gds_files [lmap vt {R L} {expr {"$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
+set gds_files [lmap vt {R L SL} {expr {"$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
 exec klayout -zz -rd def_file=$final/$design.def -rd out_file=$final/$design.gds \
   -rd tech_file=$platform/KLayout/asap7.lyt -rd lef_files=[join [concat $tech_lef $cell_lefs $macro_lefs] ,] \
   -rd gds_files=[join $gds_files ,] -rd empty_cells=fakeram* \

@@ -104,22 +104,22 @@ puts "spare groups moved: [expr {[llength $spare_moves] ? [join $spare_moves {, 
 # stage sets them on their second stages.
 set core_registers {}
 foreach cell [all_registers -clock clk_core -cells] {
-  dict set core_registers [get_full_name $cell] 1
+  dict set core_registers [[$block findInst [get_full_name $cell]] getName] 1
 }
 set moved {}
 set kept {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*)\.stage1\$_DFF_P_$} [$inst getName] -> base]} continue
-  set second [$block findInst "$base.stage2\$_DFF_P_"]
+  if {![regexp {^(.*)\.stage1(\\?\[\d+\\?\])?\$_DFF_P_$} [$inst getName] -> base bit]} continue
+  set second [$block findInst "$base.stage2$bit\$_DFF_P_"]
   if {$second eq "NULL"} {
     error "synchronizer $base has no second stage"
   }
   if {[dict exists $core_registers [$inst getName]]} {
-    lappend kept $base
+    lappend kept $base$bit
     continue
   }
   $inst setLocation {*}[$second getLocation]
-  lappend moved $base
+  lappend moved $base$bit
 }
 puts "synchronizers: first stages set on their second stages: [join $moved {, }]; clk_core pairs kept: [join $kept {, }]"
 detailed_placement

@@ -7,6 +7,7 @@ read_db $backend/1_scan_order.odb
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(FUNC_SDC)
+source [file join [file dirname [info script]] repair_margins.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 set_wire_rc -clock -layer M5
 set_thread_count 4
@@ -25,7 +26,11 @@ buffer_ports
 detailed_placement
 
 # SETUP
+# Sizing in LVT and RVT goes first, and SLVT comes in only for the ends that it leaves short.
 repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_vt_swap
+detailed_placement
+unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 detailed_placement
 
