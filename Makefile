@@ -4,13 +4,15 @@ include tools/checks.mk
 DESIGN := quesnel_afc
 PREFIX_OFFSETS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
-FUNC_SDC := constraints/func.sdc
+FUNC_SDC := constraints/func_1g2.sdc
+FUNC_SDC_1000 := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 CHECK_DIR := build/check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1G2 := signoff/$(DESIGN)_1g2.toml
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?=
 
@@ -18,7 +20,7 @@ export SYNTH_DIR FLOW_DIR FUNC_SDC SHIFT_SDC PREFIX_OFFSETS SYNTH_THREADS
 export RTL_FILES := $(RTL_FILES)
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-.PHONY: all synth floorplan place ci signoff equivalence early floorplan_check floorplan-check-final clean FORCE
+.PHONY: all synth floorplan place ci signoff equivalence early floorplan_check floorplan-check-final design-1g2-check clean FORCE
 all: place
 
 # STAMPS
@@ -31,7 +33,7 @@ define sums
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(FUNC_SDC_1000) FORCE
 	$(sums)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
@@ -44,7 +46,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 synth: $(SYNTH_NETLIST)
 
 # LAYOUT
-FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rc.tcl $(LAYOUT_HOOK)
+FLOW_COMMON := flow/setup.tcl flow/config.tcl flow/rc.tcl $(FUNC_SDC_1000) $(LAYOUT_HOOK)
 
 # step name, script, inputs beside the scripts
 define step
@@ -84,7 +86,7 @@ equivalence: place
 	$(EQUIVALENCE_JOB) $(FLOW_DIR)/$(DESIGN).v build/equivalence
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(DESIGN).def -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early)
+	signoff run $(SIGNOFF_CONFIG_1G2) --early $(FLOW_DIR)/$(DESIGN).def -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/early)
 
 floorplan_check: place
 	@mkdir -p $(CHECK_DIR)
@@ -99,13 +101,12 @@ floorplan-check-final:
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan_final.log
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: sign-off's RTL checks (1,148 s at -j 4 in a rehearsal, most of it the
-# bench and the mutants), at -j 8 since the other lane is done within five minutes, and the rest in
-# order at -j 4. Each step's output is kept and printed in step order
-# once both lanes end, and each lane's sign-off runs write to folders of their own, since a run
-# empties its folder.
+# Two lanes side by side: sign-off's RTL checks at the speed grade (most of it the bench and the
+# mutants), at -j 8 since the other lane is shorter, and the rest in order at -j 4, the bench at
+# 1.0 GHz last. Each step's output is kept and printed in step order once both lanes end, and each
+# step's sign-off runs write to folders of their own, since a run empties its folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check bench_core_0833
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check rtl_checks_1000
 CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
@@ -138,17 +139,18 @@ ci:
 	test $$failed -eq 0
 
 ci_rtl_checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
+	signoff run $(SIGNOFF_CONFIG_1G2) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
+ci_rtl_checks_1000:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl_1000)
 ci_bench_probes:
 	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad
-ci_model:
+ci_model: design-1g2-check
 	python3 -m unittest discover -s model
 ci_place: place
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
-ci_bench_core_0833: bench-core-0833
 
 include flow/backend.mk
 include flow/speed.mk
@@ -158,33 +160,55 @@ include tests/pilot_loop.mk
 include tests/regs_file.mk
 include tests/revision.mk
 include tests/periods.mk
+include tests/cell_targets.mk
 include tests/mutants/mutants.mk
 
 # SIGN-OFF
-# The whole flow to GDS, sign-off beside the project's own checks, then the flow's final timing
-# against sign-off's in every scene; the verdict is last.
+# The whole flow to GDS, then the one database signed off at both grades side by side with the
+# project's own checks, then the flow's final timing against sign-off's at each grade; the verdict
+# is last. Each sign-off run writes to a folder of its own, since a run empties its folder.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_REPORT = $(or $(SIGNOFF_OUT),build/signoff)/$(if $(SIGNOFF_OUT),signoff,$(DESIGN))/report.json
+SIGNOFF_GRADES := $(DESIGN)_1g2:$(SIGNOFF_CONFIG_1G2):$(FLOW_TIMING) $(DESIGN):$(SIGNOFF_CONFIG):$(FLOW_TIMING_1000)
+SIGNOFF_RUNS = $(or $(SIGNOFF_OUT),build)/signoff
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
-  mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final
-signoff: finish flow-timing
+  mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final design-1g2-check \
+  clock-slew clock-slew-bad cell-targets-bad
+signoff: finish flow-timing flow-timing-1000
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/signoff) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & run=$$!; \
+	@status=0; runs=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; rest=$${grade#*:}; config=$${rest%%:*}; \
+	  signoff run $$config -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
+	done; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log \
 	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
 	echo "== own checks"; cat $(SIGNOFF_LOGS)/own_checks.log; \
-	wait $$run || status=1; \
-	echo "== flow's final timing against sign-off"; \
-	python3 flow/timing_correlation.py $(FLOW_TIMING)/scenes.txt $(SIGNOFF_REPORT) $(TIMING_TOLERANCE_PS) $(BACKEND_DIR)/4_eco.log \
-	  > $(SIGNOFF_LOGS)/timing.txt || status=1; \
-	cat $(SIGNOFF_LOGS)/timing.txt; \
-	echo "== sign-off"; cat $(SIGNOFF_LOGS)/$(DESIGN).log; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks passed"; else echo "make signoff: FAILED"; fi; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; timing=$${grade##*:}; eco=""; \
+	  [ $$name = $(DESIGN)_1g2 ] && eco=$(BACKEND_DIR)/4_eco.log; \
+	  echo "== flow's final timing against sign-off, $$name"; \
+	  python3 flow/timing_correlation.py $$timing/scenes.txt $(SIGNOFF_RUNS)/$$name/report.json $(TIMING_TOLERANCE_PS) $$eco \
+	    > $(SIGNOFF_LOGS)/timing_$$name.txt || status=1; \
+	  cat $(SIGNOFF_LOGS)/timing_$$name.txt; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; echo "== sign-off, $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off at both grades and own checks passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
+
+# DESIGN DESCRIPTION OF THE SPEED GRADE
+# design_1g2.json is generated from design.json, with clk_core's period and target at 0.833 ns.
+design_1g2.json: design.json tests/periods/design_json.py
+	python3 tests/periods/design_json.py design.json 0.833 "" > $@
+
+design-1g2-check:
+	@python3 tests/periods/design_json.py design.json 0.833 "" | cmp -s - design_1g2.json \
+	  && echo "PASS design-1g2-check: design_1g2.json is design.json at clk_core 0.833 ns" \
+	  || { echo "FAIL design-1g2-check: design_1g2.json differs from design.json at clk_core 0.833 ns (make design_1g2.json)"; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(CHECK_DIR) build/equivalence

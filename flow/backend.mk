@@ -4,11 +4,11 @@ BACKEND_DIR ?= build/backend
 PLACED_DB ?= $(FLOW_DIR)/8_place.odb
 ROUTED_DB ?= $(BACKEND_DIR)/4_hold_fix.odb
 BACKEND_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
-BACKEND_COMMON := flow/corners.tcl flow/clock_sinks.tcl flow/config.tcl flow/rc.tcl $(LAYOUT_HOOK)
+BACKEND_COMMON := flow/corners.tcl flow/clock_sinks.tcl flow/config.tcl flow/rc.tcl $(FUNC_SDC_1000) $(LAYOUT_HOOK)
 FINAL_DIR := $(BACKEND_DIR)/final
 export BACKEND_DIR ROUTED_DB
 
-.PHONY: cts route eco hold-fix finish flow-timing clock-slew signoff-run own-checks
+.PHONY: cts route eco hold-fix finish flow-timing flow-timing-1000 clock-slew clock-slew-bad signoff-run own-checks
 
 # stage log name, script
 define backend_stage
@@ -35,9 +35,9 @@ $(BACKEND_DIR)/0_place.odb: $(BACKEND_DIR)/0_place.sum
 
 $(eval $(call backend_step,1_cts,cts,$(BACKEND_DIR)/0_place.odb flow/setup.tcl $(FUNC_SDC),$(BACKEND_DIR)/1_cts.odb))
 $(eval $(call backend_step,1_scan_order,scan_order,$(BACKEND_DIR)/1_cts.odb flow/scan.tcl $(FUNC_SDC),$(BACKEND_DIR)/1_scan_order.odb))
-$(eval $(call backend_step,2_post_cts,post_cts,$(BACKEND_DIR)/1_scan_order.odb $(FUNC_SDC) $(SHIFT_SDC),$(BACKEND_DIR)/2_post_cts.odb))
+$(eval $(call backend_step,2_post_cts,post_cts,$(BACKEND_DIR)/1_scan_order.odb $(FUNC_SDC) $(SHIFT_SDC) flow/repair_margins.tcl,$(BACKEND_DIR)/2_post_cts.odb))
 $(eval $(call backend_step,3_route,route,$(BACKEND_DIR)/2_post_cts.odb,$(BACKEND_DIR)/3_route.odb))
-$(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC) flow/hold_trim.tcl,$(BACKEND_DIR)/4_eco.odb))
+$(eval $(call backend_step,4_eco,eco,$(BACKEND_DIR)/3_route.odb $(SHIFT_SDC) flow/hold_trim.tcl flow/repair_margins.tcl,$(BACKEND_DIR)/4_eco.odb))
 
 # TIMING AS SIGN-OFF READS IT
 # The layout tool's own extraction and timer read the worst hold up to 11 ps off sign-off's (plan,
@@ -50,7 +50,7 @@ TIMING_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 HOLD_MARGIN_PS ?= 5.0
 HOLD_FIX_MARGIN_PS ?= 5.5
 HOLD_FIX_ROUNDS ?= 3
-TIMING_SCRIPTS := flow/timing_extract.tcl flow/timing_scene.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMING_SCRIPTS := flow/timing_extract.tcl flow/timing_scene.tcl flow/config.tcl $(FUNC_SDC) $(FUNC_SDC_1000) $(SHIFT_SDC)
 
 define flow_timing
 mkdir -p $(2); \
@@ -120,24 +120,80 @@ $(FLOW_TIMING)/scenes.txt: $(FLOW_TIMING)/timing.sum
 
 flow-timing: $(FLOW_TIMING)/scenes.txt
 
-# CLOCK SLEW REPORT
-# Worst clock slew at register, macro and gate clock pins and at tree buffer inputs, in every
-# scene, on the final DEF and the flow's extraction, read by the layout tool one scene a session.
-# A report for tracing, not a check.
-CLOCK_SLEW_DIR := $(BACKEND_DIR)/clock_slew
+# The same database at 1.0 GHz, which sign-off judges as well.
+FLOW_TIMING_1000 := $(BACKEND_DIR)/timing_1000
+
+$(FLOW_TIMING_1000)/timing.sum: $(FINAL_DIR)/$(DESIGN).gds $(TIMING_SCRIPTS) FORCE
+	$(sums)
+
+$(FLOW_TIMING_1000)/scenes.txt: $(FLOW_TIMING_1000)/timing.sum
+	@rm -f $@; export FUNC_SDC=$(FUNC_SDC_1000); $(call flow_timing,$(FINAL_DIR)/$(DESIGN).def,$(FLOW_TIMING_1000)/run)
+	@cat $(FLOW_TIMING_1000)/run/scenes.txt
+	@awk -v margin=$(HOLD_MARGIN_PS) '{ if ($$5 < 0 || $$7 < margin) { print "FAIL flow timing at 1.0 GHz: " $$2 " " $$3 " setup " $$5 " hold " $$7 " ps"; bad = 1 } } \
+	  END { exit bad }' $(FLOW_TIMING_1000)/run/scenes.txt
+	@cp $(FLOW_TIMING_1000)/run/scenes.txt $@
+
+flow-timing-1000: $(FLOW_TIMING_1000)/scenes.txt
+
+# CLOCK SLEW
+# Every pin of every clock tree in every scene, on the final DEF and the flow's extraction, held to
+# CLOCK_SLEW_LIMIT_PS. Each scene is read by the layout tool in a session of its own, all six side
+# by side. $(1) is the DEF, $(2) the SPEF and $(3) the output folder. A scene passes only on its
+# own PASS line and exit 0.
+CLOCK_SLEW_DIR ?= $(BACKEND_DIR)/clock_slew
+CLOCK_SLEW_LIMIT_PS ?= 170
+
+define clock_slew
+mkdir -p $(3); rm -f $(3)/*.log $(3)/*.status; \
+for scene in $(TIMING_SCENES); do \
+  mode=$${scene%_*}; corner=$${scene#*_}; sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+  { SLEW_SCENE=$$scene SLEW_CORNER=$$corner SLEW_DEF=$(1) SLEW_SPEF=$(2) SLEW_SDC=$$sdc SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
+      $(LAYOUT) flow/clock_slew_report.tcl > $(3)/$$scene.log 2>&1; echo $$? > $(3)/$$scene.status; } & \
+done; \
+wait; \
+failed=0; \
+for scene in $(TIMING_SCENES); do \
+  grep -h "^clock slew\|^pins\|^worst\|^over\|^unread" $(3)/$$scene.log; \
+  if [ "$$(cat $(3)/$$scene.status)" = 0 ] && grep -q "^PASS clock-slew $$scene:" $(3)/$$scene.log; then \
+    grep -h "^PASS clock-slew" $(3)/$$scene.log; \
+  else \
+    failed=$$((failed + 1)); \
+    grep -h "^FAIL clock-slew" $(3)/$$scene.log \
+      || { tail -5 $(3)/$$scene.log; echo "FAIL clock-slew $$scene: no result, exit $$(cat $(3)/$$scene.status), see $(3)/$$scene.log"; }; \
+  fi; \
+done; \
+if [ $$failed -eq 0 ]; then \
+  echo "PASS clock-slew: every clock tree pin within $(CLOCK_SLEW_LIMIT_PS) ps in $(words $(TIMING_SCENES)) scenes on $(1)"; \
+else \
+  echo "FAIL clock-slew: $$failed of $(words $(TIMING_SCENES)) scenes failed on $(1)"; \
+fi; \
+test $$failed -eq 0
+endef
+
 clock-slew: $(FLOW_TIMING)/scenes.txt
-	@mkdir -p $(CLOCK_SLEW_DIR); \
-	for scene in $(TIMING_SCENES); do \
-	  mode=$${scene%_*}; corner=$${scene#*_}; sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
-	  SLEW_CORNER=$$corner SLEW_DEF=$(FINAL_DIR)/$(DESIGN).def SLEW_SPEF=$(FLOW_TIMING)/run/$(DESIGN).spef SLEW_SDC=$$sdc \
-	    $(LAYOUT) flow/clock_slew_report.tcl > $(CLOCK_SLEW_DIR)/$$scene.log 2>&1 & \
-	done; \
-	wait; \
-	for scene in $(TIMING_SCENES); do \
-	  grep -h "^clock slew\|^worst\|^over" $(CLOCK_SLEW_DIR)/$$scene.log | grep -q "^worst register" \
-	    || { tail -5 $(CLOCK_SLEW_DIR)/$$scene.log; echo "FAIL clock-slew: no report for $$scene"; exit 1; }; \
-	  grep -h "^clock slew\|^worst\|^over" $(CLOCK_SLEW_DIR)/$$scene.log; \
-	done
+	@$(call clock_slew,$(FINAL_DIR)/$(DESIGN).def,$(FLOW_TIMING)/run/$(DESIGN).spef,$(CLOCK_SLEW_DIR))
+
+# One tree buffer of a copy of the final DEF, the one with the most clock loads, is swapped for the
+# two-fold drive of its kind. The check must fail on the copy and name that buffer's output net.
+CLOCK_SLEW_BAD_DIR ?= $(BACKEND_DIR)/clock_slew_bad
+clock-slew-bad: $(FLOW_TIMING)/scenes.txt
+	@rm -rf $(CLOCK_SLEW_BAD_DIR); mkdir -p $(CLOCK_SLEW_BAD_DIR)
+	@WEAK_DEF_IN=$(FINAL_DIR)/$(DESIGN).def WEAK_DEF_OUT=$(CLOCK_SLEW_BAD_DIR)/$(DESIGN).def $(LAYOUT) tests/clock_slew/weak_buffer.tcl \
+	  > $(CLOCK_SLEW_BAD_DIR)/weak_buffer.log 2>&1 \
+	  || { tail -5 $(CLOCK_SLEW_BAD_DIR)/weak_buffer.log; echo "FAIL clock-slew-bad: no weakened copy, see $(CLOCK_SLEW_BAD_DIR)/weak_buffer.log"; exit 1; }
+	@line=$$(grep -h "^weakened" $(CLOCK_SLEW_BAD_DIR)/weak_buffer.log); \
+	pin=$$(echo "$$line" | sed -n 's/.* output pin \([^ ]*\) on net .*/\1/p'); \
+	net=$$(echo "$$line" | sed -n 's/.* on net \([^ ]*\) with .*/\1/p'); \
+	test -n "$$pin" && test -n "$$net" || { echo "FAIL clock-slew-bad: no weakened buffer named in $(CLOCK_SLEW_BAD_DIR)/weak_buffer.log"; exit 1; }; \
+	{ $(call clock_slew,$(CLOCK_SLEW_BAD_DIR)/$(DESIGN).def,$(FLOW_TIMING)/run/$(DESIGN).spef,$(CLOCK_SLEW_BAD_DIR)/scenes); } \
+	  > $(CLOCK_SLEW_BAD_DIR)/clock_slew.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL clock-slew:" $(CLOCK_SLEW_BAD_DIR)/clock_slew.log \
+	   && grep -F "over limit" $(CLOCK_SLEW_BAD_DIR)/clock_slew.log | grep -F " at $$pin (" | grep -qF " on net $$net"; then \
+	  echo "PASS clock-slew-bad: the check fails in $$(grep -c '^FAIL clock-slew ' $(CLOCK_SLEW_BAD_DIR)/clock_slew.log) scenes and names $$net ($$line)"; \
+	else \
+	  echo "FAIL clock-slew-bad: the check did not fail on $$net as expected: exit $$status, see $(CLOCK_SLEW_BAD_DIR)/clock_slew.log"; exit 1; \
+	fi
 
 cts: $(BACKEND_DIR)/2_post_cts.odb
 route: $(BACKEND_DIR)/3_route.odb
