@@ -959,3 +959,188 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        estimate, and leakage reads 2.64 mW.
      - sign-off ``power`` and ``ir`` items under the speed grade's configuration, against the
        estimate
+
+Pilot store read register and held write-back (release 3.0)
+-----------------------------------------------------------
+
+The pilot correlator's change for the speed grade (plan, section Release 3.0) goes beyond the plan
+by its held write-back register. It was read against the interface notes, the plan and the RTL by a
+reviewer who had no part in it, with directed simulations of the block beside release 2.2's and an
+exhaustive search of short bin traffic on a cycle model of the write-back logic. Line numbers are
+those of ``afc_pilot`` at commit 10f60a4, of the interface notes and of the plan at that commit.
+The reviewer found the stage timing, ``END_DELAY`` 8, the clock gating of the new stages and their
+reset sound: every measured result of the directed runs matched release 2.2's one cycle later, and
+no stale row is written after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The held register was added for a bin 0 that follows a symbol's last pilot at once. The
+       store keeps its order there now, but the results are still wrong, in the changed block and
+       the same way one cycle earlier in the committed one. The symbol ended at bin 1,016
+       (``symbol_end``, line 145), so its result is measured. A bin 0 of any carrier that reaches
+       the port one to three cycles after that pilot (bins 1,018 to 1,022 missing) reaches the
+       correlation stage by port + 7 and restarts the shared CPE sum (lines 597 to 599) before the
+       output registers load at port + 8 (lines 752 and 782). In a directed run, carrier 0's
+       symbol 1 read ``pilot_cpe`` (844, -539) against (-10,558, -3,480) from an ideal store. The
+       same error appeared with carrier 1's bin 0 next, and with one or two of the last three pairs
+       sent. When the bin 0 comes in the very next cycle, its first smoothed pilot meets
+       ``wrap_valid`` (line 645) and ``drift_first`` is masked (line 693). The next symbol's drift
+       sum is then never cleared, and its measured ``pilot_drift`` also holds the previous
+       symbol's sum: (263, -330) against (135, -125).
+     - serious
+     - Settle this traffic in the specification before the RTL. Option one is for the interface
+       notes (section Bins back) to state that bins 1,018 to 1,022 always come before the next
+       bin 0, which is at least three cycles. Option two is for the block to treat a bin 0 within
+       three cycles after a symbol end as a cut. It then clears ``ending_measured`` for that
+       symbol and ``store_valid`` for its carrier, so the result goes out unmeasured and the next
+       symbol only fills the store. Either option makes the held register unnecessary (R3).
+     - none. The bench cuts a symbol only after 200 pairs (``CUT_PAIRS``).
+   * - R2
+     - The held register can lose a write-back under traffic that the plan accepts (symbols cut
+       short, carriers one after another). The shortest loss we found takes five symbol starts in
+       seven cycles, three of them cut after one pair. At port cycle t a pilot of carrier 0 comes.
+       Bin 0 of carrier 1 follows at t+1, of carrier 2 at t+2 and t+3, of carrier 0 at t+5 and of
+       carrier 1 at t+7. Carrier 0's write-back is blocked at t+5 and moves to the held register.
+       It is written at t+6, and carrier 1's write-back moves in behind it. That one is blocked at
+       t+7 while carrier 2's arrives, so carrier 1's row 0 is lost (lines 558, 571 and 575 to
+       578). No single entry is blocked twice, so the author's condition understates the case.
+       The lost entry belongs to a symbol that another carrier already cut. Its carrier's next
+       bin 0 abandons it, so the symbol after that is fill-only and rewrites every row. Store row
+       0 of carrier 1 keeps the older pilot until then, and no port sees it. A write-back is
+       blocked only by a read of its own carrier. While a symbol that can still complete holds
+       the port, its carrier's only reads are its own pilots, four cycles apart. A symbol that has
+       just completed sees only its successor's reads. Every denser run of reads is made of bin
+       0s, and each of them cuts the symbol before it.
+     - minor
+     - The plan should state that a held write-back can be lost only for a cut symbol, and why.
+       A short comment at the held register should say the same. Or drop the register (R3).
+     - none in the project. In the review's run of this sequence the block lost carrier 1's row 0
+       write-back, and carrier 1's next two measured results matched the ideal store.
+   * - R3
+     - Without the held register (the read register alone, with a blocked write-back waiting in
+       the smoothed stage), the only lost write-backs that a measured symbol can read come from
+       R1's traffic. The search found none within 16 cycles once bins 1,018 to 1,022 always come
+       before the next bin 0. It also found none when such a bin 0 makes the store invalid, as a
+       cut does. Giving the write-back priority or stalling the reads is not possible, because
+       ``bin_`` has no ready and a pilot's read cannot wait.
+     - minor
+     - Settle R1 and remove the held register. That removes 74 flops, a clock gate, the 2:1 muxes
+       on the 64-bit write data, address and carrier, and three branches that the bench never
+       takes. If the register stays, simplify it as R6 says.
+     - none
+   * - R4
+     - The notes no longer match the block. The interface notes (section Where requests meet,
+       lines 390 to 392) say that the write waits one cycle and that a read of the row being
+       written cannot occur, since pilots come at most one every four cycles. The plan says the
+       same at line 193. Cuts put pilots in consecutive cycles, and a write-back can now wait in
+       the smoothed stage or the held register. The plan (section What each class needs, lines
+       2390 to 2401) describes only the read register. Its claim that a write-back never waits
+       in regular traffic holds: in four full symbols no write-back waited, against 511 waiting
+       cycles in the committed block.
+     - minor
+     - The table row, the section Pilot correlator and the section What each class needs should
+       describe how write-backs wait and are ordered in the design that R1 and R3 settle on.
+     - none
+   * - R5
+     - The held register's three branches are never taken by the bench. The differential run
+       against the old block compared only ``pilot_valid``, carrier, sequence and the measured
+       flag, so it could not have seen R1 (the same in both blocks) or R2 (only the store's
+       contents change).
+     - minor
+     - Add a unit bench of the pilot correlator that holds an ideal store and compares
+       ``pilot_cpe`` and ``pilot_drift`` of every measured result. It needs these directed cases:
+       a bin 0 one, two and three cycles after a last pilot, the five starts of R2, and a reset
+       while the held register is full.
+     - none
+   * - R6
+     - ``held_valid``'s next state (line 571) and the held gate's enable (line 562) depend on
+       ``|store_write``, and so on ``pilot_accept``, the deepest cone from the port stage. The
+       enable is also checked against the gate's earlier clock. We synthesized ``afc_pilot``
+       alone at 833 ps (SS, ideal clocks, no wires). ``held_valid`` had 175.9 ps of slack, the
+       held gate's enable 229.5 ps and ``write_pending`` 214.4 ps (196.2 ps before). The store's
+       write data fell to 346.1 ps from 550.9 ps, because ``held_valid`` now selects 73 bits.
+       Address and write enable were no worse. Run 26 read this class at 3.7 ps at margin 0.
+     - minor
+     - The gate's enable can be ``write_pending & correlation_valid``, which takes
+       ``pilot_accept`` off the gate. Loading the held register while the smoothed entry is being
+       written is harmless, because ``held_valid`` stays low. ``held_valid`` implies
+       ``write_pending``, since the register loads only together with a new correlation and the
+       smoothed stage is not written while it is set. So ``write_request`` (line 287) is
+       ``write_pending``. Read the class again on the speed grade's placement.
+     - ``make speed-paths`` class table on the speed grade's placement (not run in this review)
+   * - R7
+     - This fault is older than the change and is the same in both blocks. Another carrier's
+       bin 0 can cut a symbol, and the symbol then stays active (lines 144 and 178). If its
+       carrier's next symbol arrives without its bin 0, those pilots continue the cut symbol
+       (line 147), and bin 1,016 ends it as measured (lines 145 and 181 to 183). In a directed
+       run, carrier 0 was cut after one pair by a full symbol of carrier 1, and carrier 0's next
+       symbol then came from bin 2. The result was sequence 1, measured, with ``pilot_cpe``
+       (4,198,388, 4,196,599), which is carrier 1's CPE sum plus carrier 0's pilots. The next
+       result of the carrier carried the sequence of the burst before its own. The plan (section Pilot
+       correlator) says that such a symbol pops its entry unmeasured.
+     - serious
+     - A bin of another carrier ends an active symbol unmeasured and clears its carrier's
+       ``store_valid``, as a bin 0 of its own carrier does. Bins of different carriers never
+       interleave within a symbol, so the cut symbol cannot continue.
+     - none
+
+The review found these parts sound:
+
+- Every stage behind the read data takes its inputs from the read register (lines 375 to 384,
+  395 to 400, 418, 427 and 432 to 439). The lookup stage now feeds only that register and the
+  carrier mux (line 358). With ``END_DELAY`` 8 (line 38) the output registers load at port + 8
+  (line 752). In that cycle ``term_real`` holds the wrap term S_0 conj(S_127), since
+  ``wrap_valid`` is set at +6, ``drift_valid`` at +7 and ``term_valid`` at +8. ``drift_real``
+  then holds the other 127 terms, and ``pilot_valid`` comes in cycle 10. Every measured result of
+  the directed runs matched the committed block one cycle later in all fields. In regular traffic
+  every result also matched the ideal store, wrap term included.
+- ``u_read_gate`` opens on ``lookup_valid | !rst_n`` (line 362), the cycle after a read
+  (lines 221 and 292). The product stage and the first multiplier stage open on ``read_valid``
+  (lines 395 and 418). Both gates take ``scan_en`` as test enable, and ``read_valid`` resets
+  (lines 367 to 373).
+- ``read_valid`` and ``held_valid`` reset (lines 369 and 569). The data registers have no reset,
+  but their gates open in reset, as elsewhere in the block. The only store write during a reset
+  comes in its first cycle, from flops that have not yet reset, and it carries a valid entry.
+  ``write_pending`` and ``held_valid`` are then low until pilots come again after the discard
+  window, and the first symbol after the reset is fill-only. A directed reset that started as the
+  held register loaded showed one write, in the first reset cycle with ``held_valid`` high, and
+  none after it.
+
+We read the diff, both versions of ``afc_pilot`` and its multiplier, queue, clock gate and store
+wrapper, the simulation models of the gate and the store, and the bench's FFT model where it cuts
+symbols. In the interface notes we read Ports, Resets, Bins back and Where requests meet. In the
+plan we read Pilot correlator, Pilot loop latency, What each class needs and Cycle budgets, and in
+the design review the rows G1 to G10 and K1. The review's bench, model and scripts were not
+added to the repository.
+
+- A simulator bench ran ``afc_pilot`` beside the committed block. It holds an ideal store driven by
+  the block's own control decisions, and we ran ten directed cases.
+- A cycle model of the write-back logic (lines 285 to 300, 532 to 540 and 552 to 579) searched
+  all traffic exhaustively. It allowed at most two symbols of one carrier
+  in a window, which follows from the 3,000-cycle round trip and the 3,043 cycles between bursts
+  k and k+2. Windows went up to 24 cycles, and up to 16 with three symbols. The search was rerun
+  without the held register, with the bins after the last pilot required, and with R1's cut fix.
+  At 20 cycles it found 12,198 losing traces and none that a measured symbol could read.
+- The sign-off bench ran in the simulator at 0.833 ns, seed 1, with the default ``clk_adc``, and all
+  twelve runs printed BENCH PASS. The run ``errors`` also passed at 1.0 ns.
+- We synthesized ``afc_pilot`` alone (new and committed) at 833 ps with our own small constraint
+  file, and OpenSTA read the paths on both netlists.
+
+We did not run the ends of the ``clk_adc`` range, other seeds, coverage, the mutant proofs, the
+pilot loop probe, a placement or ``make speed-paths``. The search model is a hand transcription of
+the RTL. It was checked against the RTL only on the R2 sequence and on three symbol starts of one
+carrier in seven cycles, where the RTL also lost a held write-back (carrier 0, row 127). That
+second case needs three bursts of one carrier within a few cycles, which the burst spacing rules
+out, and the symbol after it was fill-only.
+
+Release 3.0 ships the change as reviewed, and none of R1 to R7 is closed in it. R1 and R7 are faults
+of release 2.2's block as well, found by this review, and each needs a decision on the bin traffic
+in the interface notes before the RTL changes. The locked bench reaches neither case.
