@@ -37,14 +37,14 @@ SPEED_PATHS_FINAL := $(filter %.def,$(SPEED_PATHS_DB))
 SPEED_PATHS ?= $(SPEED_DIR)/paths_$(if $(SPEED_PATHS_FINAL),final,placed)
 SPEED_MARGIN := $(firstword $(SPEED_SLVT_MARGINS))
 SPEED_HOLD_SCENES := $(if $(SPEED_PATHS_FINAL),func_SS func_FF shift_SS shift_FF)
-SPEED_PATHS_INPUTS := $(SPEED_PATHS_DB) flow/speed_paths.tcl $(SPEED_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+SPEED_PATHS_INPUTS := $(SPEED_PATHS_DB) flow/speed_paths.tcl $(SPEED_SDC) $(FUNC_SDC) $(FUNC_SDC_1000) $(SHIFT_SDC)
 SPEED_PATHS_RUN = $(if $(SPEED_PATHS_FINAL),PATHS_DEF=$(SPEED_PATHS_DB) PATHS_TIMING=$(SPEED_PATHS_TIMING) $(TIMER), \
   FLOW_DIR=$(patsubst %/,%,$(dir $(SPEED_PATHS_DB))) $(LAYOUT)) flow/speed_paths.tcl > $@.run 2>&1 \
   || { tail -20 $@.run; echo "FAIL speed paths: $(@F)"; exit 1; }; mv $@.run $@
 
 $(SPEED_PATHS)/1000.log: $(SPEED_PATHS_INPUTS)
 	@mkdir -p $(@D)
-	@PATHS_OUT=$(SPEED_PATHS)/1000 $(SPEED_PATHS_RUN)
+	@FUNC_SDC=$(FUNC_SDC_1000) PATHS_OUT=$(SPEED_PATHS)/1000 $(SPEED_PATHS_RUN)
 
 $(SPEED_PATHS)/m%.log: $(SPEED_PATHS_INPUTS)
 	@mkdir -p $(@D)
@@ -57,10 +57,12 @@ $(SPEED_PATHS)/hold_%.log: $(SPEED_PATHS)/m$(SPEED_MARGIN).log
 
 $(SPEED_PATHS)/classes.txt: $(SPEED_PATHS)/1000.log $(foreach margin,$(SPEED_SLVT_MARGINS),$(SPEED_PATHS)/m$(margin).log) \
     $(foreach scene,$(SPEED_HOLD_SCENES),$(SPEED_PATHS)/hold_$(scene).log) flow/speed_classes.py
-	@for result in m$(SPEED_MARGIN).classes m$(SPEED_MARGIN).slvt.classes m$(SPEED_MARGIN).cones 1000.classes \
+	@for result in m$(SPEED_MARGIN).classes m$(SPEED_MARGIN).slvt.classes 1000.classes \
 	    $(if $(SPEED_PATHS_FINAL),1000.synchronizers m$(SPEED_MARGIN).synchronizers); do \
 	  test -s $(SPEED_PATHS)/$$result || { echo "FAIL speed paths: no $$result"; exit 1; }; \
 	done
+	@# A database on which no end fails has no failing cones, and its list is empty.
+	@test -f $(SPEED_PATHS)/m$(SPEED_MARGIN).cones || { echo "FAIL speed paths: no m$(SPEED_MARGIN).cones"; exit 1; }
 	@echo "speed paths: $(SPEED_PATHS_DB)" > $@
 	@for margin in $(SPEED_SLVT_MARGINS); do grep -h "^speed paths:" $(SPEED_PATHS)/m$$margin.log; done >> $@
 	@python3 flow/speed_classes.py $(SPEED_PATHS)/m$(SPEED_MARGIN).classes $(SPEED_PATHS)/1000.classes \
