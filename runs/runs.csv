@@ -37,3 +37,11 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 30f,1d89374,release 2.2 trial F: east aim at the flop mean,4,67374,22.8,0.0,5.9,0,,23369,east port registers 304.0 to 317.6 ps but spread 13.6 ps (the port_index leaf behind its delay buffer)
 30g,f454aec,release 2.2 trial G: east leaves evened out on the routed wires,4,67371,22.7,0.0,6.0,0,,23369,every own clock and cell check passed: east 304.3 to 310.0 ps with 5.8 ps spread; latest flop 332.8 ps; 1993 hold buffers (1.76%); all eight synchronizer pairs within 1.1 um
 31,f454aec,sign-off (make signoff from an empty build in a clean clone),4,67371,22.7,0.0,6.0,0,0,23369,release 2.2: SIGNOFF PASS quesnel_afc (28 passed); every own check passed; flow timing equal to sign-off in all 12 figures; bench passed at clk_core 0.833 and 1.0 ns and at both clk_adc steering ends; east port 304.3 to 310.0 ps; all eight synchronizer pairs abut
+32a,840dce5,release 3.0 trial 1: 833 ps throughout with SLVT for setup repair after sizing (release 2.2 RTL),4,69420,29.4,0.0,5.5,0,,,setup met with 14.9% SLVT (34% of u_pilot); flop mean 304.1 ps and skew 89.3 ps with derates over their limits; macro lead 40.6 ps
+32b,840dce5,release 3.0 trial 2: tree builder's buffers SLVT,4,69039,26.3,0.0,5.6,0,,,flop mean 296.5 ps; skew 78.5 ps; the LVT SRAM branch led its flops by 8.5 ps at the pilot stores
+32c,840dce5,release 3.0 trial 3: SRAM trunk and group buffers SLVT too,4,69176,25.2,0.0,6.9,0,,,macro leads 32.5 to 37.5 ps; flop mean 297.8 ps still over 295; clock tree pins at most 132.4 ps at SS; all 40 pairs within 1.2 um
+32d,840dce5,release 3.0 trial 4: clk_core mux set back to the RTL's AO22x2 RVT,4,69158,22.9,0.0,6.1,0,,,every own clock target met: flop mean 291.4 ps; skew 76.5 ps
+32e,10f60a4,release 3.0 trial 5: pilot store read register; synthesis at 833 ps,4,69052,13.2,0.0,5.9,0,,,no data cell on SLVT (0.55% all clock buffers); flop mean 296.9 ps (the tree builder had chosen a faster mux); sign-off electrical failed on a test_mode net at SS (379 ps of slew)
+32f,10f60a4,release 3.0 trial 6: clk_core mux chosen for a flop mean near 289 ps,4,68969,19.6,0.0,6.4,0,,,every own clock target met: flop mean 290.3 ps; east 282.8 to 288.0 ps; skew 70.5 ps
+32g,6293602,release 3.0 trial 7: ECO with test_mode's case analysis lifted for slew repair,4,68968,19.6,0.0,5.6,0,,,sign-off electrical and slack passed under quesnel_afc_1g2 (setup 19.6 ps; hold 5.6 ps)
+33,966658a,sign-off (make signoff from an empty build in a clean clone),4,68968,19.6,0.0,5.6,0,0,23613,release 3.0: SIGNOFF PASS quesnel_afc_1g2 (28 passed) and SIGNOFF PASS quesnel_afc (28 passed); every own check passed; flow timing equal to sign-off in all 12 figures at each grade; setup +19.6 ps at 833 ps and +186.6 at 1000 ps; flop mean 290.3 ps; clock tree pins at most 127.7 ps; 0.56% SLVT (clock tree only); all 40 synchronizer pairs within 1.4 um
