@@ -184,12 +184,14 @@ Views
      - ``quesnel_afc_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the flow's extraction rules
    * - Constraints
-     - ``quesnel_afc_func.sdc``, ``quesnel_afc_shift.sdc``
-     - each mode at the block's ports
+     - ``quesnel_afc_func_1g2.sdc``, ``quesnel_afc_func.sdc``, ``quesnel_afc_shift.sdc``
+     - each mode at the block's ports, the functional mode at 0.833 ns (1.2 GHz grade) and at
+       1.0 ns. One timing model a corner serves both grades, because the models hold no period.
 
 The models were read back under a small top in the layout tool and in OpenSTA, and their port
 slacks compared with flat timing of the routed block at each corner (``make views-check``, record
-Run 12: block views and their readback). In run 14 they agreed within 0.48 ps, with two known differences that a top must
+Run 12: block views and their readback). From release 3.0 the comparison runs at both clock
+periods. In run 14 they agreed within 0.48 ps, with two known differences that a top must
 allow for:
 
 - The models cannot credit the clock path that an output's register shares with the reference

@@ -140,8 +140,8 @@ Clocks and modes
 
 The three functional clocks are asynchronous to each other, and the block behaves as this document
 says at any phase and any ratio of periods within these ranges. Timing at the ports is given in
-cycles of the clock that sets it. This release is laid out and signed off with ``clk_core`` at
-1.0 ns, and the 1.2 GHz grade (0.833 ns) needs a layout of its own. The constraints take
+cycles of the clock that sets it. From release 3.0 one layout serves both grades: it is built with
+``clk_core`` at 0.833 ns and signed off at 0.833 and at 1.0 ns. The constraints take
 ``clk_adc`` at 4.16 ns, a little shorter than the steering range allows. In the functional mode
 ``test_mode`` and ``scan_en`` are 0. In shift both are 1, ``scan_clk`` clocks every register, and
 ``fft_valid``, ``rate_strobe`` and ``reg_ack`` are held low so that shifting never looks like a

@@ -2710,3 +2710,157 @@ the 2% limit. The macros themselves draw more at 1.2 GHz. If their specification
 about 0.71% (4.9 mV). That figure is an estimate of the silicon and not what sign-off measures.
 The SRAMs' power comes from their typical views and the specification's figures, so both remain
 estimates.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz speed grade built as the block's base layout. One RTL, one synthesis
+and one layout serve both grades: the database is built with ``clk_core`` at 833 ps and signed
+off twice, as ``quesnel_afc_1g2`` with the speed grade's limits and as ``quesnel_afc`` with
+release 2.2's. Function, registers (ID 0x0AFC0003), ports, macros, outline, pins and macro plan
+are release 2.2's.
+
+RTL
+~~~
+
+One change went in, in ``afc_pilot``. The pilot store's selected read data is registered ahead of
+the complex multiply, every stage behind it moves one cycle, ``END_DELAY`` goes from 7 to 8 and
+``pilot_valid`` comes in cycle 10. The pilot loop takes 28 cycles at both periods (``make
+bench-pilot-loop``, bound 30).
+
+The plan above expected the write-back of pilot q at read + 5 never to wait. It does wait when a
+symbol is cut right after its last pilot (bin 1,016) and the same carrier's bin 0 follows at once:
+the new symbol's first read blocks the write-back of row 127, and the next pilot then needs the
+smoothed stage. A held register (``held_valid``, ``held_carrier``, ``held_row``, ``held_data``)
+takes the blocked write-back in that cycle and is written ahead of the smoothed stage. It holds
+one write-back. The bench never cuts a symbol that close, so the three branches that read the
+held register are not covered (branch coverage 99.7%). Design review rows R1 and on give a fresh
+reviewer's reading of the change.
+
+No other split was needed. With the read register in place the correlation and phase
+accumulators, the CORDIC, the estimator's gain product and the register file all met 833 ps by
+sizing alone, so neither a carry-select adder (G5) nor the optional registers went in.
+
+Flow
+~~~~
+
+- Synthesis and every layout stage take ``constraints/func_1g2.sdc``. Synthesis maps to LVT and
+  RVT only.
+- SLVT is barred from placement, the tree and hold repair. The post-tree repair sizes in LVT and
+  RVT first and then repairs again with SLVT allowed, and the ECO's setup repair allows it too, so
+  SLVT goes only where sizing leaves an end short.
+- The ``rate_`` outputs are repaired against a budget 30 ps shorter than their own (G4).
+- The tree builder's buffers and the SRAM branch are SLVT, and the tree stage chooses the
+  ``clk_core`` mux's cell for a flop mean of about 289 ps nominal at SS (run 32). The builder's
+  slew bound stays at 60 ps, far inside the 170 ps clock-path limit, and the SRAM trunk needed no
+  repeaters: the worst tree pin read 132.4 ps at SS in run 32.
+- All 40 synchronizer pairs abut: the first stages outside ``clk_core`` are set on their second
+  stages at placement, the ``clk_core`` ones once the tree stands.
+- The flow's final timing runs at both periods, and ``make signoff`` compares each with its grade's
+  sign-off run.
+
+Readings by stage
+~~~~~~~~~~~~~~~~~
+
+The netlist synthesized at 833 ps (62,865 cells by sign-off's count, 14,280 registers) fails no
+end at any stage of run 33, whose database is release 3.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup at SS, ``clk_core`` at 833 ps
+     - Failing ends
+   * - placement, ideal clocks, wire estimates
+     - +0.7 ps
+     - 0
+   * - after the tree and its repair, wire estimates
+     - +25.3 ps
+     - 0
+   * - routed, the ECO stage's first extraction (``rate_`` budget 30 ps short)
+     - +24.4 ps
+     - 0
+   * - final, the flow's timing as sign-off reads it
+     - +19.6 ps
+     - 0
+
+``make speed-paths`` on the new netlist's placement reads every class above zero with no swap. Its
+closest classes are the pilot smoothing and drift sums (2.5 ps), the drift multiplier (12.7 ps),
+the register file counters (14.4 ps) and the CORDIC (21.0 ps). The pilot multiplier, -116.0 ps on
+release 2.2's netlist, reads +48.4 ps behind the read register. On the final DEF the closest class
+is the drift multiplier at +19.6 ps, and every class reads 186.6 ps or more at 1,000 ps.
+
+The accumulator rule of section What each class needs is not met. On the placement the
+correlation accumulators read 28.1 ps with no swap, 36.5 ps with SLVT on every cell below a margin
+of 30 ps and 63.4 ps at 60 ps, against the 40 ps that the rule asks at 30 ps. The worst end is an
+input path (``take_second`` through the addend select to ``sum_real``), not the sum's own loop.
+The routed database reads 92.4 ps on this class and 89.8 ps on the phase accumulators, which meet
+the rule on the placement (88.8 ps). The carry-select adder that the rule calls for is not built in
+this release, and the miss stands in ``signoff/pending``.
+
+Synchronizer resolution at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 40 pairs lie within 1.4 um (own floorplan check and ``make speed-paths`` on run 33's final
+DEF). The resolution time is the setup slack of the path between the stages plus the setup
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Clock
+     - Distance (um)
+     - Path between the stages (ps)
+     - Resolution at 833 ps (ps)
+   * - ``u_core_reset_sync``
+     - ``clk_core``
+     - 1.0
+     - 81.2
+     - 601.9
+   * - ``u_adc_reset_core_sync``
+     - ``clk_core``
+     - 0.6
+     - 21.2
+     - 682.2
+   * - ``u_regs.u_bridge.u_request_sync``
+     - ``clk_core``
+     - 0.3
+     - 22.7
+     - 678.1
+   * - ``u_fifo.u_write_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
+     - ``clk_core``
+     - 0.3 to 0.5
+     - 22.4 to 23.6
+     - 673.6 to 679.5
+   * - ``u_fifo.u_read_pointer_sync``, four carriers, bits 0 to 3 (16 pairs)
+     - ``clk_adc``
+     - 0.3 to 1.4
+     - 21.9 to 23.5
+     - 3,978.2 to 3,996.3
+   * - ``u_adc_reset_sync``, ``u_core_reset_adc_sync``, ``u_input.u_read_active_sync``
+     - ``clk_adc``
+     - 0.3
+     - 19.6 to 23.6
+     - 3,981.6 to 4,003.3
+   * - ``u_reg_reset_sync``, ``u_regs.u_bridge.u_ack_sync``
+     - ``clk_reg``
+     - 1.0 and 0.5
+     - 20.7 and 22.5
+     - 3,842.1 and 3,829.5
+
+The core reset synchronizer keeps 81.2 ps between its stages although they abut. Its first stage
+also feeds a scan link, so repair put a BUFx2 on its output, and an INVx1 restores the polarity of
+the scan flop's QN output. It still resolves for 601.9 ps, 22.8 ps more than release 2.0's 579.1 ps
+at the same period.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off read 113.02 mW in the workload run at 0.833 ns and 100.33 mW at 1.0 ns on the same
+database (run 33), against the estimate of 113.3 to 114.1 mW above. The macros take 95.25 mW at
+the speed grade (84.54 mW at 1.0 GHz), the clock tree 4.72 mW and the flops 9.75 mW, and leakage
+stays at 2.62 mW, since only 383 clock buffers are SLVT where the estimate allowed for 24% of the
+cells. Static IR drop read 0.83% (5.82 mV) at 0.833 ns against the estimated 0.67%, and 0.69% at
+1.0 ns, both within the 2% limit. The SRAM figures rest on typical views and the specification's
+power, so both remain estimates.
