@@ -863,7 +863,10 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
      - Section Dependencies names this release's bench at 0.833 ns as the function's proof
        (``make bench-periods``, CI's ``bench_core_0833``). The speed grade's RTL changes go in
        only with every one of those runs passing, ``reset_traffic`` included.
-     - ``make bench-periods`` (all five settings); CI's ``bench_core_0833``
+     - ``make bench-periods`` (all five settings); CI's ``bench_core_0833``.
+       Run 33: sign-off's bench under ``quesnel_afc_1g2`` (18 of 18) and all five settings of
+       ``make bench-periods`` passed on the release 3.0 RTL. CI now runs the bench under
+       ``quesnel_afc_1g2`` in place of ``bench_core_0833``.
    * - G2
      - The plan abutted the ``clk_core`` synchronizer pairs, which in run 25 (trial A) gave a tree
        about 17 ps later that missed the insertion window (360.5 ps) and the east window (325.1 to
@@ -875,7 +878,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        would need the ASAP7 flop's resolution constant, which no view gives. The floorplan check
        holds all 40 pairs to 5 um. This release's abutment result is given beside it.
      - own clock check (flop mean, insertion and east windows) on a speed grade trial with the pairs
-       moved; floorplan check on all 40 pairs
+       moved; floorplan check on all 40 pairs.
+       Run 33: all 40 pairs within 1.4 um, flop mean 290.3 ps nominal, insertion 231.8 to 320.9 ps,
+       east port registers 282.8 to 288.0 ps.
    * - G3
      - The clock-path limit of 170 ps stood in no constraint file, nothing built the tree to it,
        and OpenSTA checks such a limit only on ideal clocks. Run 26 keeps 6.1 ps at the pilot
@@ -888,7 +893,11 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        gets no SDC line, since the shift constraints are read only on the built tree, and the
        check reads shift mode.
      - ``make clock-slew`` as a failing part of ``make signoff`` on the speed grade's final DEF,
-       both modes, three corners, at most 170 ps
+       both modes, three corners, at most 170 ps.
+       Run 33: every tree pin within 170 ps in all six scenes, worst 127.7 ps at SS (the pilot
+       stores' group buffer input), and the check failed on a weakened tree buffer. The tree
+       builder kept its 60 ps bound and the SRAM trunk needed no repeaters, since its SLVT buffers
+       kept the group buffer inputs under 130 ps.
    * - G4
      - The inside times of the port paths were ideal-clock figures. A built tree sets a late clock
        against an early one, about 29 ps, and the ``rate_`` registers' offset costs 1.05 ps for
@@ -900,7 +909,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        registers early would take time from the paths that load them (22.2 ps on the placement). The own clock check lists their
        offsets.
      - sign-off port budget and slack items under the speed grade's configuration; own clock check
-       listing the ``rate_`` registers' offsets
+       listing the ``rate_`` registers' offsets.
+       Run 33: the ``rate_`` outputs read 82.3 ps of setup slack at SS on the final database;
+       sign-off's port items passed under both configurations.
    * - G5
      - The correlation and phase accumulators must stay one-cycle, and run 26 read them at 3.1 and
        8.6 ps after SLVT, with no remedy left. The two readings also seemed to disagree on what
@@ -912,7 +923,11 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        and otherwise takes a carry-select adder in the RTL. Skew may serve the input paths, within
        the window and listed, but never the self-loop.
      - ``make speed-paths`` class table on the speed grade's placed and final databases,
-       accumulators at least 40 ps on the placement; sign-off slack; own clock check for any offset
+       accumulators at least 40 ps on the placement; sign-off slack; own clock check for any offset.
+       Run 32 and run 33: the correlation accumulators read 36.5 ps on the placement at a 30 ps
+       margin, short of the 40 ps rule, and 92.4 ps on the routed database; the carry-select adder
+       is not built and the miss stands in ``signoff/pending``. The phase accumulators read 88.8
+       and 89.8 ps.
    * - G6
      - Several tables (run 26 at 833 ps, SLVT margins 30 and 60, hold with SLVT, synchronizer
        delays, the slew-limit placement, the ``write_sdc`` comparison) came from scripts outside
@@ -923,7 +938,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        synchronizer pairs and the hold in both modes at SS and FF. Every table of the section was
        remade with it. The study is run 29, and the slew-limit trial and the ``write_sdc``
        comparison are marked as one-off.
-     - run 29; a rerun of ``make speed-paths`` reproduces each table
+     - run 29; a rerun of ``make speed-paths`` reproduces each table.
+       Runs 32 and 33: ``make speed-paths`` remade the class tables on the new netlist's placement
+       (run 32, trial 5) and on run 33's final DEF (plan, section Release 3.0).
    * - G7
      - The readings came from release 2.1's netlist and release 2.0's DEF, before the pilot
        correlator fix (8faaf61), which lies on the ``write_pending`` and store-input paths that
@@ -931,7 +948,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
      - minor
      - The baseline is commit 401dad4. The netlist was synthesized again and placed at 833 ps, and
        those ends read 53.7 ps (``write_pending``) and 63.4 ps (store address) on the placement.
-     - ``make speed-paths`` on a netlist of the current RTL (run 29)
+     - ``make speed-paths`` on a netlist of the current RTL (run 29).
+       Run 33: the other ``u_pilot`` ends, the store inputs among them, read 92.5 ps on the final
+       database.
    * - G8
      - With the pilot store read register, the end-of-symbol delay line (``END_DELAY`` 7), which
        branches off at the port stage, loads the output registers in cycle 8 while the wrap term
@@ -940,7 +959,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
      - ``END_DELAY`` goes from 7 to 8 with the register, which puts ``pilot_valid`` at cycle 10
        and the loop at 28 cycles.
      - bench runs at 1.0 and 0.833 ns, bit-exact against the model; ``make bench-pilot-loop`` at
-       both periods prints ``FIGURE pilot_loop_cycles`` 28 (29 with the gain split)
+       both periods prints ``FIGURE pilot_loop_cycles`` 28 (29 with the gain split).
+       Run 33: ``make bench-pilot-loop`` printed 28 cycles at both periods, and the bench passed at
+       both.
    * - G9
      - Hold with SLVT was read in func mode only, though sign-off times shift mode too, and four of
        the eleven short ends were scan inputs.
@@ -948,7 +969,10 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
      - Run 26 read with the SLVT cone in both modes at FF and SS. Shift mode adds no short end
        (the same 11 ends at FF, 22.6 ps short, and 6.3 ps at SS in both modes), so about ten
        buffers are added.
-     - run 29's hold table; own hold buffer check on the speed grade's final database
+     - run 29's hold table; own hold buffer check on the speed grade's final database.
+       Run 33: hold +5.6 ps at FF in both modes on the flow's timing, 1,749 hold buffers (1.52% of
+       the cell area). The data paths hold no SLVT, so the short ends that the table foresaw did
+       not arise.
    * - G10
      - The power estimate scaled the specification's SRAM figure of 28.00 mW by 1.2, while the
        speed grade's locked limits keep ``macro_mw`` at 1.5 and 1.0 mW, so sign-off reads about
@@ -958,7 +982,9 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        of IR drop. The macros' physical 1.2 times (118.9 to 119.7 mW, 0.71%) is a separate
        estimate, and leakage reads 2.64 mW.
      - sign-off ``power`` and ``ir`` items under the speed grade's configuration, against the
-       estimate
+       estimate.
+       Run 33: sign-off read 113.02 mW and 0.83% (5.82 mV) of IR drop under
+       ``quesnel_afc_1g2``, against the estimate of 113.3 to 114.1 mW and 0.67%.
 
 Pilot store read register and held write-back (release 3.0)
 -----------------------------------------------------------
