@@ -1953,9 +1953,10 @@ bounded at one ``clk_core`` period, 0.833 ns, as the speed grade's locked limits
 budgets of the interface notes stay as they are in picoseconds, so at the shorter period they leave
 less time inside the block. ``clk_adc``, ``clk_reg`` and ``scan_clk`` keep their periods.
 
-This section plans the speed grade from measured paths. Nothing in the RTL or the layout has been
-changed for it yet, and every timing figure below is an estimate, because it rests on placement
-or on the release 2.0 layout timed at the new period, and the SRAMs have typical views only.
+This section plans the speed grade from measured paths. It was written before any RTL or layout
+change for it, and every timing figure below is an estimate, because it rests on placement or on
+the release 2.0 layout timed at the new period, and the SRAMs have typical views only. Release 3.0
+built the speed grade, and section Release 3.0 gives where the result departs from this plan.
 
 Dependencies
 ~~~~~~~~~~~~
