@@ -136,6 +136,7 @@ The README sections of releases 1.0 to 2.2 are kept as they were written in the
 
 | Folder | Contents |
 |---|---|
+| `design.json`, `design_1g2.json` | the design description that sign-off reads at 1.0 GHz, and the same at `clk_core` 0.833 ns, generated from it by `make design_1g2.json` |
 | `rtl/` | SystemVerilog, one module per file; wrappers hold every kit cell |
 | `tb/` | the top-level testbench and the macro model that the kit lacks |
 | `model/` | the bit-exact reference model, its tests, the loop analysis and the rate word bounds |
@@ -143,7 +144,7 @@ The README sections of releases 1.0 to 2.2 are kept as they were written in the
 | `flow/` | floorplan, scan, spare cells, power grid, placement, clock tree, routing, ECO, hold fix, finishing, views, the timing as sign-off reads it, the revision flip and the speed grade study, as OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the locked limits of both grades, their sign-off configurations, the pending list and the own target checks |
-| `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, register file unit test, revision flip, views readback, mutant proofs, the bench at other clock periods) |
+| `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, register file unit test, revision flip, views readback, mutant proofs, the bench at other clock periods, the bad inputs of the clock slew and SLVT share checks) |
 | `doc/` | the plan (specification), the interface note, the integration notes, the design review and the release history |
 | `runs/` | the table of runs and a record of each run that decided something |
 
