@@ -1167,6 +1167,8 @@ carrier in seven cycles, where the RTL also lost a held write-back (carrier 0, r
 second case needs three bursts of one carrier within a few cycles, which the burst spacing rules
 out, and the symbol after it was fill-only.
 
-Release 3.0 ships the change as reviewed, and none of R1 to R7 is closed in it. R1 and R7 are faults
+Release 3.0 ships the change as reviewed, and none of R1 to R7 is closed in it. For R4 the interface
+notes (section Where requests meet) and the plan (section Release 3.0) now describe how a
+write-back waits, while the section Pilot correlator of the plan still gives release 2.2's wording. R1 and R7 are faults
 of release 2.2's block as well, found by this review, and each needs a decision on the bin traffic
 in the interface notes before the RTL changes. The locked bench reaches neither case.

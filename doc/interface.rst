@@ -388,9 +388,12 @@ Where requests meet
      - The burst loads the old value. The new value applies from the next burst.
      - 1.0
    * - A pilot store read and a write-back of the same carrier
-     - The read goes first. The write waits one cycle, and a read of the row being written
-       cannot occur, because pilots come at most one every four cycles.
-     - 1.0
+     - The read goes first. In a symbol's regular traffic, pilots four cycles apart, no write-back
+       waits (release 3.0). When symbols are cut short, reads can come in consecutive cycles, and a
+       blocked write-back then waits in its stage or in a one-entry held register, which is written
+       first. A write-back of a symbol that another carrier has already cut can be lost; its
+       carrier's next symbol only fills the store (design review, rows R1 to R3).
+     - 1.0, the held register from 3.0
    * - A buffer write and a burst read of the same bank
      - The read goes first. The write waits in a two-entry staging queue for one cycle.
      - 1.0
