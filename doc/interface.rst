@@ -267,6 +267,78 @@ Pilots are the bins whose index is a multiple of 8, so pilot q (0 to 127) is bin
 lies in the low half. A symbol is measured only from its bin 0, and only if the carrier has a
 burst outstanding. Bins of a carrier with nothing outstanding are discarded.
 
+Cut symbols
+~~~~~~~~~~~
+
+``bin_`` has no ready and the FFT's cut points are not the block's, so the block gives a defined
+result for every order of bins that these rules allow. The FFT may stop a symbol at any bin (a cut)
+and go on with the next symbol of any carrier. It streams each symbol from its bin 0, in order and
+without a gap in the indices, and drops no bins of its own; a cut only ends a symbol early. Bins of
+two symbols never interleave, and bins may come in any cycle, with or without idle cycles between
+them. A symbol therefore reaches the port without its bin 0 only where the block itself discards
+bins after ``rst_core_n``: the first symbol of a carrier after the discard window may have lost its
+head there. The bench's FFT model keeps to these rules and checks them on every bin it returns.
+
+The terms:
+
+- A symbol is *started* by its bin 0 when the carrier has a burst outstanding and the discard
+  window after ``rst_core_n`` has passed. It is then *active* until its bin 1,016 (its last pilot)
+  reaches the port, which *ends* it, or until it is cut.
+- A symbol is *cut* by a bin 0 of its own carrier that reaches the port while it is active, or by
+  any bin of another carrier that does.
+- Each burst gives exactly one result on the pilot outputs, carrying its carrier, the burst's
+  sequence number and a measured flag, in the order in which the bursts of the carrier were sent.
+  A result comes on ``pilot_valid`` ten cycles after the bin that releases it was on ``bin_``. Only a
+  measured result carries defined ``pilot_cpe`` and ``pilot_drift`` sums, and only a measured
+  result moves the loops.
+- A carrier's store becomes *valid* when one of its symbols ends, and is no longer valid once one
+  of its symbols is cut or lost. A started symbol is measured only if its burst was not fill-only
+  and the store was valid at its bin 0.
+
+Outcomes:
+
+1. A symbol that ends gives a measured result unless its burst was fill-only or its store was not
+   valid when it started. Its pilots and smoothed correlations are written to the store.
+2. A symbol cut by a bin 0 of its own carrier is released unmeasured at that bin 0, and its
+   carrier's store is no longer valid. That bin 0 starts the next symbol if another burst of the
+   carrier is outstanding, and that symbol is then fill-only.
+3. A symbol cut by bins of another carrier is released at its own carrier's next bin, which by the
+   rules above is the bin 0 of its next symbol. Outcome 2 then applies: the cut symbol is released
+   unmeasured at that bin 0, which starts the next symbol, fill-only, if a burst is outstanding.
+4. A bin 0 that starts a symbol of any carrier one, two or three cycles after the last pilot of a
+   symbol that ended (so before some of that symbol's bins 1,018 to 1,023) brings a pilot into the
+   CPE sum before the ended symbol's result is loaded. The ended symbol's result is then
+   unmeasured, with its sequence number as usual. Its pilots and smoothed correlations were all
+   written, so its carrier's store stays valid, and the carrier's next symbol is measured if its
+   burst is, smoothed against them. From the fourth cycle on, the ended symbol is measured as in
+   outcome 1. A bin 0 that starts no symbol changes nothing.
+5. A symbol whose bin 0 was lost is not processed, and its bin 1,016 releases unmeasured the oldest
+   burst of its carrier then outstanding, if any; its carrier's store is no longer valid. A symbol
+   whose bin 0 came while its carrier had no burst outstanding belongs to no burst, and its bin
+   1,016 releases nothing, even if a burst was pushed meanwhile. Bins of a carrier with nothing
+   outstanding are discarded.
+6. Bins in the discard window start no symbol. A symbol whose bin 0 comes in the window while its
+   carrier has a burst outstanding is handled as one whose bin 0 was lost. The first bins to reach
+   the port after ``rst_core_n``, ahead of any bin 0, may continue a symbol from before the reset,
+   and release nothing. Such a symbol ends inside the window, since the FFT returns a burst's last
+   pilot within 3,000 cycles. ``rst_core_n`` also drops the results still on their way to
+   ``pilot_valid``.
+
+So after any cut, its carrier's next processed symbol is fill-only, and the one after it is
+measured again. A burst pushed while its carrier has four bursts outstanding is lost, and a released
+burst counts as outstanding until two cycles after the bin that releases it, so a push into a full
+queue in that bin's cycle or the next is lost. A result that comes one cycle after a measured result
+costs the measured result's drift angle, because the estimator holds one pilot result until its
+drift request issues. After the discard window only a bin 0 that releases a cut symbol without
+starting another, in the cycle after a last pilot, brings two results so close.
+
+Outcome 4 came in release 3.1 as a change to the release 3.0 layout. In releases 2.2 and 3.0 a
+bin 0 one to three cycles after a last pilot gave a measured result with a wrong CPE sum, and one
+cycle after it also left the next symbol's drift sum uncleared (design review, section Pilot store
+read register and held write-back, R1). Release 3.1 also states the bounds above on the FFT's
+traffic, under which release 3.0's handling of a symbol cut by another carrier is the one given in
+outcome 3 (the same section, R7).
+
 Register port
 -------------
 
@@ -298,11 +370,14 @@ taken since the reset. The clear came in release 1.2 as a
 change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 
-ID is a constant, 0x0AFC0003 from release 2.1, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in
-releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
+ID is a constant, 0x0AFC0004 from release 3.1, 0x0AFC0003 in releases 2.1 to 3.0, 0x0AFC0002 in
+release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
 that changes what firmware sees, including one made in metal alone. Release 2.2 keeps 0x03: its
 registers are release 2.1's, and its one change of function, a pilot measurement no longer lost
-after a symbol cut short (plan, section Pilot correlator), needs nothing from firmware.
+after a symbol cut short (plan, section Pilot correlator), needs nothing from firmware. Release 3.0
+keeps it too. Release 3.1 raises it to 0x04, since its PILOT results in cut traffic (section Cut
+symbols) are no longer those of release 3.0, and firmware that guards against release 3.0's can tell
+the two apart.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +390,7 @@ after a symbol cut short (plan, section Pilot correlator), needs nothing from fi
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x0AFC00, [7:0] revision 0x03 (0x02 in release 2.0)
+     - [31:8] 0x0AFC00, [7:0] revision 0x04 (0x03 in releases 2.1 to 3.0, 0x02 in release 2.0)
      - constant
    * - 0x004
      - CONTROL
