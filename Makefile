@@ -94,20 +94,26 @@ floorplan_check: place
 	@grep -h "^CHECK" $(CHECK_DIR)/floorplan.log
 
 # The same check on the final database, where the clk_core synchronizer pairs are held too.
+# A metal-only change lists the spares that it connects in SPARES_USED.
+SPARES_USED ?=
 floorplan-check-final:
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(FINAL_DIR)/$(DESIGN).odb SPARE_LOG=$(FLOW_DIR)/6_spares.log $(LAYOUT) flow/check_floorplan.tcl \
-	  > $(CHECK_DIR)/floorplan_final.log 2>&1 || { cat $(CHECK_DIR)/floorplan_final.log; exit 1; }
-	@grep -h "^CHECK" $(CHECK_DIR)/floorplan_final.log
+	@mkdir -p $(BACKEND_DIR)/checks
+	@CHECK_DB=$(FINAL_DIR)/$(DESIGN).odb SPARE_LOG=$(FLOW_DIR)/6_spares.log SPARES_USED=$(SPARES_USED) $(LAYOUT) flow/check_floorplan.tcl \
+	  > $(BACKEND_DIR)/checks/floorplan_final.log 2>&1 || { cat $(BACKEND_DIR)/checks/floorplan_final.log; exit 1; }
+	@grep -h "^CHECK" $(BACKEND_DIR)/checks/floorplan_final.log
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: sign-off's RTL checks at the speed grade (most of it the bench and the
-# mutants), at -j 8 since the other lane is shorter, and the rest in order at -j 4, the bench at
-# 1.0 GHz last. Each step's output is kept and printed in step order once both lanes end, and each
-# step's sign-off runs write to folders of their own, since a run empties its folder.
+# Three lanes side by side: sign-off's RTL checks at the speed grade (most of it the bench and the
+# mutants) at -j 8; the bench probes, placement and the checks on it, then the release 3.1 bench at
+# the speed grade, at -j 4; the release 3.1 model, unit bench and bench at 1.0 GHz, then the bench
+# of release 3.0 at 1.0 GHz, at -j 3. Each step's output is kept and printed in step order once the
+# lanes end, and each step's sign-off runs write to folders of their own, since a run empties its
+# folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check rtl_checks_1000
-CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
+CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check eco_bench_1g2
+CI_LANE_ECO := eco_model eco_bench rtl_checks_1000
+CI_ECO_CORES ?= 3
+CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT) $(CI_LANE_ECO)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
 CI_RTL_CORES ?= 8
@@ -124,8 +130,9 @@ ci:
 	  done; \
 	}; \
 	run_lane $(CI_RTL_CORES) $(CI_LANE_RTL) & lane=$$!; \
+	run_lane $(CI_ECO_CORES) $(CI_LANE_ECO) & eco_lane=$$!; \
 	run_lane $(SIGNOFF_CORES) $(CI_LANE_LAYOUT); \
-	wait $$lane; \
+	wait $$lane; wait $$eco_lane; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -151,6 +158,13 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
+ci_eco_model: eco-src
+	cd $(ECO_SRC) && python3 -m unittest discover -s model
+	$(MAKE) --no-print-directory eco-pilot-cuts
+ci_eco_bench_1g2: eco-src
+	signoff run $(ECO_CONFIG_1G2) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco_1g2)
+ci_eco_bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco)
 
 include flow/backend.mk
 include flow/speed.mk
@@ -162,42 +176,58 @@ include tests/revision.mk
 include tests/periods.mk
 include tests/cell_targets.mk
 include tests/mutants/mutants.mk
+include tests/pilot_cuts.mk
+include eco/eco.mk
 
 # SIGN-OFF
-# The whole flow to GDS, then the one database signed off at both grades side by side with the
-# project's own checks, then the flow's final timing against sign-off's at each grade; the verdict
-# is last. Each sign-off run writes to a folder of its own, since a run empties its folder.
+# The whole flow to GDS and release 3.1's ECO on it, then the release 3.0 database signed off at both
+# grades side by side with the project's own checks, then the ECO's database at both grades with
+# its own checks and equivalence, then the flow's final timing against sign-off's for all four;
+# the verdict is last. Two sign-off runs at a time fit the machine's memory. Each run writes to a
+# folder of its own, since a run empties its folder.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_GRADES := $(DESIGN)_1g2:$(SIGNOFF_CONFIG_1G2):$(FLOW_TIMING) $(DESIGN):$(SIGNOFF_CONFIG):$(FLOW_TIMING_1000)
+ECO_FLOW_TIMING := $(ECO_BACKEND)/timing
+ECO_FLOW_TIMING_1000 := $(ECO_BACKEND)/timing_1000
+SIGNOFF_GRADES := $(DESIGN)_1g2:$(SIGNOFF_CONFIG_1G2):$(FLOW_TIMING):$(BACKEND_DIR) $(DESIGN):$(SIGNOFF_CONFIG):$(FLOW_TIMING_1000):$(BACKEND_DIR)
+ECO_SIGNOFF_GRADES := $(DESIGN)_1g2_eco:$(ECO_CONFIG_1G2):$(ECO_FLOW_TIMING):$(ECO_BACKEND) $(DESIGN)_eco:$(ECO_CONFIG):$(ECO_FLOW_TIMING_1000):$(ECO_BACKEND)
 SIGNOFF_RUNS = $(or $(SIGNOFF_OUT),build)/signoff
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
   mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final design-1g2-check \
   clock-slew clock-slew-bad cell-targets-bad
-signoff: finish flow-timing flow-timing-1000
+
+# grades, own checks' make goals, own checks' log
+define signoff_phase
+runs=""; \
+for grade in $(1); do \
+  name=$${grade%%:*}; rest=$${grade#*:}; config=$${rest%%:*}; \
+  signoff run $$config -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
+done; \
+$(MAKE) -k --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1 || status=1; \
+for run in $$runs; do wait $$run || status=1; done
+endef
+
+signoff: finish flow-timing flow-timing-1000 eco-timing
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; runs=""; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  name=$${grade%%:*}; rest=$${grade#*:}; config=$${rest%%:*}; \
-	  signoff run $$config -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
-	done; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log \
-	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
-	echo "== own checks"; cat $(SIGNOFF_LOGS)/own_checks.log; \
-	for run in $$runs; do wait $$run || status=1; done; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  name=$${grade%%:*}; timing=$${grade##*:}; eco=""; \
-	  [ $$name = $(DESIGN)_1g2 ] && eco=$(BACKEND_DIR)/4_eco.log; \
+	@status=0; \
+	$(call signoff_phase,$(SIGNOFF_GRADES),$(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log,own_checks); \
+	$(call signoff_phase,$(ECO_SIGNOFF_GRADES),eco-own-checks eco-equivalence,own_checks_eco); \
+	echo "== own checks, release 3.0"; cat $(SIGNOFF_LOGS)/own_checks.log; \
+	echo "== own checks and equivalence, release 3.1"; cat $(SIGNOFF_LOGS)/own_checks_eco.log; \
+	for grade in $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; rest=$${grade#*:}; rest=$${rest#*:}; timing=$${rest%%:*}; backend=$${rest#*:}; eco=""; \
+	  case $$name in $(DESIGN)_1g2) eco=$(BACKEND_DIR)/4_eco.log;; esac; \
 	  echo "== flow's final timing against sign-off, $$name"; \
 	  python3 flow/timing_correlation.py $$timing/scenes.txt $(SIGNOFF_RUNS)/$$name/report.json $(TIMING_TOLERANCE_PS) $$eco \
 	    > $(SIGNOFF_LOGS)/timing_$$name.txt || status=1; \
 	  cat $(SIGNOFF_LOGS)/timing_$$name.txt; \
 	done; \
-	for grade in $(SIGNOFF_GRADES); do \
+	for grade in $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES); do \
 	  name=$${grade%%:*}; echo "== sign-off, $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off at both grades and own checks passed"; else echo "make signoff: FAILED"; fi; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off of releases 3.0 and 3.1 at both grades, own checks and equivalence passed"; \
+	else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
 # DESIGN DESCRIPTION OF THE SPEED GRADE
@@ -216,6 +246,9 @@ clean:
 	  $(FLOW_DIR)/reports $(FLOW_DIR)/$(DESIGN).def $(FLOW_DIR)/$(DESIGN).v
 
 FORCE:
+
+# A step that fails leaves no output that a later make would take as built.
+.DELETE_ON_ERROR:
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_DIR)/$(DESIGN).def

@@ -6,6 +6,7 @@
 ADC_FAST_NS ?= 4.1626
 ADC_SLOW_NS ?= 4.1707
 BENCH_PERIODS_DIR ?= build/periods
+BENCH_PERIODS_DESIGN ?= design.json
 BENCH_PERIODS_CORES ?= $(SIGNOFF_CORES)
 BENCH_PERIOD_SETTINGS ?= \
   core_0833:0.833: \
@@ -19,7 +20,7 @@ BENCH_PERIOD_LIMITS = $(if $(filter 0.833,$(1)),signoff/$(DESIGN)_1g2.limits.tom
 define bench_period
 	@name=$(word 1,$(subst :, ,$(1))); core=$(word 2,$(subst :, ,$(1))); extra="$(subst +, +,$(word 3,$(subst :, ,$(1))))"; \
 	dir=$(BENCH_PERIODS_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir; \
-	python3 tests/periods/design_json.py design.json $$core "$$extra" > $$dir/design.json || exit 1; \
+	python3 tests/periods/design_json.py $(BENCH_PERIODS_DESIGN) $$core "$$extra" > $$dir/design.json || exit 1; \
 	sed -e 's|^include = .*|include = "$(call BENCH_PERIOD_LIMITS,$(word 2,$(subst :, ,$(1))))"|' \
 	  -e "s|^design = .*|design = \"$$dir/design.json\"|" -e "1i name = \"$(DESIGN)_$$name\"" \
 	  $(SIGNOFF_CONFIG) > $$dir/$(DESIGN)_$$name.toml; \

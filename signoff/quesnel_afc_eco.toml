@@ -1,0 +1,168 @@
+include = "signoff/quesnel_afc.limits.toml"
+name = "quesnel_afc_eco"
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/quesnel_afc.v"
+def = "build/eco/backend/final/quesnel_afc.def"
+gds = "build/eco/backend/final/quesnel_afc.gds"
+
+# ECO ON RELEASE 3.0
+[frozen]
+start = "build/backend/final/quesnel_afc.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 3.1 mends the pilot correlator's result after a bin 0 that comes one to three cycles after a last pilot, and sets revision 0x04, in metal on the signed-off release 3.0 layout, from its spare cells and three revision pairs"
+
+# the change is made from existing cells alone (plan, section Release 3.1 ECO)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 23 nets that the change touches, and no neighbour
+[[goal]]
+figure = "nets_rerouted"
+max = 23
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"
+
+# PORTS WITHOUT A BUDGET IN THE SPECIFICATION
+[[timing.port]]
+name = "scan_*"                 # idle in func, timed against its chain's clock
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "adc_*"                  # held by the tester while the chains shift
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "bin_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rate_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["bin_data[32]", "bin_data[33]", "bin_data[34]", "bin_data[35]", "bin_data[36]", "bin_data[37]", "bin_data[38]", "bin_data[39]", "bin_data[40]", "bin_data[41]", "bin_data[42]", "bin_data[43]", "bin_data[44]", "bin_data[45]", "bin_data[46]", "bin_data[47]", "bin_data[48]", "bin_data[49]", "bin_data[50]", "bin_data[51]", "bin_data[52]", "bin_data[53]", "bin_data[54]", "bin_data[55]", "bin_data[56]", "bin_data[57]", "bin_data[58]", "bin_data[59]", "bin_data[60]", "bin_data[61]", "bin_data[62]", "bin_data[63]"]
+reason = "the high half carries the odd bin of each pair, and a pilot is always an even bin"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.gen_carrier[*].u_fifo.read_gray", "u_input.gen_carrier[*].u_fifo.write_gray", "u_regs.u_bridge.access_level", "u_regs.u_bridge.request_level"]
+reason = "FIFO pointers in Gray code and the bridge's four-phase request and acknowledge levels, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1"]
+reason = "outside pin, synchronized into clk_reg"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_adc_sync.stage1", "u_core_reset_sync.stage1"]
+reason = "outside pin, synchronized into clk_core and into clk_adc, where it holds the FIFO write sides"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_adc_n"]
+to = ["u_adc_reset_core_sync.stage1", "u_adc_reset_sync.stage1"]
+reason = "outside pin, synchronized into clk_adc and into clk_core, where it clears the FIFO read sides"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_input.read_active"]
+reason = "the FIFO read side's out-of-reset level, synchronized into clk_adc so that the write side leaves reset last"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input.gen_carrier[*].u_fifo.gen_entry[*].held"]
+to = ["u_input.gen_carrier[*].u_fifo.word_data", "u_input.gen_carrier[*].u_fifo.word_gap", "u_input.gen_carrier[*].u_fifo.word_mark"]
+reason = "FIFO entries, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.held_addr", "u_regs.u_bridge.held_write", "u_regs.u_bridge.held_wdata"]
+to = ["u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_write", "u_regs.u_bridge.access_wdata"]
+reason = "request fields held by the bus side while its request level is high, taken by the core once the synchronized level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.access_rdata"]
+to = ["u_regs.u_bridge.held_rdata"]
+reason = "read data held by the core while its acknowledge level is high, taken by the bus side once the synchronized level rises"
