@@ -190,7 +190,8 @@ Pilot correlator
 ----------------
 
 Pilots are the bins whose index is a multiple of 8, 128 per symbol, always the even bin of a pair,
-so at most one arrives every four cycles. Each carrier's 128x64 store holds, at row q, the
+so at most one arrives every four cycles while a symbol runs (a bin 0 that cuts a symbol can come
+sooner). Each carrier's 128x64 store holds, at row q, the
 previous symbol's pilot P' and a smoothed correlation S' (16-bit I and Q each). For each pilot:
 
     c = P conj(P'),  c16 = saturate16(c >> 15)
@@ -212,10 +213,15 @@ A symbol is processed only from bin 0, and only for a carrier with a burst outst
 of sent bursts per carrier carries each symbol's fill-only flag, and the last pilot of a symbol
 (bin 1,016) pops its entry. A symbol whose bin 0 was not seen pops its entry at its bin 1,016
 without a measurement, and a bin 0 that arrives inside a symbol ends that symbol unmeasured and,
-if the carrier has another burst outstanding, starts the next symbol. The
-first symbol processed after ``rst_core_n``, and the one after a symbol whose bins were cut short,
+if the carrier has another burst outstanding, starts the next symbol. A symbol cut by another
+carrier's bins stays active until its carrier's next bin 0, which the FFT always sends next, and
+that bin 0 ends it in the same way. The
+first symbol processed after ``rst_core_n``, and the one after a symbol cut before its bin 1,016,
 is handled as fill-only even if its burst was measured, so that a store that was never written
-or was written in part never enters a measurement. A burst pushed into a full queue is lost. After ``rst_core_n`` every bin is
+or was written in part never enters a measurement. A symbol that reached its bin 1,016 leaves its
+store valid. From release 3.1 its result is unmeasured when a bin 0 starts a symbol in the three
+cycles after that last pilot, since the new symbol's first pilot reaches the CPE sum before the
+result is loaded; the interface notes (section Bins back, Cut symbols) give every outcome. A burst pushed into a full queue is lost. After ``rst_core_n`` every bin is
 discarded for 4,096 cycles, longer than the FFT's longest round trip of 3,000 cycles, because bins
 of symbols sent before the reset are still on their way.
 
@@ -2865,3 +2871,81 @@ stays at 2.62 mW, since only 383 clock buffers are SLVT where the estimate allow
 cells. Static IR drop read 0.83% (5.82 mV) at 0.833 ns against the estimated 0.67%, and 0.69% at
 1.0 ns, both within the 2% limit. The SRAM figures rest on typical views and the specification's
 power, so both remain estimates.
+
+Release 3.1 ECO
+---------------
+
+Release 3.1 mends one fault of the pilot correlator on the signed-off release 3.0 layout, in metal
+alone. A bin 0 that starts a symbol one to three cycles after another symbol's last pilot brings
+its first pilot into the CPE sum before the ended symbol's result is loaded, so that result went
+out measured with a wrong sum, and one cycle after the last pilot the next symbol's drift sum was
+also never cleared (design review R1). In release 3.1 the ended symbol's result is unmeasured and
+its store stays valid, and the drift sum clears. ID reads 0x0AFC0004. The interface notes (section
+Bins back, Cut symbols) settle every order of bins, and under their bounds release 3.0's handling of
+a symbol cut by another carrier (design review R7) is already the one they give. No cell is added,
+removed, moved or resized, and the base layers stay as they are. The RTL, bench, model and test
+changes are patches in ``eco/`` that make applies to copies, so the committed sources still
+rebuild release 3.0.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``ending_measured`` stages 5 to 7 are cleared by ``correlation_valid``. A symbol's last pilot is
+  in the correlation stage four cycles after the port, and the output registers load the sum at
+  ``END_DELAY`` 8, so those stages hold exactly the symbols that ended one to three cycles before a
+  pilot that follows them. In the traffic that the notes allow, such a pilot is always a bin 0 that
+  starts a symbol.
+- ``drift_first`` takes ``smoothed_first`` without the ``wrap_valid`` mask, and the drift sum's
+  gate opens on ``term_valid & (!term_wrap | term_first)``. When a bin 0 follows a last pilot at
+  once, the new symbol's pilot 0 meets the wrap term: the product is the wrap term's, the output
+  registers take the old sum with it, and the sum clears in the same edge.
+- The held write-back register states R2's bound: a held write-back is lost only for a symbol that
+  is already cut, whose store is then no longer valid.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``eco/pilot_cuts.tcl`` runs on the release 3.0 routed database before fill (``4_hold_fix``), after
+make has compared the rebuilt final DEF with run 33's by its MD5 (``eco/release_3_0_def.md5``). It
+finds the changed registers by name and the two gates that change by the registers they feed and
+read, takes the nearest free spare of each kind for each new gate, and checks the choice against
+``eco/pilot_cuts_spares.txt``, which the floorplan check reads as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``correlation_valid`` from its register's inverted output
+     - one INVx1
+   * - ``ending_measured[i]`` D = old D & !``correlation_valid``, i = 5 to 7
+     - an INVx1 and a NOR2x1 each
+   * - ``drift_first``: the wrap input of its NOR2 to a spare group's tie-low net
+     - none
+   * - drift sum gate: the AO21's ``!term_wrap`` input becomes ``!term_wrap | term_first``
+     - an INVx1 and a NAND2x1
+   * - revision bits 0 and 1 to their low cells, bit 2 to its high cell
+     - none
+
+Nine spare cells and 23 nets change, and every other net within 5 um of them is held as a special
+net while the router works and put back after it. The stage fails if the router leaves a marker,
+if a cell moved or changed, or if any other wire changed; it may let go a held net that a marker
+names, which it reports. The flow's finishing stage then fills the database in the same sites and
+writes the final views. The new logic uses spares of ``u_estimator`` and ``u_pilot`` 2 to 21 um from
+the registers, and routes on M2 to M4.
+
+At 833 ps the changed ends keep at least 184.2 ps of setup at SS and 54.4 ps of hold at FF (run
+34, trial C), and every scene's worst slack is release 3.0's within 1.3 ps at both periods.
+
+Two sign-off configurations, ``quesnel_afc_1g2_eco`` and ``quesnel_afc_eco``, include each grade's
+locked limits and judge the ECO's database against release 3.0's final DEF: ports, pins, pin order,
+outline, clock tree and base layers unchanged, no wire changed from V4 up, no cell added, removed,
+moved or resized, and at most 23 nets rerouted. ``make signoff`` rebuilds release 3.0, makes the
+ECO and signs off all four, with every own check on both databases and the equivalence of the
+ECO's netlist with the patched RTL; it must also be refuted against release 3.0's RTL and against
+that RTL with only the revision raised.
+
+Run 34 tried two larger patches that gave R7 a defined result for every order of bins, and why
+neither could be built from spares is recorded there: the cut decode at the port added over 130 ps
+to paths with 97 to 129 ps of slack, and the version that left the decode alone would not route in
+the control area.
