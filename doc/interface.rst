@@ -292,7 +292,8 @@ The terms:
   measured result carries defined ``pilot_cpe`` and ``pilot_drift`` sums, and only a measured
   result moves the loops.
 - A carrier's store becomes *valid* when one of its symbols ends, and is no longer valid once one
-  of its symbols is cut or lost. A started symbol is measured only if its burst was not fill-only
+  of its symbols is cut, or lost with a burst to release. An ended symbol's last rows are written
+  after its bin 1,016, but before any later symbol reads them. A started symbol is measured only if its burst was not fill-only
   and the store was valid at its bin 0.
 
 Outcomes:
@@ -312,8 +313,9 @@ Outcomes:
    written, so its carrier's store stays valid, and the carrier's next symbol is measured if its
    burst is, smoothed against them. From the fourth cycle on, the ended symbol is measured as in
    outcome 1. A bin 0 that starts no symbol changes nothing.
-5. A symbol whose bin 0 was lost is not processed, and its bin 1,016 releases unmeasured the oldest
-   burst of its carrier then outstanding, if any; its carrier's store is no longer valid. A symbol
+5. A symbol whose bin 0 was lost is not processed. Its bin 1,016 releases unmeasured the oldest
+   burst of its carrier then outstanding, if there is one, and the carrier's store is then no
+   longer valid. A symbol
    whose bin 0 came while its carrier had no burst outstanding belongs to no burst, and its bin
    1,016 releases nothing, even if a burst was pushed meanwhile. Bins of a carrier with nothing
    outstanding are discarded.
@@ -335,7 +337,7 @@ starting another, in the cycle after a last pilot, brings two results so close.
 Outcome 4 came in release 3.1 as a change to the release 3.0 layout. In releases 2.2 and 3.0 a
 bin 0 one to three cycles after a last pilot gave a measured result with a wrong CPE sum, and one
 cycle after it also left the next symbol's drift sum uncleared (design review, section Pilot store
-read register and held write-back, R1). Release 3.1 also states the bounds above on the FFT's
+read register and held write-back (release 3.0), R1). Release 3.1 also states the bounds above on the FFT's
 traffic, under which release 3.0's handling of a symbol cut by another carrier is the one given in
 outcome 3 (the same section, R7).
 

@@ -2932,14 +2932,14 @@ net while the router works and put back after it. The stage fails if the router 
 if a cell moved or changed, or if any other wire changed; it may let go a held net that a marker
 names, which it reports. The flow's finishing stage then fills the database in the same sites and
 writes the final views. The new logic uses spares of ``u_estimator`` and ``u_pilot`` 2 to 21 um from
-the registers, and routes on M2 to M4.
+the registers. The new nets route on M2 to M4; two nets that gained a pin lost a VIA45 each, so M5 and V4 change as well.
 
 At 833 ps the changed ends keep at least 184.2 ps of setup at SS and 54.4 ps of hold at FF (run
 34, trial C), and every scene's worst slack is release 3.0's within 1.3 ps at both periods.
 
 Two sign-off configurations, ``quesnel_afc_1g2_eco`` and ``quesnel_afc_eco``, include each grade's
 locked limits and judge the ECO's database against release 3.0's final DEF: ports, pins, pin order,
-outline, clock tree and base layers unchanged, no wire changed from V4 up, no cell added, removed,
+outline, clock tree and base layers unchanged, no wire changed from V5 up, no cell added, removed,
 moved or resized, and at most 23 nets rerouted. ``make signoff`` rebuilds release 3.0, makes the
 ECO and signs off all four, with every own check on both databases and the equivalence of the
 ECO's netlist with the patched RTL; it must also be refuted against release 3.0's RTL and against

@@ -38,20 +38,21 @@
    logic [1:0]  correlation_carrier;
    logic [6:0]  correlation_row;
    logic [31:0] correlation_pilot;
-@@ -552,6 +558,12 @@
+@@ -552,6 +558,13 @@
    // HELD WRITE-BACK
    // Pilots read in consecutive cycles, as when a bin 0 follows a symbol's last pilot at once,
    // can block a write-back until the next pilot reaches the smoothed stage.
-+  // A held write-back can still be lost, but only one of a symbol that is already cut: a write-back
-+  // is blocked only by a read of its own carrier, a symbol that can still complete sees only its
-+  // own pilots, at least four cycles apart, and every denser run of reads is made of bin 0s, each
-+  // of which cuts the symbol before it. The cut symbol's store is then no longer valid, so no
-+  // measured symbol reads the lost row before a whole symbol has been written again (design
-+  // review, section Pilot store read register and held write-back, R2).
++  // A held write-back can still be lost, but no measured symbol reads the lost row. A write-back is
++  // blocked only by a read of its own carrier, a symbol that can still complete sees only its own
++  // pilots, at least four cycles apart, and a loss needs a denser run of that carrier's reads,
++  // which are bin 0s. One of them releases a cut symbol of the carrier, which leaves its store no
++  // longer valid before the row is lost, and a whole symbol is written again before the store is
++  // read for a measurement (design review, section Pilot store read register and held
++  // write-back (release 3.0), R2).
    logic held_load;
    logic held_clock;
  
-@@ -605,7 +617,9 @@
+@@ -605,7 +618,9 @@
  
    // NEIGHBOUR PILOTS
    // The pair of pilot 0 with pilot 127 uses the drift multiplier in the cycle after
@@ -62,7 +63,7 @@
    logic signed [15:0] first_real;
    logic signed [15:0] first_imag;
    logic signed [15:0] neighbour_real;
-@@ -690,7 +704,7 @@
+@@ -690,7 +705,7 @@
    end
  
    always_ff @(posedge drift_clock) begin
@@ -71,7 +72,7 @@
      drift_skip <= smoothed_row == SPLIT_ROW;
      drift_wrap <= wrap_valid;
    end
-@@ -730,7 +744,7 @@
+@@ -730,7 +745,7 @@
  
    afc_clock_gate u_drift_sum_gate (
      .clock       (clk),

@@ -12,7 +12,7 @@ gds = "build/eco/backend/final/quesnel_afc.gds"
 [frozen]
 start = "build/backend/final/quesnel_afc.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 3.1 mends the pilot correlator's result after a bin 0 that comes one to three cycles after a last pilot, and sets revision 0x04, in metal on the signed-off release 3.0 layout, from its spare cells and three revision pairs"
 
 # the change is made from existing cells alone (plan, section Release 3.1 ECO)
