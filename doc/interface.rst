@@ -259,9 +259,9 @@ the low half and bin ``bin_index`` + 1 in the high half, each with a 16-bit I in
 and a 16-bit Q in the high 16 bits. ``bin_index`` is always even, and a symbol's bins come in
 natural order from 0 to 1,022 (index 0 to 511 are subcarriers 0 to +511, index 512 to 1,023 are
 subcarriers -512 to -1). ``bin_carrier`` gives the carrier. Bins of different carriers may not
-interleave within a symbol. The FFT returns the last pilot of a burst at most 3,000 cycles after
-the burst's first word left ``fft_data``, and returns bursts of one carrier in the order they
-were sent.
+interleave within a symbol. The FFT returns the last pilot of a burst, unless it cuts the burst's
+symbol short, at most 3,000 cycles after the burst's first word left ``fft_data``, and returns
+bursts of one carrier in the order they were sent.
 
 Pilots are the bins whose index is a multiple of 8, so pilot q (0 to 127) is bin 8q and always
 lies in the low half. A symbol is measured only from its bin 0, and only if the carrier has a
@@ -286,14 +286,16 @@ The terms:
   reaches the port, which *ends* it, or until it is cut.
 - A symbol is *cut* by a bin 0 of its own carrier that reaches the port while it is active, or by
   any bin of another carrier that does.
-- Each burst gives exactly one result on the pilot outputs, carrying its carrier, the burst's
-  sequence number and a measured flag, in the order in which the bursts of the carrier were sent.
+- Each burst that enters its carrier's queue gives one result on the pilot outputs when it is
+  released, carrying its carrier, the burst's sequence number and a measured flag, in the order in
+  which the bursts of the carrier were sent.
   A result comes on ``pilot_valid`` ten cycles after the bin that releases it was on ``bin_``. Only a
   measured result carries defined ``pilot_cpe`` and ``pilot_drift`` sums, and only a measured
   result moves the loops.
 - A carrier's store becomes *valid* when one of its symbols ends, and is no longer valid once one
   of its symbols is cut, or lost with a burst to release. An ended symbol's last rows are written
-  after its bin 1,016, but before any later symbol reads them. A started symbol is measured only if its burst was not fill-only
+  after its bin 1,016, and a later symbol reads them only if no release of a cut symbol of the
+  carrier came between. A started symbol is measured only if its burst was not fill-only
   and the store was valid at its bin 0.
 
 Outcomes:
@@ -309,9 +311,9 @@ Outcomes:
 4. A bin 0 that starts a symbol of any carrier one, two or three cycles after the last pilot of a
    symbol that ended (so before some of that symbol's bins 1,018 to 1,023) brings a pilot into the
    CPE sum before the ended symbol's result is loaded. The ended symbol's result is then
-   unmeasured, with its sequence number as usual. Its pilots and smoothed correlations were all
-   written, so its carrier's store stays valid, and the carrier's next symbol is measured if its
-   burst is, smoothed against them. From the fourth cycle on, the ended symbol is measured as in
+   unmeasured, with its sequence number as usual. Its carrier's store stays valid, and the
+   carrier's next symbol is measured if its burst is, smoothed against the ended symbol's
+   correlations. From the fourth cycle on, the ended symbol is measured as in
    outcome 1. A bin 0 that starts no symbol changes nothing.
 5. A symbol whose bin 0 was lost is not processed. Its bin 1,016 releases unmeasured the oldest
    burst of its carrier then outstanding, if there is one, and the carrier's store is then no
@@ -323,8 +325,10 @@ Outcomes:
    carrier has a burst outstanding is handled as one whose bin 0 was lost. The first bins to reach
    the port after ``rst_core_n``, ahead of any bin 0, may continue a symbol from before the reset,
    and release nothing. Such a symbol ends inside the window, since the FFT returns a burst's last
-   pilot within 3,000 cycles. ``rst_core_n`` also drops the results still on their way to
-   ``pilot_valid``.
+   pilot within 3,000 cycles. A symbol whose bin 0 came in the window with nothing outstanding
+   releases nothing at its bin 1,016 while the window lasts, but if the window ends first, that bin
+   releases the oldest burst outstanding then, as in outcome 5. ``rst_core_n`` also drops the
+   results still on their way to ``pilot_valid``.
 
 So after any cut, its carrier's next processed symbol is fill-only, and the one after it is
 measured again. A burst pushed while its carrier has four bursts outstanding is lost, and a released
@@ -335,7 +339,7 @@ drift request issues. After the discard window only a bin 0 that releases a cut 
 starting another, in the cycle after a last pilot, brings two results so close.
 
 Outcome 4 came in release 3.1 as a change to the release 3.0 layout. In releases 2.2 and 3.0 a
-bin 0 one to three cycles after a last pilot gave a measured result with a wrong CPE sum, and one
+bin 0 that started a symbol one to three cycles after a last pilot gave a measured result with a wrong CPE sum, and one
 cycle after it also left the next symbol's drift sum uncleared (design review, section Pilot store
 read register and held write-back (release 3.0), R1). Release 3.1 also states the bounds above on the FFT's
 traffic, under which release 3.0's handling of a symbol cut by another carrier is the one given in
@@ -468,8 +472,10 @@ Where requests meet
      - The read goes first. In a symbol's regular traffic, pilots four cycles apart, no write-back
        waits (release 3.0). When symbols are cut short, reads can come in consecutive cycles, and a
        blocked write-back then waits in its stage or in a one-entry held register, which is written
-       first. A write-back of a symbol that another carrier has already cut can be lost; its
-       carrier's next symbol only fills the store (design review, rows R1 to R3).
+       first. A write-back can still be lost when bin 0s of several carriers come in consecutive
+       cycles, but only after one of them has released a cut symbol of the same carrier, so the
+       store is no longer valid and its next symbol only fills it (design review, section Pilot
+       store read register and held write-back (release 3.0), rows R2 and T5).
      - 1.0, the held register from 3.0
    * - A buffer write and a burst read of the same bank
      - The read goes first. The write waits in a two-entry staging queue for one cycle.

@@ -2899,8 +2899,9 @@ The change in the RTL
   gate opens on ``term_valid & (!term_wrap | term_first)``. When a bin 0 follows a last pilot at
   once, the new symbol's pilot 0 meets the wrap term: the product is the wrap term's, the output
   registers take the old sum with it, and the sum clears in the same edge.
-- The held write-back register states R2's bound: a held write-back is lost only for a symbol that
-  is already cut, whose store is then no longer valid.
+- The held write-back register states R2's bound: a held write-back can still be lost, but only
+  after a further read of the same carrier has released a cut symbol, so the store is no longer
+  valid and no measured symbol reads the lost row (design review R2 and T5).
 
 The ECO stage
 ~~~~~~~~~~~~~

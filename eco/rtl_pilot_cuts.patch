@@ -15,7 +15,7 @@
 +  // A symbol's last pilot enters the CPE sum four cycles after the port, and the output registers
 +  // load the sum at END_DELAY. A pilot taken in one to three cycles after that last pilot, a bin 0
 +  // that starts a symbol, reaches the sum in between, so the ended symbol's result goes out
-+  // unmeasured. Its pilots all reached the store, which stays valid.
++  // unmeasured. Its store stays valid.
 +  logic correlation_valid;       // a pilot in the correlation stage, from the stage below
 +
    logic       ending_valid [END_DELAY];
