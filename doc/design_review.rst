@@ -1172,3 +1172,236 @@ notes (section Where requests meet) and the plan (section Release 3.0) now descr
 write-back waits, while the section Pilot correlator of the plan still gives release 2.2's wording. R1 and R7 are faults
 of release 2.2's block as well, found by this review, and each needs a decision on the bin traffic
 in the interface notes before the RTL changes. The locked bench reaches neither case.
+
+Release 3.1: the cut-symbol decision and the pilot correlator ECO
+------------------------------------------------------------------
+
+The decision on the bin traffic (interface notes, section Bins back, Cut symbols) and the RTL
+patch were read before the ECO was built by a reviewer who had no part in them, in their first
+version, which also gave R7 a defined result for every order of bins (rows S1 to S9). The revised
+version was read again (rows T1 to T7). The layout trials of run 34 then showed that the R7 part
+could not be built from spare cells, and release 3.1 took R1 alone, with R7 settled by bounds on
+the FFT's traffic. Rows that only concern the dropped R7 logic are marked so. The reviews' benches,
+models and searches were not added to the repository.
+
+Rows R1 to R7 in release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 48
+
+   * - Id
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Fixed. ``ending_measured`` stages 5 to 7 clear on ``correlation_valid``, so the ended symbol's
+       result is unmeasured and its store stays valid; ``drift_first`` is no longer masked and the
+       drift sum's gate opens on ``term_first``, so the next symbol's drift sum clears.
+     - ``make eco-pilot-cuts``: cases ``late-start-1`` to ``-4``, same and other carrier, compared
+       with the port model in every field; the six with one to three cycles fail on release 3.0.
+       The bench patch's cut sequence. Run 35.
+   * - R2
+     - The bound is stated at the register and in the plan (section Release 3.1 ECO), worded as T5
+       found it: a loss needs denser reads of the same carrier, one of which releases a cut symbol,
+       so no measured symbol reads a lost row.
+     - The second review's search of 12,916 start orders (no measured symbol read a lost row) and
+       the unit bench's ``five-starts`` case. No project test reads the store itself.
+   * - R3
+     - Not done. Outcome 4 keeps the ended symbol's store valid, which needs the held register (first
+       review); its removal is left to a new base layout.
+     - none
+   * - R4
+     - The plan's section Pilot correlator gives the cut rules and outcome 4, and the interface notes
+       describe every outcome.
+     - none (documents)
+   * - R5
+     - The unit bench of the pilot correlator with an ideal store (``tests/pilot_cuts``, model
+       ``model/pilot_port.py`` in the patched copy) compares carrier, sequence, measured flag, CPE
+       and drift of every result, with directed and random traffic and a reset while the held
+       register is full. The top-level bench patch reaches the held register's branches.
+     - ``make eco-pilot-cuts``; sign-off's coverage on the patched copy (run 35)
+   * - R6
+     - Not changed. The held gate's enable is release 3.0's; the ECO leaves the port decode alone.
+     - run 35's timing (the whole design within 1.3 ps of release 3.0 in every scene)
+   * - R7
+     - Settled by the notes' bounds rather than the RTL. The FFT streams each symbol from its bin 0
+       and drops no bins, so a symbol reaches the port without its bin 0 only where the block
+       discards bins after ``rst_core_n``, when no symbol is active. A symbol cut by another carrier
+       is then always followed by its carrier's bin 0, which releases it unmeasured (outcome 3),
+       as release 3.0 already does. The bench's FFT model checks the bounds; the port model refuses
+       traffic outside them. The defined-result RTL for any order (run 34, trials A and B) could
+       not be built in metal: -522 ps at SS with the port decode changed, unroutable without.
+     - the port model's refusal tests; the bench patch's FFT check; the unit bench cases
+       ``cut-by-other-next-bin-0`` and ``cut-by-other-nothing-queued``
+
+First review (S rows)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - With the R7 logic, a cut carrier whose next bin is a bin 1,016 released only the cut burst,
+       and the next burst never.
+     - serious
+     - Mended in the revision (the carrier stayed cut), then dropped with the R7 logic.
+     - none; not in release 3.1
+   * - S2
+     - The notes allowed orders that the block cannot tell apart: a symbol stopped and followed by a
+       late start of the same carrier, a gap inside a symbol, a symbol with neither end.
+     - serious
+     - The notes bound the traffic: symbols start at bin 0 and run without gaps, and a head is lost
+       only to the discard window.
+     - the port model's refusal tests
+   * - S3
+     - Bins of a carrier with nothing outstanding leave ``orphan`` set, so a later late-starting
+       symbol is never released. Release 3.0 behaves the same.
+     - minor
+     - Outside the bounds: a late start happens only after the discard window, where no such bins
+       precede it.
+     - none
+   * - S4
+     - A measured result followed one cycle later by another result loses its drift angle in the
+       estimator, whose single pilot slot is overwritten.
+     - minor
+     - Open. The notes state it; after the discard window only a bin 0 that releases a cut symbol
+       without starting another, one cycle after a last pilot, brings two results so close. A
+       second slot is a base-layer change.
+     - none
+   * - S5
+     - Wording: store validity, "bins 1,018 to 1,022 missing", smoothing after outcome 4, when a
+       result is released.
+     - minor
+     - Reworded in the notes.
+     - none
+   * - S6
+     - The plan's section Pilot correlator did not carry the decision.
+     - minor
+     - Updated (R4).
+     - none
+   * - S7
+     - The revision rose to 0x04 but the notes and the bench still read 0x03.
+     - minor
+     - 0x04 kept, with the reason in the notes (PILOT results in cut traffic differ from release
+       3.0's); the bench and the register file's unit test are patched.
+     - sign-off's bench on the patched copy; ``regs-file-unit``
+   * - S8
+     - The comment and the notes cited a section that does not exist, and the comment overstated
+       what the next symbol rewrites.
+     - minor
+     - Cited by title; reworded (T5).
+     - none
+   * - S9
+     - The R7 logic deepened the port's control cone (synthesis of the block alone).
+     - minor
+     - Confirmed on the layout (run 34, trial A, -522 ps); the R7 logic was dropped.
+     - run 34
+
+Second review (T rows)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - With the revised R7 logic, ``orphan`` could stay set after a symbol that started at bin 1,016
+       ended, and a later late-starting symbol's burst was never released.
+     - serious
+     - Not in release 3.1 (R7 logic dropped); such traffic is outside the bounds.
+     - none
+   * - T2
+     - The notes' bound sentence contradicted outcomes 3 and 5 and the bench patch of the time.
+     - minor
+     - Outcomes 3, 5 and 6 rewritten to the bounds; the bench patch follows them.
+     - the bench patch's FFT check
+   * - T3
+     - With the revised R7 logic, another carrier's bin cleared ``orphan`` in the discard window.
+     - minor
+     - Not in release 3.1.
+     - none
+   * - T4
+     - The register file's unit test and the README still gave ID 0x0AFC0003.
+     - minor
+     - The unit test is patched in the copy; the README gives 0x0AFC0004 for release 3.1.
+     - ``regs-file-unit`` on the patched copy
+   * - T5
+     - 320 of 1,166 lost held write-backs in the search belonged to a symbol that ended normally;
+       none was read by a measured symbol.
+     - minor
+     - The comment and R2's bound reworded.
+     - the search (review only)
+   * - T6
+     - The revised R7 logic cost 40 to 57 ps at the store address, ``write_pending`` and the held
+       gate in a synthesis of the block alone.
+     - minor
+     - Not in release 3.1.
+     - run 34
+   * - T7
+     - Small wording mismatches: one result per burst, store validity when nothing is released.
+     - minor
+     - Reworded in outcome 5 and the terms.
+     - none
+
+Third review (U rows)
+~~~~~~~~~~~~~~~~~~~~~
+
+A third reviewer read the final R1 patch as a whole, with the notes and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - U1
+     - The plan, the notes (Where requests meet, outcome 4, the terms) and the END OF SYMBOL comment
+       still said that only a cut symbol's write-back can be lost, or that the ended symbol's
+       pilots were all written.
+     - minor
+     - Reworded as the search found it: a loss comes only after a release of a cut symbol of the
+       same carrier, so the store is no longer valid.
+     - the search (review only)
+   * - U2
+     - The bench patch in the working tree changed only ``ID_VALUE``, and nothing checked the
+       FFT's bounds.
+     - minor
+     - The bench patch now carries the cut sequence in the ``backpressure`` run and the FFT
+       model's check of every symbol's order; it is committed with the other patches.
+     - sign-off's bench on the patched copy (run 35)
+   * - U3
+     - When the discard window ends between a burst-less bin 0 and its bin 1,016, that bin 1,016
+       releases a burst pushed meanwhile. Release 3.0 does the same.
+     - minor
+     - Stated in the notes (outcome 6); it needs a burst lost to a full queue just after a reset.
+     - none
+   * - U4
+     - Wording: one result per burst, the started term, the FFT's last pilot in Bins back, the
+       history sentence, the citation of review rows.
+     - minor
+     - Reworded.
+     - none
+
+The first review read the decision and the first RTL against the plan and ran a bench of the block
+with a model of the notes, 18 directed cases, random and dense traffic, an exhaustive search of
+start orders, an estimator bench, the sign-off bench's twelve runs at 1.0 ns and the four-state
+check. The second review reran its searches and random runs on the revision and the sign-off bench
+with the bench patch of the time. The third reran 20 directed cases of outcome 4, 1,000 random runs
+in five mixes inside the bounds (31,188 measured results, 6,408 of them outcome 4 cases; release
+3.0 differed in 822) and the start-order search on the final patch. None ran sign-off, the
+equivalence check, the project's unit bench or layout timing.
