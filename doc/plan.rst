@@ -2921,7 +2921,8 @@ read, takes the nearest free spare of each kind for each new gate, and checks th
      - one INVx1
    * - ``ending_measured[i]`` D = old D & !``correlation_valid``, i = 5 to 7
      - an INVx1 and a NOR2x1 each
-   * - ``drift_first``: the wrap input of its NOR2 to a spare group's tie-low net
+   * - ``drift_first``: its NOR2 takes ``smoothed_first``'s inverted output on both inputs, in place
+       of ``wrap_valid`` on one
      - none
    * - drift sum gate: the AO21's ``!term_wrap`` input becomes ``!term_wrap | term_first``
      - an INVx1 and a NAND2x1

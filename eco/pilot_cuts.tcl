@@ -150,7 +150,7 @@ if {[[$drift_sum_gate findITerm A1] getNet] ne [register_output term_wrap]} {
 #   new:NAME      the output of another new gate
 # Functions in the RTL's terms, with ~ for not:
 #   ending_measured[i] D = old D & ~correlation_valid, i = 5 to 7
-#   drift_first D = smoothed_first, by its gate's wrap_valid input tied low
+#   drift_first D = smoothed_first: its NOR2 takes the inverted smoothed_first on both inputs
 #   the drift sum gate's ~term_wrap becomes ~term_wrap | term_first
 set gates {
   valid_pilot       INVx1   {ending_measured[6]} {A q:correlation_valid}
@@ -248,21 +248,6 @@ if {$chosen ne [lsort $listed]} {
   puts "eco: spares chosen:\n[join $chosen \n]"
   error "eco: the spares chosen are not those in $::env(ECO_SPARES)"
 }
-
-# TIE FOR DRIFT_FIRST
-# drift_first takes smoothed_first alone: its gate's wrap_valid input is tied low, from the tie
-# cell of the nearest spare group.
-set tie_reach {}
-set tie_net {}
-foreach inst [$block getInsts] {
-  if {![string match spare_*_tie_* [$inst getName]]} continue
-  set d [distance $inst $drift_first_gate]
-  if {$tie_net eq "" || $d < $tie_reach} {
-    set tie_reach $d
-    set tie_net [[output_iterm $inst] getNet]
-  }
-}
-puts "eco: drift_first's gate [$drift_first_gate getName] takes the tie net [$tie_net getName], [um $tie_reach] um away"
 
 # REVISION PAIRS
 # Revision 0x03 becomes 0x04: bits 0 and 1 move to their low cells, bit 2 to its high cell.
@@ -373,7 +358,7 @@ foreach i {5 6 7} {
   reconnect [[register ending_measured\[$i\]] findITerm D] [dict get $new_nets measured_$i]
 }
 reconnect [$drift_sum_gate findITerm A1] [dict get $new_nets wrap_unless_first]
-reconnect [$drift_first_gate findITerm B] $tie_net
+reconnect [$drift_first_gate findITerm B] [register_output smoothed_first]
 foreach move $revision_moves {
   lassign $move bit driving idle
   set net [$driving getNet]
