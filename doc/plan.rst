@@ -2936,8 +2936,8 @@ names, which it reports. The flow's finishing stage then fills the database in t
 writes the final views. The new logic uses spares of ``u_estimator`` and ``u_pilot`` 2 to 21 um from
 the registers. The new nets route on M2 to M4; two nets that gained a pin lost a VIA45 each, so M5 and V4 change as well.
 
-At 833 ps the changed ends keep at least 184.2 ps of setup at SS and 54.4 ps of hold at FF (run
-34, trial C), and every scene's worst slack is release 3.0's within 1.3 ps at both periods.
+At 833 ps the changed ends keep at least 181.6 ps of setup at SS and 56.0 ps of hold at FF (run
+35), and every scene's worst slack is release 3.0's within 1.3 ps at both periods.
 
 Two sign-off configurations, ``quesnel_afc_1g2_eco`` and ``quesnel_afc_eco``, include each grade's
 locked limits and judge the ECO's database against release 3.0's final DEF: ports, pins, pin order,

@@ -45,3 +45,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 32f,10f60a4,release 3.0 trial 6: clk_core mux chosen for a flop mean near 289 ps,4,68969,19.6,0.0,6.4,0,,,every own clock target met: flop mean 290.3 ps; east 282.8 to 288.0 ps; skew 70.5 ps
 32g,6293602,release 3.0 trial 7: ECO with test_mode's case analysis lifted for slew repair,4,68968,19.6,0.0,5.6,0,,,sign-off electrical and slack passed under quesnel_afc_1g2 (setup 19.6 ps; hold 5.6 ps)
 33,966658a,sign-off (make signoff from an empty build in a clean clone),4,68968,19.6,0.0,5.6,0,0,23613,release 3.0: SIGNOFF PASS quesnel_afc_1g2 (28 passed) and SIGNOFF PASS quesnel_afc (28 passed); every own check passed; flow timing equal to sign-off in all 12 figures at each grade; setup +19.6 ps at 833 ps and +186.6 at 1000 ps; flop mean 290.3 ps; clock tree pins at most 127.7 ps; 0.56% SLVT (clock tree only); all 40 synchronizer pairs within 1.4 um
+34a,52d555c,release 3.1 ECO trial A: R1 and R7 with the port decode changed (61 spare cells),4,68968,-522.0,,,,0,,routed clean from the database before fill after letting 303 neighbours go; setup -522.0 ps at SS on active[3] through the cut decode; proved equal to its RTL
+34b,52d555c,release 3.1 ECO trial B: R1 and R7 with the port decode left alone (77 spare cells),4,68968,,,,,365,,the router left 365 to 434 markers with neighbours held and over 2000 without; proved equal to its RTL
+34c,52d555c,release 3.1 ECO trial C: R1 alone (9 spare cells),4,68968,19.6,,5.6,,0,,23 nets routed with every neighbour held; setup +19.6 ps at 833 ps and +186.6 at 1000 ps; changed ends 184.2 ps setup and 54.4 ps hold and up
