@@ -48,3 +48,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 34a,52d555c,release 3.1 ECO trial A: R1 and R7 with the port decode changed (61 spare cells),4,68968,-522.0,,,,0,,routed clean from the database before fill after letting 303 neighbours go; setup -522.0 ps at SS on active[3] through the cut decode; proved equal to its RTL
 34b,52d555c,release 3.1 ECO trial B: R1 and R7 with the port decode left alone (77 spare cells),4,68968,,,,,365,,the router left 365 to 434 markers with neighbours held and over 2000 without; proved equal to its RTL
 34c,52d555c,release 3.1 ECO trial C: R1 alone (9 spare cells),4,68968,19.6,,5.6,,0,,23 nets routed with every neighbour held; setup +19.6 ps at 833 ps and +186.6 at 1000 ps; changed ends 184.2 ps setup and 54.4 ps hold and up
+35,7872a0a,sign-off (make signoff from an empty build in a clean clone),4,68968,19.6,0.0,5.6,0,0,23613,release 3.1 ECO on release 3.0 rebuilt to the byte: SIGNOFF PASS quesnel_afc_1g2_eco and quesnel_afc_eco (29 passed each) and quesnel_afc_1g2 and quesnel_afc (28 passed each); 9 spares and 23 nets; flow timing equal to sign-off in all 48 figures; every own check passed but the refutation against release 3.0 with revision 0x04 alone (equivalence undecided in 20 minutes)
