@@ -1,6 +1,6 @@
 // Revision field of the ID register, each bit taken from one of a pair of tie cells.
 module afc_revision #(
-  parameter logic [7:0] REVISION = 8'h03
+  parameter logic [7:0] REVISION = 8'h05
 ) (
   output logic [7:0] revision
 );

@@ -28,7 +28,7 @@ module pilot_drift (
   logic [23:0]        pilot_drift_real;
   logic [23:0]        pilot_drift_imag;
 
-  always_ff @(posedge clk) if ((gold.term_valid & !gold.term_wrap) | scan_en) begin
+  always_ff @(posedge clk) if ((gold.term_valid & (!gold.term_wrap | gold.term_first)) | scan_en) begin
     if (!rst_n || gold.term_first) begin
       drift_real <= 24'sd0;
       drift_imag <= 24'sd0;

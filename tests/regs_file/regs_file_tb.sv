@@ -3,7 +3,7 @@
 module regs_file_tb;
 
   localparam int COUNT_LIMIT = 255;
-  localparam logic [31:0] ID_VALUE = 32'h0AFC0003;
+  localparam logic [31:0] ID_VALUE = 32'h0AFC0005;
   localparam logic [31:0] CONTROL_RESET = 32'h0;
   localparam string FIELD_NAME [4] = '{"early-mark", "excess-word", "gap", "drop"};
 
