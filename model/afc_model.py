@@ -401,7 +401,7 @@ class CarrierLoop:
     loads: int = 0                              # bursts that have loaded an increment
     gate_open: dict = field(default_factory=dict)
     settled: int = 0                            # prefix estimates in a row within SETTLED_LIMIT
-    held: dict = field(default_factory=dict)    # burst -> corrections waiting for burst+1 to load
+    held: dict = field(default_factory=dict)    # burst -> {loop bit: correction} waiting for burst+1
     log: dict = field(default_factory=dict)     # burst -> terms and angles
 
 
@@ -417,7 +417,15 @@ class Estimator:
         self.angles = []                        # (kind, carrier, angle)
 
     def write_control(self, value):
+        """A loop switched off drops the corrections it holds; the other loop's stay."""
         self.loop_enable = value & LOOPS_ON
+        for loop in self.loops:
+            for burst in list(loop.held):
+                kept = {bit: value for bit, value in loop.held[burst].items() if bit & self.loop_enable}
+                if kept:
+                    loop.held[burst] = kept
+                else:
+                    del loop.held[burst]
 
     def write_increment(self, carrier, value):
         self.loops[carrier].increment = value & 0xFFFFFFFF
@@ -432,17 +440,18 @@ class Estimator:
         burst = loop.loads
         loop.loads += 1
         if burst - 1 in loop.held:
-            self._apply(loop, loop.held.pop(burst - 1))
+            self._apply(loop, sum(loop.held.pop(burst - 1).values()))
         return value
 
     def _apply(self, loop, correction):
         loop.increment = (loop.increment - correction) & 0xFFFFFFFF
 
-    def _release(self, loop, burst, correction):
+    def _release(self, loop, burst, correction, bit):
         if loop.loads > burst + 1:
             self._apply(loop, correction)
-        else:
-            loop.held[burst] = loop.held.get(burst, 0) + correction
+        elif correction:
+            held = loop.held.setdefault(burst, {})
+            held[bit] = held.get(bit, 0) + correction
 
     def _entry(self, loop, burst):
         return loop.log.setdefault(burst, dict(burst=burst, prefix_angle=None, prefix_correction=0,
@@ -466,7 +475,7 @@ class Estimator:
                 correction = (self.prefix_gain * (angle << PREFIX_SCALE_SHIFT)) >> 8
         entry["prefix_correction"] = correction
         entry["correction"] += correction
-        self._release(loop, burst, correction)
+        self._release(loop, burst, correction, 1)
         return correction
 
     def pilot_result(self, carrier, burst, result):
@@ -488,7 +497,7 @@ class Estimator:
         entry["gate"] = gate
         entry["pilot_correction"] = correction
         entry["correction"] += correction
-        self._release(loop, burst, correction)
+        self._release(loop, burst, correction, 2)
         return entry["correction"]
 
 

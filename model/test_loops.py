@@ -129,6 +129,26 @@ class LoopPoleTest(unittest.TestCase):
         self.assertNotEqual(used[-1], 0)
         self.assertNotEqual(estimator.rate_word, 0)
 
+    def test_loop_switched_off_drops_held_corrections(self):
+        prefix = PrefixResult(True, 0, 1000, 300, [], [], [], [])
+        pilot = PilotResult(True, 1000, 350, 1000, 1)
+        for control, kept in ((0, 0), (1, 1), (2, 2)):
+            reference, estimator = Estimator(loop_enable=LOOPS_ON), Estimator(loop_enable=LOOPS_ON)
+            for model in (reference, estimator):
+                model.increment_load(0)
+                model.prefix_result(0, 0, prefix)
+                model.increment_load(0)
+                model.prefix_result(0, 1, prefix)
+                model.pilot_result(0, 1, pilot)
+            held = reference.loops[0].held[1]
+            self.assertEqual(set(held), {1, 2})
+            estimator.write_control(control)
+            estimator.write_increment(0, 0xFFFFFC0A)
+            estimator.increment_load(0)
+            expected = (0xFFFFFC0A - held.get(kept, 0)) & 0xFFFFFFFF
+            self.assertEqual(estimator.increment_load(0), expected)
+            self.assertEqual(estimator.loops[0].increment, expected)
+
     def test_terms_rounded_separately(self):
         prefix = PrefixResult(True, 0, 1000, -297, [], [], [], [])
         pilot = PilotResult(True, 1000, -350, 1000, 1)

@@ -282,6 +282,20 @@ module afc_estimator (
     endcase
   end
 
+  // A loop switched off drops its terms in flight at every stage, so a CONTROL write stops
+  // them whatever stage they have reached.
+  logic [3:0] scale_on;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_scale_on
+    always_comb begin
+      case (scale_kind[k])
+        KIND_PREFIX: scale_on[k] = loop_enable[0];
+        KIND_CPE: scale_on[k] = loop_enable[1];
+        default: scale_on[k] = loop_enable[2];
+      endcase
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       scale_valid[0] <= 1'b0;
@@ -290,9 +304,9 @@ module afc_estimator (
       scale_valid[3] <= 1'b0;
     end else begin
       scale_valid[0] <= result_valid && term_enable;
-      scale_valid[1] <= scale_valid[0];
-      scale_valid[2] <= scale_valid[1];
-      scale_valid[3] <= scale_valid[2];
+      scale_valid[1] <= scale_valid[0] && scale_on[0];
+      scale_valid[2] <= scale_valid[1] && scale_on[1];
+      scale_valid[3] <= scale_valid[2] && scale_on[2];
     end
   end
 
@@ -348,17 +362,23 @@ module afc_estimator (
   // CARRIER LOOPS
   // A correction from the burst of sequence s waits while the carrier's last loaded burst is
   // still s, and is released by the next load. A release takes effect one cycle after the
-  // load, so the loading burst rotates with the value before it.
+  // load, so the loading burst rotates with the value before it. Each loop keeps its own held
+  // and released sums, so that clearing its CONTROL bit drops them while the other loop's
+  // corrections go on.
   logic        correction_valid;
+  logic        correction_prefix;
   logic [1:0]  correction_carrier;
   logic [1:0]  correction_sequence;
   logic [31:0] carrier_increment [4];
   logic [1:0]  carrier_loaded [4];
-  logic signed [24:0] carrier_held [4];
-  logic signed [24:0] carrier_apply [4];
+  logic signed [24:0] prefix_held [4];
+  logic signed [24:0] pilot_held [4];
+  logic signed [24:0] prefix_apply [4];
+  logic signed [24:0] pilot_apply [4];
   logic [3:0]  carrier_apply_valid;
 
-  assign correction_valid = scale_valid[3] && (scale_kind[3] != KIND_DRIFT);
+  assign correction_valid = scale_valid[3] && scale_on[3] && (scale_kind[3] != KIND_DRIFT);
+  assign correction_prefix = (scale_kind[3] == KIND_PREFIX);
   assign correction_carrier = scale_carrier[3];
   assign correction_sequence = scale_sequence[3];
 
@@ -367,42 +387,71 @@ module afc_estimator (
     logic               write;
     logic               arrive;
     logic               hold;
-    logic signed [24:0] held_base;
-    logic signed [24:0] apply_base;
+    logic               prefix_arrive;
+    logic               pilot_arrive;
+    logic signed [24:0] prefix_held_base;
+    logic signed [24:0] pilot_held_base;
+    logic signed [24:0] prefix_apply_base;
+    logic signed [24:0] pilot_apply_base;
     logic signed [24:0] correction;
+    logic signed [31:0] prefix_step;
+    logic signed [31:0] pilot_step;
 
     assign load = increment_load && (increment_load_carrier == c);
     assign write = increment_write && (increment_write_carrier == c);
     assign arrive = correction_valid && (correction_carrier == c);
     assign hold = arrive && (carrier_loaded[c] == correction_sequence) && !load;
-    assign held_base = load ? 25'sd0 : carrier_held[c];
-    assign apply_base = load ? carrier_held[c] : 25'sd0;
+    assign prefix_arrive = arrive && correction_prefix;
+    assign pilot_arrive = arrive && !correction_prefix;
+    assign prefix_held_base = load ? 25'sd0 : prefix_held[c];
+    assign pilot_held_base = load ? 25'sd0 : pilot_held[c];
+    assign prefix_apply_base = (load && loop_enable[0]) ? prefix_held[c] : 25'sd0;
+    assign pilot_apply_base = (load && loop_enable[1]) ? pilot_held[c] : 25'sd0;
     assign correction = 25'(delta);
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         carrier_loaded[c] <= 2'd3;
-        carrier_held[c] <= 25'sd0;
-        carrier_apply[c] <= 25'sd0;
         carrier_apply_valid[c] <= 1'b0;
       end else begin
         if (load) begin
           carrier_loaded[c] <= increment_load_sequence;
         end
-        carrier_held[c] <= hold ? held_base + correction : held_base;
-        carrier_apply[c] <= (arrive && !hold) ? apply_base + correction : apply_base;
         carrier_apply_valid[c] <= load || (arrive && !hold);
       end
     end
 
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n || !loop_enable[0]) begin
+        prefix_held[c] <= 25'sd0;
+        prefix_apply[c] <= 25'sd0;
+      end else begin
+        prefix_held[c] <= (hold && prefix_arrive) ? prefix_held_base + correction : prefix_held_base;
+        prefix_apply[c] <= (prefix_arrive && !hold) ? prefix_apply_base + correction : prefix_apply_base;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n || !loop_enable[1]) begin
+        pilot_held[c] <= 25'sd0;
+        pilot_apply[c] <= 25'sd0;
+      end else begin
+        pilot_held[c] <= (hold && pilot_arrive) ? pilot_held_base + correction : pilot_held_base;
+        pilot_apply[c] <= (pilot_arrive && !hold) ? pilot_apply_base + correction : pilot_apply_base;
+      end
+    end
+
     // a register write wins over a loop update in the same cycle
+    assign prefix_step = loop_enable[0] ? 32'(prefix_apply[c]) : 32'sd0;
+    assign pilot_step = loop_enable[1] ? 32'(pilot_apply[c]) : 32'sd0;
+
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         carrier_increment[c] <= 32'd0;
       end else if (write) begin
         carrier_increment[c] <= increment_write_value;
       end else if (carrier_apply_valid[c]) begin
-        carrier_increment[c] <= carrier_increment[c] - 32'(carrier_apply[c]);
+        carrier_increment[c] <= carrier_increment[c] - 32'(prefix_step) - 32'(pilot_step);
       end
     end
 
@@ -417,7 +466,7 @@ module afc_estimator (
   logic               rate_pulse;
   logic               rate_fresh;
 
-  assign rate_update = scale_valid[3] && (scale_kind[3] == KIND_DRIFT);
+  assign rate_update = scale_valid[3] && scale_on[3] && (scale_kind[3] == KIND_DRIFT);
   assign rate_sum = 30'(signed'(rate_current)) + 30'(delta);
 
   always_comb begin
@@ -454,10 +503,23 @@ module afc_estimator (
   assign rate_strobe = rate_pulse;
 
   // GATE ENABLE
+  // A CONTROL change opens the gate for a cycle, so that a loop switched off while the
+  // estimator is idle still drops its held corrections before it can be switched on again.
+  logic [2:0] loop_enable_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_enable_seen <= 3'd0;
+    end else begin
+      loop_enable_seen <= loop_enable;
+    end
+  end
+
   always_comb begin
     state_busy = prefix_valid | pilot_valid | prefix_pending | pilot_pending | cordic_busy;
     state_busy = state_busy | increment_load | increment_write | rate_write;
     state_busy = state_busy | rate_fresh | rate_pulse | (|carrier_apply_valid);
+    state_busy = state_busy | (loop_enable != loop_enable_seen);
     for (int k = 0; k < 4; k++) begin
       state_busy = state_busy | scale_valid[k];
     end

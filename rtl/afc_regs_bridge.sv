@@ -25,11 +25,13 @@ module afc_regs_bridge (
   //   completes, and the core then drops its level once it sees the request low. A master
   //   that still holds reg_req when the reset ends gets the access performed again, which is
   //   harmless because no register has a read side effect.
-  // - rst_core_n drops the core level and clears the register file. A request that the bus
-  //   side has not yet seen acknowledged stays raised and is served after the reset. One that
-  //   was seen acknowledged has already been dropped, so it is not repeated.
-  // - The synchronizers read low during their own domain's reset, so the minimum reset length
-  //   must cover the other side's round trip to its idle level (a few cycles of either clock).
+  // - rst_core_n clears the register file but not the core level, and the request synchronizer
+  //   keeps following the bus side through it. An access taken before the reset stays
+  //   acknowledged until the bus side has seen it, so it is never taken again, and one not yet
+  //   taken is served after the reset. During the reset the level only falls, so the reset
+  //   also brings it to 0 at power-up once the bus side's request is low.
+  // - The acknowledge synchronizer reads low during rst_reg_n, so the minimum reset length
+  //   must cover the core's round trip to its idle level (a few cycles of either clock).
 
   // BUS SIDE
   logic        access_level;
@@ -92,7 +94,7 @@ module afc_regs_bridge (
 
   afc_sync u_request_sync (
     .clock    (clk_core),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .data_in  (request_level),
     .data_out (request_seen)
   );
@@ -100,7 +102,7 @@ module afc_regs_bridge (
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       access_valid <= 1'b0;
-      access_level <= 1'b0;
+      access_level <= access_level && request_seen;
     end else begin
       access_valid <= request_seen && !access_level && !access_valid;
       if (access_valid) begin
