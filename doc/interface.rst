@@ -154,9 +154,12 @@ The three resets are active low and asynchronous at the pins. Each must be held 
 128 ns, which covers two-flop synchronizers in the slowest clock and one round trip of the
 register handshake (see the plan, section Resets) for any ``clk_reg`` period up to 30 ns. With a
 slower ``clk_reg``, ``rst_reg_n`` and ``rst_core_n`` must be held for at least four ``clk_reg``
-cycles and 8 ns. While a reset or the logic behind a port is in
-reset, that port accepts no transfer: ``fft_valid``, ``rate_strobe`` and ``reg_ack`` stay low, the
-samples on ``adc_`` are discarded and bins on ``bin_`` are discarded.
+cycles and 8 ns. A reset acts at the third edge of its port's clock after the pin falls, and a
+transfer can complete before that. While a reset or the logic behind a port is in reset, that port
+accepts no transfer: ``fft_valid``, ``rate_strobe`` and ``reg_ack`` stay low, the samples on
+``adc_`` are discarded and bins on ``bin_`` are discarded. After ``rst_adc_n`` or ``rst_core_n``
+rises, ``adc_`` discards the words of the first five ``clk_adc`` edges, or six where the pin rises
+close to an edge.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +175,8 @@ samples on ``adc_`` are discarded and bins on ``bin_`` are discarded.
        first symbol on the reset gains. Holds the input FIFOs' write sides in reset, so samples
        arriving meanwhile are lost. ``fft_valid`` and ``rate_strobe`` stay low. In the first
        ``clk_core`` cycle after the reset ends, ``rate_strobe`` is high once with ``rate_word`` = 0.
-       Bins are discarded for 4,096 cycles after the reset ends. The first symbol of every carrier
-       after the reset is fill-only.
+       Bins in the 4,096 cycles after the reset ends start no symbol (section Cut symbols,
+       outcome 6). The first symbol of every carrier after the reset is fill-only.
    * - ``rst_adc_n``
      - Clears the capture registers and the FIFOs. Partial symbols are dropped and counted as
        gaps, symbols already complete are still sent, and the next symbol of each carrier is
@@ -206,9 +209,13 @@ framing faults as follows, and each is counted in the carrier's ERRORS register.
    * - Words after the 576th without a mark (late or missing mark)
      - They are discarded, and counted once per run of such words.
    * - Gap in ``adc_valid``
-     - Any partial symbol is dropped. A symbol that was already complete is still sent.
+     - Any partial symbol is dropped. A symbol that was already complete is still sent. The gap
+       is counted when a symbol or the words after one were arriving, so not before the first mark
+       after a reset, a gap or a drop. Words between the gap and the next mark are written and serve
+       as the words before that mark, and are not counted.
    * - An arriving word would overwrite a symbol that has not been sent
-     - The arriving symbol is dropped whole, so the FFT never sees a torn symbol.
+     - The arriving symbol is dropped whole, so the FFT never sees a torn symbol. Words that belong
+       to no symbol are then discarded and not counted.
    * - Marks while a symbol waiting for the FFT keeps the buffer full
      - Every mark counts as a drop, since the symbol it starts cannot be stored, and the words up to
        the next mark are discarded. From the first drop until a burst frees room, nothing else is
@@ -259,9 +266,9 @@ the low half and bin ``bin_index`` + 1 in the high half, each with a 16-bit I in
 and a 16-bit Q in the high 16 bits. ``bin_index`` is always even, and a symbol's bins come in
 natural order from 0 to 1,022 (index 0 to 511 are subcarriers 0 to +511, index 512 to 1,023 are
 subcarriers -512 to -1). ``bin_carrier`` gives the carrier. Bins of different carriers may not
-interleave within a symbol. The FFT returns the last pilot of a burst, unless it cuts the burst's
-symbol short, at most 3,000 cycles after the burst's first word left ``fft_data``, and returns
-bursts of one carrier in the order they were sent.
+interleave within a symbol. The FFT returns a burst's bins after its last word has left
+``fft_data``, and every bin of the burst, cut or not, within 3,000 cycles of its first word. It
+returns bursts of one carrier in the order they were sent.
 
 Pilots are the bins whose index is a multiple of 8, so pilot q (0 to 127) is bin 8q and always
 lies in the low half. A symbol is measured only from its bin 0, and only if the carrier has a
@@ -324,10 +331,10 @@ Outcomes:
 6. Bins in the discard window start no symbol. A symbol whose bin 0 comes in the window while its
    carrier has a burst outstanding is handled as one whose bin 0 was lost. The first bins to reach
    the port after ``rst_core_n``, ahead of any bin 0, may continue a symbol from before the reset,
-   and release nothing. Such a symbol ends inside the window, since the FFT returns a burst's last
-   pilot within 3,000 cycles. A symbol whose bin 0 came in the window with nothing outstanding
-   releases nothing at its bin 1,016 while the window lasts, but if the window ends first, that bin
-   releases the oldest burst outstanding then, as in outcome 5. ``rst_core_n`` also drops the
+   and release nothing. Such bins all come inside the window, since the FFT returns every bin of a
+   burst within 3,000 cycles of its first word. A symbol whose bin 0 came in the window with
+   nothing outstanding releases nothing at its bin 1,016 while the window lasts, but if the window
+   ends first, that bin releases the oldest burst outstanding then, as in outcome 5. ``rst_core_n`` also drops the
    results still on their way to ``pilot_valid``.
 
 So after any cut, its carrier's next processed symbol is fill-only, and the one after it is
@@ -352,10 +359,13 @@ The port is a four-phase handshake in ``clk_reg``. The master raises ``reg_req``
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable. The block performs the access and raises
 ``reg_ack``, with ``reg_rdata`` valid on a read until ``reg_ack`` falls. The master then drops
 ``reg_req``, and the block drops ``reg_ack``. The master must hold the request signals stable
-while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low. The core
-performs an access five ``clk_core`` cycles after the first ``clk_core`` edge that follows the
-``clk_reg`` edge taking ``reg_req``, and ``reg_ack`` rises two to three ``clk_reg`` cycles after
-that, about four ``clk_reg`` cycles after ``reg_req`` at the nominal periods.
+while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low.
+
+With E the first ``clk_core`` edge that follows the ``clk_reg`` edge taking ``reg_req``, the core
+performs an access at the third ``clk_core`` edge after E. A write takes effect at E+3, and a read
+returns the values held just before that edge. ``rate_word`` and ``rate_strobe`` show a RATE write
+from E+4. ``reg_ack`` rises two to three ``clk_reg`` cycles after E+3, about four ``clk_reg``
+cycles after ``reg_req`` at the nominal periods.
 
 Addresses are byte addresses of 32-bit registers, and only word-aligned addresses are mapped.
 Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
@@ -376,14 +386,17 @@ taken since the reset. The clear came in release 1.2 as a
 change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
 
-ID is a constant, 0x0AFC0004 from release 3.1, 0x0AFC0003 in releases 2.1 to 3.0, 0x0AFC0002 in
-release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
+ID is a constant, 0x0AFC0005 from release 4.0, 0x0AFC0004 in release 3.1, 0x0AFC0003 in releases
+2.1 to 3.0, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
 that changes what firmware sees, including one made in metal alone. Release 2.2 keeps 0x03: its
 registers are release 2.1's, and its one change of function, a pilot measurement no longer lost
 after a symbol cut short (plan, section Pilot correlator), needs nothing from firmware. Release 3.0
 keeps it too. Release 3.1 raises it to 0x04, since its PILOT results in cut traffic (section Cut
 symbols) are no longer those of release 3.0, and firmware that guards against release 3.0's can tell
-the two apart.
+the two apart. Release 4.0 raises it to 0x05. In earlier releases a correction held when its loop's
+CONTROL bit was cleared still changed INCREMENT c at the carrier's next burst (and a drift angle
+already taken still changed ``rate_word``), and a write that the core performed just before
+``rst_core_n`` could be performed a second time after the reset, at some ratios of ``clk_reg`` to ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +409,8 @@ the two apart.
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x0AFC00, [7:0] revision 0x04 (0x03 in releases 2.1 to 3.0, 0x02 in release 2.0)
+     - [31:8] 0x0AFC00, [7:0] revision 0x05 (0x04 in release 3.1, 0x03 in releases 2.1 to 3.0,
+       0x02 in release 2.0)
      - constant
    * - 0x004
      - CONTROL
@@ -406,41 +420,45 @@ the two apart.
    * - 0x008
      - GAINS
      - RW
-     - [7:0] prefix gain, [15:8] pilot gain, [23:16] rate gain, [27:24] smoothing shift k
+     - [7:0] prefix gain, [15:8] pilot gain, [23:16] rate gain, [27:24] smoothing shift k, which
+       applies from the next pilot smoothed
      - 0x03102040
    * - 0x00C
      - RATE
      - RW
      - [23:0] ``rate_word``; a write sets it and raises ``rate_strobe`` once
      - 0
-   * - 0x100 + 0x20c
+   * - 0x100 + 0x20 x c
      - INCREMENT c
      - RW
      - [31:0] pending increment of carrier c, in units of 2^-32 cycle per sample
      - 0
-   * - 0x104 + 0x20c
+   * - 0x104 + 0x20 x c
      - PREFIX c
      - RO
-     - [15:0] last prefix angle, [16] peak found, [28:24] peak offset (signed)
+     - [15:0] last prefix angle, [16] peak found, [28:24] peak offset (signed). After a burst
+       without a peak all fields read 0.
      - 0
-   * - 0x108 + 0x20c
+   * - 0x108 + 0x20 x c
      - PILOT c
      - RO
      - [15:0] last CPE angle, [31:16] last drift angle
      - 0
-   * - 0x10C + 0x20c
+   * - 0x10C + 0x20 x c
      - SYMBOLS c
      - RO
      - [15:0] symbols completed, [31:16] bursts started
      - 0
-   * - 0x110 + 0x20c
+   * - 0x110 + 0x20 x c
      - ERRORS c
      - RO, W clears
      - [7:0] early marks, [15:8] excess-word runs, [23:16] gaps, [31:24] drops; a write clears
        each count whose byte is not zero
      - 0
 
-Angles are signed 16-bit values in which 2^15 stands for pi. Gains are unsigned fractions of 256.
+Bits not listed read 0, and writes to them are ignored. Angles are signed 16-bit values in which
+2^15 stands for pi. Gains are unsigned fractions of 256. Each field of PREFIX c and PILOT c changes
+when a value of its kind comes, so a read can pair fields of two results.
 
 Sampling-rate word
 ------------------
@@ -448,7 +466,8 @@ Sampling-rate word
 ``rate_word`` is a two's complement correction of the ``clk_adc`` frequency in units of 2^-33 of
 the nominal sample rate, so its range is plus or minus 977 ppm, and a positive value asks for a
 faster clock. ``rate_strobe`` is high for one ``clk_core`` cycle whenever ``rate_word`` changes,
-and once in the first cycle after ``rst_core_n`` ends.
+and once in the first cycle after ``rst_core_n`` ends. A loop update saturates at 0x7FFFFF and
+0x800000, and one that leaves ``rate_word`` unchanged raises no strobe.
 
 Where requests meet
 -------------------
@@ -484,10 +503,32 @@ Where requests meet
      - The pilot requests go first. Every request is served, one per cycle.
      - 1.0
    * - Corrections of symbol k of a carrier, from either estimate
-     - Each waits until the carrier's burst k+1 has started and applies from burst k+2. Their
-       order within that wait is free, since both only subtract from the pending increment.
+     - Each waits until the carrier's burst k+1 has started and applies from burst k+2. A
+       correction made after burst k+2 has started applies from burst k+3, so the delay is two
+       symbols only while ``fft_ready`` stays high and the FFT keeps its bound (section Bins
+       back). The order within the wait is free, since both only subtract from the pending
+       increment.
      - 1.0
    * - A write to ERRORS c that clears a count and an event of that count in the same cycle
      - The clear wins and the event is not counted. Events of the counts that the write leaves
        are counted as usual.
      - 1.2
+   * - A write to CONTROL that clears a loop's bit, and corrections of that loop held or on their
+       way
+     - All of them are dropped, and setting the bit again does not bring them back. The other
+       loops' corrections go on.
+     - 4.0
+   * - A write to INCREMENT c, and corrections of carrier c held while their loop stays on
+     - The write leaves them held. They are subtracted from the written value one cycle after the
+       carrier's next burst loads its increment.
+     - 1.0
+
+A correction changes INCREMENT c, and a rate update changes ``rate_word``, only if its loop's
+CONTROL bit is set just before every ``clk_core`` edge from the one that writes its angle to
+PREFIX c or PILOT c to the one that makes the change. With a bit clear the loop changes nothing, so
+a value written to INCREMENT c while the carrier's loops are off stays until firmware writes again,
+and a rate word written while the rate loop is off stays too. A correction held for a later burst
+uses the gain in force when its angle left the arctangent, that is, the gain held just before the
+edge that writes the angle to PREFIX c or PILOT c. A rate update takes the rate gain in the same
+way, and ``rate_word`` shows it from the fourth edge after the edge that writes its drift angle to
+PILOT c.

@@ -221,9 +221,10 @@ is handled as fill-only even if its burst was measured, so that a store that was
 or was written in part never enters a measurement. A symbol that reached its bin 1,016 leaves its
 store valid. From release 3.1 its result is unmeasured when a bin 0 starts a symbol in the three
 cycles after that last pilot, since the new symbol's first pilot reaches the CPE sum before the
-result is loaded; the interface notes (section Bins back, Cut symbols) give every outcome. A burst pushed into a full queue is lost. After ``rst_core_n`` every bin is
-discarded for 4,096 cycles, longer than the FFT's longest round trip of 3,000 cycles, because bins
-of symbols sent before the reset are still on their way.
+result is loaded; the interface notes (section Bins back, Cut symbols) give every outcome. A burst pushed into a full queue is lost.
+Bins in the 4,096 cycles after ``rst_core_n`` ends start no symbol (interface notes, section Cut
+symbols, outcome 6). The window is longer than the FFT's longest round trip of 3,000 cycles,
+because bins of symbols sent before the reset are still on their way.
 
 Estimator and loops
 -------------------
@@ -257,11 +258,20 @@ The CPE is a phase change between symbols, so it is a frequency error and only m
 increment. No phase step is applied, because the next CPE would measure that step again and the
 loop would ring. The prefix estimate is unambiguous to half a subcarrier spacing but the CPE wraps
 at 0.444 spacing, so the pilot term of symbol k is used only when the prefix estimates of symbols
-k and k-1 were both found with an angle under 0.4 spacing (26,214 in angle units).
+k and k-1 were both found with ``|angle| < 26,214``, just under 0.4 spacing.
 
 Every correction from symbol k, prefix or pilot, is held until the carrier's burst k+1 has loaded
-its increment, and applies from burst k+2. The loop delay is then always two symbols, whatever the
-schedule or the FFT's latency.
+its increment, and applies from burst k+2. A correction made after burst k+2 has started applies
+from burst k+3. The loop delay is therefore two symbols while ``fft_ready`` stays high and the FFT
+keeps its bound (section Pilot loop latency).
+
+Each carrier keeps a held sum and a released sum for each loop. A loop's CONTROL bit gates every
+stage of its corrections, from the arctangent's result through the scaling pipeline to the
+subtraction from the pending increment, and a cleared bit empties the loop's sums. The rate loop's
+updates are gated by CONTROL[2] in the same way. A loop switched off therefore changes nothing from
+the next edge on, while the other loops go on (interface notes, section Where requests meet). The
+estimator's clock gate opens for one cycle on every change of CONTROL, so that the sums empty even
+while the estimator is idle and cannot come back when the bit is set again.
 
 The rate loop adds each measured drift angle into ``rate_word``:
 
@@ -291,10 +301,13 @@ gain. A step settles in about ten symbols.
 
 During frequency acquisition, interference between subcarriers turns the drift angle at random,
 and the smoothed correlations carry that error with a time constant of eight symbols. The rate
-loop therefore takes a carrier's drift angle only after 15 prefix estimates in a row within 0.05
-subcarrier spacing (3,277 in angle units), the most that the estimator's 4-bit count holds. By
-then the correlations keep (7/8)^15, about 13%, of the error from the starting offset. A step of
-the drift overshoots by 8% at the default rate gain of 16 and settles within 1% in about 65 symbol
+loop therefore takes a carrier's drift angle only after 15 prefix estimates in a row found with
+``|angle| < 3,277``, just under 0.05 subcarrier spacing, the most that the estimator's 4-bit count
+holds. By then the correlations keep (7/8)^15, about 13%, of the error from the starting offset.
+The count takes every prefix estimate of the carrier made before the drift angle is computed. An
+estimate not found or not under 3,277 restarts it, and ``rst_core_n`` clears it. A burst with no
+qualifying offset gives no prefix correction and counts as not found for both gates. A step of the
+drift overshoots by 8% at the default rate gain of 16 and settles within 1% in about 65 symbol
 periods. While only one carrier has passed its gate, the loop runs at a quarter of that gain, with
 a pole at 0.982. The rate loop's resolution is one angle unit, which is 1.7 ppm of drift, so it
 settles within about 1 ppm.
@@ -302,9 +315,10 @@ settles within about 1 ppm.
 The arctangent is a CORDIC in vectoring mode: both inputs are shifted left by their common
 redundant sign bits and cut to 17 bits, the left half plane is folded by negating both and
 starting the angle at pi, and 16 iterations run on 18-bit x and y with a 19-bit angle, two per
-pipeline stage. The result is rounded to the 16-bit angle. It lies within 2.1 units of the ideal
-angle over 200,000 random inputs of the model. The prefix and pilot terms are applied as separate
-corrections, each scaled and shifted on its own, as the interface note gives.
+pipeline stage. The result is rounded to the 16-bit angle, and a zero sum gives angle 0. It lies
+within 2.1 units of the ideal angle over 200,000 random inputs of the model. The prefix and pilot
+terms are applied as separate corrections, each scaled and shifted on its own, as the interface
+note gives.
 
 Rate word swing
 ~~~~~~~~~~~~~~~
@@ -801,8 +815,10 @@ it.
      - What it does
    * - ``rst_core_n``
      - Clears all ``clk_core`` state and the register file, and holds the FIFO write sides in
-       reset through its copy in ``clk_adc``. ``fft_valid``, ``rate_strobe`` and the core side of
-       the bridge stay low. In the first cycle after it ends, ``rate_strobe`` presents the reset
+       reset through its copy in ``clk_adc``. ``fft_valid`` and ``rate_strobe`` stay low, and the
+       core side of the bridge takes no access. Its acknowledge level is kept through the reset
+       until the bus side's request reads low, and the request synchronizer is not reset, so an
+       access taken before the reset is not taken again after it. In the first cycle after it ends, ``rate_strobe`` presents the reset
        ``rate_word`` once, so the synthesizer follows the cleared loop.
    * - ``rst_adc_n``
      - Clears the capture registers and the FIFO write sides. Its copy in ``clk_core`` clears the
@@ -815,8 +831,9 @@ it.
        so neither side's reset can corrupt them.
 
 Each side of the handshake starts a phase only when the other side's synchronized level reads
-low, ``reg_ack`` falls only after ``reg_req``, and after ``rst_core_n`` the bus side raises its
-request again only for an access that was not acknowledged.
+low, ``reg_ack`` falls only after ``reg_req``, and after ``rst_core_n`` the core takes a request
+only if it had not acknowledged it before the reset. During ``rst_core_n`` the acknowledge level
+can only fall, so at power-up, with ``rst_reg_n`` holding the request low, the reset clears it.
 
 The minimum length of every reset is 128 ns. A reset must pass two synchronizer flops in the
 slowest clock it reaches (2 x 4.16 ns), hold the synchronized level for at least one edge of
@@ -1125,10 +1142,14 @@ Pilot loop latency
 ------------------
 
 All cycle budgets are taken at the fastest ``clk_adc`` (4.1626 ns), where a carrier's symbol
-period is 2,397.7 cycles, and at N = 16. Burst k+2 of a carrier then starts at least
-2 x 2,397.7 - 1,752 = 3,043 cycles after burst k. Less the 30-cycle bound on the pilot loop and
-the 10 cycles from B0 to ``fft_data``, the pilot correction is in time when the FFT returns the last
-pilot within 3,000 cycles of the burst's first word at ``fft_data``.
+period is 2,397.7 cycles, and at N = 16. With ``fft_ready`` high, burst k+2 of a carrier then
+starts at least 2 x 2,397.7 - 1,752 = 3,043 cycles after burst k. Less the 30-cycle bound on the
+pilot loop and the 10 cycles from B0 to ``fft_data``, the pilot correction is in time when the FFT
+returns the last pilot within 3,000 cycles of the burst's first word at ``fft_data``.
+
+The budget does not hold when ``fft_ready`` holds burst k back. After a stall of 1,800 cycles
+before burst k, burst k+2 starts about 2,991 cycles after burst k, so a last pilot returned 2,999
+cycles after burst k's first word gives a correction that applies only from burst k+3.
 
 .. list-table::
    :header-rows: 1
@@ -1899,7 +1920,7 @@ range (``make bench-periods``; CI runs the 0.833 ns setting). The first runs at 
 The tolerances and spacings that depend on a period are derived from the periods as simulated
 (Tc, Ta and Tr for ``clk_core``, ``clk_adc`` and ``clk_reg``):
 
-- A register write lands a fixed number of ``clk_core`` cycles (5) after the first ``clk_core``
+- A register write lands a fixed number of ``clk_core`` cycles (3) after the first ``clk_core``
   edge following the ``clk_reg`` edge that samples ``reg_req``. The clear sweep times each event
   from that edge, so an event is counted after the clear exactly when its offset reaches the
   clear's threshold T, and the lost and counted events must leave an interval low < T <= high. An
