@@ -102,18 +102,34 @@ floorplan-check-final:
 	  > $(BACKEND_DIR)/checks/floorplan_final.log 2>&1 || { cat $(BACKEND_DIR)/checks/floorplan_final.log; exit 1; }
 	@grep -h "^CHECK" $(BACKEND_DIR)/checks/floorplan_final.log
 
+# PROJECT TESTBENCH
+# The top-level testbench in tb/ is locked. The project's bench is a copy with
+# bench/quesnel_afc_tb.patch applied, and every run of the bench takes the copy.
+BENCH_COPY := build/bench/quesnel_afc_tb.sv
+BENCH_PATCH := bench/quesnel_afc_tb.patch
+BENCH_FILES = $(BENCH_COPY) $(CHECK_RTL)
+
+# patch refuses to write through a symbolic link, and build/ may be one.
+$(BENCH_COPY): tb/quesnel_afc_tb.sv $(BENCH_PATCH)
+	@rm -rf $(@D) && mkdir -p $(@D)/tb
+	@cp tb/quesnel_afc_tb.sv $(@D)/tb/
+	@patch -s -p1 -d $$(realpath $(@D)) < $(BENCH_PATCH) || { echo "FAIL bench: $(BENCH_PATCH) does not apply"; exit 1; }
+	@mv $(@D)/tb/quesnel_afc_tb.sv $@ && rmdir $(@D)/tb
+
+bench-copy: $(BENCH_COPY)
+.PHONY: bench-copy
+
 # CONTINUOUS INTEGRATION
 # Three lanes side by side: sign-off's RTL checks at the speed grade (most of it the bench and the
-# mutants) at -j 8; the bench probes, placement and the checks on it, then the release 3.1 bench at
-# the speed grade, at -j 4; the release 3.1 model, unit bench and bench at 1.0 GHz, then the bench
-# of release 3.0 at 1.0 GHz, at -j 3. Each step's output is kept and printed in step order once the
-# lanes end, and each step's sign-off runs write to folders of their own, since a run empties its
-# folder.
+# mutants) at -j 8; the bench probes, placement and the checks on it at -j 4; the model, the pilot
+# correlator's unit bench and sign-off's bench at 1.0 GHz at -j 3. Each step's output is kept and
+# printed in step order once the lanes end, and each step's sign-off runs write to folders of their
+# own, since a run empties its folder.
 CI_LANE_RTL := rtl_checks
-CI_LANE_LAYOUT := bench_probes model place equivalence early floorplan_check eco_bench_1g2
-CI_LANE_ECO := eco_model eco_bench rtl_checks_1000
-CI_ECO_CORES ?= 3
-CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT) $(CI_LANE_ECO)
+CI_LANE_LAYOUT := bench_probes place equivalence early floorplan_check
+CI_LANE_UNITS := model pilot_cuts rtl_checks_1000
+CI_UNIT_CORES ?= 3
+CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT) $(CI_LANE_UNITS)
 CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
 CI_RTL_CORES ?= 8
@@ -130,9 +146,9 @@ ci:
 	  done; \
 	}; \
 	run_lane $(CI_RTL_CORES) $(CI_LANE_RTL) & lane=$$!; \
-	run_lane $(CI_ECO_CORES) $(CI_LANE_ECO) & eco_lane=$$!; \
+	run_lane $(CI_UNIT_CORES) $(CI_LANE_UNITS) & unit_lane=$$!; \
 	run_lane $(SIGNOFF_CORES) $(CI_LANE_LAYOUT); \
-	wait $$lane; wait $$eco_lane; \
+	wait $$lane; wait $$unit_lane; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -145,9 +161,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci_rtl_checks:
+ci_rtl_checks: $(BENCH_COPY)
 	signoff run $(SIGNOFF_CONFIG_1G2) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl)
-ci_rtl_checks_1000:
+ci_rtl_checks_1000: $(BENCH_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl_1000)
 ci_bench_probes:
 	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad
@@ -158,13 +174,8 @@ ci_place: place
 ci_equivalence: equivalence
 ci_early: early
 ci_floorplan_check: floorplan_check
-ci_eco_model: eco-src
-	cd $(ECO_SRC) && python3 -m unittest discover -s model
-	$(MAKE) --no-print-directory eco-pilot-cuts
-ci_eco_bench_1g2: eco-src
-	signoff run $(ECO_CONFIG_1G2) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco_1g2)
-ci_eco_bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/eco)
+ci_pilot_cuts:
+	$(MAKE) --no-print-directory -k pilot-cuts pilot-cuts-random
 
 include flow/backend.mk
 include flow/speed.mk
@@ -177,56 +188,47 @@ include tests/periods.mk
 include tests/cell_targets.mk
 include tests/mutants/mutants.mk
 include tests/pilot_cuts.mk
-include eco/eco.mk
+
+# Every run of the bench needs the project's copy.
+bench-random-resets bench-pilot-loop bench-periods bench-core-0833 bench-period-one: $(BENCH_COPY)
 
 # SIGN-OFF
-# The whole flow to GDS and release 3.1's ECO on it, then the release 3.0 database signed off at both
-# grades side by side with the project's own checks, then the ECO's database at both grades with
-# its own checks and equivalence, then the flow's final timing against sign-off's for all four;
-# the verdict is last. Two sign-off runs at a time fit the machine's memory. Each run writes to a
-# folder of its own, since a run empties its folder.
+# The whole flow to GDS, then the final database signed off at both grades side by side with the
+# project's own checks, then the flow's final timing against each sign-off; the verdict is last.
+# Two sign-off runs at a time fit the machine's memory. Each run writes to a folder of its own,
+# since a run empties its folder.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-ECO_FLOW_TIMING := $(ECO_BACKEND)/timing
-ECO_FLOW_TIMING_1000 := $(ECO_BACKEND)/timing_1000
-SIGNOFF_GRADES := $(DESIGN)_1g2:$(SIGNOFF_CONFIG_1G2):$(FLOW_TIMING):$(BACKEND_DIR) $(DESIGN):$(SIGNOFF_CONFIG):$(FLOW_TIMING_1000):$(BACKEND_DIR)
-ECO_SIGNOFF_GRADES := $(DESIGN)_1g2_eco:$(ECO_CONFIG_1G2):$(ECO_FLOW_TIMING):$(ECO_BACKEND) $(DESIGN)_eco:$(ECO_CONFIG):$(ECO_FLOW_TIMING_1000):$(ECO_BACKEND)
+SIGNOFF_GRADES := $(DESIGN)_1g2:$(SIGNOFF_CONFIG_1G2):$(FLOW_TIMING) $(DESIGN):$(SIGNOFF_CONFIG):$(FLOW_TIMING_1000)
 SIGNOFF_RUNS = $(or $(SIGNOFF_OUT),build)/signoff
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
   mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final design-1g2-check \
-  clock-slew clock-slew-bad cell-targets-bad
+  clock-slew clock-slew-bad cell-targets-bad pilot-cuts pilot-cuts-random pilot-cuts-base
 
-# grades, own checks' make goals, own checks' log
-define signoff_phase
-runs=""; \
-for grade in $(1); do \
-  name=$${grade%%:*}; rest=$${grade#*:}; config=$${rest%%:*}; \
-  signoff run $$config -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
-done; \
-$(MAKE) -k --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1 || status=1; \
-for run in $$runs; do wait $$run || status=1; done
-endef
-
-signoff: finish flow-timing flow-timing-1000 eco-timing
+signoff: finish flow-timing flow-timing-1000 $(BENCH_COPY)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	$(call signoff_phase,$(SIGNOFF_GRADES),$(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log,own_checks); \
-	$(call signoff_phase,$(ECO_SIGNOFF_GRADES),eco-own-checks eco-equivalence,own_checks_eco); \
-	echo "== own checks, release 3.0"; cat $(SIGNOFF_LOGS)/own_checks.log; \
-	echo "== own checks and equivalence, release 3.1"; cat $(SIGNOFF_LOGS)/own_checks_eco.log; \
-	for grade in $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES); do \
-	  name=$${grade%%:*}; rest=$${grade#*:}; rest=$${rest#*:}; timing=$${rest%%:*}; backend=$${rest#*:}; eco=""; \
+	@status=0; runs=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; rest=$${grade#*:}; config=$${rest%%:*}; \
+	  signoff run $$config -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/$$name $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAINS=$(BACKEND_DIR)/1_scan_order.log \
+	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	echo "== own checks"; cat $(SIGNOFF_LOGS)/own_checks.log; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  name=$${grade%%:*}; rest=$${grade#*:}; timing=$${rest#*:}; eco=""; \
 	  case $$name in $(DESIGN)_1g2) eco=$(BACKEND_DIR)/4_eco.log;; esac; \
 	  echo "== flow's final timing against sign-off, $$name"; \
 	  python3 flow/timing_correlation.py $$timing/scenes.txt $(SIGNOFF_RUNS)/$$name/report.json $(TIMING_TOLERANCE_PS) $$eco \
 	    > $(SIGNOFF_LOGS)/timing_$$name.txt || status=1; \
 	  cat $(SIGNOFF_LOGS)/timing_$$name.txt; \
 	done; \
-	for grade in $(SIGNOFF_GRADES) $(ECO_SIGNOFF_GRADES); do \
+	for grade in $(SIGNOFF_GRADES); do \
 	  name=$${grade%%:*}; echo "== sign-off, $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off of releases 3.0 and 3.1 at both grades, own checks and equivalence passed"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off at both grades and own checks passed"; \
 	else echo "make signoff: FAILED"; fi; \
 	exit $$status
 

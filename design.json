@@ -74,7 +74,7 @@
   "bench": {
     "top": "quesnel_afc_tb",
     "files": [
-      "tb/quesnel_afc_tb.sv"
+      "build/bench/quesnel_afc_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -227,7 +227,7 @@ module afc_estimator (
   // SETTLED GATE FOR THE DRIFT TERM
   // Interference between subcarriers during frequency acquisition turns the drift angle
   // randomly, and the smoothed correlations carry it for about eight symbols, so the rate
-  // loop takes a carrier's drift only after eight prefix estimates in a row within 0.05 spacing.
+  // loop takes a carrier's drift only after fifteen prefix estimates in a row within 0.05 spacing.
   logic       result_settled;
   logic [3:0] settled_count [4];
 

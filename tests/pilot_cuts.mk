@@ -9,9 +9,9 @@ PILOT_CUTS_BENCH    ?= tests/pilot_cuts/pilot_cuts_tb.sv
 PILOT_CUTS_GENERATE ?= tests/pilot_cuts/generate.py
 PILOT_CUTS_SIMULATE  = $(SIMULATE) --top pilot_cuts_tb $(PILOT_CUTS_BENCH) $(PILOT_CUTS_MODELS)
 
-# The committed rtl/ is release 3.0. Each case that outcome 4 decides must fail there with its
-# first mismatch given as case:cycle:field, and every other case must pass.
-PILOT_CUTS_BASE_REVISION ?= HEAD
+# Release 3.0's RTL, from its commit, predates the mend. Each case that outcome 4 decides must fail
+# there with its first mismatch given as case:cycle:field, and every other case must pass.
+PILOT_CUTS_BASE_REVISION ?= 966658a
 PILOT_CUTS_BASE_FAILS ?= \
   late-start-1-same:6718:measured late-start-2-same:6718:measured late-start-3-same:6718:measured \
   late-start-1-other:6718:measured late-start-2-other:6718:measured late-start-3-other:6718:measured \
@@ -52,8 +52,7 @@ pilot-cuts-random:
 	  || { cat $(PILOT_CUTS_DIR)/random/generate.log; echo "FAIL pilot-cuts-random: the vectors were not written"; exit 1; }
 	@$(call pilot_cuts_run,$(PILOT_CUTS_DIR)/random/vectors,$(PILOT_CUTS_DIR)/random,$(PILOT_CUTS_RTL),pilot-cuts-random)
 
-# Release 3.0 is read from the committed tree, so uncommitted edits to rtl/ do not reach it and a
-# shallow clone has it.
+# Release 3.0 is read from the repository's history, which a shallow clone lacks.
 pilot-cuts-base: pilot-cuts-vectors
 	@rm -rf $(PILOT_CUTS_DIR)/base && mkdir -p $(PILOT_CUTS_DIR)/base
 	@git archive $(PILOT_CUTS_BASE_REVISION) rtl | tar -x -C $(PILOT_CUTS_DIR)/base \
