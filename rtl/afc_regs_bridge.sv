@@ -25,11 +25,12 @@ module afc_regs_bridge (
   //   completes, and the core then drops its level once it sees the request low. A master
   //   that still holds reg_req when the reset ends gets the access performed again, which is
   //   harmless because no register has a read side effect.
-  // - rst_core_n clears the register file but not the core level, and the request synchronizer
-  //   keeps following the bus side through it. An access taken before the reset stays
-  //   acknowledged until the bus side has seen it, so it is never taken again, and one not yet
-  //   taken is served after the reset. During the reset the level only falls, so the reset
-  //   also brings it to 0 at power-up once the bus side's request is low.
+  // - rst_core_n clears the register file and hides the core level, but the core keeps the
+  //   access it has taken, and the request synchronizer keeps following the bus side through
+  //   the reset. A request seen acknowledged before the reset acts has already been dropped. One
+  //   taken but not yet seen acknowledged is acknowledged after the reset without being taken
+  //   again, and one not yet taken is served after the reset. At power-up the kept access
+  //   clears during rst_core_n once the bus side's request reads low.
   // - The acknowledge synchronizer reads low during rst_reg_n, so the minimum reset length
   //   must cover the core's round trip to its idle level (a few cycles of either clock).
 
@@ -90,7 +91,17 @@ module afc_regs_bridge (
   assign reg_rdata = held_rdata;
 
   // CORE SIDE
+  // access_taken keeps an access that the core has performed through rst_core_n until the bus
+  // side drops its request, so the request is not taken again after the reset. It is set one
+  // cycle after the access, because a reset that acts in that cycle clears the access's effects
+  // before any port shows them (rate_strobe follows a RATE write by one cycle), and the access
+  // must then be performed after the reset. access_level, the copy that the bus side reads, is
+  // low while the core is in reset, so that reg_ack still rises within its bound or after the
+  // reset.
   logic request_seen;
+  logic access_done;
+  logic access_taken;
+  logic taken_next;
 
   afc_sync u_request_sync (
     .clock    (clk_core),
@@ -99,23 +110,33 @@ module afc_regs_bridge (
     .data_out (request_seen)
   );
 
+  always_comb begin
+    if (access_done) begin
+      taken_next = 1'b1;
+    end else if (!request_seen) begin
+      taken_next = 1'b0;
+    end else begin
+      taken_next = access_taken;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       access_valid <= 1'b0;
-      access_level <= access_level && request_seen;
+      access_done <= 1'b0;
+      access_taken <= access_taken && request_seen;
+      access_level <= 1'b0;
     end else begin
-      access_valid <= request_seen && !access_level && !access_valid;
-      if (access_valid) begin
-        access_level <= 1'b1;
-      end else if (!request_seen) begin
-        access_level <= 1'b0;
-      end
+      access_valid <= request_seen && !access_taken && !access_valid && !access_done;
+      access_done <= access_valid;
+      access_taken <= taken_next;
+      access_level <= taken_next;
     end
   end
 
   // core copy of the held request, never reset
   always_ff @(posedge clk_core) begin
-    if (request_seen && !access_level && !access_valid) begin
+    if (request_seen && !access_taken && !access_valid && !access_done) begin
       access_addr <= held_addr;
       access_write <= held_write;
       access_wdata <= held_wdata;
