@@ -1405,3 +1405,77 @@ with the bench patch of the time. The third reran 20 directed cases of outcome 4
 in five mixes inside the bounds (31,188 measured results, 6,408 of them outcome 4 cases; release
 3.0 differed in 822) and the start-order search on the final patch. None ran sign-off, the
 equivalence check, the project's unit bench or layout timing.
+
+Release 4.0: loops switched off and writes met by a core reset
+--------------------------------------------------------------
+
+Two faults of release 3.1's RTL against the interface notes were found at the ports, at both
+grades' clocks (W1, W2). The bench run written for W2 then showed two effects of a core reset that
+the first version of the bridge's mend left (W3, W4). W5 and W6 are conditions of the mend found by
+reading it. Release 4.0 is a new base layout, so every row is mended in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - A correction held when its loop's CONTROL bit is cleared still changes INCREMENT c at the
+       carrier's next burst, also after firmware has written INCREMENT c, and a drift angle taken
+       before CONTROL[2] is cleared still changes ``rate_word``. The loop bit was read only when
+       the angle left the arctangent.
+     - serious
+     - Each carrier keeps a held and a released sum per loop. The loop's bit gates every scaling
+       stage and the subtraction, a cleared bit empties the sums, and the estimator's clock gate
+       opens for a cycle on every CONTROL change. The rate update is gated by CONTROL[2] the same
+       way.
+     - bench run ``loop_off`` (fails on release 3.1's RTL with "prefix loop off before the
+       correction landed"); the model test ``test_loop_switched_off_drops_held_corrections``; the
+       mutant proof ``estimator_drift`` with the new registers
+   * - W2
+     - A register write that the core performs about one ``clk_core`` cycle before
+       ``rst_core_n`` is performed again after the reset when the bus side missed the core's
+       acknowledge pulse, which the reset cut short (seen from ``clk_reg`` 7 ns up).
+     - minor
+     - The core keeps the access it has taken through the reset until the bus side drops its
+       request, and the request synchronizer is no longer reset by ``rst_core_n``.
+     - bench run ``reset_write`` (fails on release 3.1's RTL with "was performed twice" in 50
+       trials); sign-off's crossing check
+   * - W3
+     - With the first mend, a reset that acts in the cycle after the core performs a RATE write
+       clears the write before ``rate_strobe`` shows it, yet the write is acknowledged, so it is
+       never seen at the ports (9 to 11 of the trials at each ``clk_reg`` period).
+     - minor
+     - The access is kept from the cycle after it. A reset that acts in that cycle has it
+       performed again after the reset, which the ports see once.
+     - bench run ``reset_write`` ("acknowledged but never performed")
+   * - W4
+     - With the first mend, the level kept through the reset reached the bus side late, and
+       ``reg_ack`` rose inside the reset beyond the notes' bound (28.2 ns after ``rst_core_n`` fell
+       at ``clk_reg`` 10.003 ns, against three ``clk_core`` and two ``clk_reg`` cycles, 23 ns).
+     - minor
+     - The level that the bus side reads is low while the core is in reset. An access kept
+       through the reset is acknowledged after it, without being performed again.
+     - the bench's check of ``reg_ack`` during ``rst_core_n`` in ``reset_write``
+   * - W5
+     - The kept access has no reset of its own. At power-up it clears during ``rst_core_n`` once
+       the bus side's request reads low, so ``rst_reg_n`` (or a low request) is needed during the
+       first ``rst_core_n``. From a random start with ``rst_core_n`` alone, a kept access and a
+       raised request give one ``reg_ack`` without a request, as a raised request gave an access
+       in release 3.1.
+     - minor
+     - Stated in the plan (section Resets).
+     - the four-state check (all three resets together); the random-start runs, ``reset_idle``
+       with each reset alone
+   * - W6
+     - While ``rst_core_n`` hides the level, the bus side can finish an access and start the next
+       one. The core must see the request low in between, or it would take the next access for
+       the kept one and acknowledge it unperformed. The request stays low for at least two
+       ``clk_reg`` edges, four or more ``clk_core`` edges at the specified periods.
+     - minor
+     - Holds for every period pair that the interface notes allow.
+     - none (reading only)

@@ -364,7 +364,8 @@ while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`
 With E the first ``clk_core`` edge that follows the ``clk_reg`` edge taking ``reg_req``, the core
 performs an access at the third ``clk_core`` edge after E. A write takes effect at E+3, and a read
 returns the values held just before that edge. ``rate_word`` and ``rate_strobe`` show a RATE write
-from E+4. ``reg_ack`` rises two to three ``clk_reg`` cycles after E+3, about four ``clk_reg``
+from E+4. The core raises its acknowledge at E+4, and ``reg_ack`` rises two to three ``clk_reg``
+cycles after that, about four ``clk_reg``
 cycles after ``reg_req`` at the nominal periods.
 
 Addresses are byte addresses of 32-bit registers, and only word-aligned addresses are mapped.
@@ -376,15 +377,18 @@ not zero, and leaves the others, so 0x000000FF clears the early-mark count only 
 clears nothing. The other carriers' counters, SYMBOLS c and every other register are not affected.
 The clear takes effect in the ``clk_core`` cycle in which the write is performed, so a read in the
 first access after the write returns 0 plus the events counted since. Events counted between a
-read and a later clear are lost, because the clear takes the whole count. A write still in
-progress when ``rst_core_n`` is asserted is performed exactly once, as for every register. If the
-core took it before its synchronized reset acts, ``reg_ack`` can still rise up to three
-``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls, and the reset then
-clears the counts. Otherwise the write is performed after the reset ends, ``reg_ack`` rises six
-``clk_core`` cycles plus two to three ``clk_reg`` cycles later, and the write clears the counts
-taken since the reset. The clear came in release 1.2 as a
-change to the release 1.1 layout and is part of the design from release 2.0. In releases 1.0 and
-1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
+read and a later clear are lost, because the clear takes the whole count. The clear came in release
+1.2 as a change to the release 1.1 layout and is part of the design from release 2.0. In releases
+1.0 and 1.1, ERRORS c is read-only and a write to it is ignored, so only ``rst_core_n`` clears it.
+
+A write still in progress when ``rst_core_n`` is asserted is performed exactly once, as for every
+register. If the core performs it at or before the first ``clk_core`` edge after ``rst_core_n``
+falls, it counts as performed before the reset, and the reset then clears what it wrote. ``reg_ack``
+then rises up to three ``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls,
+or else two to three ``clk_reg`` cycles after the third ``clk_core`` edge that follows the rise of
+``rst_core_n``. Otherwise the write is performed at the fourth ``clk_core`` edge after
+``rst_core_n`` rises, ``reg_ack`` rises two to three ``clk_reg`` cycles after the fifth, and a
+write to ERRORS c clears the counts taken since the reset.
 
 ID is a constant, 0x0AFC0005 from release 4.0, 0x0AFC0004 in release 3.1, 0x0AFC0003 in releases
 2.1 to 3.0, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
