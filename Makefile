@@ -166,7 +166,7 @@ ci_rtl_checks: $(BENCH_COPY)
 ci_rtl_checks_1000: $(BENCH_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/rtl_1000)
 ci_bench_probes:
-	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad
+	$(MAKE) --no-print-directory -k bench-random-resets bench-pilot-loop bench-extra regs-file-unit regs-file-unit-bad
 ci_model: design-1g2-check
 	python3 -m unittest discover -s model
 ci_place: place
@@ -188,6 +188,7 @@ include tests/periods.mk
 include tests/cell_targets.mk
 include tests/mutants/mutants.mk
 include tests/pilot_cuts.mk
+include tests/bench_extra.mk
 
 # Every run of the bench needs the project's copy.
 bench-random-resets bench-pilot-loop bench-periods bench-core-0833 bench-period-one: $(BENCH_COPY)
@@ -204,7 +205,7 @@ SIGNOFF_RUNS = $(or $(SIGNOFF_OUT),build)/signoff
 TIMING_TOLERANCE_PS ?= 2
 OWN_CHECKS := own-checks four-state scan-shift views views-check bench-random-resets bench-pilot-loop regs-file-unit regs-file-unit-bad \
   mutant-proofs mutant-proofs-bad revision-flip bench-periods floorplan-check-final design-1g2-check \
-  clock-slew clock-slew-bad cell-targets-bad pilot-cuts pilot-cuts-random pilot-cuts-base
+  clock-slew clock-slew-bad cell-targets-bad pilot-cuts pilot-cuts-random pilot-cuts-base bench-extra bench-extra-base
 
 signoff: finish flow-timing flow-timing-1000 $(BENCH_COPY)
 	@mkdir -p $(SIGNOFF_LOGS)

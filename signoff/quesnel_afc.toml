@@ -7,6 +7,13 @@ synth = "build/synth/quesnel_afc.v"
 def = "build/backend/final/quesnel_afc.def"
 gds = "build/backend/final/quesnel_afc.gds"
 
+# BENCH RUNS BEYOND THE TWELVE OF THE DESIGN DESCRIPTION
+[[extra_bench]]
+top = "quesnel_afc_tb"
+files = ["build/bench/quesnel_afc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=loop_off +seed=1", "+test=reset_write +seed=1"]
+
 # MODES
 [[mode]]
 name = "func"
