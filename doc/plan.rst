@@ -816,9 +816,11 @@ it.
    * - ``rst_core_n``
      - Clears all ``clk_core`` state and the register file, and holds the FIFO write sides in
        reset through its copy in ``clk_adc``. ``fft_valid`` and ``rate_strobe`` stay low, and the
-       core side of the bridge takes no access. Its acknowledge level is kept through the reset
-       until the bus side's request reads low, and the request synchronizer is not reset, so an
-       access taken before the reset is not taken again after it. In the first cycle after it ends, ``rate_strobe`` presents the reset
+       core side of the bridge takes no access. An access that the core performed at least one
+       cycle before the reset acts is kept through the reset until the bus side's request reads
+       low, and the request synchronizer is not reset, so the access is not taken again. The
+       acknowledge level that the bus side reads is low during the reset, and a kept access is
+       acknowledged after it. In the first cycle after it ends, ``rate_strobe`` presents the reset
        ``rate_word`` once, so the synthesizer follows the cleared loop.
    * - ``rst_adc_n``
      - Clears the capture registers and the FIFO write sides. Its copy in ``clk_core`` clears the
@@ -832,8 +834,8 @@ it.
 
 Each side of the handshake starts a phase only when the other side's synchronized level reads
 low, ``reg_ack`` falls only after ``reg_req``, and after ``rst_core_n`` the core takes a request
-only if it had not acknowledged it before the reset. During ``rst_core_n`` the acknowledge level
-can only fall, so at power-up, with ``rst_reg_n`` holding the request low, the reset clears it.
+only if it had not kept it through the reset. During ``rst_core_n`` a kept access can only
+clear, so at power-up, with ``rst_reg_n`` holding the request low, the reset clears it.
 
 The minimum length of every reset is 128 ns. A reset must pass two synchronizer flops in the
 slowest clock it reaches (2 x 4.16 ns), hold the synchronized level for at least one edge of
