@@ -1412,7 +1412,10 @@ Release 4.0: loops switched off and writes met by a core reset
 Two faults of release 3.1's RTL against the interface notes were found at the ports, at both
 grades' clocks (W1, W2). The bench run written for W2 then showed two effects of a core reset that
 the first version of the bridge's mend left (W3, W4). W5 and W6 are conditions of the mend found by
-reading it. Release 4.0 is a new base layout, so every row is mended in the RTL.
+reading it. Release 4.0 is a new base layout, so every row is mended in the RTL. W7 to W10 are
+the bench's checks of its own stimulus that fail on the mended RTL (run 37): at two of the five
+clock settings of ``make bench-periods``, in sign-off's bench at 1.0 GHz and in its gate-level
+runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -1479,3 +1482,55 @@ reading it. Release 4.0 is a new base layout, so every row is mended in the RTL.
      - minor
      - Holds for every period pair that the interface notes allow.
      - none (reading only)
+   * - W7
+     - At ``clk_core`` 1.0 ns with ``clk_adc`` 4.1707 ns, the bench's run ``timing`` stops on its
+       own stimulus check "the reference peak at offset -2 is more than one sample from the
+       injected 0" for carrier 2's burst 3. The design's PREFIX 2 (offset -2) equals the bench's
+       reference, which ranks the offsets over the words that the burst carried, so no result of
+       the design is wrong: those words correlate best at offset -2. The cause is W9's: the
+       bench draws each symbol's data from the random stream that its per-cycle drivers share,
+       and the acknowledge that the bridge raises one ``clk_core`` cycle later than release 3.1
+       (W3's mend) moved the run's traffic by about 12 ns and changed every symbol's data.
+     - minor (bench)
+     - Open. The same bench passes on the RTL before the mends, and release 3.1's bench fails
+       the same way on the mended RTL (run 37). The check and its stimulus are the locked
+       bench's, and they are not changed to pass.
+     - ``make bench-periods`` (setting ``core_1000_adc_slow``), a listed miss
+   * - W8
+     - At ``clk_core`` 0.833 ns with ``clk_adc`` 4.1626 ns, the bench's run ``reset_phases``
+       stops on "15 of 16 core resets met a write to ERRORS before its acknowledge". The bench
+       places the last trial's reset 225/256 of the first write's transfer (18.0 ns) after the
+       request, 15.8 ns; that trial's write took one ``clk_reg`` period less, 14.0 ns, so the
+       reset came 1.8 ns after ``reg_ack`` rose. The write was performed once and acknowledged
+       once, and every other check of the run passed.
+     - minor (bench)
+     - Open, as W7: the transfer time of a write varies by one ``clk_reg`` period with the
+       clocks' phases, which the bench's fixed fraction does not allow for.
+     - ``make bench-periods`` (setting ``core_0833_adc_fast``), a listed miss
+   * - W9
+     - Sign-off's bench at 1.0 GHz: the run ``timing`` stops on "carrier 2: the prefix peak fell
+       on the injected offset in only 9 of 12 bursts" (the run asks 80%). The design's PREFIX
+       equals the bench's reference in all 48 bursts. Each symbol's data come from the random
+       stream that the bench's per-cycle drivers (idle ``adc_`` words, ``fft_ready``, stray bins,
+       read data) also draw from, so they depend on when each symbol is generated; the mended
+       bridge's later acknowledge (W3) moved the traffic by about 12 ns, and carrier 2 then peaked
+       off its injected offset in 3 of its 12 bursts. Release 2.2's
+       section of the release history lists the same weakness (5 of 30 seeds failed at 1.0 ns).
+     - minor (bench)
+     - Open, on the pending list (``quesnel_afc:bench:run/test=timing,seed=1``), so sign-off at
+       1.0 GHz reads SIGNOFF OPEN, not PASS. The run passes at 0.833 ns. Giving the signal
+       generator a stream of its own would change the data of every run, which the locked
+       bench's runs may not be changed to pass; an access performed one cycle earlier would give
+       back release 3.1's acknowledge time with W3 still mended, and is not built.
+     - sign-off's bench under ``quesnel_afc`` (run 37), a listed miss
+   * - W10
+     - Sign-off's gate-level runs at 1.2 GHz: ``reset_phases`` stops on W8's check ("15 of 16 core
+       resets met a write to ERRORS before its acknowledge") on the synthesized and on the final
+       netlist, from both of sign-off's random start states, while the same run passes on the RTL
+       at 0.833 ns. The check is W8's, whose cause was traced on the RTL (one write a ``clk_reg``
+       period shorter than the first one that the bench measured); on the netlists it was not
+       traced. Release 3.1 passed these runs.
+     - minor (bench)
+     - Open, on the pending list (``quesnel_afc_1g2:gatesim``), so sign-off at 1.2 GHz reads
+       SIGNOFF OPEN, not PASS. Every other check of the gate-level runs passed.
+     - sign-off's gate-level runs under ``quesnel_afc_1g2`` (run 37), a listed miss

@@ -2906,9 +2906,9 @@ also never cleared (design review R1). In release 3.1 the ended symbol's result 
 its store stays valid, and the drift sum clears. ID reads 0x0AFC0004. The interface notes (section
 Bins back, Cut symbols) settle every order of bins, and under their bounds release 3.0's handling of
 a symbol cut by another carrier (design review R7) is already the one they give. No cell is added,
-removed, moved or resized, and the base layers stay as they are. The RTL, bench, model and test
-changes are patches in ``eco/`` that make applies to copies, so the committed sources still
-rebuild release 3.0.
+removed, moved or resized, and the base layers stay as they are. At release 3.1 the RTL, bench,
+model and test changes were patches in ``eco/`` that make applied to copies; release 4.0 holds
+them in the sources, and release 3.1 rebuilds from its commit, 7872a0a.
 
 The change in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2974,3 +2974,28 @@ Run 34 tried two larger patches that gave R7 a defined result for every order of
 neither could be built from spares is recorded there: the cut decode at the port added over 130 ps
 to paths with 97 to 129 ps of slack, and the version that left the decode alone would not route in
 the control area.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new base layout, built as release 3.0 was (one database with ``clk_core`` at
+833 ps, signed off at both grades), of release 3.1's function with two faults mended in the RTL
+(design review, section Release 4.0). Ports, macros, outline, pins, macro plan, floorplan, scan
+and clock tree plan are release 3.0's. ID reads 0x0AFC0005.
+
+- The estimator keeps each carrier's corrections in a held and a released sum per loop. A loop's
+  CONTROL bit gates every scaling stage and the subtraction into the increment, and clearing it
+  empties that loop's sums, so a loop that is off changes nothing (W1). CONTROL[2] gates the rate
+  update the same way. A CONTROL change opens the estimator's clock gate for one cycle.
+- The bridge keeps an access that the core has performed from the cycle after it, through
+  ``rst_core_n``, until the bus side drops its request; the request synchronizer is no longer
+  reset by ``rst_core_n``, and the level that the bus side reads is low during it (W2 to W4). The
+  core raises its acknowledge one ``clk_core`` cycle later than release 3.1, at E+4.
+
+Synthesis gives 63,928 cells (14,485 registers) against release 3.0's 62,865; the per-loop sums
+add most of the difference. The final database holds 70,123 cells with 1,141 spares. The flow's
+setup repair at 833 ps now uses SLVT in the data paths: 10,532 cells (15.0%) against release
+3.0's 383, all in its clock tree; the share is under the 28% limit, and why the new netlist
+needs it was not analysed. Figures from run 37: setup +16.9 ps at SS at 833 ps and +183.9 ps at
+1,000 ps, hold +24.3, +14.6 and +6.5 ps in func and +11.1, +11.4 and +6.5 ps in shift at SS, TT
+and FF; flop mean 287.1 ps, skew 72.6 ps with derates, macros leading by 33.4 to 38.4 ps.
