@@ -109,12 +109,14 @@ BENCH_COPY := build/bench/quesnel_afc_tb.sv
 BENCH_PATCH := bench/quesnel_afc_tb.patch
 BENCH_FILES = $(BENCH_COPY) $(CHECK_RTL)
 
-# patch refuses to write through a symbolic link, and build/ may be one.
+# patch refuses to write through a symbolic link, and build/ may be one. The copy is patched in a
+# folder of its own and moved into place at once, so that two makes never patch one file.
 $(BENCH_COPY): tb/quesnel_afc_tb.sv $(BENCH_PATCH)
-	@rm -rf $(@D) && mkdir -p $(@D)/tb
-	@cp tb/quesnel_afc_tb.sv $(@D)/tb/
-	@patch -s -p1 -d $$(realpath $(@D)) < $(BENCH_PATCH) || { echo "FAIL bench: $(BENCH_PATCH) does not apply"; exit 1; }
-	@mv $(@D)/tb/quesnel_afc_tb.sv $@ && rmdir $(@D)/tb
+	@mkdir -p $(@D); work=$$(mktemp -d $(@D)/patch.XXXXXX); mkdir -p $$work/tb; \
+	cp tb/quesnel_afc_tb.sv $$work/tb/; \
+	patch -s -p1 -d $$(realpath $$work) < $(BENCH_PATCH) \
+	  || { rm -rf $$work; echo "FAIL bench: $(BENCH_PATCH) does not apply"; exit 1; }; \
+	mv $$work/tb/quesnel_afc_tb.sv $@ && rm -rf $$work
 
 bench-copy: $(BENCH_COPY)
 .PHONY: bench-copy
@@ -134,7 +136,8 @@ CI_LOGS := build/ci
 CI_SIGNOFF_OUT := build/ci_signoff
 CI_RTL_CORES ?= 8
 .PHONY: $(addprefix ci_,$(CI_STEPS))
-ci:
+# The bench copy is made once, before the lanes that all take it.
+ci: $(BENCH_COPY)
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
 	run_lane() { \
 	  cores=$$1; shift; \
