@@ -49,3 +49,6 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 34b,52d555c,release 3.1 ECO trial B: R1 and R7 with the port decode left alone (77 spare cells),4,68968,,,,,365,,the router left 365 to 434 markers with neighbours held and over 2000 without; proved equal to its RTL
 34c,52d555c,release 3.1 ECO trial C: R1 alone (9 spare cells),4,68968,19.6,,5.6,,0,,23 nets routed with every neighbour held; setup +19.6 ps at 833 ps and +186.6 at 1000 ps; changed ends 184.2 ps setup and 54.4 ps hold and up
 35,7872a0a,sign-off (make signoff from an empty build in a clean clone),4,68968,19.6,0.0,5.6,0,0,23613,release 3.1 ECO on release 3.0 rebuilt to the byte: SIGNOFF PASS quesnel_afc_1g2_eco and quesnel_afc_eco (29 passed each) and quesnel_afc_1g2 and quesnel_afc (28 passed each); 9 spares and 23 nets; flow timing equal to sign-off in all 48 figures; every own check passed but the refutation against release 3.0 with revision 0x04 alone (equivalence undecided in 20 minutes)
+36a,d3859b1,layout trial A (flow to GDS in the working tree): the loops' mend and the bridge's first mend,4,63929,14.0,,5.8,,0,,setup +14.0 ps at SS at 833 ps and +181.0 at 1000 ps; hold func 28.9/18.2/5.8 and shift 8.5/16.4/5.8 ps; cells after synthesis; stopped for the bridge's second mend
+36b,b7ec8a9,layout trial B (flow to GDS in the working tree): the bridge's second mend,4,63928,16.9,,6.5,,0,,setup +16.9 ps at SS at 833 ps and +183.9 at 1000 ps; hold func 24.3/14.6/6.5 and shift 11.1/11.4/6.5 ps; cells after synthesis
+37,9d6ca35,sign-off (make signoff from an empty build in a clean clone),4,70123,16.9,0.0,6.5,0,0,23535,release 4.0 candidate: SIGNOFF FAIL quesnel_afc_1g2 (27 passed; gatesim: reset_phases at gate level) and SIGNOFF FAIL quesnel_afc (25 passed; bench: timing run; coverage and mutants could not run); each failure a check of the bench on its own stimulus (design review W7 to W10); flow timing equal to sign-off in all 12 figures at each grade; every other own check passed but bench-periods at 2 of 5 settings

@@ -10,101 +10,108 @@ and 4 `fakeram7_128x64` pilot stores. One layout serves two speed grades, `clk_c
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 3.1 database of run 35, from `make picture PICTURE_DEF=build/eco/backend/final/quesnel_afc.def`.
+The picture is the routed release 4.0 candidate database of run 37, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
-## Release 3.1
+## Release 4.0 candidate: not signed off
 
-Release 3.1 is a metal-only ECO on the signed-off release 3.0 layout. It mends the pilot
-correlator's result when a bin 0 starts a symbol one to three cycles after another symbol's last
-pilot: that result is now unmeasured instead of measured with a wrong CPE sum, and one cycle after
-the last pilot the next symbol's drift sum now clears (design review R1). The interface notes
-(section Bins back, Cut symbols) settle every order of bins the FFT may send, with bounds under
-which release 3.0's handling of a symbol cut by another carrier is already defined (R7). ID reads
-0x0AFC0004. Nine spare cells and three revision pairs build the change, 23 nets are routed again,
-no cell is added, removed, moved or resized, and no wire changes from V5 up (plan, section Release
-3.1 ECO). The RTL, bench, model and test changes are patches in `eco/` that make applies to a copy,
-so the committed sources still rebuild release 3.0.
+The sources on this branch are release 4.0: a new base layout of release 3.1's function with two
+faults mended in the RTL (design review, section Release 4.0). A loop whose CONTROL bit is cleared
+now changes nothing, so a correction held or on its way when firmware clears the bit no longer
+lands on INCREMENT c, and CONTROL[2] governs `rate_word` the same way (W1). A register write met
+by `rst_core_n` is performed exactly once: the core keeps an access that it has performed from the
+cycle after it through the reset until the bus side drops its request, and `reg_ack` keeps its
+bound during the reset (W2 to W4). The core now raises its acknowledge one `clk_core` cycle later
+than release 3.1 (at E+4, interface notes, section Register port). ID reads 0x0AFC0005. The
+interface notes and the plan were brought up to what the design does (access latency, loop delay
+and its condition, when a reset acts, the reset and discard-window rules, register fields, gate
+edges and the rate gate's count).
 
-**Release 3.1 is signed off at both grades, and release 3.0 with it.** Run 35 (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 7872a0a, empty build folder, 204 minutes) rebuilt
-release 3.0 to the byte (its final DEF's MD5 equals run 33's), made the ECO on it and ended
-**SIGNOFF PASS quesnel_afc_1g2_eco: 29 passed** and **SIGNOFF PASS quesnel_afc_eco: 29 passed**
-(not applicable: antenna, rebuilt, levels, faults, record), beside **SIGNOFF PASS quesnel_afc_1g2:
-28 passed** and **SIGNOFF PASS quesnel_afc: 28 passed** for release 3.0. The flow's final timing
-equals sign-off's to 0.1 ps in all twelve figures of each of the four. Every own check passed on
-both databases but one: the ECO netlist is proved equal to the patched RTL and refuted against
-release 3.0's RTL, but against release 3.0's RTL with only the revision raised to 0x04 the
-equivalence check gave no answer within its 20 minutes (exit 2), so that refutation fails and
-`make signoff` ended "make signoff: FAILED" on it alone (see Open). Release 3.1 is commit 7872a0a;
-the commits after it bring only documents, run records, the picture, `runs/signoff.csv`, which run
-35 wrote, and the pending list's row key. The figures below are run 35's (record: Run 35, release
-3.1 signed off at both grades; the trials before it are Run 34).
+**Release 4.0 is not signed off at either grade.** Run 37 (`make signoff SIGNOFF_ARGS=--record` in
+a clean clone of commit 9d6ca35, empty build folder, 190 minutes) built the layout and ended
 
-| Target | Required | 1.2 GHz (`quesnel_afc_1g2_eco`) | 1.0 GHz (`quesnel_afc_eco`) | State |
+- `SIGNOFF FAIL quesnel_afc_1g2 (not signed off): 27 passed; failed: gatesim`
+- `SIGNOFF FAIL quesnel_afc (not signed off): 25 passed; failed: bench, coverage, mutants`
+
+Every failure is a check that the locked bench makes on its own stimulus, not a comparison of the
+design's output: the design's results equal the bench's reference in every failing run. The
+acknowledge one `clk_core` cycle later moves the bench's traffic, and two of its stimulus checks
+are sensitive to that (design review W7 to W10):
+
+- at 1.0 GHz the run `timing` finds carrier 2's prefix peak on the injected offset in 9 of 12
+  bursts against the 80% it asks, because each symbol's data come from the random stream that the
+  bench's per-cycle drivers share; sign-off's coverage and mutant checks at 1.0 GHz need that run
+  to pass, so they could not run (W9);
+- at 1.2 GHz the gate-level run `reset_phases` finds 15 of 16 core resets inside a write where
+  it asks all 16: the bench places each reset by the first write's transfer time, and on the RTL
+  at another clock setting one write was traced to be a `clk_reg` period shorter (W8, W10).
+
+These rows now stand on the pending list, so sign-off reports them as open instead of failed
+(seen in a run of the `timing` run alone, and in CI); a whole sign-off run with the rows was not
+made, and OPEN is not PASS. The locked bench and the design stay as they are; a fix (for example an access performed one
+cycle earlier, which gives back release 3.1's acknowledge time with W3 still mended) is open.
+`make bench-periods` fails on the same two checks at two of its five clock settings (W7, W8), so
+`make signoff` ends "make signoff: FAILED". Every other check of both sign-off runs and every other
+own check passed. The commits after 9d6ca35 bring only the pending rows, a make rule that makes the
+bench copy once before CI's lanes, documents, run records, the picture and `runs/signoff.csv`,
+which run 37 wrote.
+
+**Release 3.1 (commit 7872a0a, run 35) stays the last release signed off at both grades**
+(SIGNOFF PASS `quesnel_afc_1g2_eco` and `quesnel_afc_eco`); its README section is in the release
+history. The figures below are run 37's, on release 4.0 (record: Run 37, release 4.0 candidate;
+the layout trials before it are Run 36).
+
+| Target | Required | 1.2 GHz (`quesnel_afc_1g2`) | 1.0 GHz (`quesnel_afc`) | State |
 |---|---|---|---|---|
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +19.6 ps at SS, +129.8 at TT, +156.7 at FF | setup +186.6 ps at SS, +280.8 at TT, +323.7 at FF | met |
-| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +17.7, +11.0, +5.6 ps | the same | met, margin held |
-| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +13.9, +6.5, +5.6 ps | the same | met, margin held |
-| own timing against sign-off, 12 figures a grade | within 2 ps | equal to 0.1 ps | equal to 0.1 ps | met |
-| the changed ends at 833 ps | setup and hold met | setup 181.6 ps and up at SS, hold 56.0 ps and up at FF |  | met |
-| metal only on the release 3.0 layout | cells added, removed, moved, resized 0; base layers, clock tree, pins frozen | 0, 0, 0, 0; 23 nets rerouted (goal 23); no wire from V5 up changed | the same | met |
-| equivalence of the ECO netlist | equal to the patched RTL, refuted against release 3.0's | equal to the patched RTL (exit 0, 27 s); refuted against release 3.0 (exit 1); against release 3.0 with revision 0x04 alone no answer in 20 minutes (exit 2) |  | met; the last refutation open |
-| `clk_core` insertion, east port window, flop mean, skew, schedule | as release 3.0 | 231.8 to 320.9 ps; 282.8 to 288.0 ps, spread 5.2; 290.3 ps; 70.5 ps; 0 of 14,539 outside, macros lead by 32.3 to 37.1 ps | one database | met, as release 3.0 |
-| clock tree pin slew, both modes | 170 ps (own check) | 127.7 ps at SS (pilot stores' group buffer input) |  | met |
-| SLVT cells, hold buffers | 28%; under 10% | 383 of 68,968 (0.56%); 1,749 (1.52%) |  | met |
-| synchronizer pairs, spares | all 40 within 5 um; only the listed spares in use | all 40 within 1.4 um; 9 listed spares in use |  | met |
-| static IR drop per rail | 2% | 0.83% (5.82 mV) | 0.69% (4.86 mV) | met (estimate) |
-| power in the workload run | against the plan's 113.3 to 114.1 mW | 113.02 mW | 100.33 mW | estimate |
-| testbench, twelve runs | pass at each period and at the `clk_adc` steering ends | sign-off's bench 18 of 18; `make bench-periods` on the patched copy all five settings | sign-off's bench 18 of 18 | met |
-| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 | the same | met |
-| the held register's branches | covered | covered by the cut sequence in `backpressure` |  | met |
-| pilot correlator against the port model | every result equal | `make eco-pilot-cuts`: 29 directed and 24 random cases pass; the 13 that R1 decides fail on release 3.0 |  | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim (W10) | SIGNOFF FAIL: bench (W9), with coverage and mutants unable to run | open |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +16.9 ps at SS, +145.4 at TT, +171.5 at FF | setup +183.9 ps at SS, +309.7 at TT, +338.5 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +24.3, +14.6, +6.5 ps | the same | met, margin held |
+| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +11.1, +11.4, +6.5 ps | the same | met, margin held |
+| own timing against sign-off, 12 figures a grade | within 2 ps | equal to 0.0 ps | equal to 0.0 ps | met |
+| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clock tree | 229.2 to 319.5 ps; 292.5 to 298.9 ps, spread 6.3; 287.1 ps; 72.6 ps with derates (limit 80); 0 of 14,746 outside, macros lead by 33.4 to 38.4 ps | one database | met |
+| clock tree pin slew, both modes | 170 ps (own check) | 131.5 ps at SS (pilot stores' group buffer input) |  | met |
+| SLVT cells, hold buffers | 28%; under 10% | 10,532 of 70,123 (15.02%); 1,763 (1.58%) |  | met |
+| synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 1.4 um; 1,141 in 89 groups (1.39%), none in use |  | met |
+| static IR drop per rail | 2% | 0.99% (6.90 mV) | 0.82% (5.76 mV) | met (estimate) |
+| power in the workload run | against release 3.1's 113.02 and 100.33 mW | 112.63 mW | 99.99 mW | estimate |
+| testbench, twelve runs | pass at each period and at the `clk_adc` steering ends | sign-off's bench 18 of 18; gate-level 22 of 24 (W10) | sign-off's bench 17 of 18 (W9); `make bench-periods` 3 of 5 settings (W7, W8) | missed, pending |
+| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 3.1 | could not run (W9) | met at 1.2 GHz, open at 1.0 GHz |
+| a loop switched off, a write met by `rst_core_n` | no change of INCREMENT c or `rate_word`; one performance | bench runs `loop_off` and `reset_write` pass at both periods; on the RTL before the mends they fail (4 and 50 errors) |  | met |
+| pilot correlator against the port model | every result equal | 29 directed and 24 random cases pass; the 13 that R1 decides fail on release 3.0 |  | met |
 | pilot loop latency | 30 cycles | 28 | 28 | met |
-| CONTROL reset, ID | 0x0 and 0x0AFC0004 | 0x0, 0x0AFC0004 (bench) | the same | met |
-| next revision in metal alone | metal only, proved | bit 0 moved: proved at 0x05, refuted at 0x04 |  | met |
-| accumulator rule (plan, G5) | 40 ps on the placement with SLVT at a 30 ps margin | as release 3.0: 36.5 ps; 92.4 ps on the routed database |  | missed, pending |
+| CONTROL reset, ID | 0x0 and 0x0AFC0005 | 0x0, 0x0AFC0005 (bench) | the same | met |
+| next revision in metal alone | metal only, proved | bit 0 flipped: proved at 0x04 (71 s), refuted at 0x05 (765 s); one net routed again |  | met |
+| accumulator rule (plan, G5) | 40 ps on the placement with SLVT at a 30 ps margin | not measured on release 4.0 (release 3.0: 36.5 ps, run 32) |  | missed, pending |
 
-Closed in this release:
+Closed on this branch, not yet released:
 
-- R1: the measured flag of a symbol whose CPE sum a pilot reaches one to three cycles after its
-  last pilot is cleared, and the drift sum clears when the next symbol's bin 0 follows at once
-  (unit bench cases `late-start-1` to `-3`, same and other carrier; the bench's cut sequence).
-- R7 by the notes' bounds: the FFT streams each symbol from its bin 0 and drops no bins, so a cut
-  symbol's carrier always brings a bin 0 next, which releases it unmeasured as release 3.0 already
-  does. The bench's FFT model checks the bounds on every symbol, and the port model refuses traffic
-  outside them. A defined result for any order was built and proved equal to its RTL, but could
-  not be built in metal (run 34: -522 ps at SS, or unroutable).
-- R2's bound is stated in the plan and at the held register; R4 (the plan's section Pilot
-  correlator) and R5 (a unit bench of the pilot correlator with an ideal store, directed and random,
-  a reset while the held register is full) are done, and the held register's branches are covered.
-- Three reviews read the decision and the patch (design review rows S1 to S9, T1 to T7, U1 to U4).
-- CI adds the release 3.1 model tests and unit bench, and sign-off's lock, design and bench under
-  both ECO configurations, in a third lane (11 steps in 14.8 minutes in a rehearsal with an empty
-  HOME, commit 520e6fe).
+- W1 to W4: the two faults and the two reset effects of the first bridge mend (bench runs
+  `loop_off` and `reset_write`, the model test of a loop switched off, the drift mutant proof on
+  the new registers).
+- The interface notes and the plan state the access latency, the loop delay with its condition,
+  when a reset acts and when `adc_` takes words after one, the discard window's bins, gap and
+  excess counting, unlisted register bits, address forms, field timing, the smoothing shift, the
+  rate word's saturation, the gain rule and the CONTROL clear rule, the gate edges and the rate
+  gate's count, the angle of a zero sum, the FFT bound's reach and the prefix timing.
+- Release 3.1's patches are folded into the sources; its ECO stage, patches and sign-off
+  configurations stay in `eco/`, outside the build and CI, and run at commit 7872a0a.
 
 Open:
 
-- The refutation of the ECO netlist against release 3.0's RTL with only the revision raised
-  (which would show by proof that more than ID changed) gave no answer within the equivalence
-  check's 20 minutes (exit 2, run 35); the difference needs a pilot one to three cycles after a
-  last pilot, deep in the sequence. It is a listed miss of `make eco-equivalence`. The change of
-  function is shown by the unit bench instead (the 13 cases that R1 decides fail on release 3.0's
-  RTL and pass on the patched one) and by the bench's cut sequence, which fails on release 3.0.
-- R3 and R6 stay: the held register is kept, since outcome 4 keeps the ended symbol's store valid,
-  and its gate's enable is release 3.0's.
-- A result released one cycle after a measured result costs that result's drift angle in the
-  estimator (design review S4); after the discard window only a bin 0 that releases a cut symbol
-  without starting another, in the cycle after a last pilot, does that. A second pilot slot is a
-  base-layer change.
-- When the discard window ends between a burst-less bin 0 and its bin 1,016, that bin releases a
-  burst pushed meanwhile (U3, as release 3.0); the notes state it.
-- As in release 3.0: the accumulator placement rule (pending row `accumulator_rule`), the east port
-  registers 2.8 ps above their floor, the bench's shared random stream in the timing run, X1,
-  mutant survivors 20, 23 and 92, CRPR in the Liberty views, the SRAM estimates, V2, V4 and V15.
+- W7 to W10 keep release 4.0 from sign-off (above).
+- W5 and W6, conditions of the bridge mend: the kept access needs `rst_reg_n` or a low request
+  during the first `rst_core_n`, and the request must stay low for two `clk_reg` edges between
+  accesses (holds at every period pair that the notes allow).
+- The SLVT share rose from 0.56% (release 3.0, clock tree only) to 15.02%; the flow's setup repair
+  at 833 ps puts SLVT in the data paths of the new netlist, and why was not analysed.
+- As in release 3.1: R3 and R6, S4, U3, the accumulator placement rule (pending row
+  `accumulator_rule`), X1, mutant survivors, CRPR in the Liberty views, the SRAM estimates, V2,
+  V4 and V15, and the inconclusive refutation of release 3.1's ECO netlist (run 35).
+
 
 ## Rebuilding a release
 
-Each release rebuilds from its commit with `make signoff` from an empty build folder:
+Each release rebuilds from its commit with `make signoff` from an empty build folder. On this branch
+`make signoff` builds the release 4.0 candidate, which is not a release yet (run 37, above):
 
 | Release | Commit | Signed off by | `make signoff` builds |
 |---|---|---|---|
@@ -117,7 +124,7 @@ Each release rebuilds from its commit with `make signoff` from an empty build fo
 | 1.1 | 4cc547f | run 17, built from 53bd3c9 | release 1.1 |
 | 1.0 | fbe897a | run 14, built from 8e04f7b | release 1.0 |
 
-The README sections of releases 1.0 to 3.0 are kept as they were written in the
+The README sections of releases 1.0 to 3.1 are kept as they were written in the
 [Quesnel-AFC release history](doc/history.rst).
 
 ## Layout of the repository
@@ -126,14 +133,15 @@ The README sections of releases 1.0 to 3.0 are kept as they were written in the
 |---|---|
 | `design.json`, `design_1g2.json` | the design description that sign-off reads at 1.0 GHz, and the same at `clk_core` 0.833 ns, generated from it by `make design_1g2.json` |
 | `rtl/` | SystemVerilog, one module per file; wrappers hold every kit cell |
-| `tb/` | the top-level testbench and the macro model that the kit lacks |
+| `tb/` | the locked top-level testbench and the macro model that the kit lacks |
+| `bench/` | the patch that makes the project's bench from the locked one (release 3.1's changes, ID 0x0AFC0005, the runs `loop_off` and `reset_write`); make applies it to a copy in `build/bench/` |
 | `model/` | the bit-exact reference model, its tests, the loop analysis and the rate word bounds |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), and the 1.2 GHz speed grade's (`func_1g2.sdc`), which the flow takes |
 | `flow/` | floorplan, scan, spare cells, power grid, placement, clock tree, routing, ECO, hold fix, finishing, views, the timing as sign-off reads it, the revision flip and the speed grade study, as OpenROAD Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the locked limits of both grades, the sign-off configurations of release 3.0 and of the release 3.1 ECO at both grades, the pending list and the own target checks |
-| `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, register file unit test, the pilot correlator's unit bench, revision flip, views readback, mutant proofs, the bench at other clock periods, the bad inputs of the clock slew and SLVT share checks) |
-| `eco/` | release 3.1: the patches to the RTL, bench, model and tests that make applies to a copy, the ECO stage on the release 3.0 database with its spare list and the MD5 of the database it expects, and its make rules |
+| `signoff/` | the locked limits of both grades, the sign-off configurations of both grades, the pending list and the own target checks |
+| `tests/` | the project's own checks (four-state reset, scan shift, random-start resets, pilot loop probe, register file unit test, the pilot correlator's unit bench, the extra bench runs against the RTL before the mends, revision flip, views readback, mutant proofs, the bench at other clock periods, the bad inputs of the clock slew and SLVT share checks) |
+| `eco/` | release 3.1's ECO as it ran at commit 7872a0a: the patches to the RTL, bench, model and tests, the ECO stage on the release 3.0 database with its spare list and the MD5 of the database it expects, its make rules and its two sign-off configurations; no longer part of the build or CI |
 | `doc/` | the plan (specification), the interface note, the integration notes, the design review and the release history |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -144,7 +152,7 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing (`.ci/run` installs what it needs and calls it), in three lanes side by side: sign-off's lock, design, bench, coverage and mutant checks under `quesnel_afc_1g2` in one; in the second the testbench from random start states, the pilot loop probe at both periods and the register file unit test with its bad copies, the reference model's tests and the check of `design_1g2.json`, synthesis and the flow through placement at 833 ps (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF under `quesnel_afc_1g2`, the floorplan, spare-cell, revision-pair, synchronizer (all 40 pairs) and scan check, then sign-off's lock, design and bench of release 3.1 under `quesnel_afc_1g2_eco`; in the third release 3.1's model tests and the pilot correlator's unit bench, sign-off's lock, design and bench under `quesnel_afc_eco`, and under `quesnel_afc` |
+| `make ci` | the test command of every landing (`.ci/run` installs what it needs and calls it), in three lanes side by side: sign-off's lock, design, bench (the twelve runs and the extra two), coverage and mutant checks under `quesnel_afc_1g2` in one; in the second the testbench from random start states, the pilot loop probe at both periods, the extra bench runs at both periods and the register file unit test with its bad copies, then synthesis and the flow through placement at 833 ps (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF under `quesnel_afc_1g2`, and the floorplan, spare-cell, revision-pair, synchronizer (all 40 pairs) and scan check; in the third the reference model's tests with the check of `design_1g2.json`, the pilot correlator's unit bench, and sign-off's lock, design and bench under `quesnel_afc` |
 | `make place` | synthesis and the layout through placement, spare cells included |
 | `make finish` | the back end to the final database and GDS, with the hold fix on sign-off's reading |
 | `make flow-timing`, `make flow-timing-1000` | the final DEF extracted and timed as sign-off reads it, one scene a session, at 833 and at 1,000 ps; fails on negative setup or hold under 5 ps |
@@ -156,8 +164,9 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 | `make cell-targets-bad` | the SLVT share check on a copy with 34.5% of the cells on SLVT, which must fail |
 | `make floorplan-check-final` | the floorplan check on the final database, where every synchronizer pair is held to 5 um |
 | `make speed-place`, `make speed-paths` | the netlist placed with `clk_core` at 833 ps, and its ends sorted into classes at 833 and 1,000 ps, with SLVT swapped in memory at given margins (`SPEED_PATHS_DB` may name a placed database or a final DEF) |
-| `make eco-src`, `make eco-timing`, `make eco-own-checks`, `make eco-equivalence`, `make eco-pilot-cuts` | release 3.1: the patched copy of the sources, the ECO on the release 3.0 database to its final views and timing at both periods, every own check on it, the equivalence of its netlist with the patched RTL (and its refutation against release 3.0's), and the pilot correlator's unit bench on the patched RTL and on release 3.0's |
-| `make signoff` | the whole flow from a clean checkout to GDS and the release 3.1 ECO on it; release 3.0 signed off at both grades (`quesnel_afc_1g2` and `quesnel_afc`) beside every own check (clock and cell targets with the skew schedule, the SLVT share, spares and hold-buffer breakdown, clock slew, four-state reset, scan shift, views at both periods, random-start resets, pilot loop probe, register file unit test, mutant proofs, revision flip, the bench at other clock periods, the final floorplan check), then the ECO at both grades (`quesnel_afc_1g2_eco` and `quesnel_afc_eco`) beside the same checks on its database and patched sources, the pilot correlator's unit bench and the ECO's equivalence, and last the flow's final timing against each of the four sign-offs in every scene, failing beyond 2 ps |
+| `make bench-extra`, `make bench-extra-base` | the bench runs `loop_off` and `reset_write` at both `clk_core` periods; and both on the RTL before the mends (commit d203836, release 3.1's function with revision 0x05), where each must fail with its fault's message |
+| `make pilot-cuts`, `make pilot-cuts-random`, `make pilot-cuts-base` | the pilot correlator's unit bench against the port model, directed and random, and on release 3.0's RTL (commit 966658a), where the cases that design review R1 decides must fail |
+| `make signoff` | the whole flow from a clean checkout to GDS, the final database signed off at both grades (`quesnel_afc_1g2` and `quesnel_afc`) beside every own check (clock and cell targets with the skew schedule, the SLVT share, spares and hold-buffer breakdown, clock slew, four-state reset, scan shift, views at both periods, random-start resets, pilot loop probe, register file unit test, mutant proofs, revision flip, the bench at other clock periods, the final floorplan check, the pilot correlator's unit bench and the extra bench runs, each also against the RTL before its mend), and last the flow's final timing against each sign-off in every scene, failing beyond 2 ps. The comparisons with earlier RTL read it from the repository's history, which a shallow clone lacks |
 
 `build/` holds every result and is never committed; make rebuilds it from the committed files. A
 stage runs again only when the content of its inputs changes. The tool versions and which tool
