@@ -92,6 +92,10 @@ Closed on this branch, not yet released:
   excess counting, unlisted register bits, address forms, field timing, the smoothing shift, the
   rate word's saturation, the gain rule and the CONTROL clear rule, the gate edges and the rate
   gate's count, the angle of a zero sum, the FFT bound's reach and the prefix timing.
+- CI: a rehearsal of `.ci/run` in a clean clone of commit fd50873 with an empty HOME passed its 9
+  steps in 43 minutes, over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench, coverage,
+  mutants) take the whole 43 minutes in their lane. The 1.0 GHz lane reads its bench as open on
+  the pending row.
 - Release 3.1's patches are folded into the sources; its ECO stage, patches and sign-off
   configurations stay in `eco/`, outside the build and CI, and run at commit 7872a0a.
 
