@@ -67,7 +67,7 @@ the layout trials before it are Run 36).
 | hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +24.3, +14.6, +6.5 ps | the same | met, margin held |
 | hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +11.1, +11.4, +6.5 ps | the same | met, margin held |
 | own timing against sign-off, 12 figures a grade | within 2 ps | equal to 0.0 ps | equal to 0.0 ps | met |
-| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clock tree | 229.2 to 319.5 ps; 292.5 to 298.9 ps, spread 6.3; 287.1 ps; 72.6 ps with derates (limit 80); 0 of 14,746 outside, macros lead by 33.4 to 38.4 ps | one database | met |
+| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clocks | 229.2 to 319.5 ps; 292.5 to 298.9 ps, spread 6.3; 287.1 ps; 72.6 ps with derates (limit 80); 0 of 14,746 outside, macros lead by 33.4 to 38.4 ps | one database | met |
 | clock tree pin slew, both modes | 170 ps (own check) | 131.5 ps at SS (pilot stores' group buffer input) |  | met |
 | SLVT cells, hold buffers | 28%; under 10% | 10,532 of 70,123 (15.02%); 1,763 (1.58%) |  | met |
 | synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 1.4 um; 1,141 in 89 groups (1.39%), none in use |  | met |
