@@ -123,6 +123,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # asynchronous clocks, so hold does not apply
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The core's copy of the held request fields follows them while the synchronized request level is
+# low and holds once it is high, and the core performs the access in the cycle in which that level
+# rises. The bus side launches the fields at the clk_reg edge that raises its level. For the
+# synchronized level to rise at a clk_core edge, the first stage took the level at the edge before,
+# so the fields were launched at least a clk_core period before the last edge at which the copy
+# follows them; bounding their path to half a period leaves the other half for skew and setup.
+set bridge_fields [get_cells {u_regs.u_bridge.held_addr* u_regs.u_bridge.held_write* u_regs.u_bridge.held_wdata*}]
+set bridge_copy [get_cells {u_regs.u_bridge.access_addr* u_regs.u_bridge.access_write* u_regs.u_bridge.access_wdata*}]
+set_max_delay [expr {$clk_core_period / 2.0}] -ignore_clock_latency -from $bridge_fields -to $bridge_copy
 # bridge acknowledge level and the held read data it qualifies, into clk_reg
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # asynchronous clocks, so hold does not apply

@@ -91,6 +91,12 @@ module afc_regs_bridge (
   assign reg_rdata = held_rdata;
 
   // CORE SIDE
+  // The core performs an access in the cycle in which the synchronized request is first seen
+  // high, so that the acknowledge level rises in the cycle after it. access_valid follows from
+  // the synchronized level, and the fields come from a copy that follows the held ones while the
+  // synchronized level is low and holds once it is high. The bus side launches the fields with
+  // its level, and the constraints bound the fields' path to the copy to half a clk_core period,
+  // so the copy has settled at the edge before the synchronized level can rise.
   // access_taken keeps an access that the core has performed through rst_core_n until the bus
   // side drops its request, so the request is not taken again after the reset. It is set one
   // cycle after the access, because a reset that acts in that cycle clears the access's effects
@@ -110,6 +116,8 @@ module afc_regs_bridge (
     .data_out (request_seen)
   );
 
+  assign access_valid = core_rst_n && request_seen && !access_taken && !access_done;
+
   always_comb begin
     if (access_done) begin
       taken_next = 1'b1;
@@ -122,12 +130,10 @@ module afc_regs_bridge (
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      access_valid <= 1'b0;
       access_done <= 1'b0;
       access_taken <= access_taken && request_seen;
       access_level <= 1'b0;
     end else begin
-      access_valid <= request_seen && !access_taken && !access_valid && !access_done;
       access_done <= access_valid;
       access_taken <= taken_next;
       access_level <= taken_next;
@@ -136,7 +142,7 @@ module afc_regs_bridge (
 
   // core copy of the held request, never reset
   always_ff @(posedge clk_core) begin
-    if (request_seen && !access_taken && !access_valid && !access_done) begin
+    if (!request_seen) begin
       access_addr <= held_addr;
       access_write <= held_write;
       access_wdata <= held_wdata;
