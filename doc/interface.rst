@@ -386,8 +386,8 @@ register. If the core performs it at or before the first ``clk_core`` edge after
 falls, it counts as performed before the reset, and the reset then clears what it wrote. ``reg_ack``
 then rises up to three ``clk_core`` cycles plus two ``clk_reg`` cycles after ``rst_core_n`` falls,
 or else two to three ``clk_reg`` cycles after the third ``clk_core`` edge that follows the rise of
-``rst_core_n``. Otherwise the write is performed at the fourth ``clk_core`` edge after
-``rst_core_n`` rises, ``reg_ack`` rises two to three ``clk_reg`` cycles after the fifth, and a
+``rst_core_n``. Otherwise the write is performed at the third ``clk_core`` edge after
+``rst_core_n`` rises, ``reg_ack`` rises two to three ``clk_reg`` cycles after the fourth, and a
 write to ERRORS c clears the counts taken since the reset.
 
 ID is a constant, 0x0AFC0005 from release 4.0, 0x0AFC0004 in release 3.1, 0x0AFC0003 in releases

@@ -798,7 +798,9 @@ absorbs.
 
 Crossings are the FIFO pointers (Gray code, two-flop synchronizers, data qualified by the
 pointer), the four-phase request and acknowledge levels with their held data, and the resets.
-Each is bounded by a maximum delay of 1.0 ns with its hold check removed.
+Each is bounded by a maximum delay of one ``clk_core`` period with its hold check removed. From
+release 4.0 the held request fields into the core's copy of them are bounded by half a period
+(section Release 4.0).
 
 Resets
 ------
@@ -2989,8 +2991,14 @@ and clock tree plan are release 3.0's. ID reads 0x0AFC0005.
   update the same way. A CONTROL change opens the estimator's clock gate for one cycle.
 - The bridge keeps an access that the core has performed from the cycle after it, through
   ``rst_core_n``, until the bus side drops its request; the request synchronizer is no longer
-  reset by ``rst_core_n``, and the level that the bus side reads is low during it (W2 to W4). The
-  core raises its acknowledge one ``clk_core`` cycle later than release 3.1, at E+4.
+  reset by ``rst_core_n``, and the level that the bus side reads is low during it (W2 to W4).
+  The core performs an access in the cycle in which the synchronized request level rises, one
+  cycle earlier than release 3.1, so that its acknowledge level still rises in release 3.1's cycle
+  although the access is kept only from the cycle after it. The fields come from a copy that
+  follows the held ones while the synchronized level is low and holds once it is high. The bus
+  side launches the fields at the edge that raises its level, so they were launched at least one
+  ``clk_core`` period before the last edge at which the copy follows them, and the constraints
+  bound that path to half a period (``set_max_delay`` from the held fields to the copy).
 
 Synthesis gives 63,928 cells (14,485 registers) against release 3.0's 62,865; the per-loop sums
 add most of the difference. The final database holds 70,123 cells with 1,141 spares. The flow's
