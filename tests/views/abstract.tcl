@@ -36,8 +36,13 @@ close $in
 set in [open $views/${design}_$grade.sdc]
 set out [open $check/top_${grade}_$corner.sdc w]
 set pattern {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$}
-foreach line [split [read $in] \n] {
+# The layout tool continues a long command over several lines, so each command is joined first.
+# A command that names the block's own cells (the bound on the bridge's held request fields into
+# the core's copy) has no object in the abstract, whose models hold the block's internal paths, and
+# is left out.
+foreach line [split [string map [list "\\\n" " "] [read $in]] \n] {
   if {[string match current_design* $line]} continue
+  if {[string match {*\[get_cells *} $line]} continue
   if {[regexp $pattern $line -> command direction value clock side middle ports]} {
     if {$direction eq "input"} {
       set value [expr {$value + [dict get $anchors $clock $side]}]
