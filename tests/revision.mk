@@ -2,7 +2,9 @@
 # The bits in REVISION_FLIP_BITS are moved to the other tie cell of their pair on the final
 # database and routed again. The flipped layout must differ from the final one only in the metal
 # of the flipped nets, and its netlist must prove equal to the RTL with the new revision and be
-# shown different from the RTL with the old one.
+# shown different from the RTL with the old one. The proof of equality takes as its hints the
+# stages of a synthesis of the RTL with the new revision, since the flow's stages carry the old one
+# and the proof then searches without them (run 38: undecided after 1,200 s, and after 3,600 s).
 REVISION_FLIP_DIR  ?= $(BACKEND_DIR)/revision_flip
 REVISION_FLIP_DB   ?= $(FINAL_DIR)/$(DESIGN).odb
 REVISION_FLIP_BITS ?= 0
@@ -42,8 +44,10 @@ revision-flip:
 	python3 tests/revision/scan_out_assigns.py $$dir/$(DESIGN).v $$dir/equivalence_netlist.v > $$dir/equivalence_netlist.log 2>&1 \
 	  || { cat $$dir/equivalence_netlist.log; echo "FAIL revision flip: no netlist for the equivalence check"; exit 1; }; \
 	\
-	start=$$(date +%s); \
-	RTL_FILES="$(REVISION_FLIP_RTL)" $(EQUIVALENCE_JOB) $$dir/equivalence_netlist.v $$dir/equivalence_$$new > $$dir/equivalence_$$new.log 2>&1; status=$$?; \
+	start=$$(date +%s); mkdir -p $$dir/synth; \
+	SYNTH_DIR=$$dir/synth RTL_FILES="$(REVISION_FLIP_RTL)" $(SYNTHESIZE) > $$dir/synth/synth.log 2>&1 \
+	  || { tail -5 $$dir/synth/synth.log; echo "FAIL revision flip: synthesis of the RTL with revision 0x$$new stopped"; exit 1; }; \
+	SYNTH_DIR=$$dir/synth RTL_FILES="$(REVISION_FLIP_RTL)" $(EQUIVALENCE_JOB) $$dir/equivalence_netlist.v $$dir/equivalence_$$new > $$dir/equivalence_$$new.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "PASS revision flip equal to RTL 0x$$new: exit 0, $$(( $$(date +%s) - start )) s"; \
 	else echo "FAIL revision flip equal to RTL 0x$$new: exit $$status, $$(( $$(date +%s) - start )) s, see $$dir/equivalence_$$new.log"; failed=1; fi; \
 	\
