@@ -1,5 +1,6 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL in functional mode: scan_out is taken off both designs and scan_en is held low.
+# The search's wall budget is EQUIVALENCE_BUDGET_S seconds, 1200 unless the caller sets it.
 set -eu
 netlist=$(realpath "$1")
 work=$(realpath -m "$2")
@@ -64,7 +65,7 @@ cp -r "$OLDPWD/$SYNTH_DIR/stages" in/stages
   echo "reset_cycles: 8"
   echo "threads: 4"
   echo "hints: ['in/stages']"
-  echo "budget_wall_s: 1200"
+  echo "budget_wall_s: ${EQUIVALENCE_BUDGET_S:-1200}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
 } > job.yaml
