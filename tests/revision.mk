@@ -8,6 +8,10 @@
 REVISION_FLIP_DIR  ?= $(BACKEND_DIR)/revision_flip
 REVISION_FLIP_DB   ?= $(FINAL_DIR)/$(DESIGN).odb
 REVISION_FLIP_BITS ?= 0
+# The refutation must find a trace from reset through the register handshake to a read of ID (45
+# frames in run 38). Its search took 765 s in run 37 and 1,177 s in run 38, and ran out of the
+# default 1,200 s in a repeat on run 38's database, so it gets a wall budget of its own.
+REVISION_REFUTE_BUDGET_S ?= 3600
 REVISION_SOURCE    ?= rtl/afc_revision.sv
 EQUIVALENCE_DIFFERENCE := tools/equivalence_difference.sh
 REVISION_FLIP_RTL   = $(patsubst $(REVISION_SOURCE),$(REVISION_FLIP_DIR)/rtl/$(notdir $(REVISION_SOURCE)),$(RTL_FILES))
@@ -52,7 +56,7 @@ revision-flip:
 	else echo "FAIL revision flip equal to RTL 0x$$new: exit $$status, $$(( $$(date +%s) - start )) s, see $$dir/equivalence_$$new.log"; failed=1; fi; \
 	\
 	start=$$(date +%s); \
-	$(EQUIVALENCE_JOB) $$dir/equivalence_netlist.v $$dir/equivalence_$$old > $$dir/equivalence_$$old.log 2>&1; status=$$?; \
+	EQUIVALENCE_BUDGET_S=$(REVISION_REFUTE_BUDGET_S) $(EQUIVALENCE_JOB) $$dir/equivalence_netlist.v $$dir/equivalence_$$old > $$dir/equivalence_$$old.log 2>&1; status=$$?; \
 	$(EQUIVALENCE_DIFFERENCE) $$dir/equivalence_$$old > $$dir/difference_$$old.txt 2>&1; refuted=$$?; \
 	cat $$dir/difference_$$old.txt; \
 	points=$$(for bit in $(REVISION_FLIP_BITS); do printf 'reg_rdata\\[%s\\]|' $$bit; done); \
