@@ -1413,9 +1413,12 @@ Two faults of release 3.1's RTL against the interface notes were found at the po
 grades' clocks (W1, W2). The bench run written for W2 then showed two effects of a core reset that
 the first version of the bridge's mend left (W3, W4). W5 and W6 are conditions of the mend found by
 reading it. Release 4.0 is a new base layout, so every row is mended in the RTL. W7 to W10 are
-the bench's checks of its own stimulus that fail on the mended RTL (run 37): at two of the five
-clock settings of ``make bench-periods``, in sign-off's bench at 1.0 GHz and in its gate-level
-runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGNOFF PASS.
+the bench's checks of its own stimulus that failed on the second version of the bridge's mend
+(run 37): at two of the five clock settings of ``make bench-periods``, in sign-off's bench at
+1.0 GHz and in its gate-level runs at 1.2 GHz. That version raised the acknowledge one
+``clk_core`` cycle later than release 3.1. The bridge now performs the access one cycle earlier,
+so the acknowledge rises in release 3.1's cycle with W3 still mended, and the four checks pass
+(run 38). W11 is the condition that the earlier access brings.
 
 .. list-table::
    :header-rows: 1
@@ -1492,10 +1495,12 @@ runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGN
        and the acknowledge that the bridge raises one ``clk_core`` cycle later than release 3.1
        (W3's mend) moved the run's traffic by about 12 ns and changed every symbol's data.
      - minor (bench)
-     - Open. The same bench passes on the RTL before the mends, and release 3.1's bench fails
-       the same way on the mended RTL (run 37). The check and its stimulus are the locked
-       bench's, and they are not changed to pass.
-     - ``make bench-periods`` (setting ``core_1000_adc_slow``), a listed miss
+     - Mended in the bridge (W11): the core performs the access in the cycle in which it sees
+       the request, so the acknowledge rises in release 3.1's cycle and the bench's traffic is
+       release 3.1's again. The check and its stimulus are the locked bench's and were not
+       changed. The bench's symbol data still share one random stream with its per-cycle
+       drivers, so a later change of the acknowledge cycle would move them again.
+     - ``make bench-periods`` (setting ``core_1000_adc_slow``, run 38)
    * - W8
      - At ``clk_core`` 0.833 ns with ``clk_adc`` 4.1626 ns, the bench's run ``reset_phases``
        stops on "15 of 16 core resets met a write to ERRORS before its acknowledge". The bench
@@ -1504,9 +1509,10 @@ runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGN
        reset came 1.8 ns after ``reg_ack`` rose. The write was performed once and acknowledged
        once, and every other check of the run passed.
      - minor (bench)
-     - Open, as W7: the transfer time of a write varies by one ``clk_reg`` period with the
-       clocks' phases, which the bench's fixed fraction does not allow for.
-     - ``make bench-periods`` (setting ``core_0833_adc_fast``), a listed miss
+     - Mended with W7. The transfer time of a write still varies by one ``clk_reg`` period with
+       the clocks' phases, which the bench's fixed fraction does not allow for; with release
+       3.1's acknowledge cycle the run passes at this setting, as it did on release 3.1.
+     - ``make bench-periods`` (setting ``core_0833_adc_fast``, run 38)
    * - W9
      - Sign-off's bench at 1.0 GHz: the run ``timing`` stops on "carrier 2: the prefix peak fell
        on the injected offset in only 9 of 12 bursts" (the run asks 80%). The design's PREFIX
@@ -1517,12 +1523,10 @@ runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGN
        off its injected offset in 3 of its 12 bursts. Release 2.2's
        section of the release history lists the same weakness (5 of 30 seeds failed at 1.0 ns).
      - minor (bench)
-     - Open, on the pending list (``quesnel_afc:bench:run/test=timing,seed=1``), so sign-off at
-       1.0 GHz reads SIGNOFF OPEN, not PASS. The run passes at 0.833 ns. Giving the signal
-       generator a stream of its own would change the data of every run, which the locked
-       bench's runs may not be changed to pass; an access performed one cycle earlier would give
-       back release 3.1's acknowledge time with W3 still mended, and is not built.
-     - sign-off's bench under ``quesnel_afc`` (run 37), a listed miss
+     - Mended with W7; the pending row is removed. Giving the signal generator a stream of its
+       own would have changed the data of every run, which the locked bench's runs may not be
+       changed to pass.
+     - sign-off's bench, coverage and mutants under ``quesnel_afc`` (run 38)
    * - W10
      - Sign-off's gate-level runs at 1.2 GHz: ``reset_phases`` stops on W8's check ("15 of 16 core
        resets met a write to ERRORS before its acknowledge") on the synthesized and on the final
@@ -1531,6 +1535,17 @@ runs at 1.2 GHz. They stay as listed misses, and they keep release 4.0 from SIGN
        period shorter than the first one that the bench measured); on the netlists it was not
        traced. Release 3.1 passed these runs.
      - minor (bench)
-     - Open, on the pending list (``quesnel_afc_1g2:gatesim``), so sign-off at 1.2 GHz reads
-       SIGNOFF OPEN, not PASS. Every other check of the gate-level runs passed.
-     - sign-off's gate-level runs under ``quesnel_afc_1g2`` (run 37), a listed miss
+     - Mended with W7; the pending row is removed. Why the netlists failed where the RTL passed
+       was not traced.
+     - sign-off's gate-level runs under ``quesnel_afc_1g2`` (run 38)
+   * - W11
+     - The core performs an access in the cycle in which the synchronized request level rises,
+       from a copy of the held fields that follows them while that level is low. The copy takes
+       the fields at the edge before the level is seen, one edge after the synchronizer's first
+       stage took the level, so the fields must settle within a ``clk_core`` period of their
+       launch less the skew between the copy and the synchronizer. Sign-off's crossing check
+       does not judge data stability, and the simulator does not model it.
+     - minor
+     - The constraints bound the path from the held fields to the copy to half a ``clk_core``
+       period (plan, section Release 4.0), which sign-off's timing checks judge.
+     - sign-off's slack and exceptions checks (run 38); none in the bench

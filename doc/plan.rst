@@ -3000,10 +3000,10 @@ and clock tree plan are release 3.0's. ID reads 0x0AFC0005.
   ``clk_core`` period before the last edge at which the copy follows them, and the constraints
   bound that path to half a period (``set_max_delay`` from the held fields to the copy).
 
-Synthesis gives 63,928 cells (14,485 registers) against release 3.0's 62,865; the per-loop sums
-add most of the difference. The final database holds 70,123 cells with 1,141 spares. The flow's
-setup repair at 833 ps now uses SLVT in the data paths: 10,532 cells (15.0%) against release
-3.0's 383, all in its clock tree; the share is under the 28% limit, and why the new netlist
-needs it was not analysed. Figures from run 37: setup +16.9 ps at SS at 833 ps and +183.9 ps at
-1,000 ps, hold +24.3, +14.6 and +6.5 ps in func and +11.1, +11.4 and +6.5 ps in shift at SS, TT
-and FF; flop mean 287.1 ps, skew 72.6 ps with derates, macros leading by 33.4 to 38.4 ps.
+Synthesis gives 64,411 cells (14,484 registers) against release 3.0's 62,865; the per-loop sums
+add most of the difference. The final database holds 71,044 cells with 1,154 spares, 252 of them
+SLVT (0.35%). Figures from run 38: setup +30.4 ps at SS at 833 ps and +197.4 ps at 1,000 ps, hold
++24.6, +16.7 and +7.7 ps in func and +16.3, +12.7 and +7.7 ps in shift at SS, TT and FF; flop mean
+291.4 ps, skew 72.8 ps with derates, macros leading by 34.3 to 36.1 ps. Run 37, with the access one
+cycle later, had 10,532 SLVT cells (15.0%) after the flow's setup repair at 833 ps; why the share
+rose there and fell again was not analysed.
