@@ -362,11 +362,11 @@ The port is a four-phase handshake in ``clk_reg``. The master raises ``reg_req``
 while ``reg_req`` is high and must not raise ``reg_req`` again before ``reg_ack`` is low.
 
 With E the first ``clk_core`` edge that follows the ``clk_reg`` edge taking ``reg_req``, the core
-performs an access at the third ``clk_core`` edge after E. A write takes effect at E+3, and a read
+performs an access at the second ``clk_core`` edge after E. A write takes effect at E+2, and a read
 returns the values held just before that edge. ``rate_word`` and ``rate_strobe`` show a RATE write
-from E+4. The core raises its acknowledge at E+4, and ``reg_ack`` rises two to three ``clk_reg``
-cycles after that, about four ``clk_reg``
-cycles after ``reg_req`` at the nominal periods.
+from E+3. The core raises its acknowledge at E+3, and ``reg_ack`` rises two to three ``clk_reg``
+cycles after that, about four ``clk_reg`` cycles after ``reg_req`` at the nominal periods. Before
+release 4.0 the access came one edge later, at E+3, with the acknowledge in the same cycle.
 
 Addresses are byte addresses of 32-bit registers, and only word-aligned addresses are mapped.
 Reads of an unmapped address return 0, and writes to it or to a read-only register are ignored. Every access is acknowledged. Read-only
