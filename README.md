@@ -10,103 +10,82 @@ and 4 `fakeram7_128x64` pilot stores. One layout serves two speed grades, `clk_c
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 4.0 candidate database of run 37, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
+The picture is the routed release 4.0 database of run 38, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
-## Release 4.0 candidate: not signed off
+## Release 4.0
 
-The sources on this branch are release 4.0: a new base layout of release 3.1's function with two
-faults mended in the RTL (design review, section Release 4.0). A loop whose CONTROL bit is cleared
-now changes nothing, so a correction held or on its way when firmware clears the bit no longer
-lands on INCREMENT c, and CONTROL[2] governs `rate_word` the same way (W1). A register write met
-by `rst_core_n` is performed exactly once: the core keeps an access that it has performed from the
-cycle after it through the reset until the bus side drops its request, and `reg_ack` keeps its
-bound during the reset (W2 to W4). The core now raises its acknowledge one `clk_core` cycle later
-than release 3.1 (at E+4, interface notes, section Register port). ID reads 0x0AFC0005. The
-interface notes and the plan were brought up to what the design does (access latency, loop delay
-and its condition, when a reset acts, the reset and discard-window rules, register fields, gate
-edges and the rate gate's count).
+**Release 4.0 is signed off at both grades: `SIGNOFF PASS quesnel_afc_1g2` and `SIGNOFF PASS
+quesnel_afc`** (run 38: `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit e0c37e8,
+empty build folder, 202 minutes; record: Run 38, release 4.0). The release is commit b9a8611; the
+commits between e0c37e8 and it mend two own checks' scripts (below) and documents, and change no
+input of the layout or of sign-off. Later commits change documents only.
 
-**Release 4.0 is not signed off at either grade.** Run 37 (`make signoff SIGNOFF_ARGS=--record` in
-a clean clone of commit 9d6ca35, empty build folder, 190 minutes) built the layout and ended
+Release 4.0 is a new base layout of release 3.1's function with two faults mended in the RTL
+(design review, section Release 4.0). A loop whose CONTROL bit is cleared now changes nothing, so a
+correction held or on its way when firmware clears the bit no longer lands on INCREMENT c, and
+CONTROL[2] governs `rate_word` the same way (W1). A register write met by `rst_core_n` is performed
+exactly once: the core keeps an access that it has performed from the cycle after it through the
+reset until the bus side drops its request, and `reg_ack` keeps its bound during the reset (W2 to
+W4). The core performs an access in the cycle in which it sees the request, so its acknowledge
+rises in release 3.1's cycle (W7 to W11); the constraints bound the held request fields' path into
+the core's copy to half a `clk_core` period. ID reads 0x0AFC0005. The interface notes and the plan
+state what the design does (access latency, loop delay and its condition, when a reset acts, the
+reset and discard-window rules, register fields, gate edges and the rate gate's count).
 
-- `SIGNOFF FAIL quesnel_afc_1g2 (not signed off): 27 passed; failed: gatesim`
-- `SIGNOFF FAIL quesnel_afc (not signed off): 25 passed; failed: bench, coverage, mutants`
-
-Every failure is a check that the locked bench makes on its own stimulus, not a comparison of the
-design's output: the design's results equal the bench's reference in every failing run. The
-acknowledge one `clk_core` cycle later moves the bench's traffic, and two of its stimulus checks
-are sensitive to that (design review W7 to W10):
-
-- at 1.0 GHz the run `timing` finds carrier 2's prefix peak on the injected offset in 9 of 12
-  bursts against the 80% it asks, because each symbol's data come from the random stream that the
-  bench's per-cycle drivers share; sign-off's coverage and mutant checks at 1.0 GHz need that run
-  to pass, so they could not run (W9);
-- at 1.2 GHz the gate-level run `reset_phases` finds 15 of 16 core resets inside a write where
-  it asks all 16: the bench places each reset by the first write's transfer time, and on the RTL
-  at another clock setting one write was traced to be a `clk_reg` period shorter (W8, W10).
-
-These rows now stand on the pending list, so sign-off reports them as open instead of failed
-(seen in a run of the `timing` run alone, and in CI); a whole sign-off run with the rows was not
-made, and OPEN is not PASS. The locked bench and the design stay as they are; a fix (for example an access performed one
-cycle earlier, which gives back release 3.1's acknowledge time with W3 still mended) is open.
-`make bench-periods` fails on the same two checks at two of its five clock settings (W7, W8), so
-`make signoff` ends "make signoff: FAILED". Every other check of both sign-off runs and every other
-own check passed. The commits after 9d6ca35 bring only the pending rows, a make rule that makes the
-bench copy once before CI's lanes, documents, run records, the picture and `runs/signoff.csv`,
-which run 37 wrote.
-
-**Release 3.1 (commit 7872a0a, run 35) stays the last release signed off at both grades**
-(SIGNOFF PASS `quesnel_afc_1g2_eco` and `quesnel_afc_eco`); its README section is in the release
-history. The figures below are run 37's, on release 4.0 (record: Run 37, release 4.0 candidate;
-the layout trials before it are Run 36).
+`make signoff` in run 38 ended "FAILED" on two own checks, both since mended and passed on run
+38's database: `views-check` read the new cell-level bound as a missing object in the abstract's
+constraints (commit 26e49b9; then port timing within 0.51 ps at both grades), and the revision
+flip's proof of revision 0x04 ended undecided, because its hints carried revision 0x05 (commit
+39f6ffb; then proved in 47 s). Its refutation against 0x05 took 1,177 s in run 38 and ran out of
+the 1,200 s budget when repeated, so since commit b9a8611 it has 3,600 s; `make revision-flip` with
+both mends then passed on run 38's database (proof 47 s, refutation 2,719 s).
 
 | Target | Required | 1.2 GHz (`quesnel_afc_1g2`) | 1.0 GHz (`quesnel_afc`) | State |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim (W10) | SIGNOFF FAIL: bench (W9), with coverage and mutants unable to run | open |
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +16.9 ps at SS, +145.4 at TT, +171.5 at FF | setup +183.9 ps at SS, +309.7 at TT, +338.5 at FF | met |
-| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +24.3, +14.6, +6.5 ps | the same | met, margin held |
-| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +11.1, +11.4, +6.5 ps | the same | met, margin held |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +30.4 ps at SS, +147.0 at TT, +173.5 at FF | setup +197.4 ps at SS, +291.3 at TT, +340.5 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +24.6, +16.7, +7.7 ps | the same | met, margin held |
+| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +16.3, +12.7, +7.7 ps | the same | met, margin held |
 | own timing against sign-off, 12 figures a grade | within 2 ps | equal to 0.0 ps | equal to 0.0 ps | met |
-| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clocks | 229.2 to 319.5 ps; 292.5 to 298.9 ps, spread 6.3; 287.1 ps; 72.6 ps with derates (limit 80); 0 of 14,746 outside, macros lead by 33.4 to 38.4 ps | one database | met |
-| clock tree pin slew, both modes | 170 ps (own check) | 131.5 ps at SS (pilot stores' group buffer input) |  | met |
-| SLVT cells, hold buffers | 28%; under 10% | 10,532 of 70,123 (15.02%); 1,763 (1.58%) |  | met |
-| synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 1.4 um; 1,141 in 89 groups (1.39%), none in use |  | met |
-| static IR drop per rail | 2% | 0.99% (6.90 mV) | 0.82% (5.76 mV) | met (estimate) |
-| power in the workload run | against release 3.1's 113.02 and 100.33 mW | 112.63 mW | 99.99 mW | estimate |
-| testbench, twelve runs | pass at each period and at the `clk_adc` steering ends | sign-off's bench 18 of 18; gate-level 22 of 24 (W10) | sign-off's bench 17 of 18 (W9); `make bench-periods` 3 of 5 settings (W7, W8) | missed, pending |
-| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 3.1 | could not run (W9) | met at 1.2 GHz, open at 1.0 GHz |
+| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clocks | 232.8 to 325.4 ps; 292.9 to 297.6 ps, spread 4.7; 291.4 ps; 72.8 ps with derates (limit 80); 0 of 14,747 outside, macros lead by 34.3 to 36.1 ps | one database | met |
+| clock tree pin slew, both modes | 170 ps (own check) | 128.0 ps at SS (pilot stores' group buffer input) |  | met |
+| SLVT cells, hold buffers | 28%; under 10% | 252 of 71,044 (0.35%); 1,640 (1.42%) |  | met |
+| synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 2.6 um; 1,154 in 90 groups (1.36%), none in use |  | met |
+| static IR drop per rail | 2% | 0.70% (4.87 mV) | 0.59% (4.10 mV) | met (estimate) |
+| power in the workload run | against release 3.1's 113.02 and 100.33 mW | 112.94 mW | 100.28 mW | estimate |
+| testbench, twelve runs | pass at each period and at the `clk_adc` steering ends | sign-off's bench 18 of 18; gate-level 24 of 24 | sign-off's bench 18 of 18; gate-level 24 of 24; `make bench-periods` 5 of 5 settings | met |
+| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 3.1 | the same | met |
 | a loop switched off, a write met by `rst_core_n` | no change of INCREMENT c or `rate_word`; one performance | bench runs `loop_off` and `reset_write` pass at both periods; on the RTL before the mends they fail (4 and 50 errors) |  | met |
 | pilot correlator against the port model | every result equal | 29 directed and 24 random cases pass; the 13 that R1 decides fail on release 3.0 |  | met |
 | pilot loop latency | 30 cycles | 28 | 28 | met |
 | CONTROL reset, ID | 0x0 and 0x0AFC0005 | 0x0, 0x0AFC0005 (bench) | the same | met |
-| next revision in metal alone | metal only, proved | bit 0 flipped: proved at 0x04 (71 s), refuted at 0x05 (765 s); one net routed again |  | met |
+| next revision in metal alone | metal only, proved | bit 0 flipped: one net routed again; proved at 0x04 (47 s) and refuted at 0x05 (2,719 s) on run 38's database after the mends (run 38 itself: undecided at 0x04, refuted in 1,177 s) |  | met |
 | accumulator rule (plan, G5) | 40 ps on the placement with SLVT at a 30 ps margin | not measured on release 4.0 (release 3.0: 36.5 ps, run 32) |  | missed, pending |
 
-Closed on this branch, not yet released:
+Closed in release 4.0:
 
-- W1 to W4: the two faults and the two reset effects of the first bridge mend (bench runs
-  `loop_off` and `reset_write`, the model test of a loop switched off, the drift mutant proof on
-  the new registers).
-- The interface notes and the plan state the access latency, the loop delay with its condition,
-  when a reset acts and when `adc_` takes words after one, the discard window's bins, gap and
-  excess counting, unlisted register bits, address forms, field timing, the smoothing shift, the
-  rate word's saturation, the gain rule and the CONTROL clear rule, the gate edges and the rate
-  gate's count, the angle of a zero sum, the FFT bound's reach and the prefix timing.
-- CI: a rehearsal of `.ci/run` in a clean clone of commit fd50873 with an empty HOME passed its 9
-  steps in 43 minutes, over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench, coverage,
-  mutants) take the whole 43 minutes in their lane. The 1.0 GHz lane reads its bench as open on
-  the pending row.
+- W1 to W4 and W7 to W10: the two faults, the two reset effects of the bridge's first mend, and
+  the bench's stimulus checks that its second version failed (bench runs `loop_off` and
+  `reset_write`, the model test of a loop switched off, the drift mutant proof on the new
+  registers, `make bench-periods`, sign-off's bench and gate-level runs). The four pending rows of
+  run 37 are removed.
+- CI: a rehearsal of `.ci/run` in a clean clone of commit e0c37e8 with an empty HOME passed its 9
+  steps in 46 minutes (2,739 s), over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench,
+  coverage, mutants) take the whole time in their lane. It ran beside run 38. Of the commits after
+  e0c37e8 only the equivalence script's changes reach a step of CI; its budget stays 1,200 s unless
+  a caller sets it, and `make equivalence` passed again after the change.
 - Release 3.1's patches are folded into the sources; its ECO stage, patches and sign-off
   configurations stay in `eco/`, outside the build and CI, and run at commit 7872a0a.
 
 Open:
 
-- W7 to W10 keep release 4.0 from sign-off (above).
-- W5 and W6, conditions of the bridge mend: the kept access needs `rst_reg_n` or a low request
-  during the first `rst_core_n`, and the request must stay low for two `clk_reg` edges between
-  accesses (holds at every period pair that the notes allow).
-- The SLVT share rose from 0.56% (release 3.0, clock tree only) to 15.02%; the flow's setup repair
-  at 833 ps puts SLVT in the data paths of the new netlist, and why was not analysed.
+- W5, W6 and W11, conditions of the bridge: the kept access needs `rst_reg_n` or a low request
+  during the first `rst_core_n`; the request must stay low for two `clk_reg` edges between
+  accesses (holds at every period pair that the notes allow); the copy of the held fields relies
+  on the half-period bound, which sign-off's timing judges and no bench models.
+- The bench's symbol data share one random stream with its per-cycle drivers, so its stimulus
+  checks depend on the acknowledge cycle (design review W7, W9); the bench is locked.
+- The SLVT share was 15.02% in run 37 and is 0.35% in run 38; neither figure's cause was analysed.
 - As in release 3.1: R3 and R6, S4, U3, the accumulator placement rule (pending row
   `accumulator_rule`), X1, mutant survivors, CRPR in the Liberty views, the SRAM estimates, V2,
   V4 and V15, and the inconclusive refutation of release 3.1's ECO netlist (run 35).
@@ -115,10 +94,11 @@ Open:
 ## Rebuilding a release
 
 Each release rebuilds from its commit with `make signoff` from an empty build folder. On this branch
-`make signoff` builds the release 4.0 candidate, which is not a release yet (run 37, above):
+`make signoff` builds release 4.0:
 
 | Release | Commit | Signed off by | `make signoff` builds |
 |---|---|---|---|
+| 4.0 | b9a8611 | run 38, built from e0c37e8 | release 4.0, signed off at both grades |
 | 3.1 | 7872a0a | run 35 | release 3.0, then the release 3.1 ECO on it, each signed off at both grades |
 | 3.0 | 966658a | run 33 | release 3.0, signed off at both grades |
 | 2.2 | f454aec | run 31 | release 2.2 |
