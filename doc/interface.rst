@@ -170,9 +170,9 @@ close to an edge.
      - Clears the register file, every loop and the symbol buffers. From release 2.1 CONTROL
        clears to 0x0, so every loop stays off until firmware writes CONTROL, and firmware can set
        GAINS and RATE first. A CONTROL write still in flight when the reset is asserted is
-       performed after it, as every write is (section Register port), so firmware must not leave
-       one in flight across a core reset. Before release 2.1 CONTROL clears to 0x7 and the loops act from the
-       first symbol on the reset gains. Holds the input FIFOs' write sides in reset, so samples
+       performed either before the reset, which clears it, or after the reset (section Register
+       port), so firmware must not leave one in flight across a core reset. Before release 2.1
+       CONTROL clears to 0x7 and the loops act from the first symbol on the reset gains. Holds the input FIFOs' write sides in reset, so samples
        arriving meanwhile are lost. ``fft_valid`` and ``rate_strobe`` stay low. In the first
        ``clk_core`` cycle after the reset ends, ``rate_strobe`` is high once with ``rate_word`` = 0.
        Bins in the 4,096 cycles after the reset ends start no symbol (section Cut symbols,

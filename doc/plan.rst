@@ -1170,8 +1170,9 @@ cycles after burst k's first word gives a correction that applies only from burs
      - 27
 
 B0 to ``fft_data`` takes 10 cycles (read register, eight derotator stages and the port register).
-The prefix estimate of a burst is ready 3N+14 cycles after its last word and its correction 18
-cycles later, far inside the same deadline.
+The prefix estimate of a burst is ready 3N+14 cycles after the last word that the burst reads
+(word 575 + N/4, N/4 cycles after word 575 leaves ``fft_data``), and its correction at most 18
+cycles after that, far inside the same deadline.
 
 The cycles are counted from the one in which the last pilot (bin 1,016) is at ``bin_``, so the
 port register is the first of them, to the first cycle in which the carrier's pending increment
@@ -1924,11 +1925,12 @@ range (``make bench-periods``; CI runs the 0.833 ns setting). The first runs at 
 The tolerances and spacings that depend on a period are derived from the periods as simulated
 (Tc, Ta and Tr for ``clk_core``, ``clk_adc`` and ``clk_reg``):
 
-- A register write lands a fixed number of ``clk_core`` cycles (3) after the first ``clk_core``
-  edge following the ``clk_reg`` edge that samples ``reg_req``. The clear sweep times each event
-  from that edge, so an event is counted after the clear exactly when its offset reaches the
-  clear's threshold T, and the lost and counted events must leave an interval low < T <= high. An
-  event surely met the clear when its offset lies in [high - Tc, low].
+- A register write takes effect at a fixed edge, E+2, where E is the first ``clk_core`` edge
+  following the ``clk_reg`` edge that samples ``reg_req`` (interface notes, section Register
+  port). The clear sweep times each event from E, so an event is counted after the clear exactly
+  when its offset reaches the clear's threshold T, and the lost and counted events must leave an
+  interval low < T <= high. An event surely met the clear when its offset lies in [high - Tc,
+  low].
 - ``reg_ack`` may be seen high during a core reset for at most 4 + floor(4 Tr / Tc) ``clk_core``
   cycles: the core clears its level at the third core edge, the bus side may have sampled it just
   before and raises ``reg_ack`` two ``clk_reg`` edges later, and it falls two ``clk_reg`` cycles
