@@ -31,6 +31,15 @@ set_design_rules -same_polarity
 read_rtl -top quesnel_afc -parameter PREFIX_OFFSETS=$::env(PREFIX_OFFSETS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
+# CORRELATION ACCUMULATORS
+# Their sums are built for 70 ps less than the clk_core period, so that their one-cycle adders take
+# a carry network that keeps the 40 ps that the plan asks of them on the placement (section What
+# each class needs), with room for the 26 ps by which placements of one netlist differ. Layout and
+# sign-off time them at the full period.
+set accumulator_sums [get_cells -hierarchical {*u_sum.sum_real* *u_sum.sum_imag* *u_sum.sum_energy*}]
+puts "accumulator sum registers: [llength $accumulator_sums]"
+set_max_delay [expr {[get_property [get_clocks clk_core] period] - 70}] -to $accumulator_sums
+
 # clock gates whose enable is constant are kept too
 set clock_gates [get_cells -hierarchical *u_icg]
 puts "clock gates kept: [llength $clock_gates]"
