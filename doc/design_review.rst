@@ -927,7 +927,11 @@ SLVT and power arithmetic, and found those sound. The faults, and what the secti
        Run 32 and run 33: the correlation accumulators read 36.5 ps on the placement at a 30 ps
        margin, short of the 40 ps rule, and 92.4 ps on the routed database; the carry-select adder
        is not built and the miss stands in ``signoff/pending``. The phase accumulators read 88.8
-       and 89.8 ps.
+       and 89.8 ps. Run 38's placement (release 4.0): 30.0 ps at margin 30. A carry-select adder
+       written in the RTL read 3.4 ps without SLVT (synthesis builds each half to the time it
+       sees), so release 4.1 instead binds the sums 70 ps under the period in synthesis: 58.2 ps
+       on run 39's placement with no SLVT, and the pending row is removed (plan, section Release
+       4.1).
    * - G6
      - Several tables (run 26 at 833 ps, SLVT margins 30 and 60, hold with SLVT, synchronizer
        delays, the slew-limit placement, the ``write_sdc`` comparison) came from scripts outside

@@ -2,12 +2,175 @@ Quesnel-AFC release history
 ===========================
 
 Each release of Quesnel-AFC had a section of its own in the README while it was the current
-release. Those of releases 1.0 to 3.1 are kept here as they were written then, with the figures of
+release. Those of releases 1.0 to 4.0 are kept here as they were written then, with the figures of
 the runs they name, whose records stay in ``runs/``. A release rebuilds from its own commit: we
 check out the commit and run ``make signoff`` from an empty build folder. At commit 7872a0a,
 ``make signoff`` builds release 3.0 and then the release 3.1 ECO on it. At commit b9aa0e7,
 ``make signoff`` builds release 2.0 and then the release 2.1 ECO on it, and at commit 0f08044 it
 builds release 1.1 and then the release 1.2 ECO in the same way.
+
+Release 4.0
+-----------
+
+This section describes commit b9a8611.
+
+Release 4.0 is signed off at both grades: ``SIGNOFF PASS quesnel_afc_1g2`` and ``SIGNOFF PASS
+quesnel_afc`` (run 38: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit e0c37e8,
+empty build folder, 202 minutes; record: Run 38, release 4.0). The release is commit b9a8611; the
+commits between e0c37e8 and it mend two own checks' scripts (below) and documents, and change no
+input of the layout or of sign-off. Later commits change documents only.
+
+Release 4.0 is a new base layout of release 3.1's function with two faults mended in the RTL (design
+review, section Release 4.0). A loop whose CONTROL bit is cleared now changes nothing, so a
+correction held or on its way when firmware clears the bit no longer lands on INCREMENT c, and
+CONTROL[2] governs ``rate_word`` the same way (W1). A register write met by ``rst_core_n`` is
+performed exactly once: the core keeps an access that it has performed from the cycle after it
+through the reset until the bus side drops its request, and ``reg_ack`` keeps its bound during the
+reset (W2 to W4). The core performs an access in the cycle in which it sees the request, so its
+acknowledge rises in release 3.1's cycle (W7 to W11); the constraints bound the held request fields'
+path into the core's copy to half a ``clk_core`` period. ID reads 0x0AFC0005. The interface notes
+and the plan state what the design does (access latency, loop delay and its condition, when a reset
+acts, the reset and discard-window rules, register fields, gate edges and the rate gate's count).
+
+``make signoff`` in run 38 ended "FAILED" on two own checks, both since mended and passed on run
+38's database: ``views-check`` read the new cell-level bound as a missing object in the abstract's
+constraints (commit 26e49b9; then port timing within 0.51 ps at both grades), and the revision
+flip's proof of revision 0x04 ended undecided, because its hints carried revision 0x05 (commit
+39f6ffb; then proved in 47 s). Its refutation against 0x05 took 1,177 s in run 38 and ran out of the
+1,200 s budget when repeated, so since commit b9a8611 it has 3,600 s; ``make revision-flip`` with
+both mends then passed on run 38's database (proof 47 s, refutation 2,719 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - 1.2 GHz (``quesnel_afc_1g2``)
+     - 1.0 GHz (``quesnel_afc``)
+     - State
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+     - met
+   * - ``clk_core`` at SS, 0.63 V, 100 C, 5% OCV
+     - 1.2 GHz and 1.0 GHz
+     - setup +30.4 ps at SS, +147.0 at TT, +173.5 at FF
+     - setup +197.4 ps at SS, +291.3 at TT, +340.5 at FF
+     - met
+   * - hold in func at SS, TT and FF
+     - >= 0 ps, flow margin 5 ps
+     - +24.6, +16.7, +7.7 ps
+     - the same
+     - met, margin held
+   * - hold in shift at SS, TT and FF
+     - >= 0 ps, flow margin 5 ps
+     - +16.3, +12.7, +7.7 ps
+     - the same
+     - met, margin held
+   * - own timing against sign-off, 12 figures a grade
+     - within 2 ps
+     - equal to 0.0 ps
+     - equal to 0.0 ps
+     - met
+   * - ``clk_core`` insertion, east port window, flop mean, skew, schedule
+     - plan, section Clocks
+     - 232.8 to 325.4 ps; 292.9 to 297.6 ps, spread 4.7; 291.4 ps; 72.8 ps with derates (limit 80); 0 of 14,747 outside, macros lead by 34.3 to 36.1 ps
+     - one database
+     - met
+   * - clock tree pin slew, both modes
+     - 170 ps (own check)
+     - 128.0 ps at SS (pilot stores' group buffer input)
+     -
+     - met
+   * - SLVT cells, hold buffers
+     - 28%; under 10%
+     - 252 of 71,044 (0.35%); 1,640 (1.42%)
+     -
+     - met
+   * - synchronizer pairs, spares
+     - all 40 within 5 um; 1 to 2% of the cells
+     - all 40 within 2.6 um; 1,154 in 90 groups (1.36%), none in use
+     -
+     - met
+   * - static IR drop per rail
+     - 2%
+     - 0.70% (4.87 mV)
+     - 0.59% (4.10 mV)
+     - met (estimate)
+   * - power in the workload run
+     - against release 3.1's 113.02 and 100.33 mW
+     - 112.94 mW
+     - 100.28 mW
+     - estimate
+   * - testbench, twelve runs
+     - pass at each period and at the ``clk_adc`` steering ends
+     - sign-off's bench 18 of 18; gate-level 24 of 24
+     - sign-off's bench 18 of 18; gate-level 24 of 24; ``make bench-periods`` 5 of 5 settings
+     - met
+   * - coverage, mutants
+     - 90%, 26/30 and 14/20
+     - 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 3.1
+     - the same
+     - met
+   * - a loop switched off, a write met by ``rst_core_n``
+     - no change of INCREMENT c or ``rate_word``; one performance
+     - bench runs ``loop_off`` and ``reset_write`` pass at both periods; on the RTL before the mends they fail (4 and 50 errors)
+     -
+     - met
+   * - pilot correlator against the port model
+     - every result equal
+     - 29 directed and 24 random cases pass; the 13 that R1 decides fail on release 3.0
+     -
+     - met
+   * - pilot loop latency
+     - 30 cycles
+     - 28
+     - 28
+     - met
+   * - CONTROL reset, ID
+     - 0x0 and 0x0AFC0005
+     - 0x0, 0x0AFC0005 (bench)
+     - the same
+     - met
+   * - next revision in metal alone
+     - metal only, proved
+     - bit 0 flipped: one net routed again; proved at 0x04 (47 s) and refuted at 0x05 (2,719 s) on run 38's database after the mends (run 38 itself: undecided at 0x04, refuted in 1,177 s)
+     -
+     - met
+   * - accumulator rule (plan, G5)
+     - 40 ps on the placement with SLVT at a 30 ps margin
+     - not measured on release 4.0 (release 3.0: 36.5 ps, run 32)
+     -
+     - missed, pending
+
+Closed in release 4.0:
+
+- W1 to W4 and W7 to W10: the two faults, the two reset effects of the bridge's first mend, and the
+  bench's stimulus checks that its second version failed (bench runs ``loop_off`` and
+  ``reset_write``, the model test of a loop switched off, the drift mutant proof on the new
+  registers, ``make bench-periods``, sign-off's bench and gate-level runs). The four pending rows of
+  run 37 are removed.
+- CI: a rehearsal of ``.ci/run`` in a clean clone of commit e0c37e8 with an empty HOME passed its 9
+  steps in 46 minutes (2,739 s), over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench,
+  coverage, mutants) take the whole time in their lane. It ran beside run 38. Of the commits after
+  e0c37e8 only the equivalence script's changes reach a step of CI; its budget stays 1,200 s unless
+  a caller sets it, and ``make equivalence`` passed again after the change.
+- Release 3.1's patches are folded into the sources; its ECO stage, patches and sign-off
+  configurations stay in ``eco/``, outside the build and CI, and run at commit 7872a0a.
+
+Open:
+
+- W5, W6 and W11, conditions of the bridge: the kept access needs ``rst_reg_n`` or a low request
+  during the first ``rst_core_n``; the request must stay low for two ``clk_reg`` edges between
+  accesses (holds at every period pair that the notes allow); the copy of the held fields relies on
+  the half-period bound, which sign-off's timing judges and no bench models.
+- The bench's symbol data share one random stream with its per-cycle drivers, so its stimulus checks
+  depend on the acknowledge cycle (design review W7, W9); the bench is locked.
+- The SLVT share was 15.02% in run 37 and is 0.35% in run 38; neither figure's cause was analysed.
+- As in release 3.1: R3 and R6, S4, U3, the accumulator placement rule (pending row
+  ``accumulator_rule``), X1, mutant survivors, CRPR in the Liberty views, the SRAM estimates, V2, V4
+  and V15, and the inconclusive refutation of release 3.1's ECO netlist (run 35).
 
 Release 3.1
 -----------

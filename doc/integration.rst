@@ -22,7 +22,10 @@ cells, pins, outline or clock tree, and its views come from the ECO database int
 and timing models, and its LEF keeps the pins and outline of release 2.0. Release 2.2 (run 31) is
 a new base layout of release 2.1's function in the same outline and pin order, with a new clock
 tree, placement and routing, and its views are written into ``build/backend/views/``. A top
-built on release 2.1 must take every view of release 2.2 again, its timing models included. The
+built on release 2.1 must take every view of release 2.2 again, its timing models included.
+Releases 3.0 (run 33), 4.0 (run 38) and 4.1 (run 39) are new base layouts in the same outline and
+pin order, each with views of both grades in ``build/backend/views/``, and a top takes every view
+of each again; release 3.1 (run 35) is a metal-only ECO on release 3.0. The
 interface note
 (Quesnel-AFC interface) gives the ports, registers and protocols, and the plan (Quesnel-AFC plan)
 the inside of the block.

@@ -390,7 +390,7 @@ or else two to three ``clk_reg`` cycles after the third ``clk_core`` edge that f
 ``rst_core_n`` rises, ``reg_ack`` rises two to three ``clk_reg`` cycles after the fourth, and a
 write to ERRORS c clears the counts taken since the reset.
 
-ID is a constant, 0x0AFC0005 from release 4.0, 0x0AFC0004 in release 3.1, 0x0AFC0003 in releases
+ID is a constant, 0x0AFC0005 from release 4.0 (also in release 4.1), 0x0AFC0004 in release 3.1, 0x0AFC0003 in releases
 2.1 to 3.0, 0x0AFC0002 in release 2.0 and 0x0AFC0001 in releases 1.0 to 1.2. Its low byte is the revision, which goes up by one with each later release
 that changes what firmware sees, including one made in metal alone. Release 2.2 keeps 0x03: its
 registers are release 2.1's, and its one change of function, a pilot measurement no longer lost
@@ -400,7 +400,8 @@ symbols) are no longer those of release 3.0, and firmware that guards against re
 the two apart. Release 4.0 raises it to 0x05. In earlier releases a correction held when its loop's
 CONTROL bit was cleared still changed INCREMENT c at the carrier's next burst (and a drift angle
 already taken still changed ``rate_word``), and a write that the core performed just before
-``rst_core_n`` could be performed a second time after the reset, at some ratios of ``clk_reg`` to ``clk_core``.
+``rst_core_n`` could be performed a second time after the reset, at some ratios of ``clk_reg`` to ``clk_core``. Release 4.1 keeps 0x05: it changes only how
+synthesis builds the prefix correlator's sums, which no port sees.
 
 .. list-table::
    :header-rows: 1

@@ -2437,12 +2437,16 @@ change.
 The correlation accumulators and the phase accumulators must stay one-cycle accumulations. Each must
 reach at least 40 ps of setup slack at SS on the speed grade's placement reading, with SLVT, which
 covers the 26 ps by which a second placement of the same netlist moved a class. This placement meets
-it (99.3 and 62.2 ps at margin 30). Where a placement does not, the adder is restructured in the RTL
-as a carry-select adder, whose upper half is formed for both carries and chosen by the lower half's
-carry, which about halves the carry chain and still adds once a cycle. The input paths of the
-correlation accumulators (``take_*`` and ``addend_*`` to the sums) can also take skew within the
-window, each offset listed in the skew schedule. Skew cannot help the self-loop of a sum register,
-which launches and captures on the same clock, so the restructured adder is the remedy there.
+it (99.3 and 62.2 ps at margin 30). Where a placement does not, synthesis builds the class's sums
+for less time than the period, so that their adders get a wider carry network: from release 4.1 the
+correlation accumulators' sums are bound 70 ps under the ``clk_core`` period in synthesis alone, and
+layout and sign-off time them at the full period (section Release 4.1). A carry-select adder
+written in the RTL does not serve: synthesis builds each written half to the time that it sees,
+and in a trial both halves became short adders of full-adder cells, so the class read less without
+SLVT than before. The input paths of the correlation accumulators (``take_*`` and ``addend_*`` to
+the sums) can also take skew within the window, each offset listed in the skew schedule. Skew
+cannot help the self-loop of a sum register, which launches and captures on the same clock, so the
+synthesis bound is the remedy there.
 
 The CORDIC cannot take a split. Its seven stages of two iterations all fail, and one iteration a
 stage would add seven cycles to the pilot loop, more than the three cycles that the loop has to
@@ -2532,6 +2536,18 @@ run 26 at 833 ps a swap by slack alone takes 26.0% at margin 0 and 32.5% at 30 p
 on logic that repair left just above zero at 1.0 GHz. Timing repair therefore sizes first and
 takes SLVT only where a path misses by more than sizing recovers. We expect about 20% SLVT, as on
 the placement at a margin of 30 ps, and plan for at most 24%.
+
+What sets the share in the flow is whether the post-tree repair's first pass, in LVT and RVT
+alone, closes setup. Where it does, the passes with SLVT allowed change nothing and only the clock
+tree's cells are SLVT: 252 cells (0.35%) in run 38. Where it leaves ends short, the layout tool's
+next repair sizes all cells together for slack and area, most of them on paths that met, and not
+only the cells of the short ends: its first pass left 2 ends short for run 37's netlist (rebuilt to
+the post-tree stage at commit 9d6ca35), and that repair moved 8,425 cells to another threshold
+voltage (10,532 SLVT cells, 15.02%, in run 37); it left 77 short in run 39, and 16,222 moved
+(11,016 SLVT cells, 15.67%). Two trials that confined the second pass to threshold swaps or to
+few cells at a time still ended at 14,379 and 16,361 cells moved (the tools notes hold the log
+lines). Run 37 drew 112.63 mW in the workload run at 833 ps against run 38's 112.94 mW, so the
+share has not shown in the power estimate.
 
 Clock pin slew
 ~~~~~~~~~~~~~~
@@ -3007,5 +3023,56 @@ add most of the difference. The final database holds 71,044 cells with 1,154 spa
 SLVT (0.35%). Figures from run 38: setup +30.4 ps at SS at 833 ps and +197.4 ps at 1,000 ps, hold
 +24.6, +16.7 and +7.7 ps in func and +16.3, +12.7 and +7.7 ps in shift at SS, TT and FF; flop mean
 291.4 ps, skew 72.8 ps with derates, macros leading by 34.3 to 36.1 ps. Run 37, with the access one
-cycle later, had 10,532 SLVT cells (15.0%) after the flow's setup repair at 833 ps; why the share
-rose there and fell again was not analysed.
+cycle later, had 10,532 SLVT cells (15.0%) after the flow's setup repair at 833 ps; section SLVT
+share gives the cause.
+
+Release 4.1
+-----------
+
+Release 4.1 is a new base layout of release 4.0's RTL, built as release 4.0 was, with one change
+in synthesis: the correlation accumulators' sums (``u_prefix.gen_offset[*].u_sum.sum_*``, 384
+registers) are bound 70 ps under the ``clk_core`` period in synthesis alone, so that the adders
+behind them get a wider carry network. Layout and sign-off time them at the full period. ID reads
+0x0AFC0005 as in release 4.0, since no port sees the change.
+
+The bound meets the accumulator rule of section What each class needs, which release 4.0 missed.
+``make speed-paths`` on the placement (SS, 833 ps, ideal clocks, the placement's wire estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Correlation accumulators, no SLVT (ps)
+     - At SLVT margin 30 ps (ps)
+     - At SLVT margin 60 ps (ps)
+     - Phase accumulators, no SLVT (ps)
+   * - release 4.0 (run 38's placement)
+     - 30.0
+     - 30.0
+     - 61.0
+     - 95.5
+   * - carry-select adder in the RTL (trial, not kept)
+     - 3.4
+     - 60.3
+     - 139.3
+     - 66.5
+   * - release 4.1 (run 39's placement)
+     - 58.2
+     - 58.2
+     - 64.5
+     - 81.4
+
+A swap at a margin touches only cells with less slack than the margin, so a class that reads
+above the margin without SLVT reads the same at it; the rule asks 40 ps at margin 30. In release
+4.0 the worst end is an input path, ``take_first`` through a buffer that drives 49 loads, the
+addend select and a 32-bit adder of mostly full-adder cells. The carry-select trial formed each
+half of the sums with a short adder of full-adder cells and read 3.4 ps without SLVT: it met the
+rule at margin 30 only because its ends fell below the margin and took SLVT. Release 4.1's worst
+end is ``take_both`` to ``sum_energy[30]`` at 58.2 ps, 14 cells deep against 16 in release 4.0.
+
+Synthesis gives 64,506 cells (14,484 registers). The final database holds 70,286 cells with 1,154
+spares; 11,016 cells are SLVT (15.67%; section SLVT share gives the cause). Figures from run 39:
+setup +29.4 ps at SS at 833 ps and +196.4 ps at 1,000 ps, hold +25.3, +15.1 and +7.1 ps in func
+and +10.1, +10.2 and +7.1 ps in shift at SS, TT and FF; flop mean 291.3 ps, skew 74.2 ps with
+derates, macros leading by 30.6 to 35.9 ps; power in the workload run 113.06 mW at 833 ps and
+100.36 mW at 1.0 ns.
