@@ -53,3 +53,4 @@ run,commit,stage,prefix_offsets,cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,are
 36b,b7ec8a9,layout trial B (flow to GDS in the working tree): the bridge's second mend,4,63928,16.9,,6.5,,0,,setup +16.9 ps at SS at 833 ps and +183.9 at 1000 ps; hold func 24.3/14.6/6.5 and shift 11.1/11.4/6.5 ps; cells after synthesis
 37,9d6ca35,sign-off (make signoff from an empty build in a clean clone),4,70123,16.9,0.0,6.5,0,0,23535,release 4.0 candidate: SIGNOFF FAIL quesnel_afc_1g2 (27 passed; gatesim: reset_phases at gate level) and SIGNOFF FAIL quesnel_afc (25 passed; bench: timing run; coverage and mutants could not run); each failure a check of the bench on its own stimulus (design review W7 to W10); flow timing equal to sign-off in all 12 figures at each grade; every other own check passed but bench-periods at 2 of 5 settings
 38,e0c37e8,sign-off (make signoff from an empty build in a clean clone),4,71044,30.4,0.0,7.7,0,0,23914,release 4.0: SIGNOFF PASS quesnel_afc_1g2 and SIGNOFF PASS quesnel_afc (28 passed each); setup +197.4 ps at SS at 1000 ps; flow timing equal to sign-off in all 12 figures at each grade; make signoff failed on two own checks (views-check and the revision flip's proof of 0x04) whose scripts were mended after and passed on this database
+39,ba0b76b,sign-off (make signoff from an empty build in a clean clone),4,70286,29.4,0.0,7.1,0,0,23556,release 4.1: SIGNOFF PASS quesnel_afc_1g2 and SIGNOFF PASS quesnel_afc (28 passed each); setup +196.4 ps at SS at 1000 ps; flow timing equal to sign-off in all 12 figures at each grade; every own check passed; correlation accumulators +58.2 ps on the placement with no SLVT (accumulator rule met)
