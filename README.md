@@ -10,72 +10,65 @@ and 4 `fakeram7_128x64` pilot stores. One layout serves two speed grades, `clk_c
 
 <img src="doc/layout.png" width="320" alt="routed quesnel_afc: the 4x4 bank array on the south edge, the pilot stores in the north-east corner">
 
-The picture is the routed release 4.0 database of run 38, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
+The picture is the routed release 4.1 database of run 39, from `make picture PICTURE_DEF=build/backend/final/quesnel_afc.def`.
 
-## Release 4.0
+## Release 4.1
 
-**Release 4.0 is signed off at both grades: `SIGNOFF PASS quesnel_afc_1g2` and `SIGNOFF PASS
-quesnel_afc`** (run 38: `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit e0c37e8,
-empty build folder, 202 minutes; record: Run 38, release 4.0). The release is commit b9a8611; the
-commits between e0c37e8 and it mend two own checks' scripts (below) and documents, and change no
-input of the layout or of sign-off. Later commits change documents only.
+**Release 4.1 is signed off at both grades: `SIGNOFF PASS quesnel_afc_1g2` and `SIGNOFF PASS
+quesnel_afc`** (run 39: `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit ba0b76b,
+empty build folder, 186 minutes, every own check passed; record: Run 39, release 4.1). The release
+is commit ba0b76b; the commits after it change documents and the tools notes, no input of the layout
+or of sign-off. The figures below are run 39's.
 
-Release 4.0 is a new base layout of release 3.1's function with two faults mended in the RTL
-(design review, section Release 4.0). A loop whose CONTROL bit is cleared now changes nothing, so a
-correction held or on its way when firmware clears the bit no longer lands on INCREMENT c, and
-CONTROL[2] governs `rate_word` the same way (W1). A register write met by `rst_core_n` is performed
-exactly once: the core keeps an access that it has performed from the cycle after it through the
-reset until the bus side drops its request, and `reg_ack` keeps its bound during the reset (W2 to
-W4). The core performs an access in the cycle in which it sees the request, so its acknowledge
-rises in release 3.1's cycle (W7 to W11); the constraints bound the held request fields' path into
-the core's copy to half a `clk_core` period. ID reads 0x0AFC0005. The interface notes and the plan
-state what the design does (access latency, loop delay and its condition, when a reset acts, the
-reset and discard-window rules, register fields, gate edges and the rate gate's count).
-
-`make signoff` in run 38 ended "FAILED" on two own checks, both since mended and passed on run
-38's database: `views-check` read the new cell-level bound as a missing object in the abstract's
-constraints (commit 26e49b9; then port timing within 0.51 ps at both grades), and the revision
-flip's proof of revision 0x04 ended undecided, because its hints carried revision 0x05 (commit
-39f6ffb; then proved in 47 s). Its refutation against 0x05 took 1,177 s in run 38 and ran out of
-the 1,200 s budget when repeated, so since commit b9a8611 it has 3,600 s; `make revision-flip` with
-both mends then passed on run 38's database (proof 47 s, refutation 2,719 s).
+Release 4.1 is a new base layout of release 4.0's RTL that meets the plan's accumulator rule
+(plan, section What each class needs; design review G5), which release 4.0 missed. Synthesis
+binds the correlation accumulators' sums 70 ps under the `clk_core` period, so that their adders
+get a wider carry network; layout and sign-off time them at the full period. On the placement the
+class reads +58.2 ps at SS at 833 ps with no SLVT, against +30.0 ps for release 4.0's netlist and
+the 40 ps that the rule asks. A carry-select adder written in the RTL, the plan's earlier remedy,
+read +3.4 ps in a trial, since synthesis built each half as a short full-adder chain, and was not
+kept (plan, section Release 4.1). Function, registers (ID 0x0AFC0005), ports, outline, pins and
+macro plan are release 4.0's.
 
 | Target | Required | 1.2 GHz (`quesnel_afc_1g2`) | 1.0 GHz (`quesnel_afc`) | State |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met |
-| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +30.4 ps at SS, +147.0 at TT, +173.5 at FF | setup +197.4 ps at SS, +291.3 at TT, +340.5 at FF | met |
-| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +24.6, +16.7, +7.7 ps | the same | met, margin held |
-| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +16.3, +12.7, +7.7 ps | the same | met, margin held |
+| `clk_core` at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz and 1.0 GHz | setup +29.4 ps at SS, +140.4 at TT, +167.4 at FF | setup +196.4 ps at SS, +297.2 at TT, +331.5 at FF | met |
+| hold in func at SS, TT and FF | >= 0 ps, flow margin 5 ps | +25.3, +15.1, +7.1 ps | the same | met, margin held |
+| hold in shift at SS, TT and FF | >= 0 ps, flow margin 5 ps | +10.1, +10.2, +7.1 ps | the same | met, margin held |
 | own timing against sign-off, 12 figures a grade | within 2 ps | equal to 0.0 ps | equal to 0.0 ps | met |
-| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clocks | 232.8 to 325.4 ps; 292.9 to 297.6 ps, spread 4.7; 291.4 ps; 72.8 ps with derates (limit 80); 0 of 14,747 outside, macros lead by 34.3 to 36.1 ps | one database | met |
-| clock tree pin slew, both modes | 170 ps (own check) | 128.0 ps at SS (pilot stores' group buffer input) |  | met |
-| SLVT cells, hold buffers | 28%; under 10% | 252 of 71,044 (0.35%); 1,640 (1.42%) |  | met |
-| synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 2.6 um; 1,154 in 90 groups (1.36%), none in use |  | met |
-| static IR drop per rail | 2% | 0.70% (4.87 mV) | 0.59% (4.10 mV) | met (estimate) |
-| power in the workload run | against release 3.1's 113.02 and 100.33 mW | 112.94 mW | 100.28 mW | estimate |
+| accumulator rule (plan, G5) | 40 ps on the placement with SLVT at a 30 ps margin | +58.2 ps with no SLVT (release 4.0: +30.0) |  | met |
+| `clk_core` insertion, east port window, flop mean, skew, schedule | plan, section Clocks | 235.5 to 326.8 ps; 286.8 to 292.4 ps, spread 5.6; 291.3 ps; 74.2 ps with derates (limit 80); 0 of 14,747 outside, macros lead by 30.6 to 35.9 ps | one database | met |
+| clock tree pin slew, both modes | 170 ps (own check) | 125.7 ps at SS (a bank channel buffer input on the SRAM trunk) |  | met |
+| SLVT cells, hold buffers | 28%; under 10% | 11,016 of 70,286 (15.67%); 1,721 (1.51%) |  | met |
+| synchronizer pairs, spares | all 40 within 5 um; 1 to 2% of the cells | all 40 within 1.1 um; 1,154 in 90 groups (1.40%), none in use |  | met |
+| static IR drop per rail | 2% | 0.80% (5.58 mV) | 0.67% (4.66 mV) | met (estimate) |
+| power in the workload run | against release 4.0's 112.94 and 100.28 mW | 113.06 mW | 100.36 mW | estimate |
 | testbench, twelve runs | pass at each period and at the `clk_adc` steering ends | sign-off's bench 18 of 18; gate-level 24 of 24 | sign-off's bench 18 of 18; gate-level 24 of 24; `make bench-periods` 5 of 5 settings | met |
-| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 3.1 | the same | met |
+| coverage, mutants | 90%, 26/30 and 14/20 | 99.8% and 99.9%, 27/30 and 18/20, survivors 5, 20, 23, 92, 106 as in release 4.0 | the same | met |
 | a loop switched off, a write met by `rst_core_n` | no change of INCREMENT c or `rate_word`; one performance | bench runs `loop_off` and `reset_write` pass at both periods; on the RTL before the mends they fail (4 and 50 errors) |  | met |
 | pilot correlator against the port model | every result equal | 29 directed and 24 random cases pass; the 13 that R1 decides fail on release 3.0 |  | met |
 | pilot loop latency | 30 cycles | 28 | 28 | met |
 | CONTROL reset, ID | 0x0 and 0x0AFC0005 | 0x0, 0x0AFC0005 (bench) | the same | met |
-| next revision in metal alone | metal only, proved | bit 0 flipped: one net routed again; proved at 0x04 (47 s) and refuted at 0x05 (2,719 s) on run 38's database after the mends (run 38 itself: undecided at 0x04, refuted in 1,177 s) |  | met |
-| accumulator rule (plan, G5) | 40 ps on the placement with SLVT at a 30 ps margin | not measured on release 4.0 (release 3.0: 36.5 ps, run 32) |  | missed, pending |
+| next revision in metal alone | metal only, proved | bit 0 flipped: one net routed again; proved at 0x04 (40 s) and refuted at 0x05 (2,771 s) |  | met |
 
-Closed in release 4.0:
+Closed in release 4.1:
 
-- W1 to W4 and W7 to W10: the two faults, the two reset effects of the bridge's first mend, and
-  the bench's stimulus checks that its second version failed (bench runs `loop_off` and
-  `reset_write`, the model test of a loop switched off, the drift mutant proof on the new
-  registers, `make bench-periods`, sign-off's bench and gate-level runs). The four pending rows of
-  run 37 are removed.
-- CI: a rehearsal of `.ci/run` in a clean clone of commit e0c37e8 with an empty HOME passed its 9
-  steps in 46 minutes (2,739 s), over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench,
-  coverage, mutants) take the whole time in their lane. It ran beside run 38. Of the commits after
-  e0c37e8 only the equivalence script's changes reach a step of CI; its budget stays 1,200 s unless
-  a caller sets it, and `make equivalence` passed again after the change.
-- Release 3.1's patches are folded into the sources; its ECO stage, patches and sign-off
-  configurations stay in `eco/`, outside the build and CI, and run at commit 7872a0a.
+- The accumulator rule: the pending row `accumulator_rule` is removed, and `signoff/pending` is
+  empty.
+- The SLVT share's cause (runs 37 to 39): it follows whether the post-tree repair's first pass, in
+  LVT and RVT alone, closes setup. Where it leaves ends short, the next pass, with SLVT allowed,
+  sizes all cells together for slack and area, most of them on paths that met (plan, section SLVT
+  share). Run 38's first pass closed setup (252 SLVT cells, 0.35%); run 37's left 2 ends short
+  (10,532, 15.02%), and run 39's left 77 (11,016, 15.67%). Leakage in the workload run rose from
+  2.62 to 2.67 mW.
+- The documents: the prefix estimate's timing counted from the last word that a burst reads, a
+  write taking effect at E+2 in the plan's list of period-dependent figures, and a CONTROL write in
+  flight across `rst_core_n` performed before the reset or after it.
+- CI: a rehearsal of `.ci/run` in a clean clone of commit 626b8d1 with an empty HOME passed its 9
+  steps in 37 minutes (2,211 s), over the 20-minute aim: sign-off's RTL checks at 1.2 GHz (bench,
+  coverage, mutants) take 2,210 s of it in their lane. It ran after run 39. The commits after
+  626b8d1 change documents only.
 
 Open:
 
@@ -85,19 +78,20 @@ Open:
   on the half-period bound, which sign-off's timing judges and no bench models.
 - The bench's symbol data share one random stream with its per-cycle drivers, so its stimulus
   checks depend on the acknowledge cycle (design review W7, W9); the bench is locked.
-- The SLVT share was 15.02% in run 37 and is 0.35% in run 38; neither figure's cause was analysed.
-- As in release 3.1: R3 and R6, S4, U3, the accumulator placement rule (pending row
-  `accumulator_rule`), X1, mutant survivors, CRPR in the Liberty views, the SRAM estimates, V2,
-  V4 and V15, and the inconclusive refutation of release 3.1's ECO netlist (run 35).
+- The flow cannot confine SLVT to the ends that the first repair pass leaves short: two trials
+  that confined the second pass still moved 14,379 and 16,361 cells to another threshold voltage.
+- As in release 4.0: R3 and R6, S4, U3, X1, mutant survivors, CRPR in the Liberty views, the SRAM
+  estimates, V2, V4 and V15, and the inconclusive refutation of release 3.1's ECO netlist (run 35).
 
 
 ## Rebuilding a release
 
 Each release rebuilds from its commit with `make signoff` from an empty build folder. On this branch
-`make signoff` builds release 4.0:
+`make signoff` builds release 4.1:
 
 | Release | Commit | Signed off by | `make signoff` builds |
 |---|---|---|---|
+| 4.1 | ba0b76b | run 39 | release 4.1, signed off at both grades |
 | 4.0 | b9a8611 | run 38, built from e0c37e8 | release 4.0, signed off at both grades |
 | 3.1 | 7872a0a | run 35 | release 3.0, then the release 3.1 ECO on it, each signed off at both grades |
 | 3.0 | 966658a | run 33 | release 3.0, signed off at both grades |
@@ -108,7 +102,7 @@ Each release rebuilds from its commit with `make signoff` from an empty build fo
 | 1.1 | 4cc547f | run 17, built from 53bd3c9 | release 1.1 |
 | 1.0 | fbe897a | run 14, built from 8e04f7b | release 1.0 |
 
-The README sections of releases 1.0 to 3.1 are kept as they were written in the
+The README sections of releases 1.0 to 4.0 are kept as they were written in the
 [Quesnel-AFC release history](doc/history.rst).
 
 ## Layout of the repository
@@ -145,7 +139,7 @@ The project needs the installed tools listed in `tools/README.rst` and the sign-
 | `make revision-flip` | a metal-only change of revision bit 0 rehearsed on the final database, with its comparison and equivalence |
 | `make bench-periods` | sign-off's twelve bench runs at `clk_core` 0.833 ns and with `clk_adc` at both steering ends at both `clk_core` periods, each judged by sign-off's bench check (`make bench-core-0833` runs the first) |
 | `make design_1g2.json`, `make design-1g2-check` | the speed grade's design description generated from `design.json`, and a check that the committed copy is current |
-| `make cell-targets-bad` | the SLVT share check on a copy with 34.5% of the cells on SLVT, which must fail |
+| `make cell-targets-bad` | the SLVT share check on a copy with more cells on their SLVT twins (20,423 of 70,286, 29.06%, in run 39), which must fail |
 | `make floorplan-check-final` | the floorplan check on the final database, where every synchronizer pair is held to 5 um |
 | `make speed-place`, `make speed-paths` | the netlist placed with `clk_core` at 833 ps, and its ends sorted into classes at 833 and 1,000 ps, with SLVT swapped in memory at given margins (`SPEED_PATHS_DB` may name a placed database or a final DEF) |
 | `make bench-extra`, `make bench-extra-base` | the bench runs `loop_off` and `reset_write` at both `clk_core` periods; and both on the RTL before the mends (commit d203836, release 3.1's function with revision 0x05), where each must fail with its fault's message |
